@@ -1,0 +1,433 @@
+Kwidzyn-JTB specification
+=========================
+
+Kwidzyn-JTB is the JSON tape builder of a data-center parse accelerator. It reads a JSON
+document of up to 2^32 bytes over AXI4 at 64 bytes per cycle and writes back a tape of
+64-bit entries, one for each scalar and each bracket of the document. It is built in ASAP7
+for 1.0 GHz at SS, 0.63 V, 100 C. The accelerator carries eight of these blocks, one for each
+host queue group.
+
+The block has two levels. The lane partition `jtb_lane` is hardened once and placed four
+times as `u_lane0` to `u_lane3`, from north to south. The top `jtb_top` holds the AXI
+managers, the distributor, the merge unit, the tape writer and the ring. Two revisions share
+one lane outline, one top outline and one pin list. The base revision writes an element
+count of zero. The final revision counts the elements of every container and can disable
+the count by a ring register. Ports and registers are given in the Kwidzyn-JTB interface
+manual.
+
+Tape
+----
+
+Bytes and tokens
+~~~~~~~~~~~~~~~~
+
+The document is read as a sequence of bytes with a three-state scanner. Outside a string,
+a quote (0x22) opens a string. Inside a string, a backslash (0x5C) escapes the next byte,
+whatever it is, and an unescaped quote closes the string. Outside a string, the bytes are
+classed as follows.
+
+============================== =========================================================
+Byte                           Class
+============================== =========================================================
+``{`` ``[``                    open bracket
+``}`` ``]``                    close bracket
+``,`` ``:``                    separator
+0x20, 0x09, 0x0A, 0x0D         whitespace
+``"``                          string start
+any other byte                 unquoted scalar byte
+============================== =========================================================
+
+A token is a string, from its opening quote to its closing quote inclusive, or an unquoted
+scalar, which is a maximal run of unquoted scalar bytes. A string that the document's end
+cuts off ends at the document's last byte and sets the error `string_open`. No further JSON
+grammar is checked: `tru`, `1.2.3` and `"a" "b"` are tokens like any other.
+
+Entries
+~~~~~~~
+
+Each token and each bracket gives one entry, in the order of its first byte. Entries are
+numbered from zero, and entry i is written to the tape address plus 8i.
+
+============ ===================== ========================= =========================
+Bits         Scalar                Open bracket              Close bracket
+============ ===================== ========================= =========================
+63:56        first byte of token   ``{`` or ``[``            ``}`` or ``]``
+55:32        length in bytes,      element count, or 0       0
+             saturating at 2^24-1
+31:0         byte offset of the    index of the matching     index of the matching
+             first byte            close                     open
+============ ===================== ========================= =========================
+
+A bracket without a match has the index field 0xFFFFFFFF.
+
+Matching
+~~~~~~~~
+
+Brackets are matched in two steps, as the hardware does it. The document is cut into
+512-byte chunks. Inside each chunk, each close is matched to the innermost open of the same
+chunk that is still unmatched, whatever their types. The closes left unmatched in a chunk
+and then its opens left unmatched are taken, in document order, against a global stack of
+1,024 levels:
+
+* The global depth starts at zero.
+* A leftover close at depth zero has no match, sets the error `close_unmatched`, and leaves
+  the depth at zero.
+* A leftover close at a depth above 1,024 has no match and lowers the depth by one.
+* Any other leftover close is matched to the open on the stack's top, which is popped, and
+  lowers the depth by one.
+* A leftover open raises the depth by one and is pushed if the new depth is 1,024 or less.
+  Otherwise it is never matched and sets the error `depth_overflow`.
+
+A matched pair of different types sets the error `type_mismatch`. Opens still on the stack at
+the document's end have no match and set the error `open_at_end`. Without an overflow the two
+steps give the same pairs as one stack over the whole document.
+
+Element counts
+~~~~~~~~~~~~~~
+
+An entry lies directly inside the innermost container that is open at its first byte. The
+element count of a matched open bracket is the number of scalar and open-bracket entries that
+lie directly inside it. For an object (``{``) this number is halved, rounding down, so that
+a member counts once. The count saturates at 2^24 - 1. An open without a match has a count of
+zero.
+
+Counts are written in the final revision while the job's `counts` bit is set. In the base
+revision, and in the final revision with `counts` clear, the count field is zero, so the
+final revision then writes the base revision's tape bit for bit.
+
+Errors
+~~~~~~
+
+========== ===================== ===========================================================
+STATUS bit Name                  Set when
+========== ===================== ===========================================================
+8          type_mismatch         a matched pair has brackets of different types
+9          close_unmatched       a close is left without an open
+10         depth_overflow        a leftover open would lie deeper than 1,024 levels
+11         open_at_end           the document ends with containers open
+12         string_open           the document ends inside a string
+13         read_error            a read response other than OKAY
+14         write_error           a write response other than OKAY
+========== ===================== ===========================================================
+
+An error never stops the job. The tape is written in full and the errors are reported with
+completion.
+
+Data flow
+---------
+
+A document is cut into 512-byte chunks, numbered from zero, and chunk k is built by lane
+k mod 4. The AXI reader fetches the document in 64-byte beats. The distributor resolves the
+scanner state at every chunk's first byte, stages each chunk in four 64x256 SRAMs and feeds
+each lane 16 bytes per cycle, so the four lanes together take 64 bytes per cycle and a lane
+spends 32 cycles on a full chunk.
+
+Each lane classifies its bytes, compacts the chunk's entries into at most SLOTS (4) entries
+per cycle, matches brackets inside the chunk and writes the entries into one half of its
+tape bank. A chunk's summary leaves the lane on a fixed path beside the classifier. The lane
+then streams the chunk's leftover brackets to the merge as records.
+
+The merge takes summaries in chunk order. It forms each chunk's tape base, which is the sum of
+the earlier chunks' entry counts, matches leftover brackets against the global stack and
+sends patches. The tape writer drains the lanes' banks in chunk order, adds each chunk's base,
+packs the entries into 64-byte beats and writes them over AXI4.
+
+Entries in a bank are relative to their chunk. A bracket's index field holds the tape index
+of its match less the chunk's tape base, modulo 2^32, and a scalar's offset field holds its
+offset from the chunk's first byte. The tape writer adds the chunk's base and byte offset
+(512 times the chunk number) as it drains. Two values in a bank mean that an entry is not yet
+complete, and the writer tests for them:
+
+* an open bracket whose index field is 0, because a match always lies after its open;
+* a scalar whose length field is 0, because every token is at least one byte long.
+
+Such an entry is pending. Every other entry in a bank is complete, including every close
+bracket, since the merge patches each leftover close before the chunk is drained.
+
+Chunking and scanner state
+--------------------------
+
+The scanner state before a byte is one of `out`, `string` and `escape` (inside a string, the
+byte is escaped), together with a flag for an unquoted scalar in progress. The distributor
+carries this state from beat to beat at 64 bytes per cycle. For each beat, the state at the
+beat's end is computed for each of the three string states at its start, in pipeline stages
+ahead of the carry register, so the loop that closes in one cycle is a 3:1 select. The
+scalar flag at a beat's end follows from the last byte's class and the selected string state.
+
+The state at a chunk's first byte travels with the chunk on `chunk_state`. A lane is
+therefore speculative only about depth, which it counts from zero at its chunk's first byte.
+Every chunk but the document's last holds 512 bytes. The last holds the rest and is marked by
+`chunk_doc_end`, and its last beat may hold fewer than 16 bytes. A document of zero bytes has
+no chunks and an empty tape.
+
+Staging schedule
+~~~~~~~~~~~~~~~~
+
+The staging store holds 16 chunk slots of 512 bytes in four 64x256 SRAMs. Chunk word w (32
+bytes) lies in SRAM w mod 4 at address 4s + w/4 for slot s. At the full rate the store must
+carry two word writes and two word reads in every cycle, which is every port of all four
+SRAMs, so a fixed schedule shares them. In even cycles SRAMs 0 and 1 take writes and SRAMs 2
+and 3 serve reads, and in odd cycles the reverse. A 64-byte beat b of a chunk holds words 2b
+and 2b + 1, which lie in SRAMs 0 and 1 for even b and in SRAMs 2 and 3 for odd b. A write
+buffer of two beats holds a beat until its pair's write phase, which costs at most one cycle.
+
+A lane takes one word every two cycles. Lane i reads SRAM s only in the cycles c for which
+c mod 8 equals (2i + f(s)) mod 8, with f = 1, 3, 4 and 6 for SRAMs 0 to 3. Each read slot of
+each SRAM then belongs to exactly one lane, and every lane gets four words in every eight
+cycles, spaced 2, 1, 2 and 3 cycles apart. Each lane feed keeps a buffer of four words, two
+ahead of its output, so that the uneven spacing never leaves a gap at the lane. A slot is freed once its lane feed has read all 16 words.
+The AXI reader issues a burst only while the slots for all of its beats are free, so the R
+channel is never stalled outside reset.
+
+Lane
+----
+
+Pipeline
+~~~~~~~~
+
+============================ ====== =======================================================
+Stage                        Cycles Function
+============================ ====== =======================================================
+input register and FIFO      1      port register, then an 8-beat FIFO behind `chunk_ready`
+classify                     2      scanner state, in-string mask, byte classes, token ends
+per-beat totals              1      entries, depth change and lowest depth, counts
+summary                      1      chunk totals, scalar state at the chunk's edges
+output register              1      the east-edge port register
+============================ ====== =======================================================
+
+The summary path takes six of the ten cycles allowed between the chunk's last beat entering the
+west edge and its summary leaving the east edge, whatever the entries of the last beats are.
+The compactor, matcher and bank work behind a buffer of classified beats and never hold up the
+summary. The final revision's counts ride in the same stages. An assertion in the lane checks
+the bound on every chunk while `summary_ready` is high.
+
+The classifier needs the first byte of the next beat to know whether an unquoted scalar ends
+at a beat's last byte, so a beat is classified once the next beat of its chunk has arrived or
+once it is the chunk's last.
+
+Token ends and entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is produced at the last byte of its token: at the closing quote of a string, at the
+last byte of an unquoted scalar (the next byte is of another class, or the document ends), and
+at the bracket itself. No entry lies inside a token, so entries stay in document order, and
+each byte gives at most one entry, which bounds a beat at 16 entries. A scalar that reaches
+the end of a chunk that is not the document's last is written with length 0 and its length is
+patched later. A scalar begun in an earlier chunk gives no entry in this chunk, and its bytes
+in this chunk are counted in `summary_head_length`.
+
+Compactor
+~~~~~~~~~
+
+The compactor takes the classified beats in order and emits at most SLOTS entries per cycle.
+A beat with more than SLOTS entries takes several cycles, and the classified-beat buffer then
+fills and stops the input. The lane absorbs one entry per slot per cycle without stalling.
+
+The compactor passes entries to the bracket matcher in groups:
+
+=================== ============ ==========================================================
+Signal              Width        Function
+=================== ============ ==========================================================
+entry_valid         1            a group is presented
+entry_ready         1            the matcher takes it in this cycle
+entry_count         3            entries in the group, 0 to SLOTS, in slots 0 upwards
+entry_kind          2 per slot   0 scalar, 1 open, 2 close
+entry_char          8 per slot   bits 63 to 56 of the entry
+entry_offset        9 per slot   the token's or bracket's first byte in the chunk
+entry_length        10 per slot  a scalar's length, 0 when it continues past the chunk
+entry_first         1            the group is the chunk's first
+entry_last          1            the group is the chunk's last (it may hold no entry)
+entry_counts        1            the chunk's counts bit (valid with entry_first)
+=================== ============ ==========================================================
+
+Bracket matcher and record store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The matcher numbers the chunk's entries from zero and tracks the relative depth. Opens are
+pushed on the local stack, up to SLOTS in a cycle. A close pops the innermost open. The pair
+is then complete: the close's index field is the open's index, and the open's index field is
+the close's index, with the element count in the final revision. A close on an empty local
+stack is a leftover close and becomes a close record. At the chunk's end the stack's contents
+are the leftover opens.
+
+A record holds the entry index (9 bits), the bracket type (1 bit, set for a curly bracket) and
+a partial element count (10 bits): for a close, the entries directly inside its container
+earlier in the chunk, and for an open, the entries directly inside it up to the chunk's end.
+
+The record store is two 256x64 SRAMs, one store interleaved by word parity, with three records
+in a word. It holds 1,536 records in two circular regions, one for the local open stack below
+its register top and the leftover opens of finished chunks, the other for leftover closes.
+A lane never has more than two chunks in the store (the chunk in progress and the finished
+chunk that the merge has not read), which is at most 1,024 records, so no record is dropped.
+A lane that would overwrite unread records stops its matcher.
+
+After the summary, the lane streams the chunk's records on the record port: first the leftover
+closes in order, then the leftover opens from the bottom of the stack, three to a word, and
+last an end word with the chunk's error bits.
+
+Element counts in the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every scalar and open entry adds one to the count of the level at which it lies. Levels above
+the chunk's start that are opened in the chunk keep their counts with the open on the local
+stack. At the chunk's own levels (relative depth zero and below) one count runs, and a
+leftover close takes it into its record and restarts it. At the chunk's end it is the count at
+the lowest level, `summary_low_count`. With counts disabled or not built, every count is zero.
+
+Tape bank
+~~~~~~~~~
+
+The bank is four 64x256 SRAMs. Half 0 is SRAMs 0 and 1 and half 1 is SRAMs 2 and 3. A half
+holds one chunk of up to 512 entries, row r holding entries 8r to 8r + 3 in the pair's first
+SRAM and 8r + 4 to 8r + 7 in its second. The lane fills half 0 with its first chunk after
+reset and then alternates. A half is free again after the drain read marked `drain_last`.
+
+Entries are assembled into rows and written a row at a time. A line window keeps the latest
+rows in registers, so that a close whose open lies in the window patches it there. Any other
+in-chunk pair needs a read-modify-write of the open's SRAM word, two accesses of one SRAM,
+which a deferred patch queue schedules in cycles that the row writes leave free. The queue's
+patches to a half finish before any drain read of that half.
+
+Patches from the merge go to a queue. A patch to a half is applied only after the lane has
+written every entry of the half's chunk and its own deferred patches, as a read-modify-write.
+A drain read of a half is served only after the half's end marker has arrived on the patch
+port and every patch to that half has been applied.
+
+Merge
+-----
+
+The merge takes each chunk's summary and records in chunk order, from lane k mod 4. It keeps
+the tape base, the global depth and the global stack, 1,024 levels in four 256x64 SRAMs,
+level l in SRAM l mod 4, with the top entries in registers. A stack entry holds the open's
+chunk number, entry index, type and running element count.
+
+For chunk k the merge:
+
+1. takes the summary, sets the chunk's base and, if a scalar of an earlier chunk is pending,
+   adds `summary_head_length` to its length, and patches that length once
+   `summary_head_open` is clear;
+2. resolves the leftover closes one per cycle by the matching rules, patching the close and
+   its open;
+3. adds `summary_low_count` to the running count of the container that is then open;
+4. pushes the leftover opens, up to a record word (three) per cycle;
+5. sends the end marker to the half of chunk k - 1 and lets the writer drain chunk k - 1.
+
+Its stack pointer and running depth update in a single cycle. A close patch writes bits 31 to
+0 and an open patch writes bits 55 to 0 (the count, then the index). A patch to chunk k or to
+chunk k - 1 goes to the chunk's lane bank in chunk-relative form. A patch to an earlier chunk
+goes to the tape writer with the absolute index. A close without a match is patched with
+0xFFFFFFFF less the chunk's base, which the writer turns into 0xFFFFFFFF. At the document's
+end the merge sends the last chunk's end marker, lets it drain and tells the writer that no
+patch will follow.
+
+The element count of an open is its running count plus the close record's partial count,
+halved for a curly bracket and saturated at 2^24 - 1. Running counts saturate at 2^25 - 1.
+
+Tape writer
+-----------
+
+The writer drains chunks in order. Chunk j is drained once the merge has resolved the closes
+of chunk j + 1, or the document has ended. It reads up to two rows per cycle, the last row of
+one chunk and the first of the next, which always lie in different lanes, into a 16-entry
+packer, so that a partial row at a chunk's end costs no cycle. It adds each chunk's base to
+bracket index fields of complete entries and the chunk's byte offset to scalar offsets, and
+packs the entries into 512-bit beats so that the tape is contiguous across chunks.
+
+A beat that holds a pending entry goes to a hold buffer of eight beats. A patch from the merge
+is applied wherever its entry is: in the packer, in the hold buffer, or in memory. A held beat
+whose last pending entry is patched is written as a one-beat burst. When a beat must be held
+and the buffer is full, the oldest held beat, which holds the outermost open, is written with
+its pending fields as they will read if never patched (index 0xFFFFFFFF, count 0), and its
+later patches become 8-byte writes. An 8-byte write is issued only after the write response of
+the burst that carried its beat. Complete beats are written in bursts of consecutive beats
+that never cross 4 KB.
+
+At the document's end, after the merge's last patch, every held beat is written with its
+pending fields as if never patched, which sets the error `open_at_end`. The job is done when
+every tape write has its response. The last beat of the tape strobes only its entries.
+
+Throughput
+----------
+
+The block sustains 64 bytes per cycle while, over every window of 16 chunks, documents average
+at most one entry per 8 bytes and eight leftover brackets per chunk, and while the AXI read
+data arrives without gaps and the write channels do not stall. The figure is the bytes
+accepted on R divided by the cycles from the first to the last accepted beat, printed by the
+workload run as `FIGURE input_bytes_per_cycle`.
+
+============================ ========================================= ==================
+Resource                     Demand at the limit                       Capacity
+============================ ========================================= ==================
+R channel                    1 beat per cycle                          1
+staging SRAM ports           4 accesses per cycle                      4
+lane input                   16 bytes per cycle per lane               16
+lane slots                   2 entries per cycle per lane on average   SLOTS
+merge                        4 closes and 4 opens per chunk, a chunk   1 close or 3 opens
+                             every 8 cycles, so 6 of 8 cycles          per cycle
+record store                 1.67 word accesses per cycle              2
+drain                        8 entries per cycle                       2 rows
+W channel                    1 beat per cycle                          1
+============================ ========================================= ==================
+
+Clocks, resets and modes
+------------------------
+
+=========== ========= ============================================ ============================
+Clock       Port      Period                                       Clocks
+=========== ========= ============================================ ============================
+clk         clk       1.0 ns in `func`, 10 ns in `shift`           everything but the ring
+ring_clk    ring_clk  10 ns, asynchronous to clk                   the ring nodes
+=========== ========= ============================================ ============================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and
+nets and 10% on the SRAMs, whose timing view is typical only. The two sign-off modes are
+`func` and `shift` (scan shift, with `scan_en` and `test_mode` high and both clocks at 100 MHz).
+
+Each level has its own reset synchronizers, one for each clock. A reset is asserted
+asynchronously at the synchronizer and released after two edges of its clock. Every other
+flop resets synchronously from the synchronizer's output, because the kit's scan flops have no
+asynchronous reset. Every valid and ready at a port is gated by that output, so no port
+completes a transfer from the first moment of a reset.
+
+Core reset
+~~~~~~~~~~
+
+`rst_n` resets the `clk` domain and is also ARESETn of both AXI interfaces, so the DMA
+neighbor and the memory fabric reset with the block and no transfer is owed across it. A core
+reset alone abandons the job. The ring domain keeps its registers. It sees the core reset
+through a synchronizer, drops a pending start request and sets ABORTED if a request was pending
+or the job was busy. After the reset the core ignores the start request until it has seen it
+low, so an abandoned request never starts a job. `rst_n` must stay low for at least 40 ns,
+which covers four edges of `ring_clk` (three to pass the ring's synchronizer) and every
+pipeline of the core.
+
+Ring reset
+~~~~~~~~~~
+
+`ring_rst_n` resets the ring domain: the ring registers return to their reset values and a
+pending start request is dropped. A running job keeps the parameters that it latched at start
+and runs to completion, and STATUS then reads its BUSY and DONE levels again. `ring_rst_n` must
+stay low for at least 40 ns, four edges of `ring_clk`.
+
+Both resets together return the whole block to its reset state. Any access on a port is
+accepted in the first cycle after the port's reset synchronizer releases.
+
+Start and status handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Start crosses into `clk` as a four-phase request and acknowledge. Writing START while no
+request is pending and the job is not busy raises the request. The core, if it has seen the
+request low since its reset and is idle, latches the job registers and the counts bit,
+clears DONE and the error bits, raises BUSY and acknowledges. The ring side drops the request
+when it sees the acknowledge, and the core drops the acknowledge when it sees the request low.
+Status returns as BUSY, DONE and the error bits, levels synchronized into `ring_clk`. Either
+side's reset returns its half to idle with no false start and no false completion. The job
+registers change only while the core is idle, so they cross as static values.
+
+Scan
+~~~~
+
+Full scan uses the kit's scan flops and clock gates with a test enable, behind the wrapper
+`jtb_clock_gate`. Each level has eight chains. Top chain i runs through the top's own flops and
+then through lanes 0 to 3 on their `scan_in[i]` and `scan_out[i]`, with a lockup latch wherever
+a chain changes clock. No chain ends on a synchronizer's first stage.

@@ -1,0 +1,25 @@
+module jtb_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // asserted asynchronously, released after two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // scan shift must not be disturbed by the synchronizer
+  assign rst_sync_n = test_mode ? rst_n : stage2;
+
+endmodule
