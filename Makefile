@@ -1,0 +1,179 @@
+LEVEL ?= jtb_lane
+VARIANT ?= base
+
+# one thread count, so that placement repeats exactly
+NUM_CORES := 4
+
+ROOT := $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(ROOT)/build/$(LEVEL)-$(VARIANT)
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/$(LEVEL)/$(VARIANT)
+LOGS := $(BUILD)/logs/asap7/$(LEVEL)/$(VARIANT)
+REPORTS := $(BUILD)/reports
+LANE_VIEWS := $(ROOT)/build/jtb_lane-$(VARIANT)/views
+views_of_level := $(if $(filter jtb_top,$(LEVEL)),$(LANE_VIEWS))
+
+ifeq ($(filter $(LEVEL),jtb_lane jtb_top),)
+$(error LEVEL must be jtb_lane or jtb_top)
+endif
+ifeq ($(filter $(VARIANT),base final),)
+$(error VARIANT must be base or final)
+endif
+
+# sources
+RTL_ROOT ?= $(ROOT)
+RTL_COMMON_DIR ?= $(RTL_ROOT)/rtl/common
+RTL_LANE_DIR ?= $(RTL_ROOT)/rtl/lane
+RTL_TOP_DIR ?= $(RTL_ROOT)/rtl/top
+
+# each folder's files.f gives its compile order, from the repository root
+listed = $(if $(wildcard $(1)/files.f),$(addprefix $(RTL_ROOT)/,$(shell cat $(1)/files.f)),$(2))
+common_rtl := $(RTL_COMMON_DIR)/jtb_pkg.sv $(filter-out %/jtb_pkg.sv,$(sort $(wildcard $(RTL_COMMON_DIR)/*.sv)))
+lane_rtl := $(call listed,$(RTL_LANE_DIR),$(common_rtl) $(sort $(wildcard $(RTL_LANE_DIR)/*.sv)))
+top_rtl := $(call listed,$(RTL_TOP_DIR),$(lane_rtl) $(sort $(wildcard $(RTL_TOP_DIR)/*.sv)))
+rtl_files_jtb_lane := $(lane_rtl)
+# the top sees the lane as the Liberty cell of its placed view, not as RTL
+rtl_files_jtb_top := $(filter-out $(RTL_LANE_DIR)/%,$(top_rtl))
+rtl_files := $(rtl_files_$(LEVEL))
+
+defines_base :=
+defines_final := -DJTB_FINAL
+defines := $(defines_$(VARIANT))
+
+# DFFHQx4 has no scan twin, so synthesis maps to DFFHQN and the flow swaps in SDFH
+dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+sdc := $(ROOT)/constraints/$(LEVEL).sdc
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk \
+  WORK_HOME=$(BUILD) \
+  FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  JTB_ROOT=$(ROOT) \
+  JTB_LANE_VIEWS=$(LANE_VIEWS) \
+  JTB_RTL_FILES="$(rtl_files)" \
+  JTB_DEFINES="$(defines)" \
+  DONT_USE_CELLS="$(dont_use)"
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan globalplace place report views image ci-place ci-checks \
+  check-floorplan check-floorplan-bad outline clean FORCE
+all: place
+
+# stage inputs, by content: a stage runs again when the checksum of its inputs
+# and settings changes, whatever the file dates
+inputs_synth = $(rtl_files) $(ROOT)/flow/common.mk
+settings_synth = $(LEVEL) $(VARIANT) $(defines) $(dont_use) $(notdir $(rtl_files))
+inputs_floorplan = $(STAMPS)/synth.done $(sdc) $(ROOT)/flow/lib/floorplan.tcl \
+  $(ROOT)/flow/lib/scan_swap.tcl $(ROOT)/flow/lib/macros_fixed.tcl \
+  $(ROOT)/flow/$(LEVEL)/config.mk $(ROOT)/flow/$(LEVEL)/floorplan.tcl $(ROOT)/flow/$(LEVEL)/pdn.tcl
+settings_floorplan = $(dont_use)
+inputs_globalplace = $(STAMPS)/floorplan.done $(ROOT)/flow/lib/global_connect.tcl
+settings_globalplace = $(NUM_CORES)
+inputs_place = $(STAMPS)/globalplace.done $(ROOT)/flow/lib/place_repair.tcl
+settings_place = $(NUM_CORES)
+
+# the top reads the lane's ports at synthesis, and its views when the floorplan
+# stage loads the netlist into a database
+ifeq ($(LEVEL),jtb_top)
+inputs_floorplan += $(LANE_VIEWS)/jtb_lane.lef $(LANE_VIEWS)/jtb_lane_slow.lib $(LANE_VIEWS)/jtb_lane_fast.lib
+endif
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@(cat $(inputs_$*); echo '$(settings_$*)') | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
+$(STAMPS)/globalplace.sum: $(STAMPS)/floorplan.done
+$(STAMPS)/place.sum: $(STAMPS)/globalplace.done
+
+# synthesis
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	@test -n "$(lane_rtl)" || (echo "no RTL under $(RTL_LANE_DIR)"; exit 1)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+# floorplan, macros, taps and grid
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(ORFS) do-1_synth
+	cp $(sdc) $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	cp $< $@
+
+# global placement
+$(STAMPS)/globalplace.done: $(STAMPS)/globalplace.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+# repair, detailed placement and setup repair
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+globalplace: $(STAMPS)/globalplace.done
+place: $(STAMPS)/place.done
+	$(MAKE) --no-print-directory report STAGE=3_place
+
+# figures of a stage's database, timed with the committed constraints
+STAGE ?= 3_place
+report:
+	@mkdir -p $(REPORTS)
+	cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/$(STAGE).odb JTB_SDC=$(sdc) \
+	  JTB_LEVEL=$(LEVEL) JTB_LANE_VIEWS=$(views_of_level) JTB_FIGURES=$(REPORTS)/$(STAGE).figures \
+	  JTB_DEF=$(RESULTS)/$(STAGE).def \
+	  $(OPENROAD) $(ROOT)/flow/lib/report.tcl 2>&1 | tee $(REPORTS)/$(STAGE).log
+	@cat $(REPORTS)/$(STAGE).figures
+
+image:
+	@mkdir -p $(ROOT)/runs/img
+	cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/$(STAGE).odb JTB_LANE_VIEWS=$(views_of_level) \
+	  JTB_IMAGE=$(ROOT)/runs/img/$(LEVEL)-$(VARIANT)-$(STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(ROOT)/flow/lib/image.tcl > $(REPORTS)/image.log 2>&1
+	@ls -l $(ROOT)/runs/img/$(LEVEL)-$(VARIANT)-$(STAGE).png
+
+# lane views for the top: an abstract LEF and one Liberty file per corner, each
+# corner in a session of its own
+views: $(STAMPS)/place.done
+	@test "$(LEVEL)" = jtb_lane || (echo "views are written for jtb_lane"; exit 1)
+	@mkdir -p $(LANE_VIEWS)
+	for corner in slow fast; do \
+	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/3_place.odb JTB_SDC=$(sdc) JTB_CORNER=$$corner \
+	    JTB_VIEWS_DIR=$(LANE_VIEWS) JTB_VIEWS=1 \
+	    $(OPENROAD) $(ROOT)/flow/lib/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	@ls -l $(LANE_VIEWS)
+
+# CI: the lane through global placement, then the constraint and floorplan checks
+ci-place:
+	$(MAKE) --no-print-directory LEVEL=jtb_lane globalplace
+	$(MAKE) --no-print-directory LEVEL=jtb_lane ci-checks STAGE=3_3_place_gp
+
+ci-checks:
+	@mkdir -p $(REPORTS)
+	cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/$(STAGE).odb JTB_SDC=$(sdc) \
+	  JTB_LANE_VIEWS=$(views_of_level) \
+	  $(OPENROAD) $(ROOT)/flow/lib/ci_checks.tcl > $(REPORTS)/ci_checks.log 2>&1; \
+	  status=$$?; cat $(REPORTS)/ci_checks.log | grep -E "^(check|CHECK)" ; \
+	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|no match)" $(REPORTS)/ci_checks.log; then \
+	    echo "ci-checks: a constraint matches nothing"; exit 1; fi; \
+	  exit $$status
+
+# floorplan and scan targets of a placed database
+check-floorplan:
+	python3 $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) --variant $(VARIANT) \
+	  --def $(RESULTS)/$(STAGE).def --config $(ROOT)/flow/$(LEVEL)/config.mk \
+	  $(if $(filter jtb_top,$(LEVEL)),--lef $(LANE_VIEWS)/jtb_lane.lef)
+
+# the check must fail on a lane whose floorplan breaks the targets
+check-floorplan-bad:
+	! python3 $(ROOT)/scripts/check_floorplan.py --level jtb_lane --variant base \
+	  --def $(ROOT)/tests/cases/floorplan/bad_lane.def --config $(ROOT)/flow/jtb_lane/config.mk
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,108 @@
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "SIGNOFF_MODE must be func or shift, not $mode"
+}
+
+# views of the placed lane leave the port drivers out, because write_timing_model
+# would add the driver's delay to every arc
+set views 0
+if {[info exists ::JTB_VIEWS]} {
+  set views $::JTB_VIEWS
+} elseif {[info exists ::env(JTB_VIEWS)]} {
+  set views $::env(JTB_VIEWS)
+}
+
+# clocks
+set clk_period [expr {$mode eq "func" ? 1000.0 : 10000.0}]
+set ring_period 10000.0
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# modes
+if {$mode eq "shift"} {
+  # scan shift runs with the scan enable and the test mode both high
+  set_case_analysis 1 [get_ports scan_en]
+  # test mode opens the clock gates and bypasses the reset synchronizers
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # the interface holds the scan enable low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+  # the interface holds the test mode low in functional operation
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# drivers and loads
+if {!$views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAM views are typical only, so their arcs carry twice the margin
+foreach macro {fakeram7_64x256 fakeram_256x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# port budgets
+source /opt/signoff/sdc.tcl
+
+set lane_ports {chunk_* summary_* record_* patch_* drain_* scan_*}
+set core_inputs [get_ports -filter "direction == input" [concat $lane_ports test_mode]]
+set core_outputs [get_ports -filter "direction == output" $lane_ports]
+set ring_inputs [get_ports ring_in_*]
+set ring_outputs [get_ports ring_out_*]
+
+# the top's own registers sit across a channel, so the lane keeps 40% of the period
+set core_budget [expr {0.6 * $clk_period}]
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max $core_budget $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $core_budget $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# resets
+# both resets assert asynchronously at their synchronizers and have no clock at the
+# pin, so the wire to the synchronizers is bounded instead of timed against a clock
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# the synchronizer absorbs any arrival, so there is no hold requirement
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# crossings
+# ring_clk and clk are asynchronous: every path between them enters a two-flop
+# synchronizer or a register that a synchronized handshake qualifies, so only the
+# wire is bounded, to one core cycle
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# same crossing, the other way
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# a synchronizer's first stage has no hold requirement against the other clock
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# same crossing, the other way
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

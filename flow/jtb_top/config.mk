@@ -1,0 +1,21 @@
+export DESIGN_NAME = jtb_top
+include $(JTB_ROOT)/flow/common.mk
+
+export SDC_FILE = $(JTB_ROOT)/constraints/jtb_top.sdc
+
+# the placed lane as a macro
+export ADDITIONAL_LEFS += $(JTB_LANE_VIEWS)/jtb_lane.lef
+export ADDITIONAL_LIBS += $(JTB_LANE_VIEWS)/jtb_lane_slow.lib
+
+# outline: four lanes and three channels between a west and an east column
+export JTB_WEST = 64.8
+export JTB_CHANNEL = 8.64
+export JTB_WIDTH = 368.928
+export JTB_HEIGHT = 496.8
+export DIE_AREA = 0 0 $(JTB_WIDTH) $(JTB_HEIGHT)
+export CORE_AREA = 2.16 2.16 366.768 494.64
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export PLACE_DENSITY = 0.60

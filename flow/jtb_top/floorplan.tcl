@@ -1,0 +1,63 @@
+source $::env(JTB_ROOT)/flow/lib/floorplan.tcl
+
+lassign [jtb_core] core_lx core_ly core_ux core_uy
+lassign [jtb_die] die_lx die_ly die_ux die_uy
+set lanes [lsort -dictionary -index 0 [lmap inst [jtb_instances_of jtb_lane] {list [$inst getName] $inst}]]
+set staging [jtb_instances_of fakeram7_64x256]
+set stack [jtb_instances_of fakeram_256x64]
+if {[llength $lanes] != 4 || [llength $staging] != 4 || [llength $stack] != 4} {
+  error "top floorplan expects 4 lanes, 4 staging and 4 stack SRAMs"
+}
+lassign [jtb_macro_size [lindex $lanes 0 1]] lane_w lane_h
+lassign [jtb_macro_size [lindex $staging 0]] staging_w staging_h
+lassign [jtb_macro_size [lindex $stack 0]] stack_w stack_h
+
+# lanes
+# stacked north to south in one orientation, u_lane0 north, so that each lane's
+# south pins face the next lane's north pins across a channel; 1.728 um in x and
+# 8.64 um in y keep every track of the lane on the top's tracks
+set channel $::env(JTB_CHANNEL)
+set lane_x [expr {1.728 * ceil(($core_lx + $::env(JTB_WEST)) / 1.728 - 1e-9)}]
+set total [expr {4 * $lane_h + 3 * $channel}]
+set lane_y [expr {8.64 * floor(($core_ly + $core_uy + $total) / 2.0 / 8.64) - $lane_h}]
+set rows {}
+foreach entry $lanes {
+  set inst [lindex $entry 1]
+  place_macro -macro_name [$inst getName] -location [list $lane_x $lane_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  puts "lane [$inst getName] at $lane_x $lane_y"
+  lappend rows $lane_y
+  set lane_y [expr {$lane_y - $lane_h - $channel}]
+}
+set lane_ux [expr {$lane_x + $lane_w}]
+
+# staging SRAMs
+# west column, one beside each lane, pins east towards the distributor and the
+# lane feeds; the AXI read registers keep the strip along the west edge
+set staging_x [expr {$core_lx + 12.96}]
+foreach inst $staging lane_y $rows {
+  jtb_place_macro $inst $staging_x [jtb_snap [expr {$lane_y + ($lane_h - $staging_h) / 2.0}]] MY
+}
+
+# global stack
+# east column, one beside each lane, pins west towards the merge unit; the tape
+# writer and the AXI write registers keep the strip along the east edge
+set stack_x [expr {$lane_ux + 17.28}]
+foreach inst $stack lane_y $rows {
+  jtb_place_macro $inst $stack_x [jtb_snap [expr {$lane_y + ($lane_h - $stack_h) / 2.0}]] R0
+}
+
+# pins
+# AXI read on the west edge and AXI write on the east edge, full height; ring,
+# scan, clocks and resets on the north edge over the west column
+set read [jtb_ports_in_order {rd_arvalid rd_arready rd_arlen* rd_araddr* rd_rvalid rd_rready rd_rlast rd_rresp* rd_rdata*}]
+jtb_place_column $read west [expr {$die_ly + 4.0}] [expr {$die_uy - 4.0}] {M4 M6}
+
+set write [jtb_ports_in_order {wr_awvalid wr_awready wr_awlen* wr_awaddr* wr_wvalid wr_wready wr_wlast wr_wstrb* wr_bvalid wr_bready wr_bresp* wr_wdata*}]
+jtb_place_column $write east [expr {$die_ly + 4.0}] [expr {$die_uy - 4.0}] {M4 M6}
+
+set x [jtb_place_row {clk ring_clk rst_n ring_rst_n scan_en test_mode} north [expr {$core_lx + 4.0}] 1.92 M5]
+set x [jtb_place_row [concat [jtb_ports ring_in_*] [jtb_ports ring_out_*]] north [expr {$x + 2.88}] 0.96 M5]
+jtb_place_row [concat [jtb_ports scan_in*] [jtb_ports scan_out*]] north [expr {$x + 2.88}] 0.96 M5
+
+jtb_check_pins

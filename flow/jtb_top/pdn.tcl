@@ -1,0 +1,31 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -power VDD -ground VSS
+
+# core grid
+# rails on M1 and M2 and straps on M5 for the top's own cells, joined to M8 and
+# M9 by stacked vias; M8 and M9 carry supply only and are fed at the bumps on M9.
+# M6 straps in the narrow strips between the lanes and the columns left channels
+# that pdngen could not repair (PDN-0179)
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# the kit's via arrays break the V6 to V8 spacing rules at the default cut pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# lanes
+# each lane's M6 supply pins meet the M9 straps in stacked vias
+define_pdn_grid -name lanes -macro -cells jtb_lane -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.114 0.114}
+
+# SRAMs
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x64} -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,2 @@
+# port buffers and repair cells join the supply nets
+global_connect

@@ -1,0 +1,70 @@
+source $::env(JTB_ROOT)/flow/lib/setup.tcl
+jtb_read_design $::env(JTB_ODB)
+read_sdc $::env(JTB_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc area_of {box} {
+  global dbu
+  return [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+
+# cells and area
+set cells 0
+set taps 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    incr macros
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+  } else {
+    incr cells
+  }
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [area_of [$block getCoreArea]]
+set die_area [area_of [$block getDieArea]]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+# timing at the slow corner
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 2 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_setup -verbose
+
+set figures [open $::env(JTB_FIGURES) w]
+foreach {key value} [list \
+  cells $cells taps $taps macros $macros \
+  cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
+  core_area_um2 [format %.1f $core_area] die_area_um2 [format %.1f $die_area] \
+  utilization_pct [format %.2f $utilization] \
+  slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells + $taps)}]] \
+  wns_ps [format %.1f [sta::time_sta_ui $wns]] tns_ps [format %.1f [sta::time_sta_ui $tns]] \
+  hold_ps [format %.1f [sta::time_sta_ui $hold]]] {
+  puts $figures "$key $value"
+}
+close $figures
+
+if {[info exists ::env(JTB_DEF)]} {
+  write_def $::env(JTB_DEF)
+}

@@ -1,0 +1,15 @@
+# one corner per session: with several loaded, every view gets the slow clock-to-output
+source $::env(JTB_ROOT)/flow/lib/setup.tcl
+read_db $::env(JTB_ODB)
+read_sdc $::env(JTB_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# the model must not carry the clock source latency
+set_clock_latency -source 0 [all_clocks]
+
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(JTB_VIEWS_DIR)/${name}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(JTB_VIEWS_DIR)/$name.lef
+}

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Hold a placed lane or top, and the flow's settings, to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import glob
+import re
+import sys
+
+PLATFORM = "/opt/orfs/flow/platforms/asap7"
+
+# utilization in percent, standard cells and taps over the core less the macros
+UTILIZATION = {
+    ("jtb_lane", "base"): (48.0, 56.0),
+    ("jtb_lane", "final"): (52.0, 56.0),
+}
+
+MAX_LAYER = {"jtb_lane": "M6", "jtb_top": "M7"}
+SUPPLY_LAYER = {"jtb_lane": "M6"}
+SCAN_CHAINS = 8
+CHANNEL = 4.0
+ROW_HEIGHT = 0.27
+HALO = 2.0
+
+PIN_SIDES = {
+    "jtb_lane": [
+        ("west", ["chunk_*"]),
+        ("east", ["summary_*", "record_*", "patch_*", "drain_*"]),
+        ("north", ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode",
+                   "scan_in*", "ring_in_*"]),
+        ("south", ["scan_out*", "ring_out_*"]),
+    ],
+    "jtb_top": [
+        ("west", ["rd_*"]),
+        ("east", ["wr_*"]),
+        ("north", ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode",
+                   "scan_*", "ring_*"]),
+    ],
+}
+
+# pin edge of a macro whose pins are all on its west edge, by DEF orientation
+PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def read_config(path):
+    settings = {}
+    pattern = re.compile(r"^\s*export\s+(\w+)\s*\+?=\s*(.*?)\s*$")
+    with open(path) as config:
+        for line in config:
+            match = pattern.match(line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as lef:
+            macro = None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text):
+    return [statement.strip() for statement in text.split(";") if statement.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"components": [], "pins": [], "rows": [], "scan_chains": None}
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    scale = float(units.group(1)) if units else 1000.0
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+    for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+        width = count_x * step_x if count_x > 1 else step_x
+        design["rows"].append((x / scale, y / scale, (x + width) / scale, y / scale + ROW_HEIGHT * count_y))
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if section:
+        for statement in statements(section.group(1)):
+            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            location = None
+            if place:
+                location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+            design["components"].append((name.replace("\\", ""), master, location))
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    if section:
+        for statement in statements(section.group(1)):
+            match = re.match(r"-\s+(\S+)", statement)
+            if not match:
+                continue
+            name = match.group(1).replace("\\", "")
+            layers = re.findall(r"\+\s+LAYER\s+(\S+)", statement)
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            use = re.search(r"\+\s+USE\s+(\S+)", statement)
+            location = (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None
+            design["pins"].append((name, layers, location, use.group(1) if use else "SIGNAL"))
+    chains = re.search(r"^SCANCHAINS\s+(\d+)\s*;", text, re.M)
+    if chains:
+        design["scan_chains"] = int(chains.group(1))
+    return design
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def side_of(location, die):
+    x, y = location
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failures += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(MAX_LAYER))
+    parser.add_argument("--variant", required=True, choices=["base", "final"])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the lane's abstract")
+    arguments = parser.parse_args()
+
+    report = Report()
+    config = read_config(arguments.config)
+    design = read_def(arguments.def_path)
+    lefs = glob.glob(f"{PLATFORM}/lef/asap7sc7p5t_28_*_1x_220121a.lef")
+    lefs += [f"{PLATFORM}/lef/fakeram7_64x256.lef", f"{PLATFORM}/lef/fakeram_256x64.lef"]
+    sizes = read_lef_sizes(lefs + arguments.lef)
+
+    die = design["die"]
+    core = tuple(float(value) for value in config["CORE_AREA"].split())
+    outline = tuple(float(value) for value in config["DIE_AREA"].replace("$(JTB_WIDTH)", config.get("JTB_WIDTH", "0")).replace("$(JTB_HEIGHT)", config.get("JTB_HEIGHT", "0")).split())
+    report.item("outline", all(abs(a - b) < 0.001 for a, b in zip(die, outline)),
+                f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, configured {outline[2]:.3f} x {outline[3]:.3f} um")
+
+    # utilization
+    cell_area = 0.0
+    macros = []
+    unknown = set()
+    for name, master, location in design["components"]:
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        if master.startswith(("fakeram", "jtb_")):
+            if location:
+                x, y, orient = location
+                macros.append((name, master, (x, y, x + width, y + height), orient))
+            continue
+        cell_area += width * height
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box, _ in macros)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * cell_area / (core_area - macro_area)
+    low, high = UTILIZATION.get((arguments.level, arguments.variant), (0.0, 100.0))
+    report.item("utilization", low <= utilization <= high and not unknown,
+                f"{utilization:.1f}% of {core_area - macro_area:.0f} um2 (target {low:.0f} to {high:.0f}%)"
+                + (f", unknown masters {sorted(unknown)[:3]}" if unknown else ""))
+
+    # macros: orientation, and the pin edge facing a channel inside the core
+    bad = []
+    for name, master, box, orient in macros:
+        if not master.startswith("fakeram"):
+            if orient != "N":
+                bad.append(f"{name} is {orient}")
+            continue
+        edge = PIN_EDGE.get(orient)
+        if edge is None:
+            bad.append(f"{name} turned {orient}")
+            continue
+        if edge == "west":
+            front = (box[0] - CHANNEL, box[1], box[0], box[3])
+        else:
+            front = (box[2], box[1], box[2] + CHANNEL, box[3])
+        if front[0] < core[0] - 0.001 or front[2] > core[2] + 0.001:
+            bad.append(f"{name} faces the core boundary")
+        for other, _, other_box, _ in macros:
+            if other != name and overlaps(front, other_box):
+                bad.append(f"{name} faces {other}")
+    report.item("macro_pin_edges", not bad and macros,
+                f"{len(macros)} macros" + (", " + "; ".join(bad[:6]) if bad else ", every pin edge faces a channel"))
+
+    # keep-outs: no cell row within the halo of a macro
+    crowded = set()
+    for name, master, box, orient in macros:
+        grown = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
+        for row in design["rows"]:
+            if overlaps(row, grown):
+                crowded.add(name)
+    report.item("keep_outs", not crowded and design["rows"],
+                f"{len(design['rows'])} rows, halo {HALO} um" + (f", rows inside the halo of {sorted(crowded)[:4]}" if crowded else ""))
+
+    # pin sides
+    misplaced = []
+    signal_pins = [pin for pin in design["pins"] if pin[3] not in ("POWER", "GROUND")]
+    for name, layers, location, use in signal_pins:
+        wanted = None
+        for side, patterns in PIN_SIDES[arguments.level]:
+            if any(fnmatch.fnmatchcase(name.split("[")[0], pattern) or fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                wanted = side
+                break
+        if location is None:
+            misplaced.append(f"{name} unplaced")
+        elif wanted is None:
+            misplaced.append(f"{name} has no side")
+        elif side_of(location, die) != wanted:
+            misplaced.append(f"{name} on {side_of(location, die)}, not {wanted}")
+    report.item("pin_sides", not misplaced, f"{len(signal_pins)} pins" + (", " + "; ".join(misplaced[:6]) if misplaced else ""))
+
+    # routing layers
+    top_layer = MAX_LAYER[arguments.level]
+    limit = LAYER_ORDER.index(top_layer)
+    configured = config.get("MAX_ROUTING_LAYER", "")
+    high_pins = [name for name, layers, _, _ in signal_pins if any(LAYER_ORDER.index(layer) > limit for layer in layers if layer in LAYER_ORDER)]
+    ok = configured in LAYER_ORDER and LAYER_ORDER.index(configured) <= limit and not high_pins
+    detail = f"MAX_ROUTING_LAYER {configured or 'unset'}, limit {top_layer}"
+    if high_pins:
+        detail += f", pins above it: {high_pins[:4]}"
+    supply_layer = SUPPLY_LAYER.get(arguments.level)
+    if supply_layer:
+        supply = [(name, layers) for name, layers, _, use in design["pins"] if use in ("POWER", "GROUND")]
+        wrong = [name for name, layers in supply if supply_layer not in layers]
+        ok = ok and supply and not wrong
+        detail += f", supply pins on {supply_layer}: {len(supply) - len(wrong)} of {len(supply)}"
+    report.item("routing_layers", ok, detail)
+
+    # scan chains
+    if design["scan_chains"] is None:
+        report.item("scan_chains", False, "not run: the database declares no scan chains")
+    else:
+        report.item("scan_chains", design["scan_chains"] == SCAN_CHAINS,
+                    f"{design['scan_chains']} chains declared, {SCAN_CHAINS} wanted")
+
+    print(f"{report.failures} items failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,40 @@
+include = "signoff/jtb_top.limits.toml"
+name = "jtb_top-$variant"
+design = "designs/jtb_top_$variant.json"
+patience = 4
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/jtb_top-$variant/synth.v"
+odb = "build/jtb_top-$variant/final.odb"
+gds = "build/jtb_top-$variant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jtb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jtb_top.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the RTL's scan outputs are tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "resets are asserted asynchronously and released through two-flop synchronizers"
