@@ -95,6 +95,7 @@ $(STAMPS)/place.sum: $(STAMPS)/globalplace.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	@test -n "$(lane_rtl)" || (echo "no RTL under $(RTL_LANE_DIR)"; exit 1)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $< $@
 
 # floorplan, macros, taps and grid
@@ -112,6 +113,7 @@ $(STAMPS)/globalplace.done: $(STAMPS)/globalplace.sum
 # repair, detailed placement and setup repair
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	cp $< $@
 
 synth: $(STAMPS)/synth.done
@@ -135,6 +137,7 @@ image:
 	cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/$(STAGE).odb JTB_LANE_VIEWS=$(views_of_level) \
 	  JTB_IMAGE=$(ROOT)/runs/img/$(LEVEL)-$(VARIANT)-$(STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(ROOT)/flow/lib/image.tcl > $(REPORTS)/image.log 2>&1
+	convert $(ROOT)/runs/img/$(LEVEL)-$(VARIANT)-$(STAGE).png -resize 50% -colors 64 $(ROOT)/runs/img/$(LEVEL)-$(VARIANT)-$(STAGE).png
 	@ls -l $(ROOT)/runs/img/$(LEVEL)-$(VARIANT)-$(STAGE).png
 
 # lane views for the top: an abstract LEF and one Liberty file per corner, each

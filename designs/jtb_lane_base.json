@@ -76,7 +76,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
+    "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload",
       "+test=patchrace",

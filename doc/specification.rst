@@ -8,7 +8,7 @@ for 1.0 GHz at SS, 0.63 V, 100 C. The accelerator carries eight of these blocks,
 host queue group.
 
 The block has two levels. The lane partition `jtb_lane` is hardened once and placed four
-times as `u_lane0` to `u_lane3`, from north to south. The top `jtb_top` holds the AXI
+times as `g_lane[0].u_lane` to `g_lane[3].u_lane`, from north to south. The top `jtb_top` holds the AXI
 managers, the distributor, the merge unit, the tape writer and the ring. Two revisions share
 one lane outline, one top outline and one pin list. The base revision writes an element
 count of zero. The final revision counts the elements of every container and can disable

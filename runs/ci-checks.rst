@@ -38,7 +38,7 @@ The floorplan check is shown failing by ``make check-floorplan-bad`` on
 ``tests/cases/floorplan/bad_lane.def``::
 
   FAIL outline: die 200.016 x 99.900 um, configured 220.590 x 103.680 um
-  FAIL utilization: 0.0% of 13860 um2 (target 48 to 56%)
+  FAIL utilization: 0.0% of 18376 um2 (target 48 to 56%)
   FAIL macro_pin_edges: 2 macros, g_bank[0].u_sram.u_macro faces the core boundary
   FAIL keep_outs: 2 rows, halo 2.0 um, rows inside the halo of [...]
   FAIL pin_sides: 2 pins, chunk_valid on east, not west

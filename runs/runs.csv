@@ -1,1 +1,7 @@
 run,level,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+lane-r1,jtb_lane,base,3_place,-2.4,-3.8,11.4,n/a,not routed,6874.1,48095
+lane-r1,jtb_lane,final,3_place,-2.0,-3.2,11.3,n/a,not routed,7483.6,52923
+lane-r2,jtb_lane,base,3_place,3.8,0.0,11.3,0.099,not routed,6873.5,48074
+lane-r2,jtb_lane,final,3_place,0.1,0.0,11.3,0.099,not routed,7471.8,52912
+top-r2,jtb_top,base,3_place,-1191.6,-7103247.3,11.5,0.220,not routed,26155.4,177921
+top-r1,jtb_top,base,2_4_floorplan_pdn (failed PDN-0179),,,,,,,157217

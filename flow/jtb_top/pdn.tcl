@@ -6,10 +6,11 @@ set_voltage_domain -power VDD -ground VSS
 
 # core grid
 # rails on M1 and M2 and straps on M5 for the top's own cells, joined to M8 and
-# M9 by stacked vias; M8 and M9 carry supply only and are fed at the bumps on M9.
+# M9 by stacked vias; M8 and M9 carry supply only, and the M9 straps are the
+# supply pins that the bumps feed.
 # M6 straps in the narrow strips between the lanes and the columns left channels
 # that pdngen could not repair (PDN-0179)
-define_pdn_grid -name core
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
