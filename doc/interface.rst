@@ -259,7 +259,8 @@ Address Name          Access Function                                           
                              a chunk
 0x01    LANE_CHUNKS   RO     chunks finished since the core reset                     0
 0x02    LANE_ENTRIES  RO     entries written since the core reset                     0
-0x03    LANE_STALLS   RO     cycles with `chunk_ready` low since the core reset       0
+0x03    LANE_STALLS   RO     cycles with `chunk_ready` low during a chunk since the   0
+                             core reset
 ======= ============= ====== ======================================================== =======
 
 The lane's values are copied into the ring domain continuously by a four-phase handshake, so a

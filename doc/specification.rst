@@ -293,6 +293,11 @@ written every entry of the half's chunk and its own deferred patches, as a read-
 A drain read of a half is served only after the half's end marker has arrived on the patch
 port and every patch to that half has been applied.
 
+A chunk may start while its half still holds the chunk four earlier that waits for its
+drain. Its rows then wait in the line window, and its last group waits until the drain read
+marked `drain_last` frees the half. Patches and end markers for a half whose end marker has
+already arrived wait at the head of the patch queue until that drain read.
+
 Merge
 -----
 

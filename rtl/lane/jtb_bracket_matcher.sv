@@ -245,6 +245,7 @@ module jtb_bracket_matcher
   logic        chunk_mismatch;
   logic        write_half;
   logic [1:0]  half_busy;
+  logic [1:0]  half_queued;
 
   logic [9:0]  index_start;
   logic [9:0]  base_start;
@@ -305,7 +306,7 @@ module jtb_bracket_matcher
                 && bank_ready
                 && close_room
                 && stack_ready
-                && (!group_first || !half_busy[write_half])
+                && (!group_first || !half_queued[write_half])
                 && (!group_last || stack_end_ready);
   assign stack_go = advance;
 
@@ -348,16 +349,26 @@ module jtb_bracket_matcher
   logic [jtb_pkg::SLOTS-1:0]            slot_curly;
   logic                        group_mismatch;
   logic [2:0]                  leftover_total;
+  logic [jtb_pkg::SLOTS-1:0][8:0]       popped_index;
+  logic [jtb_pkg::SLOTS-1:0]            popped_curly;
+
+  for (genvar j = 0; j < jtb_pkg::SLOTS; j++) begin : g_slot
+    logic [2:0] level;
+
+    assign level = group_stack_depth[j] - 3'd1;
+    assign slot_index[j] = index_start[8:0] + 9'(j);
+    assign slot_curly[j] = group_char[j][5];
+    assign popped_record[j] = stack_top_record[level];
+    assign popped_index[j] = popped_record[j][8:0];
+    assign popped_curly[j] = popped_record[j][9];
+    assign popped_count[j] = popped_record[j][19:10] + 10'(group_outer_items[level]);
+  end
 
   always_comb begin
     for (int j = 0; j < jtb_pkg::SLOTS; j++) begin
-      slot_index[j] = index_start[8:0] + 9'(j);
-      slot_curly[j] = group_char[j][5];
       popped[j] = group_reach[j] && size_at_least[group_stack_depth[j]];
       leftover[j] = group_reach[j] && !size_at_least[group_stack_depth[j]];
       base_item[j] = group_item_outer[j] && !size_at_least[group_item_depth[j]];
-      popped_record[j] = stack_top_record[group_stack_depth[j] - 3'd1];
-      popped_count[j] = popped_record[j][19:10] + 10'(group_outer_items[group_stack_depth[j] - 3'd1]);
     end
 
     // counts at the chunk's own levels restart at every leftover close
@@ -425,8 +436,8 @@ module jtb_bracket_matcher
         end
       end
       if (popped[j]) begin
-        value_low[j] = popped_record[j][8:0];
-        if (popped_record[j][9] != slot_curly[j]) begin
+        value_low[j] = popped_index[j];
+        if (popped_curly[j] != slot_curly[j]) begin
           group_mismatch = 1'b1;
         end
       end
@@ -444,9 +455,7 @@ module jtb_bracket_matcher
     for (int r = 0; r < jtb_pkg::SLOTS; r++) begin
       logic [1:0] i;
       i = group_push_slot[r];
-      stack_push_record[r][8:0] = slot_index[i];
-      stack_push_record[r][9] = slot_curly[i];
-      stack_push_record[r][19:10] = counts_enable ? 10'(group_open_inner[i]) : '0;
+      stack_push_record[r] = {counts_enable ? 10'(group_open_inner[i]) : 10'd0, slot_curly[i], slot_index[i]};
     end
   end
 
@@ -460,6 +469,7 @@ module jtb_bracket_matcher
       chunk_mismatch <= 1'b0;
       write_half <= 1'b0;
       half_busy <= '0;
+      half_queued <= '0;
     end else begin
       if (advance) begin
         entry_index <= index_start + 10'(group_count);
@@ -471,11 +481,19 @@ module jtb_bracket_matcher
           write_half <= !write_half;
         end
       end
+      // a chunk may start into a half that is still draining, and waits in the bank
       for (int h = 0; h < 2; h++) begin
         if (advance && group_first && write_half == 1'(h)) begin
           half_busy[h] <= 1'b1;
+          if (half_busy[h] && !half_release[h]) begin
+            half_queued[h] <= 1'b1;
+          end
         end else if (half_release[h]) begin
-          half_busy[h] <= 1'b0;
+          if (half_queued[h]) begin
+            half_queued[h] <= 1'b0;
+          end else begin
+            half_busy[h] <= 1'b0;
+          end
         end
       end
     end
@@ -496,11 +514,11 @@ module jtb_bracket_matcher
     bank_low = value_low;
     pair_valid = popped;
     for (int j = 0; j < jtb_pkg::SLOTS; j++) begin
-      pair_open[j] = popped_record[j][8:0];
+      pair_open[j] = popped_index[j];
       pair_close[j] = slot_index[j];
       pair_count[j] = '0;
       if (counts_enable) begin
-        pair_count[j] = popped_record[j][9] ? popped_count[j] >> 1 : popped_count[j];
+        pair_count[j] = popped_curly[j] ? popped_count[j] >> 1 : popped_count[j];
       end
     end
   end
@@ -523,9 +541,7 @@ module jtb_bracket_matcher
     if (advance) begin
       close_leftover <= leftover;
       for (int j = 0; j < jtb_pkg::SLOTS; j++) begin
-        close_record[j][8:0] <= slot_index[j];
-        close_record[j][9] <= slot_curly[j];
-        close_record[j][19:10] <= counts_enable ? leftover_count[j] : '0;
+        close_record[j] <= {counts_enable ? leftover_count[j] : 10'd0, slot_curly[j], slot_index[j]};
       end
     end
   end

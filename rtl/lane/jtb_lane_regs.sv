@@ -38,7 +38,7 @@ module jtb_lane_regs (
       status <= {bank_half_busy, chunk_busy};
       chunks <= chunks + {31'd0, summary_pulse};
       entries <= entries + {29'd0, entries_accepted};
-      stalls <= stalls + {31'd0, input_stalled};
+      stalls <= stalls + {31'd0, input_stalled && chunk_busy};
     end
   end
 

@@ -90,16 +90,16 @@ module jtb_local_stack
   logic [1:0]  spill_count;
   logic [1:0]  fill_count;
 
+  // Spill one word at a time while a finished chunk waits to stream, so the stream keeps one
+  // SRAM. The bank half of that chunk is freed only once its records have left the lane.
   always_comb begin
     flush = old_words != '0 && inflight == '0;
     spill_count = '0;
     fill_count = '0;
     if (flush) begin
       spill_count = old_words >= 4'd2 ? 2'd2 : 2'd1;
-    end else if (inflight == '0 && valid_records >= 5'(SPILL_TWO)) begin
-      spill_count = 2'd2;
     end else if (inflight == '0 && valid_records >= 5'(SPILL_ONE)) begin
-      spill_count = 2'd1;
+      spill_count = (valid_records >= 5'(SPILL_TWO) && !open_tail_valid) ? 2'd2 : 2'd1;
     end else if (old_words == '0 && spilled != '0 && resident < 5'(FILL_ONE)) begin
       fill_count = (spilled >= 8'd2 && resident < 5'(FILL_TWO)) ? 2'd2 : 2'd1;
     end
@@ -108,40 +108,53 @@ module jtb_local_stack
   // record store requests
   logic [1:0][7:0] operation_word;
   logic [1:0]      operation_valid;
-  logic            parity;
+  logic [1:0]      operation_parity;
+  logic [1:0][6:0] operation_address;
 
   always_comb begin
     operation_word[0] = spill_count != '0 ? low_word : low_word - 8'd1;
     operation_word[1] = spill_count != '0 ? low_word + 8'd1 : low_word - 8'd2;
     operation_valid[0] = spill_count != '0 || fill_count != '0;
     operation_valid[1] = spill_count == 2'd2 || fill_count == 2'd2;
-    stack_request = '0;
-    stack_request_write = '0;
-    stack_request_address = '0;
-    for (int k = 0; k < 2; k++) begin
-      parity = operation_word[k][0];
-      if (operation_valid[k]) begin
-        stack_request[parity] = 1'b1;
-        stack_request_write[parity] = spill_count != '0;
-        stack_request_address[parity] = operation_word[k][7:1];
+    operation_parity[0] = operation_word[0][0];
+    operation_parity[1] = operation_word[1][0];
+    operation_address[0] = operation_word[0][7:1];
+    operation_address[1] = operation_word[1][7:1];
+  end
+
+  // the two words of a cycle are consecutive, so they always have opposite parity
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      stack_request[p] = 1'b0;
+      stack_request_address[p] = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (operation_valid[k] && operation_parity[k] == 1'(p)) begin
+          stack_request[p] = 1'b1;
+          stack_request_address[p] = operation_address[k];
+        end
       end
+      stack_request_write[p] = stack_request[p] && spill_count != '0;
     end
   end
 
   // spill data: SRAM p takes a register word of parity p
-  logic [1:0][3:0] spill_select;
+  logic [7:0]                  spill_select;
+  logic [1:0][2:0]             operation_slot;
+  logic [TOP_RECORDS*20-1:0]   records_flat;
+
+  assign records_flat = records;
+  assign operation_slot[0] = operation_word[0][2:0];
+  assign operation_slot[1] = operation_word[1][2:0];
 
   always_comb begin
-    spill_select = '0;
-    stack_request_data = '0;
-    for (int k = 0; k < 2; k++) begin
-      spill_select[operation_word[k][0]][operation_word[k][2:1]] = operation_valid[k];
+    for (int w = 0; w < 8; w++) begin
+      spill_select[w] = (operation_valid[0] && operation_slot[0] == 3'(w))
+                     || (operation_valid[1] && operation_slot[1] == 3'(w));
     end
-    for (int p = 0; p < 2; p++) begin
-      for (int w = 0; w < 4; w++) begin
-        if (spill_select[p][w]) begin
-          stack_request_data[p] = stack_request_data[p] | records[6*w + 3*p +: 3];
-        end
+    stack_request_data = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (spill_select[w]) begin
+        stack_request_data[w % 2] = stack_request_data[w % 2] | records_flat[60*w +: 60];
       end
     end
   end
@@ -153,7 +166,6 @@ module jtb_local_stack
 
   logic [TOP_RECORDS-1:0]                    top_onehot;
   logic [TOP_RECORDS-1:0]                    push_base_onehot;
-  logic [jtb_pkg::SLOTS-1:0][TOP_RECORDS-1:0] read_onehot;
 
   assign top_onehot = TOP_RECORDS'(1) << top_register;
 
@@ -169,10 +181,11 @@ module jtb_local_stack
   // top entries, depth 1 first
   always_comb begin
     for (int q = 0; q < jtb_pkg::SLOTS; q++) begin
-      read_onehot[q] = rotate_down(top_onehot, q + 1);
+      logic [TOP_RECORDS-1:0] read_onehot;
+      read_onehot = rotate_down(top_onehot, q + 1);
       stack_top_record[q] = '0;
       for (int e = 0; e < TOP_RECORDS; e++) begin
-        if (read_onehot[q][e]) begin
+        if (read_onehot[e]) begin
           stack_top_record[q] = stack_top_record[q] | records[e];
         end
       end
@@ -257,12 +270,7 @@ module jtb_local_stack
       resident <= resident - 5'(3 * spill_count) + 5'(3 * fill_count)
                 + (stack_go ? 5'(offset) + 5'(pad) : 5'd0);
 
-      landing <= '0;
-      for (int k = 0; k < 2; k++) begin
-        if (operation_valid[k] && fill_count != '0) begin
-          landing[operation_word[k][0]] <= 1'b1;
-        end
-      end
+      landing <= stack_request & {2{fill_count != '0}};
 
       if (flush) begin
         old_words <= old_words - 4'(spill_count);
@@ -299,10 +307,11 @@ module jtb_local_stack
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (operation_valid[k] && fill_count != '0) begin
-        landing_word[operation_word[k][0]] <= operation_word[k][2:0];
-      end
+    if (stack_request[0] && fill_count != '0) begin
+      landing_word[0] <= operation_parity[0] ? operation_slot[1] : operation_slot[0];
+    end
+    if (stack_request[1] && fill_count != '0) begin
+      landing_word[1] <= operation_parity[0] ? operation_slot[0] : operation_slot[1];
     end
     if (stack_go && stack_chunk_end) begin
       done_closes <= stack_end_closes;
@@ -323,6 +332,7 @@ module jtb_local_stack
   logic [TOP_RECORDS-1:0][19:0]  push_value;
   logic [TOP_RECORDS-1:0]        increment_hit;
   logic [9:0]                    increment_count;
+  logic [jtb_pkg::SLOTS*20-1:0]  top_flat;
   logic [7:0]                    land;
 
   always_comb begin
@@ -339,19 +349,24 @@ module jtb_local_stack
       end
     end
     increment_hit = rotate_down(push_base_onehot, 1) & {TOP_RECORDS{stack_go && stack_top_increment != '0}};
-    increment_count = stack_top_record[stack_pops[1:0]][19:10] + 10'(stack_top_increment);
+    top_flat = stack_top_record;
+    increment_count = top_flat[20*stack_pops[1:0] + 10 +: 10] + 10'(stack_top_increment);
     for (int w = 0; w < 8; w++) begin
       land[w] = landing[w % 2] && landing_word[w % 2] == 3'(w);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < TOP_RECORDS; e++) begin
+  for (genvar e = 0; e < TOP_RECORDS; e++) begin : g_record
+    logic [19:0] landed;
+
+    assign landed = stack_read_data[(e / 3) % 2][20*(e % 3) +: 20];
+
+    always_ff @(posedge clk) begin
       if (push_hit[e]) begin
         records[e] <= push_value[e];
       end else if (land[e / 3]) begin
-        records[e][9:0] <= stack_read_data[(e / 3) % 2][20*(e % 3) +: 10];
-        records[e][19:10] <= jtb_pkg::COUNTS ? stack_read_data[(e / 3) % 2][20*(e % 3) + 10 +: 10] : '0;
+        records[e][9:0] <= landed[9:0];
+        records[e][19:10] <= jtb_pkg::COUNTS ? landed[19:10] : '0;
       end else if (increment_hit[e]) begin
         records[e][19:10] <= increment_count;
       end

@@ -221,31 +221,15 @@ module jtb_record_store
   logic [1:0][63:0] sram_write_data;
   logic [1:0][63:0] sram_read_data;
 
-  // close writes take what the stack leaves, head word first
+  // stream reads take what the stack leaves, then close writes, head word first
+  // The stream goes ahead of close writes because the bank half of its chunk is freed only after
+  // the records have left, while a close word waits harmlessly in the queue.
   logic       head_parity;
   logic [1:0] close_write_parity_free;
 
   always_comb begin
-    head_parity = close_write_word[0];
-    close_writes = '0;
-    if (close_queued != '0 && !stack_request[head_parity]) begin
-      close_writes = 2'd1;
-      if (close_queued >= 4'd2 && !stack_request[!head_parity]) begin
-        close_writes = 2'd2;
-      end
-    end
-    close_write_parity_free = ~stack_request;
-    if (close_writes != '0) begin
-      close_write_parity_free[head_parity] = 1'b0;
-    end
-    if (close_writes == 2'd2) begin
-      close_write_parity_free[!head_parity] = 1'b0;
-    end
-  end
-
-  always_comb begin
     stream_parity = stream_state == STREAM_OPENS ? open_read_word[0] : close_read_word[0];
-    sram_free_for_stream = close_write_parity_free[stream_parity];
+    sram_free_for_stream = !stack_request[stream_parity];
     stream_count = stream_remaining > 10'd3 ? 2'd3 : 2'(stream_remaining);
     stream_issue = 1'b0;
     if (ready_delayed) begin
@@ -255,6 +239,21 @@ module jtb_record_store
         STREAM_END: stream_issue = 1'b1;
         default: stream_issue = 1'b0;
       endcase
+    end
+  end
+
+  always_comb begin
+    head_parity = close_write_word[0];
+    close_write_parity_free = ~stack_request;
+    if (stream_issue && stream_state != STREAM_END) begin
+      close_write_parity_free[stream_parity] = 1'b0;
+    end
+    close_writes = '0;
+    if (close_queued != '0 && close_write_parity_free[head_parity]) begin
+      close_writes = 2'd1;
+      if (close_queued >= 4'd2 && close_write_parity_free[!head_parity]) begin
+        close_writes = 2'd2;
+      end
     end
   end
 
@@ -389,11 +388,8 @@ module jtb_record_store
     );
   end
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      stack_read_data[p] = sram_read_data[p][59:0];
-    end
-  end
+  assign stack_read_data[0] = sram_read_data[0][59:0];
+  assign stack_read_data[1] = sram_read_data[1][59:0];
 
   // stream read in flight, then the port register
   logic       read_valid;
@@ -427,7 +423,7 @@ module jtb_record_store
   logic [59:0] read_word;
 
   always_comb begin
-    read_word = sram_read_data[read_parity][59:0];
+    read_word = read_parity ? sram_read_data[1][59:0] : sram_read_data[0][59:0];
     for (int slot = 0; slot < 3; slot++) begin
       if (2'(slot) >= read_count) begin
         read_word[20*slot +: 20] = '0;

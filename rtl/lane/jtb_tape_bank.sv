@@ -164,6 +164,33 @@ module jtb_tape_bank (
   logic [1:0]             tail_slot;
   logic [1:0][1:0]        write_slot;
 
+  // A chunk may start into a half that still holds an older chunk waiting for its drain. Its rows
+  // wait in the ring until the drain's last read frees the half, so the input runs on meanwhile.
+  logic [1:0]             half_occupied;
+  logic [1:0]             half_next;
+  logic [RING-1:0]        slot_waiting;
+  logic                   group_waiting;
+
+  assign group_waiting = half_next[current.half] || (current.first && current_new && half_occupied[current.half]);
+
+  logic [2*RING-1:0]        pending_flat;
+  logic [SLOTS*9-1:0]       open_flat;
+  logic [SLOTS*9-1:0]       close_flat;
+  logic [SLOTS*10-1:0]      count_flat;
+  logic [SLOTS-1:0]         pair_flat;
+  logic [SLOTS*8-1:0]       char_flat;
+  logic [SLOTS*10-1:0]      high_flat;
+  logic [SLOTS*9-1:0]       low_flat;
+
+  assign pending_flat = slot_pending;
+  assign open_flat = current.open_index;
+  assign close_flat = current.close_index;
+  assign count_flat = current.count_value;
+  assign pair_flat = current.pair;
+  assign char_flat = current.char_value;
+  assign high_flat = current.high;
+  assign low_flat = current.low;
+
   // row writes, one side at a time
   logic [1:0]       row_write;
   logic [1:0]       row_write_half;
@@ -175,14 +202,15 @@ module jtb_tape_bank (
       logic [1:0] slot;
       full_pending[x] = '0;
       for (int s = 0; s < RING; s++) begin
-        if (slot_valid[s] && slot_full[s] && slot_pending[s][x]) begin
+        if (slot_valid[s] && slot_full[s] && pending_flat[2*s + x]) begin
           full_pending[x] = full_pending[x] + 3'd1;
         end
       end
       slot = write_slot[x];
       row_write_half[x] = slot_half[slot];
-      row_write[x] = slot_valid[slot] && slot_full[slot] && slot_pending[slot][x]
+      row_write[x] = slot_valid[slot] && slot_full[slot] && pending_flat[2*slot + x]
                   && (slot_final[slot] || full_pending[x] >= 3'd2)
+                  && !slot_waiting[slot]
                   && !phase_two[{slot_half[slot], 1'(x)}];
     end
   end
@@ -210,7 +238,9 @@ module jtb_tape_bank (
         slots_free = slots_free + 3'd1;
       end
     end
-    place = current_valid && current_new && slots_free >= slots_needed;
+    // the tail slot may hold the oldest full row when rows wait for a busy half
+    place = current_valid && current_new && slots_free >= slots_needed && !(current.last && group_waiting)
+         && !(current.count != '0 && slot_valid[tail_slot] && slot_full[tail_slot]);
   end
 
   // pairs: patched in the ring, or deferred to a read-modify-write
@@ -223,14 +253,14 @@ module jtb_tape_bank (
       logic [5:0] distance;
       logic       side;
       logic [1:0] slot;
-      distance = current.index[8:3] - current.open_index[j][8:3];
-      side = current.open_index[j][2];
+      distance = current.index[8:3] - open_flat[9*j + 3 +: 6];
+      side = open_flat[9*j + 2];
       slot = tail_slot - distance[1:0];
       pair_slot[j] = slot;
       in_ring[j] = distance <= 6'd3
                 && slot_valid[slot]
-                && slot_pending[slot][side]
-                && slot_row[slot] == current.open_index[j][8:3]
+                && pending_flat[2*slot + side]
+                && slot_row[slot] == open_flat[9*j + 3 +: 6]
                 && slot_half[slot] == current.half
                 && !(row_write[side] && write_slot[side] == slot);
     end
@@ -246,34 +276,46 @@ module jtb_tape_bank (
   deferred_t [1:0]                     deferred_new;
   logic [SLOTS-1:0]                    pending_next;
 
-  always_comb begin
-    pending_next = pending_all;
-    for (int x = 0; x < 2; x++) begin
-      logic       found;
-      logic [5:0] row;
+  logic [1:0][SLOTS-1:0]               deferred_take;
+
+  for (genvar x = 0; x < 2; x++) begin : g_deferred_new
+    always_comb begin
+      logic        found;
+      logic [5:0]  row;
+      logic [3:0]  mask;
+      logic [39:0] counts;
+      logic [35:0] closes;
       found = 1'b0;
       row = '0;
       for (int j = SLOTS - 1; j >= 0; j--) begin
-        if (pending_all[j] && current.open_index[j][2] == 1'(x)) begin
+        if (pending_all[j] && open_flat[9*j + 2] == 1'(x)) begin
           found = 1'b1;
-          row = current.open_index[j][8:3];
+          row = open_flat[9*j + 3 +: 6];
         end
       end
       deferred_push[x] = found && deferred_count[x] != 3'(DEFERRED_DEPTH);
-      deferred_new[x].half = current.half;
-      deferred_new[x].row = row;
-      deferred_new[x].mask = '0;
-      deferred_new[x].count_value = '0;
-      deferred_new[x].close_index = '0;
+      mask = '0;
+      counts = '0;
+      closes = '0;
       for (int j = 0; j < SLOTS; j++) begin
-        if (pending_all[j] && current.open_index[j][2] == 1'(x) && current.open_index[j][8:3] == row) begin
-          deferred_new[x].mask[current.open_index[j][1:0]] = 1'b1;
-          deferred_new[x].count_value[current.open_index[j][1:0]] = current.count_value[j];
-          deferred_new[x].close_index[current.open_index[j][1:0]] = current.close_index[j];
-          if (deferred_push[x]) begin
-            pending_next[j] = 1'b0;
+        deferred_take[x][j] = pending_all[j] && open_flat[9*j + 2] == 1'(x) && open_flat[9*j + 3 +: 6] == row;
+        for (int k = 0; k < 4; k++) begin
+          if (deferred_take[x][j] && open_flat[9*j +: 2] == 2'(k)) begin
+            mask[k] = 1'b1;
+            counts[10*k +: 10] = count_flat[10*j +: 10];
+            closes[9*k +: 9] = close_flat[9*j +: 9];
           end
         end
+      end
+      deferred_new[x] = {current.half, row, mask, counts, closes};
+    end
+  end
+
+  always_comb begin
+    pending_next = pending_all;
+    for (int j = 0; j < SLOTS; j++) begin
+      if ((deferred_take[0][j] && deferred_push[0]) || (deferred_take[1][j] && deferred_push[1])) begin
+        pending_next[j] = 1'b0;
       end
     end
     current_done = current_valid && (place || !current_new) && pending_next == '0;
@@ -384,7 +426,7 @@ module jtb_tape_bank (
         end
       end
     end
-    if (current_valid && (current_new || current_pending != '0)) begin
+    if (current_valid && (current_new || current_pending != '0) && !group_waiting) begin
       half_deferred[current.half] = 1'b1;
     end
     half_settled = half_written & ~half_deferred;
@@ -410,13 +452,15 @@ module jtb_tape_bank (
     merge_start = 4'(merge_active) < patch_count
                && !merge_candidate_end
                && half_settled[merge_candidate_half]
+               && !half_ended[merge_candidate_half]
                && !busy[merge_start_sram];
     for (int x = 0; x < 2; x++) begin
       if (deferred_start[x] && {deferred_queue[x][deferred_head[x]].half, 1'(x)} == merge_start_sram) begin
         merge_start = 1'b0;
       end
     end
-    end_pop = !merge_active && patch_count != '0 && patch_queue[patch_head].end_marker;
+    end_pop = !merge_active && patch_count != '0 && patch_queue[patch_head].end_marker
+           && !half_ended[patch_queue[patch_head].half];
     patch_pop = merge_active || end_pop;
   end
 
@@ -451,9 +495,7 @@ module jtb_tape_bank (
   end
 
   always_comb begin
-    drain_issue_last = drain_queue[drain_head][7];
-    drain_issue_half = drain_queue[drain_head][6];
-    drain_issue_row = drain_queue[drain_head][5:0];
+    {drain_issue_last, drain_issue_half, drain_issue_row} = drain_queue[drain_head];
     drain_issue = drain_count != '0
                && half_ended[drain_issue_half]
                && half_settled[drain_issue_half]
@@ -510,55 +552,72 @@ module jtb_tape_bank (
   logic [1:0][255:0]  row_data;
   deferred_t [1:0]    deferred_head_entry;
 
-  always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      deferred_head_entry[x] = deferred_queue[x][deferred_head[x]];
-      for (int k = 0; k < 4; k++) begin
-        row_data[x][64*k +: 64] = expand(ring_entry[write_slot[x]][4*x + k]);
-      end
+  for (genvar x = 0; x < 2; x++) begin : g_row_data
+    entry_t [RING-1:0][3:0] picked;
+    entry_t [3:0]           write_row;
+
+    assign deferred_head_entry[x] = deferred_queue[x][deferred_head[x]];
+
+    for (genvar t = 0; t < RING; t++) begin : g_pick
+      assign picked[t] = write_slot[x] == 2'(t) ? ring_entry[t][4*x +: 4] : '0;
+    end
+
+    assign write_row = picked[0] | picked[1] | picked[2] | picked[3];
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      assign row_data[x][64*k +: 64] = expand(write_row[k]);
     end
   end
 
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      logic deferred_here;
-      logic merge_here;
-      logic row_here;
-      deferred_here = deferred_active[m % 2] && deferred_head_entry[m % 2].half == 1'(m / 2);
-      merge_here = merge_active && merge_active_sram == 2'(m);
-      row_here = row_write[m % 2] && row_write_half[m % 2] == 1'(m / 2);
+  for (genvar m = 0; m < 4; m++) begin : g_sram_access
+    localparam int SIDE = m % 2;
+    localparam int HALF = m / 2;
 
-      // second phase of a read-modify-write: the word read last cycle with its fields replaced
-      for (int k = 0; k < 4; k++) begin
-        logic        low_replace;
-        logic        high_replace;
-        logic [31:0] low_value;
-        logic [23:0] high_value;
-        logic        merge_entry;
-        merge_entry = merge_here && merge_patch_position == 2'(k);
-        low_replace = (deferred_here && deferred_head_entry[m % 2].mask[k]) || (merge_entry && merge_patch_mask[0]);
-        high_replace = (deferred_here && deferred_head_entry[m % 2].mask[k]) || (merge_entry && merge_patch_mask[1]);
-        low_value = ({32{deferred_here}} & {23'd0, deferred_head_entry[m % 2].close_index[k]})
-                  | ({32{merge_here}} & merge_patch_value[31:0]);
-        high_value = ({24{deferred_here}} & {14'd0, deferred_head_entry[m % 2].count_value[k]})
-                   | ({24{merge_here}} & merge_patch_value[55:32]);
-        sram_write_data[m][64*k +: 64] = {
-          sram_read_data[m][64*k + 56 +: 8],
-          high_replace ? high_value : sram_read_data[m][64*k + 32 +: 24],
-          low_replace ? low_value : sram_read_data[m][64*k +: 32]
-        };
-      end
-      if (row_here) begin
-        sram_write_data[m] = row_data[m % 2];
-      end
+    logic         deferred_here;
+    logic         merge_here;
+    logic         row_here;
+    logic [255:0] read_word;
+    logic [255:0] patched_word;
+    deferred_t    head;
 
+    assign head = deferred_head_entry[SIDE];
+    assign read_word = sram_read_data[m];
+    assign deferred_here = deferred_active[SIDE] && head.half == 1'(HALF);
+    assign merge_here = merge_active && merge_active_sram == 2'(m);
+    assign row_here = row_write[SIDE] && row_write_half[SIDE] == 1'(HALF);
+
+    // second phase of a read-modify-write: the word read last cycle with its fields replaced
+    for (genvar k = 0; k < 4; k++) begin : g_field
+      logic        low_replace;
+      logic        high_replace;
+      logic [31:0] low_value;
+      logic [23:0] high_value;
+      logic        merge_entry;
+
+      assign merge_entry = merge_here && merge_patch_position == 2'(k);
+      assign low_replace = (deferred_here && head.mask[k]) || (merge_entry && merge_patch_mask[0]);
+      assign high_replace = (deferred_here && head.mask[k]) || (merge_entry && merge_patch_mask[1]);
+      assign low_value = ({32{deferred_here}} & {23'd0, head.close_index[k]})
+                       | ({32{merge_here}} & merge_patch_value[31:0]);
+      assign high_value = ({24{deferred_here}} & {14'd0, head.count_value[k]})
+                        | ({24{merge_here}} & merge_patch_value[55:32]);
+      assign patched_word[64*k +: 64] = {
+        read_word[64*k + 56 +: 8],
+        high_replace ? high_value : read_word[64*k + 32 +: 24],
+        low_replace ? low_value : read_word[64*k +: 32]
+      };
+    end
+
+    assign sram_write_data[m] = row_here ? row_data[SIDE] : patched_word;
+
+    always_comb begin
       sram_enable[m] = 1'b0;
       sram_write[m] = 1'b0;
       sram_address[m] = '0;
       if (deferred_here) begin
         sram_enable[m] = 1'b1;
         sram_write[m] = 1'b1;
-        sram_address[m] = deferred_active_row[m % 2];
+        sram_address[m] = deferred_active_row[SIDE];
       end else if (merge_here) begin
         sram_enable[m] = 1'b1;
         sram_write[m] = 1'b1;
@@ -566,14 +625,14 @@ module jtb_tape_bank (
       end else if (row_here) begin
         sram_enable[m] = 1'b1;
         sram_write[m] = 1'b1;
-        sram_address[m] = slot_row[write_slot[m % 2]];
-      end else if (deferred_start[m % 2] && deferred_head_entry[m % 2].half == 1'(m / 2)) begin
+        sram_address[m] = slot_row[write_slot[SIDE]];
+      end else if (deferred_start[SIDE] && head.half == 1'(HALF)) begin
         sram_enable[m] = 1'b1;
-        sram_address[m] = deferred_head_entry[m % 2].row;
+        sram_address[m] = head.row;
       end else if (merge_start && merge_start_sram == 2'(m)) begin
         sram_enable[m] = 1'b1;
         sram_address[m] = merge_candidate_entry[8:3];
-      end else if (drain_issue && drain_issue_half == 1'(m / 2)) begin
+      end else if (drain_issue && drain_issue_half == 1'(HALF)) begin
         sram_enable[m] = 1'b1;
         sram_address[m] = drain_issue_row;
       end
@@ -667,12 +726,9 @@ module jtb_tape_bank (
 
   logic [RING-1:0][1:0] pending_after;
 
-  always_comb begin
-    pending_after = slot_pending;
-    for (int x = 0; x < 2; x++) begin
-      if (row_write[x]) begin
-        pending_after[write_slot[x]][x] = 1'b0;
-      end
+  for (genvar t = 0; t < RING; t++) begin : g_pending_after
+    for (genvar x = 0; x < 2; x++) begin : g_side
+      assign pending_after[t][x] = slot_pending[t][x] && !(row_write[x] && write_slot[x] == 2'(t));
     end
   end
 
@@ -722,7 +778,7 @@ module jtb_tape_bank (
         if (group_end >= 4'd8) begin
           tail_slot <= tail_slot + 2'd1;
         end
-        if (current.first) begin
+        if (current.first && !group_waiting) begin
           half_written[current.half] <= 1'b0;
         end
         if (current.last) begin
@@ -747,6 +803,43 @@ module jtb_tape_bank (
     end
   end
 
+  // half ownership and rows held for a busy half
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      half_occupied <= '0;
+      half_next <= '0;
+      slot_waiting <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (place && current.first && current.half == 1'(h)) begin
+          half_occupied[h] <= 1'b1;
+          if (half_occupied[h] && !half_release[h]) begin
+            half_next[h] <= 1'b1;
+          end
+        end else if (half_release[h]) begin
+          if (half_next[h]) begin
+            half_next[h] <= 1'b0;
+          end else begin
+            half_occupied[h] <= 1'b0;
+          end
+        end
+      end
+      for (int t = 0; t < RING; t++) begin
+        if (half_release[slot_half[t]]) begin
+          slot_waiting[t] <= 1'b0;
+        end
+      end
+      if (place) begin
+        if (current.count != '0) begin
+          slot_waiting[tail_slot] <= group_waiting && !half_release[current.half];
+        end
+        if (crossing) begin
+          slot_waiting[tail_slot + 2'd1] <= group_waiting && !half_release[current.half];
+        end
+      end
+    end
+  end
+
   // ring contents: new entries, then patches from in-chunk pairs
   entry_t [7:0]               placed_value;
   logic [RING-1:0][7:0]       entry_write;
@@ -754,31 +847,26 @@ module jtb_tape_bank (
   logic [RING-1:0][7:0][9:0]  patch_high;
   logic [RING-1:0][7:0][8:0]  patch_low;
 
-  always_comb begin
-    entry_write = '0;
-    for (int position = 0; position < 8; position++) begin
-      logic [2:0] source;
-      logic       wrapped;
-      source = 3'(position) - current.index[2:0];
-      wrapped = 3'(position) < current.index[2:0];
-      placed_value[position].char_value = current.char_value[source[1:0]];
-      placed_value[position].high = current.high[source[1:0]];
-      placed_value[position].low = current.low[source[1:0]];
-      if (place && source < current.count) begin
-        entry_write[tail_slot + 2'(wrapped)][position] = 1'b1;
-      end
-    end
-    patch_write = '0;
-    patch_high = '0;
-    patch_low = '0;
-    for (int slot = 0; slot < RING; slot++) begin
-      for (int position = 0; position < 8; position++) begin
+  for (genvar position = 0; position < 8; position++) begin : g_place
+    logic [2:0] source;
+    logic       wrapped;
+
+    assign {wrapped, source} = {1'b0, 3'(position)} - {1'b0, current.index[2:0]};
+    assign placed_value[position] = {char_flat[8*source[1:0] +: 8], high_flat[10*source[1:0] +: 10], low_flat[9*source[1:0] +: 9]};
+
+    for (genvar slot = 0; slot < RING; slot++) begin : g_slot
+      assign entry_write[slot][position] = place && source < current.count && tail_slot + 2'(wrapped) == 2'(slot);
+
+      always_comb begin
+        patch_write[slot][position] = 1'b0;
+        patch_high[slot][position] = '0;
+        patch_low[slot][position] = '0;
         for (int j = 0; j < SLOTS; j++) begin
-          if (place && current.pair[j] && in_ring[j] && pair_slot[j] == 2'(slot)
-              && current.open_index[j][2:0] == 3'(position)) begin
+          if (place && pair_flat[j] && in_ring[j] && pair_slot[j] == 2'(slot)
+              && open_flat[9*j +: 3] == 3'(position)) begin
             patch_write[slot][position] = 1'b1;
-            patch_high[slot][position] = patch_high[slot][position] | current.count_value[j];
-            patch_low[slot][position] = patch_low[slot][position] | current.close_index[j];
+            patch_high[slot][position] = patch_high[slot][position] | count_flat[10*j +: 10];
+            patch_low[slot][position] = patch_low[slot][position] | close_flat[9*j +: 9];
           end
         end
       end
@@ -796,8 +884,11 @@ module jtb_tape_bank (
         slot_row[tail_slot + 2'd1] <= current.index[8:3] + 6'd1;
       end
     end
-    for (int slot = 0; slot < RING; slot++) begin
-      for (int position = 0; position < 8; position++) begin
+  end
+
+  for (genvar slot = 0; slot < RING; slot++) begin : g_ring_slot
+    for (genvar position = 0; position < 8; position++) begin : g_ring_entry
+      always_ff @(posedge clk) begin
         if (entry_write[slot][position]) begin
           ring_entry[slot][position] <= placed_value[position];
         end else if (patch_write[slot][position]) begin
