@@ -52,6 +52,7 @@
     "files": [
       "rtl/top/jtb_register_fifo.sv",
       "rtl/top/jtb_global_stack.sv",
+      "rtl/top/jtb_record_fifo.sv",
       "rtl/top/jtb_merge.sv",
       "rtl/top/jtb_drain_buffer.sv",
       "rtl/top/jtb_packer.sv",

@@ -19,6 +19,7 @@ rtl/lane/jtb_lane_regs.sv
 rtl/lane/jtb_lane.sv
 rtl/top/jtb_register_fifo.sv
 rtl/top/jtb_global_stack.sv
+rtl/top/jtb_record_fifo.sv
 rtl/top/jtb_merge.sv
 rtl/top/jtb_drain_buffer.sv
 rtl/top/jtb_packer.sv

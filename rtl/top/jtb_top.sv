@@ -246,6 +246,7 @@ module jtb_top (
   logic [31:0]       wpatch_index;
   logic [1:0]        wpatch_mask;
   logic [55:0]       wpatch_value;
+  logic              wpatch_curly;
   logic              merge_done;
 
   jtb_merge u_merge (
@@ -287,6 +288,7 @@ module jtb_top (
     .wpatch_index        (wpatch_index),
     .wpatch_mask         (wpatch_mask),
     .wpatch_value        (wpatch_value),
+    .wpatch_curly        (wpatch_curly),
     .merge_done          (merge_done),
     .merge_errors        (merge_errors)
   );
@@ -317,6 +319,7 @@ module jtb_top (
     .wpatch_index     (wpatch_index),
     .wpatch_mask      (wpatch_mask),
     .wpatch_value     (wpatch_value),
+    .wpatch_curly     (wpatch_curly),
     .merge_done       (merge_done),
     .drain_valid      (drain_valid),
     .drain_ready      (drain_ready),

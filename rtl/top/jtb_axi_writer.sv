@@ -1,0 +1,304 @@
+module jtb_axi_writer #(
+  parameter int DEPTH = 8,
+  parameter int BURST = 4
+) (
+  input  logic          clk,
+  input  logic          rst_sync_n,
+  input  logic          scan_en,
+  input  logic          job_start,
+
+  // beats to write, at most one per cycle
+  input  logic          push,
+  input  logic [511:0]  push_data,
+  input  logic [7:0]    push_entries,
+  input  logic [41:0]   push_address,
+  input  logic          push_single,
+  input  logic          push_evicted,
+  output logic          room,
+
+  output logic          idle,
+  output logic          evictions_written,
+  output logic          write_error,
+
+  // AXI4 write manager
+  output logic [47:0]   wr_awaddr,
+  output logic [7:0]    wr_awlen,
+  output logic          wr_awvalid,
+  input  logic          wr_awready,
+  output logic [511:0]  wr_wdata,
+  output logic [63:0]   wr_wstrb,
+  output logic          wr_wlast,
+  output logic          wr_wvalid,
+  input  logic          wr_wready,
+  input  logic [1:0]    wr_bresp,
+  input  logic          wr_bvalid,
+  output logic          wr_bready
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  // beat queue: data and strobes behind one clock gate per entry
+  logic [DEPTH-1:0][511:0] queue_data;
+  logic [DEPTH-1:0][7:0]   queue_strobe;
+  logic [DEPTH-1:0][41:0]  queue_address;
+  logic [DEPTH-1:0]        queue_follows;
+  logic [DEPTH-1:0]        queue_evicted;
+  logic [DEPTH-1:0]        queue_last;
+
+  logic [POINTER-1:0]      write_pointer;
+  logic [POINTER-1:0]      address_pointer;
+  logic [POINTER-1:0]      read_pointer;
+  logic [POINTER:0]        used;
+
+  logic [41:0]             previous_address;
+  logic                    previous_single;
+  logic                    pushed_before;
+
+  logic                    address_valid;
+  logic                    data_valid;
+  logic                    address_issue;
+  logic [2:0]              burst_beats;
+  logic                    burst_closed;
+  logic                    beat_load;
+  logic                    beat_take;
+
+  assign room = (used != (POINTER + 1)'(DEPTH));
+
+  // a beat continues the previous one when it lies at the next address inside the same 4 KB page
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      previous_single <= 1'b1;
+      pushed_before <= 1'b0;
+    end else begin
+      pushed_before <= push;
+      if (push) begin
+        previous_single <= push_single;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      previous_address <= push_address;
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_load;
+    logic entry_clock;
+
+    assign entry_load = push && write_pointer == POINTER'(entry);
+
+    jtb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [511:0] stored_data;
+    logic [7:0]   stored_strobe;
+    logic [41:0]  stored_address;
+    logic         stored_follows;
+    logic         stored_evicted;
+
+    always_ff @(posedge entry_clock) begin
+      stored_data <= push_data;
+      stored_strobe <= push_entries;
+      stored_address <= push_address;
+      stored_follows <= !push_single && !previous_single && push_address == previous_address + 42'd1
+        && push_address[5:0] != 6'd0;
+      stored_evicted <= push_evicted;
+    end
+
+    assign queue_data[entry] = stored_data;
+    assign queue_strobe[entry] = stored_strobe;
+    assign queue_address[entry] = stored_address;
+    assign queue_follows[entry] = stored_follows;
+    assign queue_evicted[entry] = stored_evicted;
+  end
+
+  // queue pointers
+  logic [POINTER:0] addressed_count;
+  logic             unaddressed_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      write_pointer <= '0;
+      address_pointer <= '0;
+      read_pointer <= '0;
+      used <= '0;
+      addressed_count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (address_issue) begin
+        address_pointer <= address_pointer + POINTER'(burst_beats);
+      end
+      if (beat_take) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      used <= used + (POINTER + 1)'(push) - (POINTER + 1)'(beat_take);
+      addressed_count <= addressed_count + (address_issue ? (POINTER + 1)'(burst_beats) : '0) - (POINTER + 1)'(beat_take);
+    end
+  end
+
+  assign unaddressed_zero = (used == addressed_count);
+
+  // burst length: consecutive beats from the first beat without an address
+  always_comb begin
+    logic stop;
+    burst_beats = 3'd1;
+    stop = 1'b0;
+    burst_closed = 1'b0;
+    for (int step = 1; step < BURST; step++) begin
+      logic [POINTER-1:0] index;
+      index = address_pointer + POINTER'(step);
+      if (!stop) begin
+        if ((POINTER + 1)'(step) >= used - addressed_count) begin
+          stop = 1'b1;
+        end else if (queue_follows[index]) begin
+          burst_beats = burst_beats + 3'd1;
+        end else begin
+          stop = 1'b1;
+          burst_closed = 1'b1;
+        end
+      end
+    end
+    if (burst_beats == 3'(BURST)) begin
+      burst_closed = 1'b1;
+    end
+    if (!pushed_before) begin
+      burst_closed = 1'b1;
+    end
+    if ((queue_address[address_pointer][5:0] + 6'(burst_beats)) == 6'd0) begin
+      burst_closed = 1'b1;
+    end
+  end
+
+  assign address_issue = !unaddressed_zero && burst_closed && (!address_valid || wr_awready);
+
+  // address channel
+  logic [POINTER-1:0] burst_end;
+
+  assign burst_end = address_pointer + POINTER'(burst_beats) - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      address_valid <= 1'b0;
+    end else if (address_issue) begin
+      address_valid <= 1'b1;
+    end else if (wr_awready) begin
+      address_valid <= 1'b0;
+    end
+  end
+
+  // port valids fall with the reset synchronizer, ahead of the clock
+  assign wr_awvalid = address_valid && rst_sync_n;
+  assign wr_wvalid = data_valid && rst_sync_n;
+
+  always_ff @(posedge clk) begin
+    if (address_issue) begin
+      wr_awaddr <= {queue_address[address_pointer], 6'd0};
+      wr_awlen <= {5'd0, burst_beats - 3'd1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (address_issue && burst_end == POINTER'(entry)) begin
+        queue_last[entry] <= 1'b1;
+      end else if (address_issue && (POINTER'(entry) - address_pointer) < POINTER'(burst_beats)) begin
+        queue_last[entry] <= 1'b0;
+      end
+    end
+  end
+
+  // data channel: the port register loads whenever it is empty or taken
+  logic w_clock;
+
+  assign beat_take = addressed_count != '0 && (!data_valid || wr_wready);
+  assign beat_load = beat_take;
+
+  jtb_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (w_clock)
+  );
+
+  // byte strobes of whole entries
+  logic [7:0]  strobe_head;
+  logic [63:0] strobe_bytes;
+
+  assign strobe_head = queue_strobe[read_pointer];
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      strobe_bytes[entry * 8 +: 8] = {8{strobe_head[entry]}};
+    end
+  end
+
+  always_ff @(posedge w_clock) begin
+    wr_wdata <= queue_data[read_pointer];
+    wr_wstrb <= strobe_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      data_valid <= 1'b0;
+    end else if (beat_take) begin
+      data_valid <= 1'b1;
+    end else if (wr_wready) begin
+      data_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_take) begin
+      wr_wlast <= queue_last[read_pointer];
+    end
+  end
+
+  // responses and the order of evicted beats against their later patches
+  logic [15:0] bursts_issued;
+  logic [15:0] bursts_answered;
+  logic [15:0] eviction_burst;
+  logic [3:0]  evictions_unaddressed;
+
+  assign wr_bready = rst_sync_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      bursts_issued <= 16'd0;
+      bursts_answered <= 16'd0;
+      eviction_burst <= 16'd0;
+      evictions_unaddressed <= 4'd0;
+      write_error <= 1'b0;
+    end else begin
+      if (address_issue) begin
+        bursts_issued <= bursts_issued + 16'd1;
+        if (queue_evicted[address_pointer]) begin
+          eviction_burst <= bursts_issued + 16'd1;
+        end
+      end
+      if (wr_bvalid) begin
+        bursts_answered <= bursts_answered + 16'd1;
+        if (wr_bresp != 2'b00) begin
+          write_error <= 1'b1;
+        end
+      end
+      evictions_unaddressed <= evictions_unaddressed + 4'(push && push_evicted) - 4'(address_issue && queue_evicted[address_pointer]);
+    end
+  end
+
+  assign evictions_written = evictions_unaddressed == 4'd0 && (bursts_answered - eviction_burst) < 16'h8000;
+  assign idle = used == '0 && !address_valid && !data_valid && bursts_issued == bursts_answered;
+
+  single_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    address_issue && queue_evicted[address_pointer] |-> burst_beats == 3'd1);
+  room_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    push |-> room);
+
+endmodule

@@ -1,0 +1,548 @@
+module jtb_tape_writer (
+  input  logic              clk,
+  input  logic              rst_sync_n,
+  input  logic              scan_en,
+  input  logic              job_start,
+  input  logic [47:6]       job_tape_addr,
+
+  // drain grants from the merge
+  input  logic              grant_valid,
+  output logic              grant_ready,
+  input  logic [22:0]       grant_chunk,
+  input  logic [9:0]        grant_entries,
+  input  logic [31:0]       grant_base,
+  input  logic              grant_last,
+
+  // patches to drained chunks
+  input  logic              wpatch_valid,
+  output logic              wpatch_ready,
+  input  logic [31:0]       wpatch_index,
+  input  logic [1:0]        wpatch_mask,
+  input  logic [55:0]       wpatch_value,
+  input  logic              wpatch_curly,
+  input  logic              merge_done,
+
+  // lane drain ports
+  output logic [3:0]        drain_valid,
+  input  logic [3:0]        drain_ready,
+  output logic [3:0]        drain_half,
+  output logic [3:0][5:0]   drain_row,
+  output logic [3:0]        drain_last,
+  input  logic [3:0][511:0] drain_data,
+  input  logic [3:0]        drain_data_valid,
+
+  // AXI4 write manager
+  output logic [47:0]       wr_awaddr,
+  output logic [7:0]        wr_awlen,
+  output logic              wr_awvalid,
+  input  logic              wr_awready,
+  output logic [511:0]      wr_wdata,
+  output logic [63:0]       wr_wstrb,
+  output logic              wr_wlast,
+  output logic              wr_wvalid,
+  input  logic              wr_wready,
+  input  logic [1:0]        wr_bresp,
+  input  logic              wr_bvalid,
+  output logic              wr_bready,
+
+  output logic              job_done,
+  output logic [31:0]       job_entries,
+  output logic              write_error
+);
+
+  localparam int ROWS = 8;
+  localparam int META = 61;
+
+  // granted chunks: the one being requested and the next
+  logic [1:0]        chunk_valid;
+  logic [1:0][22:0]  chunk_number;
+  logic [1:0][9:0]   chunk_entries;
+  logic [1:0][31:0]  chunk_base;
+  logic [1:0]        chunk_final;
+  logic [1:0][6:0]   chunk_rows;
+  logic [5:0]        chunk_next_row;
+
+  logic              grant_take;
+  logic [6:0]        grant_rows;
+  logic              granted_any;
+
+  assign grant_ready = rst_sync_n && !chunk_valid[1];
+  assign grant_take = grant_valid && grant_ready;
+  assign grant_rows = (grant_entries == 10'd0) ? 7'd1 : 7'({1'b0, grant_entries} + 11'd7 >> 3);
+
+  // drain requests
+  logic [3:0]        drain_ready_seen;
+  logic [1:0][7:0]   stream_outstanding;
+  logic [1:0][1:0]   stream_lane;
+  logic [1:0]        stream_ok;
+  logic [1:0][1:0]   request_lane;
+  logic [1:0]        request;
+  logic              first_ends_chunk;
+  logic              second_ends_chunk;
+  logic [1:0][3:0]   request_count;
+  logic [1:0][META-1:0] request_meta;
+  logic [$clog2(ROWS):0] buffer_free;
+
+  always_comb begin
+    for (int position = 0; position < 2; position++) begin
+      logic [1:0] lane;
+      lane = chunk_number[position][1:0];
+      request_lane[position] = lane;
+      stream_ok[position] = stream_outstanding[lane[0]] == 8'd0 || stream_lane[lane[0]] == lane;
+    end
+  end
+
+  assign first_ends_chunk = {1'b0, chunk_next_row} == chunk_rows[0] - 7'd1;
+  assign second_ends_chunk = chunk_rows[1] == 7'd1;
+
+  assign request[0] = chunk_valid[0] && buffer_free != '0 && drain_ready_seen[request_lane[0]] && stream_ok[0];
+  assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && buffer_free >= 4'd2
+    && drain_ready_seen[request_lane[1]] && stream_ok[1];
+
+  // entries in the requested row: the last row of a chunk may be partial or empty
+  always_comb begin
+    logic [9:0] remaining;
+    remaining = chunk_entries[0] - {1'b0, chunk_next_row, 3'd0};
+    request_count[0] = (remaining >= 10'd8) ? 4'd8 : remaining[3:0];
+    request_count[1] = (chunk_entries[1] >= 10'd8) ? 4'd8 : chunk_entries[1][3:0];
+    request_meta[0] = {request_count[0], chunk_base[0], chunk_number[0], first_ends_chunk, first_ends_chunk && chunk_final[0]};
+    request_meta[1] = {request_count[1], chunk_base[1], chunk_number[1], second_ends_chunk, second_ends_chunk && chunk_final[1]};
+  end
+
+  // chunk queue
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      chunk_valid <= 2'b00;
+      granted_any <= 1'b0;
+    end else begin
+      if (grant_take) begin
+        granted_any <= 1'b1;
+      end
+      if (request[0] && first_ends_chunk) begin
+        if (chunk_valid[1] && !(request[1] && second_ends_chunk)) begin
+          chunk_valid[0] <= 1'b1;
+          chunk_valid[1] <= grant_take;
+        end else begin
+          chunk_valid[0] <= grant_take;
+          chunk_valid[1] <= 1'b0;
+        end
+      end else if (grant_take) begin
+        if (chunk_valid[0]) begin
+          chunk_valid[1] <= 1'b1;
+        end else begin
+          chunk_valid[0] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request[0] && first_ends_chunk) begin
+      if (chunk_valid[1] && !(request[1] && second_ends_chunk)) begin
+        chunk_number[0] <= chunk_number[1];
+        chunk_entries[0] <= chunk_entries[1];
+        chunk_base[0] <= chunk_base[1];
+        chunk_final[0] <= chunk_final[1];
+        chunk_rows[0] <= chunk_rows[1];
+        chunk_next_row <= request[1] ? 6'd1 : 6'd0;
+        chunk_number[1] <= grant_chunk;
+        chunk_entries[1] <= grant_entries;
+        chunk_base[1] <= grant_base;
+        chunk_final[1] <= grant_last;
+        chunk_rows[1] <= grant_rows;
+      end else begin
+        chunk_number[0] <= grant_chunk;
+        chunk_entries[0] <= grant_entries;
+        chunk_base[0] <= grant_base;
+        chunk_final[0] <= grant_last;
+        chunk_rows[0] <= grant_rows;
+        chunk_next_row <= 6'd0;
+      end
+    end else begin
+      if (request[0]) begin
+        chunk_next_row <= chunk_next_row + 6'd1;
+      end
+      if (grant_take && !chunk_valid[0]) begin
+        chunk_number[0] <= grant_chunk;
+        chunk_entries[0] <= grant_entries;
+        chunk_base[0] <= grant_base;
+        chunk_final[0] <= grant_last;
+        chunk_rows[0] <= grant_rows;
+        chunk_next_row <= 6'd0;
+      end
+      if (grant_take && chunk_valid[0]) begin
+        chunk_number[1] <= grant_chunk;
+        chunk_entries[1] <= grant_entries;
+        chunk_base[1] <= grant_base;
+        chunk_final[1] <= grant_last;
+        chunk_rows[1] <= grant_rows;
+      end
+    end
+  end
+
+  // a lane pair serves one lane at a time, so rows of one pair come back in request order
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      stream_outstanding <= '0;
+      stream_lane <= '0;
+    end else begin
+      for (int stream = 0; stream < 2; stream++) begin
+        logic issued;
+        logic returned;
+        issued = (request[0] && chunk_number[0][0] == stream[0]) || (request[1] && chunk_number[1][0] == stream[0]);
+        returned = drain_data_valid[stream] || drain_data_valid[stream + 2];
+        stream_outstanding[stream] <= stream_outstanding[stream] + 8'(issued) - 8'(returned);
+        if (request[0] && chunk_number[0][0] == stream[0]) begin
+          stream_lane[stream] <= request_lane[0];
+        end
+        if (request[1] && chunk_number[1][0] == stream[0]) begin
+          stream_lane[stream] <= request_lane[1];
+        end
+      end
+    end
+  end
+
+  // drain port registers, loaded only if ready was high two cycles before the transfer
+  logic [3:0] drain_out_valid;
+
+  // each lane alternates its halves from reset on, across jobs
+  logic [3:0] lane_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      lane_half <= 4'd0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if ((request[0] && first_ends_chunk && request_lane[0] == 2'(lane)) || (request[1] && second_ends_chunk && request_lane[1] == 2'(lane))) begin
+          lane_half[lane] <= !lane_half[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      drain_ready_seen <= 4'd0;
+      drain_out_valid <= 4'd0;
+    end else begin
+      drain_ready_seen <= drain_ready;
+      for (int lane = 0; lane < 4; lane++) begin
+        drain_out_valid[lane] <= (request[0] && request_lane[0] == 2'(lane)) || (request[1] && request_lane[1] == 2'(lane));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (request[1] && request_lane[1] == 2'(lane)) begin
+        drain_half[lane] <= lane_half[lane];
+        drain_row[lane] <= 6'd0;
+        drain_last[lane] <= second_ends_chunk;
+      end else if (request[0] && request_lane[0] == 2'(lane)) begin
+        drain_half[lane] <= lane_half[lane];
+        drain_row[lane] <= chunk_next_row;
+        drain_last[lane] <= first_ends_chunk;
+      end
+    end
+  end
+
+  assign drain_valid = drain_out_valid & {4{rst_sync_n}};
+
+  // returned rows in drain order
+  logic [1:0]              head_ready;
+  logic [1:0][511:0]       head_row;
+  logic [1:0][META-1:0]    head_meta;
+  logic [1:0]              release_count;
+  logic [1:0]              allocate_count;
+  logic [1:0]              allocate_odd;
+
+  assign allocate_count = {1'b0, request[0]} + {1'b0, request[1]};
+  assign allocate_odd = {chunk_number[1][0], chunk_number[0][0]};
+
+  jtb_drain_buffer #(
+    .ROWS (ROWS),
+    .META (META)
+  ) u_drain_buffer (
+    .clk              (clk),
+    .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
+    .clear            (job_start),
+    .allocate_count   (allocate_count),
+    .allocate_meta    (request_meta),
+    .allocate_odd     (allocate_odd),
+    .free             (buffer_free),
+    .drain_data       (drain_data),
+    .drain_data_valid (drain_data_valid & {4{rst_sync_n}}),
+    .head_ready       (head_ready),
+    .head_row         (head_row),
+    .head_meta        (head_meta),
+    .release_count    (release_count)
+  );
+
+  // reading rows into the packer
+  logic [3:0]  head_count_first;
+  logic [3:0]  head_count_second;
+  logic        head_chunk_end;
+  logic [2:0]  position;
+  logic        take_first;
+  logic        take_second;
+  logic        advance;
+  logic        write_room;
+  logic        tape_last_taken;
+  logic        tape_finished;
+
+  assign head_count_first = head_meta[0][60:57];
+  assign head_count_second = head_meta[1][60:57];
+  assign head_chunk_end = head_meta[0][1];
+
+  assign advance = write_room;
+  assign take_first = advance && head_ready[0];
+  assign take_second = take_first && head_chunk_end && head_ready[1]
+    && ({2'd0, position} + {1'd0, head_count_first} + {1'd0, head_count_second}) <= 5'd15;
+  assign release_count = {1'b0, take_first} + {1'b0, take_second};
+  assign tape_last_taken = take_first && (head_meta[0][0] || (take_second && head_meta[1][0]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      position <= 3'd0;
+      tape_finished <= 1'b0;
+    end else begin
+      if (take_first) begin
+        position <= position + head_count_first[2:0] + (take_second ? head_count_second[2:0] : 3'd0);
+      end
+      if (tape_last_taken || (merge_done && !granted_any)) begin
+        tape_finished <= 1'b1;
+      end
+    end
+  end
+
+  // packer
+  logic          patch_held;
+  logic [31:0]   patch_index;
+  logic [1:0]    patch_mask;
+  logic [55:0]   patch_value;
+  logic          patch_curly;
+  logic          packer_patch_accept;
+  logic          beat_valid;
+  logic [511:0]  beat_data;
+  logic [7:0]    beat_pending;
+  logic [7:0]    beat_strobe;
+  logic [28:0]   beat_number;
+  logic [41:0]   beat_address;
+  logic [31:0]   frontier;
+  logic          packer_idle;
+
+  jtb_packer u_packer (
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
+    .job_start      (job_start),
+    .tape_address   (job_tape_addr),
+    .advance        (advance),
+    .load           (take_first),
+    .row_first      (head_row[0]),
+    .count_first    (head_count_first),
+    .base_first     (head_meta[0][56:25]),
+    .chunk_first    (head_meta[0][24:2]),
+    .row_second     (head_row[1]),
+    .count_second   (take_second ? head_count_second : 4'd0),
+    .base_second    (head_meta[1][56:25]),
+    .chunk_second   (head_meta[1][24:2]),
+    .tape_last      (tape_last_taken),
+    .patch_valid    (patch_held),
+    .patch_beat     (patch_index[31:3]),
+    .patch_position (patch_index[2:0]),
+    .patch_mask     (patch_mask),
+    .patch_value    (patch_value),
+    .patch_accept   (packer_patch_accept),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_pending   (beat_pending),
+    .beat_strobe    (beat_strobe),
+    .beat_number    (beat_number),
+    .beat_address   (beat_address),
+    .frontier       (frontier),
+    .idle           (packer_idle)
+  );
+
+  // hold buffer
+  logic          hold_insert;
+  logic          hold_patch_hit;
+  logic          hold_patch_accept;
+  logic          hold_release_enable;
+  logic          flush;
+  logic          hold_out_valid;
+  logic [511:0]  hold_out_data;
+  logic [7:0]    hold_out_strobe;
+  logic [41:0]   hold_out_address;
+  logic          hold_out_evicted;
+  logic          hold_empty;
+  logic          patch_drained;
+  logic          memory_patch;
+  logic          evictions_written;
+
+  assign hold_insert = beat_valid && beat_pending != 8'd0;
+
+  // entries other than opens: a pending one is the scalar that waits for its length
+  logic [7:0] beat_scalar;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [7:0] character;
+      character = beat_data[slot * 64 + 56 +: 8];
+      beat_scalar[slot] = character != 8'h7B && character != 8'h5B;
+    end
+  end
+
+  jtb_hold_buffer u_hold_buffer (
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
+    .clear          (job_start),
+    .insert_valid   (hold_insert),
+    .insert_data    (beat_data),
+    .insert_pending (beat_pending),
+    .insert_scalar  (beat_scalar),
+    .insert_strobe  (beat_strobe),
+    .insert_beat    (beat_number),
+    .insert_address (beat_address),
+    .patch_valid    (patch_held && patch_drained),
+    .patch_beat     (patch_index[31:3]),
+    .patch_position (patch_index[2:0]),
+    .patch_mask     (patch_mask),
+    .patch_value    (patch_value),
+    .patch_hit      (hold_patch_hit),
+    .patch_accept   (hold_patch_accept),
+    .release_enable (hold_release_enable),
+    .flush          (flush),
+    .out_valid      (hold_out_valid),
+    .out_data       (hold_out_data),
+    .out_strobe     (hold_out_strobe),
+    .out_address    (hold_out_address),
+    .out_evicted    (hold_out_evicted),
+    .empty          (hold_empty)
+  );
+
+  // patches: wait until drained, then apply in the packer, the hold buffer or memory
+  logic [41:0]  patch_address;
+  logic         patch_done;
+
+  assign wpatch_ready = rst_sync_n && !patch_held;
+  assign patch_drained = patch_index < frontier;
+  assign memory_patch = patch_held && patch_drained && !packer_patch_accept && !hold_patch_hit && evictions_written
+    && write_room && !beat_valid;
+  assign patch_done = packer_patch_accept || hold_patch_accept || memory_patch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      patch_held <= 1'b0;
+    end else if (wpatch_valid && wpatch_ready) begin
+      patch_held <= 1'b1;
+    end else if (patch_done) begin
+      patch_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wpatch_valid && wpatch_ready) begin
+      patch_index <= wpatch_index;
+      patch_mask <= wpatch_mask;
+      patch_value <= wpatch_value;
+      patch_curly <= wpatch_curly;
+      patch_address <= job_tape_addr + {13'd0, wpatch_index[31:3]};
+    end
+  end
+
+  // write queue: one beat per cycle from the packer, the hold buffer or a patch
+  logic          write_push;
+  logic [511:0]  write_data;
+  logic [7:0]    write_entries;
+  logic [41:0]   write_address;
+  logic          write_single;
+  logic          write_evicted;
+  logic          write_idle;
+  logic          beat_complete;
+
+  assign beat_complete = beat_valid && beat_pending == 8'd0;
+  assign hold_release_enable = write_room && !beat_valid && !memory_patch;
+  assign flush = merge_done && tape_finished && packer_idle && !patch_held;
+
+  always_comb begin
+    write_push = beat_complete || hold_out_valid || memory_patch;
+    write_data = beat_data;
+    write_entries = beat_strobe;
+    write_address = beat_address;
+    write_single = 1'b0;
+    write_evicted = 1'b0;
+    if (hold_out_valid) begin
+      write_data = hold_out_data;
+      write_entries = hold_out_strobe;
+      write_address = hold_out_address;
+      write_single = 1'b1;
+      write_evicted = hold_out_evicted;
+    end else if (memory_patch) begin
+      // only opens are patched in memory, and the type byte comes with the patch
+      write_data = {8{patch_curly ? 8'h7B : 8'h5B, patch_value}};
+      write_entries = 8'd1 << patch_index[2:0];
+      write_address = patch_address;
+      write_single = 1'b1;
+    end
+  end
+
+  jtb_axi_writer u_axi_writer (
+    .clk               (clk),
+    .rst_sync_n        (rst_sync_n),
+    .scan_en           (scan_en),
+    .job_start         (job_start),
+    .push              (write_push),
+    .push_data         (write_data),
+    .push_entries      (write_entries),
+    .push_address      (write_address),
+    .push_single       (write_single),
+    .push_evicted      (write_evicted),
+    .room              (write_room),
+    .idle              (write_idle),
+    .evictions_written (evictions_written),
+    .write_error       (write_error),
+    .wr_awaddr         (wr_awaddr),
+    .wr_awlen          (wr_awlen),
+    .wr_awvalid        (wr_awvalid),
+    .wr_awready        (wr_awready),
+    .wr_wdata          (wr_wdata),
+    .wr_wstrb          (wr_wstrb),
+    .wr_wlast          (wr_wlast),
+    .wr_wvalid         (wr_wvalid),
+    .wr_wready         (wr_wready),
+    .wr_bresp          (wr_bresp),
+    .wr_bvalid         (wr_bvalid),
+    .wr_bready         (wr_bready)
+  );
+
+  // completion
+  logic done_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      job_done <= 1'b0;
+      done_sent <= 1'b0;
+      job_entries <= 32'd0;
+    end else begin
+      job_done <= 1'b0;
+      if (grant_take && grant_last) begin
+        job_entries <= grant_base + {22'd0, grant_entries};
+      end
+      if (flush && hold_empty && write_idle && !done_sent && !job_done) begin
+        job_done <= 1'b1;
+        done_sent <= 1'b1;
+      end
+    end
+  end
+
+  memory_patch_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
+    !memory_patch || patch_mask == 2'b11);
+  push_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
+    $onehot0({beat_complete, hold_out_valid, memory_patch}));
+  second_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
+    request[1] |-> request_lane[1] != request_lane[0]);
+
+endmodule
