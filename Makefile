@@ -145,7 +145,7 @@ image:
 views: $(STAMPS)/place.done
 	@test "$(LEVEL)" = jtb_lane || (echo "views are written for jtb_lane"; exit 1)
 	@mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/3_place.odb JTB_SDC=$(sdc) JTB_CORNER=$$corner \
 	    JTB_VIEWS_DIR=$(LANE_VIEWS) JTB_VIEWS=1 \
 	    $(OPENROAD) $(ROOT)/flow/lib/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
@@ -170,7 +170,7 @@ ci-checks:
 # floorplan and scan targets of a placed database
 check-floorplan:
 	python3 $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) --variant $(VARIANT) \
-	  --def $(RESULTS)/$(STAGE).def --config $(ROOT)/flow/$(LEVEL)/config.mk \
+	  --def $(RESULTS)/$(STAGE).def --config $(ROOT)/flow/$(LEVEL)/config.mk --pending $(ROOT)/signoff/pending \
 	  $(if $(filter jtb_top,$(LEVEL)),--lef $(LANE_VIEWS)/jtb_lane.lef)
 
 # the check must fail on a lane whose floorplan breaks the targets

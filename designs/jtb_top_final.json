@@ -101,7 +101,8 @@
   "model": "model/jtb_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "jtb_lane"
   ],
   "platform": "asap7",
   "flow": {

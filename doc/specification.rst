@@ -293,7 +293,7 @@ written every entry of the half's chunk and its own deferred patches, as a read-
 A drain read of a half is served only after the half's end marker has arrived on the patch
 port and every patch to that half has been applied.
 
-A chunk may start while its half still holds the chunk four earlier that waits for its
+A chunk may start while its half still holds the lane's chunk before last, which waits for its
 drain. Its rows then wait in the line window, and its last group waits until the drain read
 marked `drain_last` frees the half. Patches and end markers for a half whose end marker has
 already arrived wait at the head of the patch queue until that drain read.
@@ -436,3 +436,90 @@ Full scan uses the kit's scan flops and clock gates with a test enable, behind t
 `jtb_clock_gate`. Each level has eight chains. Top chain i runs through the top's own flops and
 then through lanes 0 to 3 on their `scan_in[i]` and `scan_out[i]`, with a lockup latch wherever
 a chain changes clock. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, taps included and fill and decap left out, over the
+core area less the macros' area. Under this definition the final revision's extra logic moves
+the lane from about 50% to 54%, as the requirements state. Counting the macros would move it
+by less than two points.
+
+Lane
+~~~~
+
+The lane's outline is set from the final revision's placed cell area at 54% and kept for both
+revisions. The first placement gave 7,472 um2 of cells, so the core needs 7,472 / 0.54 =
+13,837 um2 besides the six SRAMs' 7,629 um2, 21,466 um2 in all. The core is 216.27 x 99.36 um
+(die 220.59 x 103.68 um, 2.13 to 1). The six SRAMs stand 166 um wide side by side, which is
+why the lane is somewhat longer than 2 to 1. Its height is a multiple of 8.64 um, so the
+lane's rows and tracks stay on the top's grid when the lanes are stacked.
+
+A tape SRAM is 46.8 um high, more than half the core's height, so the four tape SRAMs stand in
+one row along the south edge as two mirrored pairs. Each pair faces one 12.96 um pin channel
+that holds its write registers and hold buffers. Drain data is registered at the east-edge
+port, where the SRAM's clock-to-output of about 240 ps leaves over 600 ps for the wire. The
+two record-store SRAMs stand in a column west of the tape banks, pins facing west to the
+bracket matcher. The classifier and compactor take the west part of the lane.
+
+======================= ============ ===================================================
+Pins                    Edge         Layers
+======================= ============ ===================================================
+chunk_*                 west         M4, M6
+summary_*, record_*,    east, above  M4, M6
+patch_*, drain_*        the SRAMs
+clocks, resets, test    north        M5
+ring_in_*, scan_in*     north        M5
+ring_out_*, scan_out*   south        M5, under their inputs
+supply                  M6 straps
+======================= ============ ===================================================
+
+The lane routes on M1 to M6.
+
+Top
+~~~
+
+The four lanes are stacked north to south in one orientation, lane 0 north, with channels of
+8.64 um, so each lane's south edge faces the next lane's north edge and the ring and scan
+chains run straight down. The outline is 368.93 x 496.8 um. The west column holds the AXI read
+pins, the distributor and the four staging SRAMs with their pins facing east. The east column
+holds the merge with the four global-stack SRAMs, pins facing west, the tape writer and the
+AXI write pins. Top signals route on M7 over the lanes. M8 and M9 carry only supply straps,
+and the top's supply pins are on M9.
+
+Clock distribution
+------------------
+
+Each lane builds its own tree for `clk` and `ring_clk`. The top's tree drives each lane's
+`clk` pin ahead of the top's own flops by the lane's insertion delay, so that every path
+between the levels, which runs flop to flop across a channel, sees the two trees balanced. The
+SRAM clock pins hang on the register tree rather than on a separate macro tree. The plan
+leaves 40% of the period to a lane's pin paths on each side of the channel.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 1.0% inside a lane, fed at its M6 pins,
+and 2.0% in the top, fed at bump points on M9, because the two levels' drops add. Every SRAM is
+taken at 3 mW. SLVT cells are at most 32% of each level's cells. LVT is the main flavor, and
+RVT is allowed.
+
+Size
+----
+
+The first syntheses corrected the plan's estimates:
+
+=================== =========== =========== ================================================
+Level               Plan        Measured    Main contributors
+=================== =========== =========== ================================================
+lane, base          26,000      48,074      tape bank 14,800, matcher and stack 7,000,
+                                            record store 3,900, input FIFO 3,200
+lane, final         28,000      52,912      counts in the matcher, bank and records
+top's own, base     21,000      157,217     tape writer 66,800, merge 21,700, distributor
+                                            12,700, lane edge registers 6,700
+=================== =========== =========== ================================================
+
+Lane figures are placed cells (run lane-r2). Top figures are synthesized cells (run top-r2)
+and unit syntheses. SLOTS is kept at 4. With SLOTS at 3 the lane synthesized to 45,446 cells
+against 47,831 at 4, which is 5% nearer the plan's figure, but the sustained workload already
+misses its throughput at 4, and three slots would stall more beats.

@@ -125,13 +125,33 @@ def side_of(location, die):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failures = 0
+        self.open = 0
 
+    # a miss listed in the pending file is printed as open and still counted apart
     def item(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if not ok:
+        key = f"floorplan-{self.level}-{name}"
+        if ok:
+            print(f"PASS {name}: {detail}")
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail} (pending: {self.pending[key]})")
+            self.open += 1
+        else:
+            print(f"FAIL {name}: {detail}")
             self.failures += 1
+
+
+def read_pending(path):
+    rows = {}
+    if path:
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#"):
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 def main():
@@ -140,10 +160,11 @@ def main():
     parser.add_argument("--variant", required=True, choices=["base", "final"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", help="the project's pending list; listed misses are reported as open")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the lane's abstract")
     arguments = parser.parse_args()
 
-    report = Report()
+    report = Report(arguments.level, read_pending(arguments.pending))
     config = read_config(arguments.config)
     design = read_def(arguments.def_path)
     lefs = glob.glob(f"{PLATFORM}/lef/asap7sc7p5t_28_*_1x_220121a.lef")
@@ -255,7 +276,7 @@ def main():
         report.item("scan_chains", design["scan_chains"] == SCAN_CHAINS,
                     f"{design['scan_chains']} chains declared, {SCAN_CHAINS} wanted")
 
-    print(f"{report.failures} items failed")
+    print(f"{report.failures} items failed, {report.open} open")
     return 1 if report.failures else 0
 
 

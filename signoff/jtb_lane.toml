@@ -6,7 +6,7 @@ design = "designs/jtb_lane_$variant.json"
 variant = "base"
 
 [files]
-synth = "build/jtb_lane-$variant/synth.v"
+synth = "build/jtb_lane-$variant/results/asap7/jtb_lane/$variant/1_2_yosys.v"
 odb = "build/jtb_lane-$variant/final.odb"
 gds = "build/jtb_lane-$variant/final.gds"
 
@@ -17,6 +17,27 @@ sdc = ["constraints/jtb_lane.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jtb_lane.sdc"]
+
+# the lane's own budgets: the ring keeps the top's 4.0 ns, and every other port
+# leaves 60% of the period to the top's register across the channel
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeram7_64x256"

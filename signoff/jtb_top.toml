@@ -7,7 +7,7 @@ patience = 4
 variant = "base"
 
 [files]
-synth = "build/jtb_top-$variant/synth.v"
+synth = "build/jtb_top-$variant/results/asap7/jtb_top/$variant/1_2_yosys.v"
 odb = "build/jtb_top-$variant/final.odb"
 gds = "build/jtb_top-$variant/final.gds"
 
@@ -26,6 +26,12 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "jtb_lane"
+lef = "build/jtb_lane-$variant/views/jtb_lane.lef"
+gds = "build/jtb_lane-$variant/final.gds"
+lib = { slow = "build/jtb_lane-$variant/views/jtb_lane_slow.lib", fast = "build/jtb_lane-$variant/views/jtb_lane_fast.lib", typical = "build/jtb_lane-$variant/views/jtb_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

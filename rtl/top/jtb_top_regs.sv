@@ -108,17 +108,13 @@ module jtb_top_regs (
     end
   end
 
-  // COUNTS reads back only where counts are built
-  if (jtb_pkg::COUNTS) begin : g_counts
-    always_ff @(posedge ring_clk) begin
-      if (!ring_rst_sync_n) begin
-        control_counts <= 1'b0;
-      end else if (reg_write && reg_address == ADDRESS_CONTROL) begin
-        control_counts <= reg_write_data[1];
-      end
+  // the base revision keeps the bit but builds no counts
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_sync_n) begin
+      control_counts <= 1'b0;
+    end else if (reg_write && reg_address == ADDRESS_CONTROL) begin
+      control_counts <= reg_write_data[1];
     end
-  end else begin : g_no_counts
-    assign control_counts = 1'b0;
   end
 
   assign job_doc_addr = {doc_addr_high, doc_addr_low};
