@@ -293,8 +293,9 @@ def test_cases_are_current(tmp_path):
     generate.write_cases(tmp_path, quiet=True)
     stored = ROOT / "tests" / "cases"
 
+    # other checks keep their own inputs beside the documents
     names = sorted(path.name for path in tmp_path.iterdir())
-    assert names == sorted(path.name for path in stored.iterdir() if path.is_dir())
+    assert names == sorted(path.name for path in stored.iterdir() if (path / "doc.hex").exists())
 
     for name in names:
         files = sorted(path.name for path in (tmp_path / name).iterdir())
