@@ -20,9 +20,9 @@ routed or run through a whole sign-off yet.
 | Tape equal to the reference model, both revisions | 15 of 16 bench items pass at both levels in both revisions; only the workload's figure misses | bench, commit in the note below |
 | 64 bytes per cycle on the sustained workload | 63.22 (`FIGURE input_bytes_per_cycle`) | bench `workload`, base and final |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
-| Lane about 26,000 cells (base) and 28,000 (final) | 48,074 and 52,912 placed | lane-r2 |
+| Lane about 26,000 cells (base) and 28,000 (final) | 48,528 (base) placed; 48,074 and 52,912 on the earlier back end | lane-r3, lane-r2 |
 | Top's own logic about 21,000 cells (plan) | 157,217 synthesized | top-r2 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane +3.8 ps (base), +0.1 ps (final) placed, ideal clocks; top -1,192 ps placed | lane-r2, top-r2 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane -1.3 ps (base, current RTL); +3.8 ps (base) and +0.1 ps (final) on the earlier back end; top -1,192 ps; all placed, ideal clocks | lane-r3, lane-r2, top-r2 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r2 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.6% | lane-r2 |
 | Channels between lanes at most 12 um | 8.64 um | top-r2 |
@@ -33,6 +33,12 @@ routed or run through a whole sign-off yet.
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | same settings, no script on the placed databases yet | |
 | SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench` and `--early` | |
+
+The bench figures come from commit 1520c43, whose RTL is the RTL of this commit. Run lane-r3
+placed the lane RTL of commit f300540, which is also current. Runs lane-r2 and top-r2 placed
+an earlier snapshot of the RTL, before the lane's back end was reworked and before the first
+RTL commit, so their figures are kept for the top and the final lane until those are placed
+again.
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
