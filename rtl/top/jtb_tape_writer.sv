@@ -82,6 +82,7 @@ module jtb_tape_writer (
   logic [1:0][3:0]   request_count;
   logic [1:0][META-1:0] request_meta;
   logic [$clog2(ROWS):0] buffer_free;
+  logic [$clog2(ROWS):0] buffer_room;
 
   always_comb begin
     for (int position = 0; position < 2; position++) begin
@@ -95,8 +96,8 @@ module jtb_tape_writer (
   assign first_ends_chunk = {1'b0, chunk_next_row} == chunk_rows[0] - 7'd1;
   assign second_ends_chunk = chunk_rows[1] == 7'd1;
 
-  assign request[0] = chunk_valid[0] && buffer_free != '0 && drain_ready_seen[request_lane[0]] && stream_ok[0];
-  assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && buffer_free >= 4'd2
+  assign request[0] = chunk_valid[0] && buffer_room != '0 && drain_ready_seen[request_lane[0]] && stream_ok[0];
+  assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && buffer_room >= 4'd2
     && drain_ready_seen[request_lane[1]] && stream_ok[1];
 
   // entries in the requested row: the last row of a chunk may be partial or empty
@@ -301,6 +302,9 @@ module jtb_tape_writer (
     && ({2'd0, position} + {1'd0, head_count_first} + {1'd0, head_count_second}) <= 5'd15;
   assign release_count = {1'b0, take_first} + {1'b0, take_second};
   assign tape_last_taken = take_first && (head_meta[0][0] || (take_second && head_meta[1][0]));
+
+  // a row taken by the packer frees its slot for a request in the same cycle
+  assign buffer_room = buffer_free + ($clog2(ROWS) + 1)'(take_first);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || job_start) begin
