@@ -10,17 +10,16 @@ reading of the plan later added the cases S1 to S5. The last column names the te
 ------------------------
 
 The bench runs below were run with `signoff run --only lock,design,bench` on both levels and
-both revisions at commit 1520c43. Every run named in the table passes except `workload`,
-whose tape is correct but whose figure is 63.2 bytes per cycle against 64, so R1 and R4 stand
-open with that figure.
+both revisions at commit 3745cc5, and every run named in the table passes there. The
+workload's figure is 64.00 bytes per cycle.
 
 ===== ==========================================================================================
 Case  State
 ===== ==========================================================================================
-R1    open: the workload's tape is correct, its rate 63.2 of 64
+R1    passes: `workload`, 64.00 bytes per cycle with chunk entry counts of 59 to 63
 R2    passes: the lane's assertion held on every chunk of every run (summary after 7 cycles)
 R3    passes: `workload` and `holdbuf` tapes correct
-R4    open: as R1
+R4    passes: `workload`, leftovers in runs of four chunks of 12 then four of 4
 R5    passes: `patchrace`
 R6    passes: `reset_core`, with the bench's assertion that no handshake completes in reset
 R7    passes: `reset_core`, `reset_ring`, `ring`

@@ -17,8 +17,8 @@ routed or run through a whole sign-off yet.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | 15 of 16 bench items pass at both levels in both revisions; only the workload's figure misses | bench, commit in the note below |
-| 64 bytes per cycle on the sustained workload | 63.22 (`FIGURE input_bytes_per_cycle`) | bench `workload`, base and final |
+| Tape equal to the reference model, both revisions | all twelve bench runs pass at both levels in both revisions | bench, commit 3745cc5 |
+| 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles) | bench `workload`, base and final, commit 3745cc5 |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,528 (base) placed; 48,074 and 52,912 on the earlier back end | lane-r3, lane-r2 |
 | Top's own logic about 21,000 cells (plan) | 157,217 synthesized | top-r2 |
@@ -34,8 +34,8 @@ routed or run through a whole sign-off yet.
 | Same outlines and pins in both revisions | same settings, no script on the placed databases yet | |
 | SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench` and `--early` | |
 
-The bench figures come from commit 1520c43, whose RTL is the RTL of this commit. Run lane-r3
-placed the lane RTL of commit f300540, which is also current. Runs lane-r2 and top-r2 placed
+The bench figures come from commit 3745cc5, whose RTL is the RTL of this commit. Run lane-r3
+placed the lane RTL of commit f300540, which is also the current lane. Runs lane-r2 and top-r2 placed
 an earlier snapshot of the RTL, before the lane's back end was reworked and before the first
 RTL commit, so their figures are kept for the top and the final lane until those are placed
 again.
@@ -53,8 +53,8 @@ in the final revision.
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- The workload reaches 63.2 of 64 bytes per cycle. The lanes still hold their input while a
-  chunk waits for its bank half to be drained.
+- Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
+  input (design-review finding R8), because the record port carries one word per cycle.
 - Size: the lane is about 1.8 times the plan and the top's own logic about 7 times. The tape
   writer (66,800 cells) and the merge (21,700) carry most of it.
 - Top timing: the synchronized reset reaches every flop as one net, the merge's chunk pointer
@@ -64,7 +64,7 @@ Open, each listed in `signoff/pending` where a check measures it:
 - Scan stitching, clock trees, routing, GDS, IR drop, the whole sign-off run, the scan flush
   simulation, the four-state reset simulation, flat timing across the hierarchy, and the
   scripts that compare the two revisions' outlines, pins and tapes.
-- Mutants and coverage wait for a testbench that passes every run.
+- Coverage is not yet measured, and the mutant draw is run outside CI (see `signoff/pending`).
 
 ## Using the repository
 
