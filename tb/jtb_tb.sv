@@ -799,7 +799,7 @@ module jtb_tb;
       if (value & ABORTED) begin
         fail($sformatf("%s: done and aborted together, STATUS %s", what, status_text(value)));
       end
-      $display("%s: the job ran", what);
+      $display("%s: the job ran after the reset", what);
       check_job();
     end else begin
       // no job: nothing may move on either AXI port
@@ -813,7 +813,11 @@ module jtb_tb;
       end
       u_read.allowed = 1'b0;
       u_write.allowed = 1'b0;
-      $display("%s: no job%s", what, (value & ABORTED) ? ", aborted" : "");
+      if (value & ABORTED) begin
+        $display("%s: no job after the reset, aborted", what);
+      end else begin
+        $display("%s: no job after the reset", what);
+      end
     end
   endtask
 
