@@ -192,3 +192,72 @@ highest window       0.1212           8.00
 lowest window        0.1176           8.00
 limit                0.1250           8.00
 ==================== ================ ===================
+
+Testbench
+---------
+
+The testbench `tb/jtb_tb.sv` instantiates one `jtb_top` as `dut` and was written from this
+specification and the interface manual. It drives `clk` at the period given by
+`+period_ns` and `ring_clk` at 10 ns with a non-integer offset. Its models are an AXI4 read
+subordinate holding the document (`tb/jtb_axi_read_memory.sv`), an AXI4 write subordinate
+holding an image of the tape region (`tb/jtb_axi_write_memory.sv`), and a ring master
+(`tb/jtb_ring_master.sv`). It reads `jtb_pkg::COUNTS` only to choose between a case's
+`tape_on.hex` and `tape_off.hex`.
+
+A job is programmed over the ring, started, and polled until DONE. The tape image is then
+compared with the expected tape entry by entry, and TAPE_ENTRIES and the error bits with
+`info.hex`. The write model checks that bursts never cross 4 KB, that WLAST closes each
+burst, that strobes cover whole entries, that no write falls outside the tape, and that an
+8-byte patch write follows the write response of the burst that wrote its beat. Both models
+fail a run when a handshake completes while `rst_n` is low or before the synchronizer has
+released.
+
+====================== ==================================================================
+Run                    What it checks
+====================== ==================================================================
+`workload`             the sustained workload with R and W never stalled by the models;
+                       prints `FIGURE input_bytes_per_cycle` and fails below 64.0
+`patchrace`            bank patches racing the drain and the packer case (review R5, S1,
+                       S2), with write responses delayed up to 24 cycles and W stalled
+`holdbuf`              hold-buffer overflow and eviction (R3, S5), responses delayed up to
+                       64 cycles
+`strings`              strings, escapes and scalars across beats and chunks, then again
+                       with 10% gaps on R
+`depth`                1,030 levels, overflow, type mismatch and a close at depth zero
+`dense`                chunks at one entry per byte; reads LANE_STALLS of every lane
+`axi`                  gaps and backpressure on every AXI channel
+`ring`                 every register of the top and of the four lane nodes: reset values,
+                       read-write and read-only behaviour, a job-register write during a job
+`counts`               counts on and off in the final revision, both against the model
+`reset_core`           both resets from a random start state at their minimum length, a core
+                       reset alone inside a read and a write burst (ABORTED, ring registers
+                       kept, the next job correct), and the start handshake met by a core
+                       reset and by both resets in every ring cycle
+`reset_ring`           a ring reset alone in mid-job (the job completes with its latched
+                       parameters, ring registers at reset values) and the start handshake
+                       met by a ring reset in every ring cycle
+`truncated`            documents ending inside a string, inside a scalar, with open
+                       containers (review S4)
+====================== ==================================================================
+
+Every run ends with BENCH PASS or prints BENCH FAIL with its reason, and a watchdog ends a run
+that hangs. The lane's summary bound of 10 cycles is checked by an assertion inside
+`jtb_lane` on every chunk of every run.
+
+Not checked by the testbench: a lane's input stall under sustained dense chunks (measured only
+in the lane's own tests), scan shift, gate-level netlists, coverage, the summary bound while
+`summary_ready` is low, metastability at the clock crossings, and a core reset in every cycle
+of the lane registers' handshake.
+
+Mutants
+-------
+
+`signoff run --only mutants` on the base revision catches enough of the draw at both levels
+(lane 358 s, top 869 s, at commit 3745cc5), and CI runs it on every landing. The survivors
+still want better tests: at the top, a stuck slot compare in the tape bank's patch path, the
+job control's COMMIT state constant, the summary queue's head select, a record bit in the
+close queue, two drain-issue conditions in the tape bank, the hold buffer's patch accept, bit
+31 of LANE_CHUNKS and a classifier state constant; in the lane's own draw, a data bit of the
+classifier's byte classes, the ring reset synchronizer's second stage left unreset, a summary
+queue data bit, the tape bank's slot compare, the classifier's state table and the chunk
+totals' first-beat select.

@@ -38,11 +38,12 @@ signoff_step() {
 step lock signoff lock
 step model python3 -m pytest -q tests/test_model.py
 
+# mutants on the base revision, whose draw covers the logic that both revisions share
 for level in jtb_lane jtb_top; do
-  for variant in base final; do
-    step "function $level $variant" signoff_step "build/ci/$level-$variant-function" \
-      "signoff/$level.toml" -D "variant=$variant" --only lock,design,bench
-  done
+  step "function $level base" signoff_step "build/ci/$level-base-function" \
+    "signoff/$level.toml" -D variant=base --only lock,design,bench,mutants
+  step "function $level final" signoff_step "build/ci/$level-final-function" \
+    "signoff/$level.toml" -D variant=final --only lock,design,bench
 done
 
 step "place jtb_lane base to global placement" make ci-place LEVEL=jtb_lane VARIANT=base
