@@ -519,7 +519,7 @@ top's own, base     21,000      157,217     tape writer 66,800, merge 21,700, di
                                             12,700, lane edge registers 6,700
 =================== =========== =========== ================================================
 
-Lane figures are placed cells (run lane-r2). Top figures are synthesized cells (run top-r2)
+Lane figures are placed cells (run lane-r2 on the first back end; lane-r3 gives 48,528 and 52,410). Top figures are synthesized cells (run top-r2)
 and unit syntheses. SLOTS is kept at 4. With SLOTS at 3 the lane synthesized to 45,446 cells
 against 47,831 at 4, which is 5% nearer the plan's figure, but the sustained workload already
 misses its throughput at 4, and three slots would stall more beats.

@@ -6,3 +6,4 @@ lane-r2,jtb_lane,final,3_place,0.1,0.0,11.3,0.099,not routed,7471.8,52912
 top-r2,jtb_top,base,3_place,-1191.6,-7103247.3,11.5,0.220,not routed,26155.4,177921
 top-r1,jtb_top,base,2_4_floorplan_pdn (failed PDN-0179),,,,,,,157217
 lane-r3,jtb_lane,base,3_place,-1.3,-1.3,11.4,0.193,not routed,6873.1,48528
+lane-r3,jtb_lane,final,3_place,0.3,0.0,11.3,0.194,not routed,7452.4,52410

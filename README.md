@@ -20,25 +20,25 @@ routed or run through a whole sign-off yet.
 | Tape equal to the reference model, both revisions | all twelve bench runs pass at both levels in both revisions | bench, commit 3745cc5 |
 | 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles) | bench `workload`, base and final, commit 3745cc5 |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
-| Lane about 26,000 cells (base) and 28,000 (final) | 48,528 (base) placed; 48,074 and 52,912 on the earlier back end | lane-r3, lane-r2 |
+| Lane about 26,000 cells (base) and 28,000 (final) | 48,528 and 52,410 placed | lane-r3 |
 | Top's own logic about 21,000 cells (plan) | 157,217 synthesized | top-r2 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane -1.3 ps (base, current RTL); +3.8 ps (base) and +0.1 ps (final) on the earlier back end; top -1,192 ps; all placed, ideal clocks | lane-r3, lane-r2, top-r2 |
-| Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r2 |
-| Lane utilization 54% final, near 50% base | 53.9% and 49.6% | lane-r2 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane -1.3 ps (base) and +0.3 ps (final); top -1,192 ps; all placed, ideal clocks | lane-r3, top-r2 |
+| Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r3 |
+| Lane utilization 54% final, near 50% base | 53.8% and 49.6% | lane-r3 |
 | Channels between lanes at most 12 um | 8.64 um | top-r2 |
-| SLVT at most 32% of cells | 7.4% (base lane), 6.5% (final lane) | lane-r2 |
-| Lane M1 to M6, top M7, M8 and M9 for power | set in the flow, not yet routed | lane-r2, top-r2 |
+| SLVT at most 32% of cells | 6.6% (base lane), 7.1% (final lane) | lane-r3 |
+| Lane M1 to M6, top M7, M8 and M9 for power | set in the flow, not yet routed | lane-r3, top-r2 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | not run | |
-| Full scan, eight chains per level | scan flops swapped in, chains not stitched | lane-r2 |
+| Full scan, eight chains per level | scan flops swapped in, chains not stitched | lane-r3 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | same settings, no script on the placed databases yet | |
 | SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench` and `--early` | |
 
 The bench figures come from commit 3745cc5, whose RTL is the RTL of this commit. Run lane-r3
-placed the lane RTL of commit f300540, which is also the current lane. Runs lane-r2 and top-r2 placed
-an earlier snapshot of the RTL, before the lane's back end was reworked and before the first
-RTL commit, so their figures are kept for the top and the final lane until those are placed
-again.
+placed the lane RTL of commit f300540, which is also the current lane, in both revisions. Run
+top-r2 placed an earlier snapshot of the RTL, before the lane's back end was reworked, the
+merge and writer were finished and the first RTL commit, so its figures stand for the top until
+it is placed again.
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
