@@ -196,58 +196,191 @@ limit                0.1250           8.00
 Testbench
 ---------
 
-The testbench `tb/jtb_tb.sv` instantiates one `jtb_top` as `dut` and was written from this
-specification and the interface manual. It drives `clk` at the period given by
-`+period_ns` and `ring_clk` at 10 ns with a non-integer offset. Its models are an AXI4 read
-subordinate holding the document (`tb/jtb_axi_read_memory.sv`), an AXI4 write subordinate
-holding an image of the tape region (`tb/jtb_axi_write_memory.sv`), and a ring master
-(`tb/jtb_ring_master.sv`). It reads `jtb_pkg::COUNTS` only to choose between a case's
-`tape_on.hex` and `tape_off.hex`.
+The self-checking testbench ``tb/jtb_tb.sv`` (module ``jtb_tb``) places one ``jtb_top`` as
+``dut`` and surrounds it with models of its three neighbors. It is built from the design's file
+list, then ``sim/*.sv``, then the files below, with ``verilator --binary --timing``. It sees the
+block only at its ports, imports ``jtb_pkg`` only for ``COUNTS`` to know the revision, and
+reads the case files of the section above with ``$readmemh``.
 
-A job is programmed over the ring, started, and polled until DONE. The tape image is then
-compared with the expected tape entry by entry, and TAPE_ENTRIES and the error bits with
-`info.hex`. The write model checks that bursts never cross 4 KB, that WLAST closes each
-burst, that strobes cover whole entries, that no write falls outside the tape, and that an
-8-byte patch write follows the write response of the burst that wrote its beat. Both models
-fail a run when a handshake completes while `rst_n` is low or before the synchronizer has
-released.
+============================== ======================= =============================================
+File                           Module                  Function
+============================== ======================= =============================================
+tb/jtb_tb.sv                   jtb_tb                  clocks, resets, job flow and the runs
+tb/jtb_axi_read_memory.sv      jtb_axi_read_memory     AXI4 read subordinate holding the document
+tb/jtb_axi_write_memory.sv     jtb_axi_write_memory    AXI4 write subordinate holding the tape image
+tb/jtb_ring_master.sv          jtb_ring_master         ring master and frame checker
+============================== ======================= =============================================
 
-====================== ==================================================================
-Run                    What it checks
-====================== ==================================================================
-`workload`             the sustained workload with R and W never stalled by the models;
-                       prints `FIGURE input_bytes_per_cycle` and fails below 64.0
-`patchrace`            bank patches racing the drain and the packer case (review R5, S1,
-                       S2), with write responses delayed up to 24 cycles and W stalled
-`holdbuf`              hold-buffer overflow and eviction (R3, S5), responses delayed up to
-                       64 cycles
-`strings`              strings, escapes and scalars across beats and chunks, then again
-                       with 10% gaps on R
-`depth`                1,030 levels, overflow, type mismatch and a close at depth zero
-`dense`                chunks at one entry per byte; reads LANE_STALLS of every lane
-`axi`                  gaps and backpressure on every AXI channel
-`ring`                 every register of the top and of the four lane nodes: reset values,
-                       read-write and read-only behaviour, a job-register write during a job
-`counts`               counts on and off in the final revision, both against the model
-`reset_core`           both resets from a random start state at their minimum length, a core
-                       reset alone inside a read and a write burst (ABORTED, ring registers
-                       kept, the next job correct), and the start handshake met by a core
-                       reset and by both resets in every ring cycle
-`reset_ring`           a ring reset alone in mid-job (the job completes with its latched
-                       parameters, ring registers at reset values) and the start handshake
-                       met by a ring reset in every ring cycle
-`truncated`            documents ending inside a string, inside a scalar, with open
-                       containers (review S4)
-====================== ==================================================================
+Clocks and resets
+~~~~~~~~~~~~~~~~~
 
-Every run ends with BENCH PASS or prints BENCH FAIL with its reason, and a watchdog ends a run
-that hangs. The lane's summary bound of 10 cycles is checked by an assertion inside
-`jtb_lane` on every chunk of every run.
+`clk` runs at the period given by ``+period_ns`` (1.0 ns unless given). `ring_clk` runs at
+10 ns with its first rising edge at 3.373 + 0.711 (seed mod 5) ns, so its edges never meet a
+`clk` edge or a reset edge. Every run begins with both resets falling at 0.1 ns, before the
+first clock edge, so the synchronizers are cleared asynchronously whatever the simulator's
+start state. Outside the reset runs the ring reset is held for 100 ns and the core reset for
+117 ns. A reset in mid-traffic is asserted at a random point between 5% and 95% of a
+`clk` cycle.
 
-Not checked by the testbench: a lane's input stall under sustained dense chunks (measured only
-in the lane's own tests), scan shift, gate-level netlists, coverage, the summary bound while
-`summary_ready` is low, metastability at the clock crossings, and a core reset in every cycle
-of the lane registers' handshake.
+The models judge a reset window for their own clock. It begins at the first edge at which the
+reset input is low and ends with the second edge after it rises, which is when the
+specification's synchronizer releases. No handshake may complete at an edge inside the window,
+and at the next edge RREADY, BREADY and the ring's first frame must be served. The models start
+judging at the first reset of a run, so a random start state is not judged.
+
+Job flow
+~~~~~~~~
+
+A job places the case's document at a random 64-byte aligned 48-bit address and the tape at
+another, programs DOC_ADDR_LO, DOC_ADDR_HI, DOC_LENGTH, TAPE_ADDR_LO and TAPE_ADDR_HI over the
+ring, and writes CONTROL with START and the job's COUNTS bit. It polls STATUS until DONE and
+then checks, in this order:
+
+* STATUS reads DONE with the case's error bits, and BUSY and ABORTED clear;
+* TAPE_ENTRIES equals the case's entry count;
+* every word of the document was read once and no read is outstanding;
+* every write has had its response;
+* every tape entry was written, has its response and equals the expected file entry by entry.
+  The first eight differences are printed with their index.
+
+The expected tape is ``tape_on.hex`` when the final revision runs a job with COUNTS set and
+``tape_off.hex`` otherwise, so the base revision is also checked to ignore COUNTS. AXI traffic
+is allowed only between a start and its check. The runs that follow a lane's counters keep the
+chunks and entries of every job since the last core reset and check LANE_CHUNKS of each lane,
+the sum of LANE_ENTRIES over the four lanes and LANE_STATUS at zero, 200 ns after the job.
+
+Models and their checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed check prints ``BENCH FAIL`` with the time and the first symptom and stops the run with
+``$fatal``.
+
+====================== =========================================================================
+Model                  Checks
+====================== =========================================================================
+AXI read subordinate   ARADDR 64-byte aligned, ARLEN at most 63, no burst across 4 KB, every
+                       beat inside the document, no document word read twice in a job, no AR
+                       outside a job, AR held stable until its handshake, RREADY high at every
+                       edge outside the reset window, no AR or R handshake inside it
+AXI write subordinate  AWLEN at most 63, no burst across 4 KB, AW and W held stable until their
+                       handshakes, WLAST on exactly the burst's last beat, strobes covering
+                       whole 8-byte entries and none below an unaligned address, every strobed
+                       entry inside the tape, the first write of a beat strobing exactly the
+                       tape's entries in it, a rewrite being a one-beat burst of one entry whose
+                       AW or W was first presented after the write response of the burst that
+                       wrote the entry, no write outside a job, BREADY high outside the reset
+                       window, no AW, W or B handshake inside it
+Ring master            returned hop count h - 5, acknowledge bit set exactly for h = 0 to 4,
+                       other command bits, address and write data unchanged, data of a frame
+                       that no node takes unchanged, seven symbols per returned frame, every
+                       symbol's frame bit and every idle symbol out unchanged five `ring_clk`
+                       cycles after it went in, no frame bit out inside the ring reset window,
+                       every frame back within 64 cycles
+====================== =========================================================================
+
+The read subordinate returns beats in order and can leave random gaps on R and hold ARREADY low.
+The write subordinate accepts W ahead of AW, can hold AWREADY and WREADY low, and returns each
+response after a random delay, in order. Either can answer SLVERR on a chosen beat or burst.
+Reads measure the bytes accepted on R (64 per beat) over the cycles from the first to the last
+accepted beat, both counted.
+
+Runs
+~~~~
+
+Each run is one line of ``tb/runs.txt``, a ``+test`` name and a fixed ``+seed``. The two reset
+runs also start the simulator from random values (``+verilator+rand+reset+2``). A run ends with
+``BENCH PASS`` as its last line. A watchdog fails a run that is still going after 1 ms of
+simulated time, and every wait for DONE or for a returned frame has its own limit.
+
+============ ===================================== ==============================================
+Run          Jobs                                  Checks beyond the job checks
+============ ===================================== ==============================================
+workload     workload, COUNTS set                  `FIGURE input_bytes_per_cycle` at least 64.0,
+                                                   with no gap on R and no stall on AW, W or B
+patchrace    small, patchrace twice (the second    patches racing the drain, with W held 20% of
+             with COUNTS clear)                    cycles and responses up to 24 cycles late
+holdbuf      holdbuf twice (the second with        hold buffer overflow, the 8-byte patch order
+             COUNTS clear)                         with responses up to 64 cycles late
+strings      strings twice (the second with 10%    scanner state across beats and chunks
+             gaps on R and COUNTS clear)
+depth        depth twice, COUNTS set and clear     1,024 levels, overflow, mismatched brackets
+dense        dense                                 lane counters after dense chunks, printing
+                                                   LANE_STALLS of each lane
+axi          counts and patchrace under gaps and   read_error after SLVERR on one R beat,
+             backpressure on every channel, then   write_error after SLVERR on one B, both
+             small three times                     cleared by the next start
+ring         workload, depth, workload             reset values of every register of the top and
+                                                   the four lanes, read-write registers with
+                                                   three patterns, read-only registers and
+                                                   undecoded addresses unchanged by writes, hops
+                                                   5 to 7 and 255 untaken, writes of COUNTS,
+                                                   DOC_LENGTH, TAPE_ADDR_LO, DOC_ADDR_LO and
+                                                   START during a job changing the registers and
+                                                   not the job, DONE and errors cleared at start
+counts       counts with COUNTS set and clear,     element counts, and the final revision with
+             workload with COUNTS clear            COUNTS clear writing the base tape
+reset_core   small, workload, counts, then 36      see below
+             trials
+reset_ring   small, workload, then 14 trials       see below
+truncated    truncated_string, truncated_scalar,   errors and held beats at the document's end
+             truncated_open twice
+============ ===================================== ==============================================
+
+Reset runs
+~~~~~~~~~~
+
+Both reset runs start from random flop and memory values and hold both resets for exactly 40 ns,
+the specification's minimum. The first ring frame is presented in the first `ring_clk` cycle
+after the ring synchronizer releases, and the registers must read their reset values. A job
+then runs from that state.
+
+`reset_core` then resets the core alone for 40 ns at a cycle in which both AXI channels are
+inside a burst and R is presenting a beat. STATUS must read ABORTED alone, the job registers must
+keep their values, the lanes must read zero chunks and entries, and a new job must run
+correctly and clear ABORTED. Two sweeps follow in steps of 7.37 ns, so that every `ring_clk`
+cycle of their window holds at least one trial, each at a different phase:
+
+* the core reset alone, from 59 ns before to 96 ns after the START frame is handed to the ring
+  master (22 trials), which covers a start written after the reset, a start written while the
+  ring still sees the reset, the start request, its acknowledge and the small job's completion;
+* both resets together, 0 to 96 ns (14 trials) after the START frame's last symbol.
+
+`reset_ring` resets the ring alone in the middle of a workload job, for about 100 ns with a write
+to DOC_LENGTH sent while it is held. The first frame after it is presented in the first cycle,
+the registers read their reset values (DOC_LENGTH too), and the job completes correctly with the
+parameters and COUNTS bit that it latched. A sweep of 14 trials follows, each a ring reset alone
+0 to 96 ns after the START frame's last symbol, preceded by a core reset so that DONE starts
+clear.
+
+After each trial the bench waits until BUSY is clear and START no longer reads pending. If DONE
+is set, the job must have run after the reset, ABORTED must be clear and the job must pass every
+job check. Otherwise no AXI transfer may follow the reset and STATUS must stay without BUSY and
+DONE for another 300 ns. After both resets STATUS must read zero. Every trial ends with the same
+job started again, which must run correctly.
+
+Not checked
+~~~~~~~~~~~
+
+* The lane's 10-cycle summary bound and its port ready latency, which assertions in the lane
+  check, and any other internal port.
+* Input stalls at one entry per slot per cycle. The dense case holds one entry per byte, which
+  stalls by design, so LANE_STALLS is printed and not judged.
+* LANE_ENTRIES of each lane (only their sum), because the cases give no entry count per chunk,
+  and LANE_STATUS while a job runs.
+* Throughput with gaps or backpressure, and the number of 8-byte patch writes, which depends on
+  timing.
+* A ring reset that cuts a frame, and a ring reset before the START write lands. The request
+  reaches the core within a `ring_clk` cycle of the write, so every trial of the ring sweep sees
+  the job run, and a ring reset that drops a request before the core has taken it is not
+  reached.
+* SLVERR on more than one beat, DECERR, and read errors on the last beat.
+* Saturation of lengths and counts, documents of zero bytes or over 512 KB, and addresses whose
+  regions wrap at 2^48.
+* Register bits that the interface leaves undefined (DOC_ADDR_HI and TAPE_ADDR_HI above bit 15,
+  CONTROL above bit 1, STATUS outside its fields).
+* Metastability at the crossings, which simulate as ideal two-flop synchronizers, and clock
+  ratios other than ten.
+* Scan. `scan_en`, `test_mode` and `scan_in` are held low and `scan_out` is not observed.
 
 Mutants
 -------

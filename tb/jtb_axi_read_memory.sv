@@ -36,6 +36,9 @@ module jtb_axi_read_memory (
   longint       first_cycle = -1;
   longint       last_cycle = -1;
   longint       bursts = 0;
+  longint       idle = 0;
+  longint       starved = 0;
+  longint       waiting = 0;
   bit           in_burst = 1'b0;
 
   // reset window
@@ -81,6 +84,9 @@ module jtb_axi_read_memory (
     words = (bytes + 63) / 64;
     beats = 0;
     bursts = 0;
+    idle = 0;
+    starved = 0;
+    waiting = 0;
     first_cycle = -1;
     last_cycle = -1;
   endtask
@@ -173,6 +179,9 @@ module jtb_axi_read_memory (
         fail("AR request changed or withdrawn before its handshake");
       end
 
+      if (first_cycle >= 0 && head == tail && !(rvalid && rready)) begin
+        waiting++;
+      end
       if (arvalid && arready) begin
         if (!allowed) begin
           fail($sformatf("AR request for %h while no job is running", araddr));
@@ -180,11 +189,14 @@ module jtb_axi_read_memory (
         take_burst(araddr, arlen);
       end
 
-      // beat accepted
+      // beat accepted, and idle cycles since the last one
       if (rvalid && rready) begin
         if (first_cycle < 0) begin
           first_cycle = cycle;
         end
+        idle += cycle - (last_cycle < 0 ? cycle : last_cycle + 1);
+        starved += waiting;
+        waiting = 0;
         last_cycle = cycle;
         beats++;
         in_burst = !rlast;
@@ -198,8 +210,8 @@ module jtb_axi_read_memory (
 
       // next beat, with an optional gap
       if ((!rvalid || rready) && head != tail && $urandom_range(99) >= gap_percent) begin
-        word = (longint'(burst_address[head]) - longint'(base)) / 64 + beat;
-        rdata <= data[word];
+        word = (longint'(burst_address[head]) - longint'(base)) / 64 + longint'(beat);
+        rdata <= data[13'(word)];
         rresp <= (int'(word) == error_word) ? 2'b10 : 2'b00;
         rlast <= (beat == burst_length[head]);
         rvalid <= 1'b1;

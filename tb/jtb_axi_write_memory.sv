@@ -173,7 +173,7 @@ module jtb_axi_write_memory (
         fail($sformatf("W strobe %h at %h covers part of an entry", strobe, address));
       end
       offset = longint'(address) + 8 * group - longint'(base);
-      if (offset < 0 || offset / 8 >= entries) begin
+      if (offset < 0 || offset / 8 >= longint'(entries)) begin
         fail($sformatf("write to %h lies outside the tape of %0d entries at %h", address + 48'(8 * group),
                        entries, base));
       end
@@ -205,7 +205,7 @@ module jtb_axi_write_memory (
       // a first write strobes exactly the tape's entries in the beat
       for (int group = 0; group < 8; group++) begin
         offset = longint'(address) + 8 * group - longint'(base);
-        if (offset >= 0 && offset / 8 < entries && strobe[8 * group] == 1'b0) begin
+        if (offset >= 0 && offset / 8 < longint'(entries) && strobe[8 * group] == 1'b0) begin
           fail($sformatf("W beat at %h leaves tape entry %0d out of its strobe %h", address, offset / 8, strobe));
         end
       end
@@ -228,7 +228,7 @@ module jtb_axi_write_memory (
         fail("more than 1023 write responses owed");
       end
       response_burst[response_tail] = int'(bursts);
-      response_due[response_tail] = cycle + $urandom_range(response_delay_max);
+      response_due[response_tail] = cycle + longint'($urandom_range(response_delay_max));
       response_low[response_tail] = burst_low;
       response_high[response_tail] = burst_high;
       response_tail = (response_tail + 1) % QUEUE;

@@ -136,10 +136,14 @@ module jtb_ring_master (
     send(8'(hop), {7'd0, write}, address, value);
   endtask
 
-  function automatic void forget();
+  // drop every frame still out, once the last one sent has had time to return
+  task automatic forget();
+    wait_sent();
+    repeat (HOPS + 3) begin
+      @(posedge ring_clk);
+    end
     frame_head = frame_tail;
-    collected_count = 0;
-  endfunction
+  endtask
 
   always @(posedge ring_clk) begin
     cycle <= cycle + 1;

@@ -185,8 +185,9 @@ module jtb_tb;
 
   // ring clock, at a non-integer offset from clk
   initial begin
-    int phase_seed = 1;
+    int phase_seed;
 
+    phase_seed = 1;
     void'($value$plusargs("seed=%d", phase_seed));
     ring_phase_ns = 3.373 + 0.711 * (phase_seed % 5);
     #(ring_phase_ns);
@@ -377,7 +378,7 @@ module jtb_tb;
       expect_register(lane + 1, LANE_STATUS, 32'h7, 32'h0, what);
       expect_register(lane + 1, LANE_CHUNKS, '1, lane_chunks[lane], what);
       read_lane(lane, LANE_ENTRIES, value);
-      entries += value;
+      entries += longint'(value);
     end
     if (entries != lane_entries) begin
       fail($sformatf("%s: LANE_ENTRIES of the four lanes add up to %0d, expected %0d", what, entries,
@@ -458,14 +459,14 @@ module jtb_tb;
     limit = $realtime + 40000.0 + 50.0 * real'(doc_length / 64 + tape_entries / 8);
     do begin
       read_top(STATUS, value);
-      if (value & ABORTED) begin
+      if ((value & ABORTED) != 0) begin
         fail($sformatf("job %s reads as aborted, STATUS %s", case_name, status_text(value)));
       end
       if ($realtime > limit) begin
         fail($sformatf("job %s is not done after %0d cycles, STATUS %s", case_name, cycle - job_start,
                        status_text(value)));
       end
-    end while (!(value & DONE));
+    end while ((value & DONE) == 0);
   endtask
 
   // tape, entry count, errors and traffic of a finished job
@@ -506,7 +507,7 @@ module jtb_tb;
     for (int k = 0; k < chunks; k++) begin
       lane_chunks[k % 4]++;
     end
-    lane_entries += tape_entries;
+    lane_entries += longint'(tape_entries);
     $display("job %s, counts %0d: %0d bytes, %0d entries, errors %h, %0d cycles, %0d W beats in %0d bursts, %0d patch writes",
              case_name, counted, doc_length, tape_entries, errors, cycle - job_start, u_write.data_beats,
              u_write.bursts, u_write.patches);
@@ -541,6 +542,8 @@ module jtb_tb;
     power_up();
     run_job("workload", 1'b1);
     rate = u_read.bytes_per_cycle();
+    $display("R carried %0d beats in %0d cycles, idle in %0d with no read outstanding and %0d with one",
+             u_read.beats, u_read.last_cycle - u_read.first_cycle + 1, u_read.starved, u_read.idle - u_read.starved);
     $display("FIGURE input_bytes_per_cycle %.3f", rate);
     $display("FIGURE cycles %0d", u_read.last_cycle - u_read.first_cycle + 1);
     if (rate < 64.0) begin
@@ -705,7 +708,7 @@ module jtb_tb;
     write_top(DOC_ADDR_LO, 32'h0);
     write_top(CONTROL, 32'h1);
     read_top(STATUS, value);
-    if (!(value & BUSY)) begin
+    if ((value & BUSY) == 0) begin
       fail($sformatf("the job ended before the writes during it could be checked, STATUS %s", status_text(value)));
     end
     wait_done();
@@ -763,8 +766,7 @@ module jtb_tb;
 
   // resets in mid-traffic
 
-  // after a reset the job registers, status and lanes read as expected, with the first frame
-  // presented in the first ring cycle after the ring's synchronizer releases
+  // the first frame after a ring reset, presented in the first cycle after the synchronizer releases
   task automatic first_ring_access();
     logic [31:0] value;
 
@@ -788,15 +790,15 @@ module jtb_tb;
       if ($realtime > limit) begin
         fail($sformatf("%s: still busy, STATUS %s", what, status_text(value)));
       end
-    end while (value & BUSY);
+    end while ((value & BUSY) != 0);
     read_top(CONTROL, control);
     if (control[0]) begin
       fail($sformatf("%s: the start request is still pending, STATUS %s", what, status_text(value)));
     end
 
-    if (value & DONE) begin
+    if ((value & DONE) != 0) begin
       // the start survived and the job ran after the reset
-      if (value & ABORTED) begin
+      if ((value & ABORTED) != 0) begin
         fail($sformatf("%s: done and aborted together, STATUS %s", what, status_text(value)));
       end
       $display("%s: the job ran after the reset", what);
@@ -805,7 +807,7 @@ module jtb_tb;
       // no job: nothing may move on either AXI port
       #(300.0);
       read_top(STATUS, value);
-      if (value & (BUSY | DONE)) begin
+      if ((value & (BUSY | DONE)) != 0) begin
         fail($sformatf("%s: a job started late, STATUS %s", what, status_text(value)));
       end
       if (u_read.bursts != 0 || u_write.bursts != 0) begin
@@ -813,7 +815,7 @@ module jtb_tb;
       end
       u_read.allowed = 1'b0;
       u_write.allowed = 1'b0;
-      if (value & ABORTED) begin
+      if ((value & ABORTED) != 0) begin
         $display("%s: no job after the reset, aborted", what);
       end else begin
         $display("%s: no job after the reset", what);
@@ -846,20 +848,33 @@ module jtb_tb;
     check_job();
   endtask
 
-  // a start write, and a reset that follows its last symbol after offset
-  task automatic start_then(input real offset);
+  // a start write, with offset counted from its last symbol when sent is set
+  task automatic start_then(input real offset, input bit sent);
     rearm();
     u_ring.post(0, 1'b1, CONTROL, {30'd0, counts, 1'b1});
-    u_ring.wait_sent();
+    if (sent) begin
+      u_ring.wait_sent();
+    end
     #(offset);
   endtask
 
   task automatic core_trial(input real offset);
     string what;
 
-    what = $sformatf("core reset %.2f ns after a start", offset);
-    start_then(offset);
-    reset_core(RESET_NS);
+    what = $sformatf("core reset %.2f ns after a start was sent", offset);
+    if (offset < 0.0) begin
+      rearm();
+      fork
+        reset_core(RESET_NS);
+        begin
+          #(-offset);
+          u_ring.post(0, 1'b1, CONTROL, {30'd0, counts, 1'b1});
+        end
+      join
+    end else begin
+      start_then(offset, 1'b0);
+      reset_core(RESET_NS);
+    end
     rearm();
     #(100.0);
     u_ring.forget();
@@ -871,7 +886,7 @@ module jtb_tb;
     string what;
 
     what = $sformatf("both resets %.2f ns after a start", offset);
-    start_then(offset);
+    start_then(offset, 1'b1);
     reset_both(RESET_NS);
     first_ring_access();
     u_ring.forget();
@@ -889,7 +904,7 @@ module jtb_tb;
     what = $sformatf("ring reset %.2f ns after a start", offset);
     reset_core(RESET_NS);
     #(100.0);
-    start_then(offset);
+    start_then(offset, 1'b1);
     reset_ring(RESET_NS);
     first_ring_access();
     u_ring.forget();
@@ -929,8 +944,8 @@ module jtb_tb;
     // the start handshake met by each reset, one trial at least in every ring cycle
     prepare_job("small", 1'b1);
     program_job();
-    for (int step = 0; step < steps; step++) begin
-      core_trial(7.37 * step);
+    for (int step = 0; step < steps + 8; step++) begin
+      core_trial(7.37 * step - 59.0);
     end
     for (int step = 0; step < steps; step++) begin
       both_trial(7.37 * step);
