@@ -386,7 +386,8 @@ Mutants
 -------
 
 `signoff run --only mutants` on the base revision catches enough of the draw at both levels
-(lane 358 s, top 869 s, at commit 3745cc5), and CI runs it on every landing. The survivors
+(lane 358 s, top 869 s, at commit 3745cc5, and again with the seeded bench at commit
+e7b6e91 with the same survivors), and CI runs it on every landing. The survivors
 still want better tests: at the top, a stuck slot compare in the tape bank's patch path, the
 job control's COMMIT state constant, the summary queue's head select, a record bit in the
 close queue, two drain-issue conditions in the tape bank, the hold buffer's patch accept, bit
