@@ -178,5 +178,15 @@ check-floorplan-bad:
 	! python3 $(ROOT)/scripts/check_floorplan.py --level jtb_lane --variant base \
 	  --def $(ROOT)/tests/cases/floorplan/bad_lane.def --config $(ROOT)/flow/jtb_lane/config.mk
 
+# four-state reset simulation of one level in Icarus Verilog, and its check on a
+# lane whose summary queue count has no reset
+.PHONY: reset-sim reset-sim-bad
+reset-sim:
+	python3 $(ROOT)/scripts/reset_sim.py --level $(LEVEL) --variant $(VARIANT) --out $(BUILD)/reset_sim
+
+reset-sim-bad:
+	python3 $(ROOT)/scripts/reset_sim.py --level jtb_lane --variant base --out $(ROOT)/build/reset_sim_bad \
+	  --replace jtb_summary=$(ROOT)/tests/cases/reset/jtb_summary_noreset.sv --expect-unknown summary_valid
+
 clean:
 	rm -rf $(BUILD)

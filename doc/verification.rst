@@ -168,6 +168,46 @@ Leftovers are a chunk's unmatched closes and opens after the matching inside the
      - chunks that start with 1, 16 and 64 closes matching opens that end the chunk before,
        24 closes interleaved with scalars, and a chunk ending with 201 opens followed by a
        chunk of scalars only and a chunk starting with 201 closes
+   * - pairs
+     - 20,481
+     - 12,388
+     - 0.605
+     - 0.05
+     - none
+     - 32 chunks of short nested containers and one-digit scalars, every bracket matched
+       inside its chunk, so that opens are patched in the line window and by read-modify-write
+       from every slot of a group and at every position of a row, then 8 chunks of arrays of
+       14 to 30 digits
+   * - escapes
+     - 12,562
+     - 1,359
+     - 0.108
+     - 0.08
+     - none
+     - short strings of escaped quotes and backslashes, brackets and separators, so that
+       beats start in each of the three scanner states, and numbers that end a beat before a
+       space, tab, line feed or carriage return
+   * - lag
+     - 17,409
+     - 2,380
+     - 0.137
+     - 58.6
+     - none
+     - two chunks of 512 closes (chunks 4 and 21), each after a chunk of 512 opens and ahead
+       of twelve chunks of 8 to 19 entries with short arrays, all different, so that every
+       lane finishes chunks while the merge resolves the closes one per cycle and the
+       summaries wait in the lane
+   * - heldpatch
+     - 16,384
+     - 3,521
+     - 0.215
+     - 12.0
+     - none
+     - top-level values. Twice 64 opens end a chunk and are closed at the start of the chunk
+       after next, the first at beat position 0 and then 3, so that every entry of eight
+       held beats is patched. Eight rounds follow of eight nested opens, each alone in its
+       beat at position r + i (round r, open i) and closed two chunks later, after a chunk of
+       whitespace, so that every slot and position holds the patch that completes a beat
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -243,6 +283,9 @@ then checks, in this order:
 * every tape entry was written, has its response and equals the expected file entry by entry.
   The first eight differences are printed with their index.
 
+A document of zero bytes needs no case folder. Its job has DOC_LENGTH 0 and expects DONE with no
+error bits, TAPE_ENTRIES 0 and no transfer on either AXI port.
+
 The expected tape is ``tape_on.hex`` when the final revision runs a job with COUNTS set and
 ``tape_off.hex`` otherwise, so the base revision is also checked to ignore COUNTS. AXI traffic
 is allowed only between a start and its check. The runs that follow a lane's counters keep the
@@ -297,15 +340,17 @@ Run          Jobs                                  Checks beyond the job checks
 ============ ===================================== ==============================================
 workload     workload, COUNTS set                  `FIGURE input_bytes_per_cycle` at least 64.0,
                                                    with no gap on R and no stall on AW, W or B
-patchrace    small, patchrace twice (the second    patches racing the drain, with W held 20% of
-             with COUNTS clear)                    cycles and responses up to 24 cycles late
-holdbuf      holdbuf twice (the second with        hold buffer overflow, the 8-byte patch order
-             COUNTS clear)                         with responses up to 64 cycles late
-strings      strings twice (the second with 10%    scanner state across beats and chunks
-             gaps on R and COUNTS clear)
+patchrace    small, patchrace, lag, patchrace      patches racing the drain, with W held 20% of
+             (the last with COUNTS clear)          cycles and responses up to 24 cycles late,
+                                                   summaries waiting in every lane for the merge
+holdbuf      heldpatch, holdbuf twice (the second  patches to held beats, hold buffer overflow,
+             with COUNTS clear)                    the 8-byte patch order with responses up to
+                                                   64 cycles late
+strings      strings, escapes, strings (the last   scanner state across beats and chunks
+             with 10% gaps on R and COUNTS clear)
 depth        depth twice, COUNTS set and clear     1,024 levels, overflow, mismatched brackets
-dense        dense                                 lane counters after dense chunks, printing
-                                                   LANE_STALLS of each lane
+dense        dense, pairs                          in-chunk pairs, lane counters after dense
+                                                   chunks, printing LANE_STALLS of each lane
 axi          counts and patchrace under gaps and   read_error after SLVERR on one R beat,
              backpressure on every channel, then   write_error after SLVERR on one B, both
              small three times                     cleared by the next start
@@ -322,8 +367,9 @@ counts       counts with COUNTS set and clear,     element counts, and the final
 reset_core   small, workload, counts, then 36      see below
              trials
 reset_ring   small, workload, then 14 trials       see below
-truncated    truncated_string, truncated_scalar,   errors and held beats at the document's end
-             truncated_open twice
+truncated    truncated_string, truncated_scalar,   errors and held beats at the document's end,
+             truncated_open twice, an empty        the errors cleared by the start of an empty
+             document, small                       document, which is done with no AXI transfer
 ============ ===================================== ==============================================
 
 Reset runs
@@ -374,7 +420,7 @@ Not checked
   the job run, and a ring reset that drops a request before the core has taken it is not
   reached.
 * SLVERR on more than one beat, DECERR, and read errors on the last beat.
-* Saturation of lengths and counts, documents of zero bytes or over 512 KB, and addresses whose
+* Saturation of lengths and counts, documents over 512 KB, and addresses whose
   regions wrap at 2^48.
 * Register bits that the interface leaves undefined (DOC_ADDR_HI and TAPE_ADDR_HI above bit 15,
   CONTROL above bit 1, STATUS outside its fields).
@@ -382,16 +428,157 @@ Not checked
   ratios other than ten.
 * Scan. `scan_en`, `test_mode` and `scan_in` are held low and `scan_out` is not observed.
 
+Reset simulation
+----------------
+
+The reset simulation runs each level, `jtb_lane` and `jtb_top`, from its RTL in Icarus Verilog
+with four-state values, so that a flop without a reset shows as unknown (X) at the ports. The
+testbench ``tb/reset/<level>_reset_tb.sv`` places the level with the models under ``sim/``. Every
+flop and SRAM word starts unknown. Both clocks run, `clk` at 1.0 ns and `ring_clk` at 10 ns with
+its first rising edge at 3.373 ns. Every input is held at an idle value: valids low, the readies
+that the level receives high, data, `scan_en`, `test_mode` and the ring input at zero.
+
+Four resets follow, each held for exactly 40 ns, the specification's minimum, and asserted
+500 ns apart between clock edges. The ring is reset first and the core next, so that each domain
+leaves its first reset from an unknown state.
+
+================= ====================== ==================================================
+Case              Reset                  Outputs judged
+================= ====================== ==================================================
+ring_alone_first  `ring_rst_n` alone     `ring_out_data` and `ring_out_frame` (the core has
+                                         not been reset yet)
+core_alone        `rst_n` alone          all
+both              both together          all
+ring_alone        `ring_rst_n` alone     all, with the core running
+================= ====================== ==================================================
+
+Cycles of a domain are counted in rising edges of its own clock after its reset input rises.
+The synchronizer's second stage rises at edge 2, and every other flop resets directly from it
+(a lane has its own synchronizers on the raw resets), so there is no further reset pipeline.
+Outputs are sampled at the falling edge of their clock. The following rules are checked:
+
+* from cycle 2 after the release to the next reset, no control output may be unknown or
+  floating (X or Z);
+* from the first edge after the assertion up to cycle 1 after the release, every valid and
+  ready output must be low, and so must `ring_out_frame` in a ring reset;
+* with idle inputs no valid output, and no frame bit on the ring, may rise after the reset.
+
+The control outputs are judged in every cycle. On the lane they are `chunk_ready`,
+`summary_valid`, `record_valid`, `patch_ready`, `drain_ready`, `drain_data_valid`,
+`ring_out_data` and `ring_out_frame`. On the top they are `rd_arvalid`, `rd_rready`,
+`wr_awvalid`, `wr_wvalid`, `wr_wlast`, `wr_bready`, `ring_out_data` and `ring_out_frame`. Every
+other output except `scan_out` is payload, judged only in cycles in which its valid is high.
+
+====== ================== ===========================================================
+Level  Valid              Payload
+====== ================== ===========================================================
+lane   summary_valid      summary_entries, summary_closes, summary_opens,
+                          summary_low_count, summary_head_length, summary_head_open,
+                          summary_tail_open, summary_tail_offset, summary_error
+lane   record_valid       record_kind, record_count, record_data
+lane   drain_data_valid   drain_data
+top    rd_arvalid         rd_araddr, rd_arlen
+top    wr_awvalid         wr_awaddr, wr_awlen
+top    wr_wvalid          wr_wdata, wr_wstrb
+====== ================== ===========================================================
+
+`scan_out` is not judged, because `scan_en` is held low. In functional mode it carries the last
+flop of each chain, which may be a data flop without a reset, and nothing samples it. The number
+of cycles in which it was unknown is printed.
+
+``scripts/reset_sim.py`` compiles the testbench with ``iverilog -g2012 -gsupported-assertions``,
+runs it with ``vvp`` and reads its report. Icarus cannot evaluate concurrent assertions
+(``assert property``) and stops with an error on them unless told otherwise, so the flag leaves
+them out and keeps immediate assertions. The lane's concurrent assertions are evaluated by the
+Verilator testbench instead. The script fails on a compile or run error, a time-out (600 s for
+each step), a missing report line, a case that judged no cycle, control outputs that were all
+known before the first reset (which would mean the simulation did not start unknown), and every
+fault. A fault is printed with its port, case and first cycle.
+
+.. code-block:: none
+
+   make reset-sim LEVEL=jtb_lane VARIANT=base
+   make reset-sim LEVEL=jtb_top VARIANT=base
+   make reset-sim-bad
+
+``reset-sim-bad`` runs the lane with ``tests/cases/reset/jtb_summary_noreset.sv`` in place of
+`jtb_summary`, a copy whose summary queue count has no reset, and passes only if the run
+completes and reports `summary_valid` unknown.
+
+========================= ======================================================================
+Run                       Result
+========================= ======================================================================
+jtb_lane base and final   pass, with 459 to 500 `clk` cycles (none in ring_alone_first) and 45
+                          to 50 `ring_clk` cycles judged in each case
+jtb_top base              fails to compile, because Icarus rejects the implication operators
+                          ``|->`` and ``|=>`` in concurrent assertions. With the assertions left
+                          out it also rejects a variable index into a packed array followed by a
+                          further select, and a conditional between enumeration constants
+                          assigned without a cast.
+reset-sim-bad             `summary_valid` unknown from cycle 6 after the release of `rst_n`
+========================= ======================================================================
+
+Not checked
+~~~~~~~~~~~
+
+* Traffic. The inputs stay idle, so an unknown that only a transfer would carry to a port is not
+  seen, and payload is not judged at all when no valid rises.
+* Unknown values hidden by the simulator. An unknown condition of an ``if`` or ``case`` takes the
+  default branch in RTL simulation, so a flop without a reset that is read only through such a
+  condition can look known.
+* The later resets of a domain start from the known state that the earlier ones left.
+* Resets shorter than 40 ns, scan shift and `test_mode`, and the gate-level netlist.
+
 Mutants
 -------
 
-`signoff run --only mutants` on the base revision catches enough of the draw at both levels
-(lane 358 s, top 869 s, at commit 3745cc5, and again with the seeded bench at commit
-e7b6e91 with the same survivors), and CI runs it on every landing. The survivors
-still want better tests: at the top, a stuck slot compare in the tape bank's patch path, the
-job control's COMMIT state constant, the summary queue's head select, a record bit in the
-close queue, two drain-issue conditions in the tape bank, the hold buffer's patch accept, bit
-31 of LANE_CHUNKS and a classifier state constant; in the lane's own draw, a data bit of the
-classifier's byte classes, the ring reset synchronizer's second stage left unreset, a summary
-queue data bit, the tape bank's slot compare, the classifier's state table and the chunk
-totals' first-beat select.
+`signoff run --only mutants` draws its mutants from the base revision, and CI runs it at both
+levels on every landing. With the present bench the draws give the following results.
+
+===== ================== ================ ==========
+Level Draw               Caught           Required
+===== ================== ================ ==========
+top   all modules        28 of 30         26 of 30
+top   control logic      16 of 20         14 of 20
+lane  all modules        27 of 30         26 of 30
+lane  control logic      19 of 20         14 of 20
+===== ================== ================ ==========
+
+The cases pairs, escapes, lag and heldpatch and the empty document were added for survivors of
+earlier draws. At the top they catch the line window's slot compare (dense run), the job
+control's COMMIT state constant, which started no job for an empty document and so left the
+last job's errors in STATUS (truncated run), the summary queue's head select (patchrace run)
+and the STRING entry of the classifier's state table (strings run). In the lane's draw escapes
+catches a data bit of the classifier's byte classes.
+
+Some survivors change nothing that the ports can show:
+
+* The test of `job_done` in the tape writer's completion condition. The same condition tests
+  `done_sent`, which rises with `job_done` and falls only at a reset or a start, so the term is
+  redundant.
+* Two terms of the tape bank's drain issue: the check that no deferred read-modify-write of the
+  drain's half starts, and the check that the half's second SRAM is not busy. A drain read
+  needs a settled half that has had its end marker. A deferred patch queued for the half keeps
+  it unsettled, also in its second phase. A merge patch starts only on a half without its end
+  marker, and the marker cannot pop while a merge patch is in its second phase. Rows of the next
+  chunk in the half wait in the line window until the drain's last read.
+* Bit 59 of a close queue word in the record store, which is bit 9 of the third record's
+  partial count. The base revision's merge keeps bits 9 to 0 of a record, so the bit reaches no
+  port. The final revision reads it.
+* Bit 31 of the chunk counter behind LANE_CHUNKS, which needs 2^31 chunks.
+* A data bit of the lane's summary queue (bit 6 of `summary_closes` in entry 3). A summary
+  waits in the queue only while the lane has two summaries ahead of the merge, and the rows of
+  its chunk then wait for their half in the four-row line window, so a queued chunk holds at
+  most 32 entries and never 64 closes.
+
+These survivors still want a test:
+
+* The hold buffer's patch accept, inverted for one entry. The entry then takes the patch value
+  one cycle late, while the writer still presents the patch, and in every run the beat leaves
+  the buffer after that cycle. The heldpatch case patches every slot and position of held
+  beats, also as the entry that completes its beat, and does not catch it.
+* The line window's compare for ring slot 0 in the lane's draw. A pair whose open lies in ring
+  slot 2 also writes slot 0, which matters only while slot 0 holds a row that is still to be
+  written, that is while rows wait for a busy half or behind a read-modify-write.
+* The lane's ring reset synchronizer with an unreset second stage, and the chunk totals'
+  first-beat select, which the lane's draw leaves as survivors.

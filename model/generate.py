@@ -643,6 +643,167 @@ def patchrace_case():
     return layout.text()
 
 
+# in-chunk pairs
+
+def pairs_chunk(rng, head):
+    """short nested containers and one-digit scalars, every bracket matched inside the chunk"""
+    text = bytearray(head)
+    stack = []
+    while CHUNK_BYTES - len(text) > len(stack) + 4:
+        choice = rng.random()
+        if stack and choice < 0.25:
+            text += b"]" if stack.pop() == ord("[") else b"}"
+            continue
+        if text[-1:] not in b"[{,":
+            text += b","
+        if len(stack) < 5 and choice < 0.55:
+            stack.append(rng.choice(b"[{"))
+            text.append(stack[-1])
+        else:
+            text.append(rng.randint(0x30, 0x39))
+    while stack:
+        text += b"]" if stack.pop() == ord("[") else b"}"
+    return bytes(text) + b" " * (CHUNK_BYTES - len(text))
+
+
+def long_pairs_chunk(rng):
+    """arrays of 14 to 30 one-digit elements, so that a close meets its open two or three rows back"""
+    text = bytearray()
+    while True:
+        size = rng.randint(14, 30)
+        if len(text) + 2 * size + 3 > CHUNK_BYTES:
+            break
+        text += b",[" + b",".join(bytes([rng.randint(0x30, 0x39)]) for _ in range(size)) + b"]"
+    return bytes(text) + b" " * (CHUNK_BYTES - len(text))
+
+
+def pairs_case():
+    rng = random.Random(2411)
+    chunks = [pairs_chunk(rng, b"[" if number == 0 else b",") for number in range(32)]
+    chunks += [long_pairs_chunk(rng) for _ in range(8)]
+    return b"".join(chunks) + b"]"
+
+
+# escapes
+
+def escapes_case():
+    """short strings of escapes and quotes, so that beats start in every scanner state"""
+    rng = random.Random(2412)
+    pieces = [b"["]
+    length = 1
+    while length < 24 * CHUNK_BYTES:
+        if rng.random() < 0.85:
+            body = b"".join(rng.choice([b'\\"', b"\\\\", b"\\n", b"\\/", b"a", b"{", b"]", b",", b" "])
+                            for _ in range(rng.randint(0, 8)))
+            token = b'"' + body + b'"'
+        else:
+            token = b"%d" % rng.randint(0, 999)
+        piece = (b"," if len(pieces) > 1 else b"") + b" " * rng.randint(0, 2) + token
+        pieces.append(piece)
+        length += len(piece)
+
+    # numbers that end a beat, followed by each kind of whitespace as the next beat's first byte
+    for space in b" \t\n\r" * 4:
+        pieces.append(b",")
+        length += 1
+        number = b"%d" % rng.randint(10, 99999)
+        gap = (15 - (length + len(number) - 1)) % 16
+        pieces.append(b" " * gap + number + bytes([space]))
+        length += gap + len(number) + 1
+    pieces.append(b"]")
+    return b"".join(pieces)
+
+
+# merge lag
+
+def lag_case():
+    """two runs of 512 closes, each after 512 opens and ahead of twelve sparse chunks"""
+    rng = random.Random(2413)
+
+    def sparse(head, count, tail=b""):
+        elements = []
+        while count > 0:
+            if count >= 4 and rng.random() < 0.5:
+                inner = rng.randint(1, min(3, count - 2))
+                elements.append(b"[" + b",".join(b"%d" % rng.randint(0, 9) for _ in range(inner)) + b"]")
+                count -= inner + 2
+            else:
+                elements.append(b"%d" % rng.randint(0, 99))
+                count -= 1
+        text = head + b",".join(elements)
+        return text + b" " * (CHUNK_BYTES - len(text) - len(tail)) + tail
+
+    # the closes fall in chunks 4 and 21, so lanes 0 and 1 hold up the merge, and the chunks
+    # that a lane finishes meanwhile hold different numbers of entries and short containers
+    chunks = [sparse(b"[", 1)]
+    for lead in (1, 2):
+        chunks += [sparse(b",", 1) for _ in range(lead)]
+        chunks.append(sparse(b",", 1, b","))
+        chunks += [b"[" * CHUNK_BYTES, b"]" * CHUNK_BYTES]
+        chunks += [sparse(b",", 8 + number * 5 % 12) for number in range(12)]
+    return b"".join(chunks) + b"]"
+
+
+# patches to held beats
+
+def heldpatch_case():
+    """top-level values whose opens wait in the hold buffer for patches from two chunks later"""
+    rng = random.Random(2414)
+    layout = Writer(rng)
+
+    def value(token):
+        if layout.stack:
+            layout.scalar(token)
+        else:
+            layout.add(b"\n" + token, 1)
+
+    def open_array():
+        if not layout.stack:
+            layout.add(b"\n")
+        layout.open(b"[")
+
+    def next_chunk():
+        boundary = (layout.length // CHUNK_BYTES + 1) * CHUNK_BYTES
+        while layout.length + 8 < boundary:
+            value(b"%d" % rng.randint(0, 999))
+        layout.pad_to(boundary)
+
+    def align(position):
+        while layout.entries % 8 != position:
+            value(b"%d" % rng.randint(0, 99))
+
+    # 64 opens that end a chunk, the first at beat position 0 and then 3
+    for position in (0, 3):
+        boundary = layout.length + CHUNK_BYTES
+        for _ in range(24):
+            value(b"%d" % rng.randint(0, 99))
+        align(position)
+        layout.pad_to(boundary - 65)
+        for _ in range(64):
+            open_array()
+        next_chunk()
+        next_chunk()
+        for _ in range(64):
+            layout.close()
+        next_chunk()
+
+    # eight held beats with one pending open each, open i at position r + i, closed after a
+    # chunk of whitespace
+    for rotation in range(8):
+        align(rotation)
+        for _ in range(8):
+            open_array()
+            for _ in range(8):
+                value(b"%d" % rng.randint(0, 9))
+        next_chunk()
+        layout.pad_to(layout.length + CHUNK_BYTES)
+        for _ in range(8):
+            layout.close()
+            value(b"%d" % rng.randint(0, 9))
+        next_chunk()
+    return layout.text()
+
+
 CASES = {
     "workload": workload_case,
     "strings": strings_case,
@@ -655,6 +816,10 @@ CASES = {
     "counts": counts_case,
     "holdbuf": holdbuf_case,
     "patchrace": patchrace_case,
+    "pairs": pairs_case,
+    "escapes": escapes_case,
+    "lag": lag_case,
+    "heldpatch": heldpatch_case,
 }
 
 

@@ -79,7 +79,9 @@ module jtb_axi_read_memory (
       data[i] = '0;
       fetched[i] = 1'b0;
     end
-    $readmemh(path, data);
+    if (bytes != 0) begin
+      $readmemh(path, data);
+    end
     base = address;
     words = (bytes + 63) / 64;
     beats = 0;

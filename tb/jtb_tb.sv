@@ -273,8 +273,18 @@ module jtb_tb;
   endtask
 
   // a reset is asserted at a random point of a clk cycle
+  // a reset is also kept off every ring_clk edge: one that falls in the same time step as
+  // an edge leaves the order of the bench's sampling and the design's reaction undefined
   task automatic off_edge();
-    #(period_ns * real'($urandom_range(90) + 5) / 100.0);
+    real delay;
+    real phase;
+
+    delay = period_ns * real'($urandom_range(90) + 5) / 100.0;
+    phase = ($realtime + delay - ring_phase_ns) - (RING_PERIOD_NS / 2.0) * $floor(($realtime + delay - ring_phase_ns) / (RING_PERIOD_NS / 2.0));
+    if (phase < 0.02 || phase > RING_PERIOD_NS / 2.0 - 0.02) begin
+      delay = delay + 0.05;
+    end
+    #(delay);
   endtask
 
   task automatic reset_core(input real length_ns);
@@ -521,6 +531,25 @@ module jtb_tb;
     check_job();
   endtask
 
+  // a document of zero bytes: done at once with an empty tape, no traffic and no errors
+  task automatic run_empty_job(input bit counts_bit);
+    case_name = "empty";
+    doc_address = random_address();
+    tape_address = random_address();
+    doc_length = 0;
+    tape_entries = 0;
+    chunks = 0;
+    counts = counts_bit;
+    counted = COUNTED_REVISION && counts_bit;
+    errors = 8'd0;
+    u_read.load("", doc_address, 0);
+    u_write.clear(tape_address, 0);
+    program_job();
+    start_job();
+    wait_done();
+    check_job();
+  endtask
+
   // both AXI channels are in the middle of a burst
   task automatic wait_mid_burst();
     longint limit;
@@ -555,6 +584,7 @@ module jtb_tb;
     power_up();
     run_job("small", 1'b1);
     run_job("patchrace", 1'b1);
+    run_job("lag", 1'b1);
     u_write.response_delay_max = 24;
     u_write.data_stall_percent = 20;
     run_job("patchrace", 1'b0);
@@ -562,6 +592,7 @@ module jtb_tb;
 
   task automatic run_holdbuf();
     power_up();
+    run_job("heldpatch", 1'b1);
     run_job("holdbuf", 1'b1);
     u_write.response_delay_max = 64;
     run_job("holdbuf", 1'b0);
@@ -570,6 +601,7 @@ module jtb_tb;
   task automatic run_strings();
     power_up();
     run_job("strings", 1'b1);
+    run_job("escapes", 1'b1);
     u_read.gap_percent = 10;
     run_job("strings", 1'b0);
   endtask
@@ -585,6 +617,7 @@ module jtb_tb;
 
     power_up();
     run_job("dense", 1'b1);
+    run_job("pairs", 1'b1);
     for (int lane = 0; lane < 4; lane++) begin
       read_lane(lane, LANE_STALLS, value);
       $display("lane %0d: %0d cycles with chunk input stalled", lane, value);
@@ -762,6 +795,10 @@ module jtb_tb;
     run_job("truncated_scalar", 1'b1);
     run_job("truncated_open", 1'b1);
     run_job("truncated_open", 1'b0);
+
+    // the errors of the last job clear when an empty document starts
+    run_empty_job(1'b1);
+    run_job("small", 1'b0);
   endtask
 
   // resets in mid-traffic
