@@ -22,7 +22,7 @@ reading of the plan later added the cases S1 to S5. The last column names the te
        cycles, so W carries 60.2 bytes per cycle.
      - high
      - The writer reads up to two rows per cycle (the last of one chunk, the first of the
-       next, in different lanes) into a 16-entry packer.
+       next, in different lanes) into a packer that keeps one partial beat.
      - `workload` (chunk entry counts not multiples of 8, figure 64)
    * - R2
      - A dense last beat pushes the summary past 10 cycles (12 at four slots, about 21 with

@@ -333,10 +333,10 @@ Tape writer
 
 The writer drains chunks in order. Chunk j is drained once the merge has resolved the closes
 of chunk j + 1, or the document has ended. It reads up to two rows per cycle, the last row of
-one chunk and the first of the next, which always lie in different lanes, into a 16-entry
-packer, so that a partial row at a chunk's end costs no cycle. It adds each chunk's base to
-bracket index fields of complete entries and the chunk's byte offset to scalar offsets, and
-packs the entries into 512-bit beats so that the tape is contiguous across chunks.
+one chunk and the first of the next, which always lie in different lanes, so that a partial
+row at a chunk's end costs no cycle. It adds each chunk's base to bracket index fields of
+complete entries and the chunk's byte offset to scalar offsets, and packs the entries into
+512-bit beats so that the tape is contiguous across chunks.
 
 A beat that holds a pending entry goes to a hold buffer of eight beats. A patch from the merge
 is applied wherever its entry is: in the packer, in the hold buffer, or in memory. A held beat
@@ -350,6 +350,80 @@ that never cross 4 KB.
 At the document's end, after the merge's last patch, every held beat is written with its
 pending fields as if never patched, which sets the error `open_at_end`. The job is done when
 every tape write has its response. The last beat of the tape strobes only its entries.
+
+Drain buffer
+~~~~~~~~~~~~
+
+Each lane pair (lanes 0 and 2, lanes 1 and 3) has drain requests outstanding to one lane at a
+time, so its rows return in request order and the lane that returns the next row is known
+before it arrives. A row is requested only while a slot of the drain buffer is free for it.
+The number of slots is the drain round trip, counted from the cycle c in which the request is
+decided:
+
+======== ==========================================================================
+Cycle    Stage
+======== ==========================================================================
+c        request decided and slot allocated
+c + 1    writer's drain port register
+c + 2    top's east register beside the lane, at the lane's pin
+c + 3    lane's drain port register
+c + 4    lane's drain queue issues the read
+c + 5    SRAM read
+c + 6    lane's drain data register
+c + 7    top's east register, and the row lands in its slot at the end of the cycle
+c + 8    the packer takes the row, and the slot is free for a request decided in this cycle
+======== ==========================================================================
+
+A slot thus serves one row every eight cycles, and eight slots sustain one row per cycle. The
+same eight slots hold every requested row while the W channel stalls, so no second buffer of
+rows or beats is needed for backpressure. A lane that delays its reads holds its slots longer
+and slows the drain, but no row can arrive without a slot.
+
+As a row lands, its entries are made absolute and its pending entries are marked: an open
+bracket with index 0, or a scalar with length 0. A pending open is stored with index
+0xFFFFFFFF, the value that it carries if it is never patched. The slot of each lane pair's next
+row, and that row's base, chunk and entry count, are chosen a cycle ahead from the slots still
+waiting for a row and held in registers, so a landing row passes only the lane select, the
+base add and the slot's write select.
+
+Packer
+~~~~~~
+
+Entry i of chunk j lies at position (b + i) mod 8 of its beat, where b is the chunk's tape
+base, so every row of a chunk is rotated by the same amount, b mod 8. The rotation comes with
+the request, and for the chunk's first row it equals the fill of the partial beat. The packer
+keeps one partial beat. In each cycle it takes the oldest row, and at a chunk boundary also
+the next one when the partial beat and both rows hold at most 15 entries, and it sends at most
+one finished beat to its output register. The two oldest rows always lie in an even and an
+odd slot of the drain buffer, so each is read through a four-way select.
+
+Write queue
+~~~~~~~~~~~
+
+Finished beats, released or evicted held beats and 8-byte patch writes enter a write queue of
+four beats, at most one a cycle. The queue issues each burst's address before its data and
+closes a burst after two consecutive beats, at a beat that does not follow, at a 4 KB
+boundary, or after a cycle without a push. A beat pushed in cycle t is in the queue in t + 1.
+Its successor arrives in t + 2, when the burst's address is issued, and the W register takes
+the first beat in t + 3. A beat therefore spends three cycles in the queue, and since room is
+judged from the occupancy at the start of the cycle, four entries carry one beat per cycle.
+Held beats, evicted beats and 8-byte writes are one-beat bursts. A finished beat continues a
+burst only if a finished beat was pushed in the cycle before, so a held beat or a single write
+between two beats ends the burst even while the address channel stalls and the burst waits
+for its address.
+
+Hold buffer and patches
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A patch is applied once its entry has entered the packer. The test is registered, so a patch
+waits at least one cycle after it is taken. A patch to the partial beat is applied before the
+beat is merged, so a beat that leaves in the same cycle carries it. Otherwise the patch's beat
+index is compared with the eight tags of the hold buffer, and the entry is selected by the
+index's low three bits. Only bits 55 to 0 of an entry are written by a patch. Inserted beats
+and patches share one write bus per entry, so a patch waits in a cycle in which a beat is
+inserted. The hold buffer reads one slot per cycle, for a release, an eviction or the flush. A
+patch that finds its beat in neither place becomes an 8-byte write, in a cycle in which the
+packer offers no beat.
 
 Throughput
 ----------
@@ -520,6 +594,12 @@ top's own, base     21,000      157,217     tape writer 66,800, merge 21,700, di
 =================== =========== =========== ================================================
 
 Lane figures are placed cells (run lane-r2 on the first back end; lane-r3 gives 48,528 and 52,410). Top figures are synthesized cells (run top-r2)
-and unit syntheses. SLOTS is kept at 4. With SLOTS at 3 the lane synthesized to 45,446 cells
-against 47,831 at 4, which is 5% nearer the plan's figure, but the sustained workload already
-misses its throughput at 4, and three slots would stall more beats.
+and unit syntheses. The tape writer was rebuilt after top-r2 around the buffers described
+under Tape writer. Its unit synthesis (run writer-u8, flat onto LVT cells at the slow corner
+and timed at 1.0 GHz without wires) gives 51,940 cells with 13,687 flops and a worst slack of
+132 ps, against 85,649 cells with 16,754 flops and a worst slack of -230 ps before. The final
+revision gives the same figures, since the writer carries the count field as data.
+
+SLOTS is kept at 4. With SLOTS at 3 the lane synthesized to 45,446 cells against 47,831 at 4,
+which is 5% nearer the plan's figure, but the sustained workload already misses its
+throughput at 4, and three slots would stall more beats.

@@ -1,18 +1,19 @@
 module jtb_axi_writer #(
-  parameter int DEPTH = 8,
-  parameter int BURST = 4
+  parameter int DEPTH = 4,
+  parameter int BURST = 2
 ) (
   input  logic          clk,
   input  logic          rst_sync_n,
   input  logic          scan_en,
   input  logic          job_start,
+  input  logic [41:0]   tape_address,
 
   // beats to write, at most one per cycle
   input  logic          push,
   input  logic [511:0]  push_data,
   input  logic [7:0]    push_entries,
-  input  logic [41:0]   push_address,
-  input  logic          push_single,
+  input  logic [28:0]   push_beat,
+  input  logic          push_follows,
   input  logic          push_evicted,
   output logic          room,
 
@@ -37,147 +38,131 @@ module jtb_axi_writer #(
 
   localparam int POINTER = $clog2(DEPTH);
 
-  // beat queue: data and strobes behind one clock gate per entry
   logic [DEPTH-1:0][511:0] queue_data;
   logic [DEPTH-1:0][7:0]   queue_strobe;
-  logic [DEPTH-1:0][41:0]  queue_address;
+  logic [DEPTH-1:0][28:0]  queue_beat;
   logic [DEPTH-1:0]        queue_follows;
   logic [DEPTH-1:0]        queue_evicted;
   logic [DEPTH-1:0]        queue_last;
 
-  logic [POINTER-1:0]      write_pointer;
+  logic [DEPTH-1:0]        write_slot;
+  logic [DEPTH-1:0]        read_slot;
   logic [POINTER-1:0]      address_pointer;
-  logic [POINTER-1:0]      read_pointer;
   logic [POINTER:0]        used;
+  logic [POINTER:0]        addressed_count;
 
-  logic [41:0]             previous_address;
-  logic                    previous_single;
   logic                    pushed_before;
 
   logic                    address_valid;
   logic                    data_valid;
   logic                    address_issue;
-  logic [2:0]              burst_beats;
+  logic [POINTER:0]        burst_beats;
   logic                    burst_closed;
-  logic                    beat_load;
   logic                    beat_take;
 
-  assign room = (used != (POINTER + 1)'(DEPTH));
+  assign room = used != (POINTER + 1)'(DEPTH);
 
-  // a beat continues the previous one when it lies at the next address inside the same 4 KB page
   always_ff @(posedge clk) begin
     if (!rst_sync_n || job_start) begin
-      previous_single <= 1'b1;
       pushed_before <= 1'b0;
     end else begin
       pushed_before <= push;
-      if (push) begin
-        previous_single <= push_single;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      previous_address <= push_address;
-    end
-  end
-
+  // Beat data is stored inverted, since the kit's flops have only an inverted output.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_load;
     logic entry_clock;
-
-    assign entry_load = push && write_pointer == POINTER'(entry);
 
     jtb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (push && write_slot[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     logic [511:0] stored_data;
     logic [7:0]   stored_strobe;
-    logic [41:0]  stored_address;
+    logic [28:0]  stored_beat;
     logic         stored_follows;
     logic         stored_evicted;
 
     always_ff @(posedge entry_clock) begin
-      stored_data <= push_data;
+      stored_data <= ~push_data;
       stored_strobe <= push_entries;
-      stored_address <= push_address;
-      stored_follows <= !push_single && !previous_single && push_address == previous_address + 42'd1
-        && push_address[5:0] != 6'd0;
+      stored_beat <= push_beat;
+      stored_follows <= push_follows;
       stored_evicted <= push_evicted;
     end
 
-    assign queue_data[entry] = stored_data;
+    assign queue_data[entry] = ~stored_data;
     assign queue_strobe[entry] = stored_strobe;
-    assign queue_address[entry] = stored_address;
+    assign queue_beat[entry] = stored_beat;
     assign queue_follows[entry] = stored_follows;
     assign queue_evicted[entry] = stored_evicted;
   end
 
   // queue pointers
-  logic [POINTER:0] addressed_count;
-  logic             unaddressed_zero;
-
   always_ff @(posedge clk) begin
     if (!rst_sync_n || job_start) begin
-      write_pointer <= '0;
+      write_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
       address_pointer <= '0;
-      read_pointer <= '0;
       used <= '0;
       addressed_count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
       if (address_issue) begin
         address_pointer <= address_pointer + POINTER'(burst_beats);
       end
       if (beat_take) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       used <= used + (POINTER + 1)'(push) - (POINTER + 1)'(beat_take);
-      addressed_count <= addressed_count + (address_issue ? (POINTER + 1)'(burst_beats) : '0) - (POINTER + 1)'(beat_take);
+      addressed_count <= addressed_count + (address_issue ? burst_beats : '0) - (POINTER + 1)'(beat_take);
     end
   end
 
-  assign unaddressed_zero = (used == addressed_count);
-
   // burst length: consecutive beats from the first beat without an address
+  logic [POINTER:0] unaddressed;
+  logic [5:0]       burst_page_beat;
+
+  assign unaddressed = used - addressed_count;
+  assign burst_page_beat = tape_address[5:0] + queue_beat[address_pointer][5:0];
+
   always_comb begin
     logic stop;
-    burst_beats = 3'd1;
+    burst_beats = (POINTER + 1)'(1);
     stop = 1'b0;
     burst_closed = 1'b0;
     for (int step = 1; step < BURST; step++) begin
       logic [POINTER-1:0] index;
       index = address_pointer + POINTER'(step);
       if (!stop) begin
-        if ((POINTER + 1)'(step) >= used - addressed_count) begin
+        if ((POINTER + 1)'(step) >= unaddressed) begin
           stop = 1'b1;
         end else if (queue_follows[index]) begin
-          burst_beats = burst_beats + 3'd1;
+          burst_beats = burst_beats + (POINTER + 1)'(1);
         end else begin
           stop = 1'b1;
           burst_closed = 1'b1;
         end
       end
     end
-    if (burst_beats == 3'(BURST)) begin
+    if (burst_beats == (POINTER + 1)'(BURST)) begin
       burst_closed = 1'b1;
     end
     if (!pushed_before) begin
       burst_closed = 1'b1;
     end
-    if ((queue_address[address_pointer][5:0] + 6'(burst_beats)) == 6'd0) begin
+    if (burst_page_beat + 6'(burst_beats) == 6'd0) begin
       burst_closed = 1'b1;
     end
   end
 
-  assign address_issue = !unaddressed_zero && burst_closed && (!address_valid || wr_awready);
+  assign address_issue = unaddressed != '0 && burst_closed && (!address_valid || wr_awready);
 
   // address channel
   logic [POINTER-1:0] burst_end;
@@ -200,8 +185,8 @@ module jtb_axi_writer #(
 
   always_ff @(posedge clk) begin
     if (address_issue) begin
-      wr_awaddr <= {queue_address[address_pointer], 6'd0};
-      wr_awlen <= {5'd0, burst_beats - 3'd1};
+      wr_awaddr <= {tape_address + {13'd0, queue_beat[address_pointer]}, 6'd0};
+      wr_awlen <= 8'(burst_beats - 1'b1);
     end
   end
 
@@ -219,31 +204,45 @@ module jtb_axi_writer #(
   logic w_clock;
 
   assign beat_take = addressed_count != '0 && (!data_valid || wr_wready);
-  assign beat_load = beat_take;
 
   jtb_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (beat_load),
+    .enable      (beat_take),
     .test_enable (scan_en),
     .gated_clk   (w_clock)
   );
 
-  // byte strobes of whole entries
-  logic [7:0]  strobe_head;
-  logic [63:0] strobe_bytes;
-
-  assign strobe_head = queue_strobe[read_pointer];
+  logic [511:0] head_data;
+  logic [7:0]   head_strobe;
+  logic         head_last;
+  logic [63:0]  strobe_bytes;
 
   always_comb begin
+    head_data = '0;
+    head_strobe = '0;
+    head_last = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_data = head_data | (queue_data[entry] & {512{read_slot[entry]}});
+      head_strobe = head_strobe | (queue_strobe[entry] & {8{read_slot[entry]}});
+      head_last = head_last || (queue_last[entry] && read_slot[entry]);
+    end
     for (int entry = 0; entry < 8; entry++) begin
-      strobe_bytes[entry * 8 +: 8] = {8{strobe_head[entry]}};
+      strobe_bytes[entry * 8 +: 8] = {8{head_strobe[entry]}};
     end
   end
 
+  // the port register is kept inverted as well, which saves an inverter on every output bit
+  logic [511:0] data_inverted;
+  logic [63:0]  strobe_inverted;
+
   always_ff @(posedge w_clock) begin
-    wr_wdata <= queue_data[read_pointer];
-    wr_wstrb <= strobe_bytes;
+    data_inverted <= ~head_data;
+    strobe_inverted <= ~strobe_bytes;
+    wr_wlast <= head_last;
   end
+
+  assign wr_wdata = ~data_inverted;
+  assign wr_wstrb = ~strobe_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -252,12 +251,6 @@ module jtb_axi_writer #(
       data_valid <= 1'b1;
     end else if (wr_wready) begin
       data_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      wr_wlast <= queue_last[read_pointer];
     end
   end
 
@@ -297,8 +290,8 @@ module jtb_axi_writer #(
   assign idle = used == '0 && !address_valid && !data_valid && bursts_issued == bursts_answered;
 
   single_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    address_issue && queue_evicted[address_pointer] |-> burst_beats == 3'd1);
+    !(address_issue && queue_evicted[address_pointer]) || (burst_beats == (POINTER + 1)'(1)));
   room_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    push |-> room);
+    !(push) || (room));
 
 endmodule

@@ -1,6 +1,6 @@
 module jtb_drain_buffer #(
   parameter int ROWS = 8,
-  parameter int META = 61
+  parameter int META = 67
 ) (
   input  logic                      clk,
   input  logic                      rst_sync_n,
@@ -13,118 +13,217 @@ module jtb_drain_buffer #(
   input  logic [1:0]                allocate_odd,
   output logic [$clog2(ROWS):0]     free,
 
-  // row data returned by the lanes, at most one even and one odd lane at a time
+  // row data returned by the lanes, at most one even and one odd lane at a time; each lane pair
+  // has requests outstanding to one lane only, the upper one when stream_upper is set
   input  logic [3:0][511:0]         drain_data,
   input  logic [3:0]                drain_data_valid,
+  input  logic [1:0]                stream_upper,
 
-  // the two oldest rows
+  // the two oldest rows, one in an even slot and one in an odd slot
   output logic [1:0]                head_ready,
-  output logic [1:0][511:0]         head_row,
+  output logic                      head_odd,
+  output logic [511:0]              even_row,
+  output logic [7:0]                even_pending,
+  output logic [5:0]                even_rotation,
+  output logic [511:0]              odd_row,
+  output logic [7:0]                odd_pending,
+  output logic [5:0]                odd_rotation,
   output logic [1:0][META-1:0]      head_meta,
   input  logic [1:0]                release_count
 );
 
   localparam int INDEX = $clog2(ROWS);
 
-  logic [ROWS-1:0][511:0]   row;
-  logic [ROWS-1:0][META-1:0] meta;
-  logic [ROWS-1:0]          arrived;
-  logic [INDEX-1:0]         tail;
-  logic [INDEX-1:0]         head;
-  logic [INDEX:0]           used;
+  // meta fields: rotation selects, count, base, chunk, end of chunk, end of tape
+  function automatic logic [5:0] meta_rotation(input logic [META-1:0] meta);
+    meta_rotation = meta[66:61];
+  endfunction
 
-  // slot numbers in request order, one queue per lane pair
-  logic [1:0]               tag_push;
-  logic [1:0][INDEX-1:0]    tag_push_slot;
-  logic [1:0]               tag_pop;
-  logic [1:0][INDEX-1:0]    tag_slot;
-  logic [1:0]               tag_present;
-  logic [1:0][INDEX:0]      tag_used;
+  function automatic logic [3:0] meta_count(input logic [META-1:0] meta);
+    meta_count = meta[60:57];
+  endfunction
+
+  function automatic logic [31:0] meta_base(input logic [META-1:0] meta);
+    meta_base = meta[56:25];
+  endfunction
+
+  function automatic logic [22:0] meta_chunk(input logic [META-1:0] meta);
+    meta_chunk = meta[24:2];
+  endfunction
+
+  logic [ROWS-1:0][META-1:0] meta;
+  logic [ROWS-1:0]           arrived;
+  logic [INDEX-1:0]          tail;
+  logic [ROWS-1:0]           head;
+  logic [ROWS-1:0]           second;
+  logic [INDEX:0]            used;
+
+  assign second = {head[ROWS-2:0], head[ROWS-1]};
 
   logic [1:0]               stream_valid;
   logic [1:0][511:0]        stream_data;
 
-  assign stream_valid[0] = drain_data_valid[0] || drain_data_valid[2];
-  assign stream_valid[1] = drain_data_valid[1] || drain_data_valid[3];
-  assign stream_data[0] = drain_data_valid[0] ? drain_data[0] : drain_data[2];
-  assign stream_data[1] = drain_data_valid[1] ? drain_data[1] : drain_data[3];
+  // the lane of each pair is known before its rows return, so the select comes from a register
+  for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+    assign stream_valid[stream] = drain_data_valid[stream] || drain_data_valid[stream + 2];
+    assign stream_data[stream] = (drain_data[stream] & {512{!stream_upper[stream]}})
+                               | (drain_data[stream + 2] & {512{stream_upper[stream]}});
+  end
 
+  // The slot of each lane pair's next row, and that row's request details, are kept in
+  // registers, so a landing row meets no slot decode or meta select. They are chosen from the
+  // slots still waiting for a row, oldest first from the head. A slot allocated in this cycle
+  // joins the choice a cycle later, long before its row can return.
+  logic [ROWS-1:0]          outstanding;
+  logic [ROWS-1:0]          slot_even;
+  logic [ROWS-1:0]          slot_odd;
+  logic [1:0][ROWS-1:0]     expected;
+  logic [1:0][3:0]          expected_count;
+  logic [1:0][31:0]         expected_base;
+  logic [1:0][22:0]         expected_chunk;
+  logic [1:0][ROWS-1:0]     target;
+  logic [ROWS-1:0][INDEX-1:0] distance;
+
+  // position of each slot counted from the head
   always_comb begin
-    tag_push = '0;
-    tag_push_slot[0] = tail;
-    tag_push_slot[1] = tail;
-    for (int request = 0; request < 2; request++) begin
-      if (2'(request) < allocate_count) begin
-        tag_push[allocate_odd[request]] = 1'b1;
-        tag_push_slot[allocate_odd[request]] = tail + INDEX'(request);
+    logic [INDEX-1:0] head_index;
+    head_index = '0;
+    for (int slot = 0; slot < ROWS; slot++) begin
+      if (head[slot]) begin
+        head_index = INDEX'(slot);
       end
+    end
+    for (int slot = 0; slot < ROWS; slot++) begin
+      distance[slot] = INDEX'(slot) - head_index;
     end
   end
 
-  for (genvar stream = 0; stream < 2; stream++) begin : g_stream
-    jtb_register_fifo #(
-      .WIDTH (INDEX),
-      .DEPTH (ROWS)
-    ) u_tags (
-      .clk        (clk),
-      .rst_sync_n (rst_sync_n),
-      .clear      (clear),
-      .push       (tag_push[stream]),
-      .push_data  (tag_push_slot[stream]),
-      .pop        (tag_pop[stream]),
-      .head_data  (tag_slot[stream]),
-      .not_empty  (tag_present[stream]),
-      .count      (tag_used[stream])
-    );
+  for (genvar stream = 0; stream < 2; stream++) begin : g_expected
+    logic [ROWS-1:0] candidate;
+    logic [ROWS-1:0] oldest;
+    logic [META-1:0] oldest_meta;
 
-    assign tag_pop[stream] = stream_valid[stream];
+    assign target[stream] = expected[stream] & {ROWS{stream_valid[stream]}};
+    assign candidate = outstanding & ~target[stream] & (stream == 1 ? slot_odd : slot_even);
+
+    always_comb begin
+      oldest_meta = '0;
+      for (int slot = 0; slot < ROWS; slot++) begin
+        oldest[slot] = candidate[slot];
+        for (int other = 0; other < ROWS; other++) begin
+          if (other != slot && candidate[other] && distance[other] < distance[slot]) begin
+            oldest[slot] = 1'b0;
+          end
+        end
+        oldest_meta = oldest_meta | (meta[slot] & {META{oldest[slot]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n || clear) begin
+        expected[stream] <= '0;
+      end else begin
+        expected[stream] <= oldest;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      expected_count[stream] <= meta_count(oldest_meta);
+      expected_base[stream] <= meta_base(oldest_meta);
+      expected_chunk[stream] <= meta_chunk(oldest_meta);
+    end
   end
 
-  // row storage, one clock gate per row
-  for (genvar slot = 0; slot < ROWS; slot++) begin : g_row
-    logic [1:0] write_stream;
-    logic       row_clock;
+  // base add and pending test as a row arrives
+  logic [1:0][511:0]        landed_data;
+  logic [1:0][7:0]          landed_pending;
 
-    assign write_stream[0] = stream_valid[0] && tag_slot[0] == INDEX'(slot);
-    assign write_stream[1] = stream_valid[1] && tag_slot[1] == INDEX'(slot);
+  for (genvar stream = 0; stream < 2; stream++) begin : g_arrival
+    // Brackets take the chunk's tape base and scalars its byte offset. A pending open is landed
+    // with the index it must carry if never patched, so a held beat needs no fix on its way out.
+    for (genvar position = 0; position < 8; position++) begin : g_entry
+      logic [63:0] entry;
+      logic [7:0]  character;
+      logic        open;
+      logic        close;
+      logic        waiting;
+      logic [31:0] addend;
+      logic [31:0] index;
+
+      assign entry = stream_data[stream][position * 64 +: 64];
+      assign character = entry[63:56];
+      assign open = character == 8'h7B || character == 8'h5B;
+      assign close = character == 8'h7D || character == 8'h5D;
+      assign waiting = open ? entry[31:0] == 32'd0 : !close && entry[55:32] == 24'd0;
+      assign addend = (open || close) ? expected_base[stream] : {expected_chunk[stream], 9'd0};
+      assign index = (open && waiting) ? 32'hFFFF_FFFF : entry[31:0] + addend;
+
+      assign landed_data[stream][position * 64 +: 64] = {entry[63:32], index};
+      assign landed_pending[stream][position] = waiting && 4'(position) < expected_count[stream];
+    end
+  end
+
+  // Row storage is kept inverted: the kit's flops have only an inverted output, so one inverter
+  // on each write bus replaces one behind every stored bit.
+  logic [ROWS-1:0][511:0] row;
+  logic [ROWS-1:0][7:0]   row_pending;
+
+  // each slot's lane pair is fixed when the row is requested, so its write select is a register
+  for (genvar slot = 0; slot < ROWS; slot++) begin : g_row
+    logic         row_clock;
+    logic [519:0] stored;
 
     jtb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (|write_stream),
+      .enable      (target[0][slot] || target[1][slot]),
       .test_enable (scan_en),
       .gated_clk   (row_clock)
     );
 
-    logic [511:0] stored;
-
     always_ff @(posedge row_clock) begin
-      stored <= write_stream[1] ? stream_data[1] : stream_data[0];
+      stored <= ~(({landed_pending[0], landed_data[0]} & {520{slot_even[slot]}})
+                | ({landed_pending[1], landed_data[1]} & {520{slot_odd[slot]}}));
     end
 
-    assign row[slot] = stored;
+    assign row[slot] = ~stored[511:0];
+    assign row_pending[slot] = ~stored[519:512];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || clear) begin
       arrived <= '0;
+      outstanding <= '0;
       tail <= '0;
-      head <= '0;
+      head <= ROWS'(1);
       used <= '0;
     end else begin
       for (int slot = 0; slot < ROWS; slot++) begin
-        if ((stream_valid[0] && tag_slot[0] == INDEX'(slot)) || (stream_valid[1] && tag_slot[1] == INDEX'(slot))) begin
+        if (target[0][slot] || target[1][slot]) begin
           arrived[slot] <= 1'b1;
-        end else if (INDEX'(INDEX'(slot) - head) < INDEX'(release_count)) begin
+        end else if ((release_count != 2'd0 && head[slot]) || (release_count == 2'd2 && second[slot])) begin
           arrived[slot] <= 1'b0;
         end
       end
+      for (int slot = 0; slot < ROWS; slot++) begin
+        if (allocate_here[slot]) begin
+          outstanding[slot] <= 1'b1;
+        end else if (target[0][slot] || target[1][slot]) begin
+          outstanding[slot] <= 1'b0;
+        end
+      end
       tail <= tail + INDEX'(allocate_count);
-      head <= head + INDEX'(release_count);
+      if (release_count == 2'd1) begin
+        head <= second;
+      end else if (release_count == 2'd2) begin
+        head <= {second[ROWS-2:0], second[ROWS-1]};
+      end
       used <= used + (INDEX + 1)'(allocate_count) - (INDEX + 1)'(release_count);
     end
   end
 
   // request details, written when the row is requested
+  logic [ROWS-1:0] allocate_here;
+
   for (genvar slot = 0; slot < ROWS; slot++) begin : g_meta
     logic             first_here;
     logic             second_here;
@@ -133,6 +232,7 @@ module jtb_drain_buffer #(
 
     assign first_here = allocate_count != 2'd0 && tail == INDEX'(slot);
     assign second_here = allocate_count == 2'd2 && INDEX'(tail + 1'b1) == INDEX'(slot);
+    assign allocate_here[slot] = first_here || second_here;
 
     jtb_clock_gate u_gate (
       .clk         (clk),
@@ -141,42 +241,70 @@ module jtb_drain_buffer #(
       .gated_clk   (meta_clock)
     );
 
+    logic             stored_even;
+    logic             stored_odd;
+
     always_ff @(posedge meta_clock) begin
       stored <= second_here ? allocate_meta[1] : allocate_meta[0];
+      stored_even <= second_here ? !allocate_odd[1] : !allocate_odd[0];
+      stored_odd <= second_here ? allocate_odd[1] : allocate_odd[0];
     end
 
     assign meta[slot] = stored;
+    assign slot_even[slot] = stored_even;
+    assign slot_odd[slot] = stored_odd;
   end
 
   assign free = (INDEX + 1)'(ROWS) - used;
 
   // the two oldest rows lie in an even and an odd slot, so each is a four-way select
-  logic [INDEX-2:0] even_index;
-  logic [INDEX-2:0] odd_index;
-  logic [511:0]     even_row;
-  logic [511:0]     odd_row;
-  logic [INDEX-1:0] second;
+  always_comb begin
+    even_row = '0;
+    even_pending = '0;
+    even_rotation = '0;
+    odd_row = '0;
+    odd_pending = '0;
+    odd_rotation = '0;
+    head_meta = '0;
+    for (int slot = 0; slot < ROWS; slot++) begin
+      logic chosen;
+      chosen = head[slot] || second[slot];
+      if (slot % 2 == 0) begin
+        even_row = even_row | (row[slot] & {512{chosen}});
+        even_pending = even_pending | (row_pending[slot] & {8{chosen}});
+        even_rotation = even_rotation | (meta_rotation(meta[slot]) & {6{chosen}});
+      end else begin
+        odd_row = odd_row | (row[slot] & {512{chosen}});
+        odd_pending = odd_pending | (row_pending[slot] & {8{chosen}});
+        odd_rotation = odd_rotation | (meta_rotation(meta[slot]) & {6{chosen}});
+      end
+      head_meta[0] = head_meta[0] | (meta[slot] & {META{head[slot]}});
+      head_meta[1] = head_meta[1] | (meta[slot] & {META{second[slot]}});
+    end
+  end
 
-  assign second = head + 1'b1;
-  assign even_index = head[0] ? second[INDEX-1:1] : head[INDEX-1:1];
-  assign odd_index = head[INDEX-1:1];
-  assign even_row = row[{even_index, 1'b0}];
-  assign odd_row = row[{odd_index, 1'b1}];
+  always_comb begin
+    head_odd = 1'b0;
+    for (int slot = 1; slot < ROWS; slot += 2) begin
+      head_odd = head_odd || head[slot];
+    end
+  end
 
-  assign head_row[0] = head[0] ? odd_row : even_row;
-  assign head_row[1] = head[0] ? even_row : odd_row;
-  assign head_meta[0] = meta[head];
-  assign head_meta[1] = meta[second];
-  assign head_ready[0] = used != '0 && arrived[head];
-  assign head_ready[1] = used > (INDEX + 1)'(1) && arrived[second];
+  assign head_ready[0] = used != '0 && (arrived & head) != '0;
+  assign head_ready[1] = used > (INDEX + 1)'(1) && (arrived & second) != '0;
 
-  tag_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-    tag_used[0] + tag_used[1] <= used);
   pair_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
     !(drain_data_valid[0] && drain_data_valid[2]) && !(drain_data_valid[1] && drain_data_valid[3]));
-  even_tag_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-    stream_valid[0] |-> tag_present[0]);
-  odd_tag_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-    stream_valid[1] |-> tag_present[1]);
+  even_expected_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    !(stream_valid[0]) || ($onehot(expected[0]) && (expected[0] & outstanding) != '0));
+  odd_expected_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    !(stream_valid[1]) || ($onehot(expected[1]) && (expected[1] & outstanding) != '0));
+  lane_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    (!drain_data_valid[0] || !stream_upper[0]) && (!drain_data_valid[2] || stream_upper[0])
+    && (!drain_data_valid[1] || !stream_upper[1]) && (!drain_data_valid[3] || stream_upper[1]));
+  slot_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    (target[0] & ~slot_even) == '0 && (target[1] & ~slot_odd) == '0);
+  head_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    $onehot(head));
 
 endmodule

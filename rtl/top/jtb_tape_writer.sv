@@ -51,7 +51,7 @@ module jtb_tape_writer (
 );
 
   localparam int ROWS = 8;
-  localparam int META = 61;
+  localparam int META = 67;
 
   // granted chunks: the one being requested and the next
   logic [1:0]        chunk_valid;
@@ -80,6 +80,7 @@ module jtb_tape_writer (
   logic              first_ends_chunk;
   logic              second_ends_chunk;
   logic [1:0][3:0]   request_count;
+  logic [1:0][5:0]   request_rotation;
   logic [1:0][META-1:0] request_meta;
   logic [$clog2(ROWS):0] buffer_free;
   logic [$clog2(ROWS):0] buffer_room;
@@ -106,8 +107,13 @@ module jtb_tape_writer (
     remaining = chunk_entries[0] - {1'b0, chunk_next_row, 3'd0};
     request_count[0] = (remaining >= 10'd8) ? 4'd8 : remaining[3:0];
     request_count[1] = (chunk_entries[1] >= 10'd8) ? 4'd8 : chunk_entries[1][3:0];
-    request_meta[0] = {request_count[0], chunk_base[0], chunk_number[0], first_ends_chunk, first_ends_chunk && chunk_final[0]};
-    request_meta[1] = {request_count[1], chunk_base[1], chunk_number[1], second_ends_chunk, second_ends_chunk && chunk_final[1]};
+    for (int position = 0; position < 2; position++) begin
+      logic [2:0] offset;
+      offset = chunk_base[position][2:0];
+      request_rotation[position] = {offset[2], !offset[2], offset[1:0] == 2'd3, offset[1:0] == 2'd2, offset[1:0] == 2'd1, offset[1:0] == 2'd0};
+    end
+    request_meta[0] = {request_rotation[0], request_count[0], chunk_base[0], chunk_number[0], first_ends_chunk, first_ends_chunk && chunk_final[0]};
+    request_meta[1] = {request_rotation[1], request_count[1], chunk_base[1], chunk_number[1], second_ends_chunk, second_ends_chunk && chunk_final[1]};
   end
 
   // chunk queue
@@ -251,7 +257,13 @@ module jtb_tape_writer (
 
   // returned rows in drain order
   logic [1:0]              head_ready;
-  logic [1:0][511:0]       head_row;
+  logic                    head_odd;
+  logic [511:0]            even_row;
+  logic [7:0]              even_pending;
+  logic [5:0]              even_rotation;
+  logic [511:0]            odd_row;
+  logic [7:0]              odd_pending;
+  logic [5:0]              odd_rotation;
   logic [1:0][META-1:0]    head_meta;
   logic [1:0]              release_count;
   logic [1:0]              allocate_count;
@@ -274,8 +286,15 @@ module jtb_tape_writer (
     .free             (buffer_free),
     .drain_data       (drain_data),
     .drain_data_valid (drain_data_valid & {4{rst_sync_n}}),
+    .stream_upper     ({stream_lane[1][1], stream_lane[0][1]}),
     .head_ready       (head_ready),
-    .head_row         (head_row),
+    .head_odd         (head_odd),
+    .even_row         (even_row),
+    .even_pending     (even_pending),
+    .even_rotation    (even_rotation),
+    .odd_row          (odd_row),
+    .odd_pending      (odd_pending),
+    .odd_rotation     (odd_rotation),
     .head_meta        (head_meta),
     .release_count    (release_count)
   );
@@ -296,7 +315,8 @@ module jtb_tape_writer (
   assign head_count_second = head_meta[1][60:57];
   assign head_chunk_end = head_meta[0][1];
 
-  assign advance = write_room;
+  // the packer's output register moves on when the write queue has room
+  assign advance = !beat_valid || write_room;
   assign take_first = advance && head_ready[0];
   assign take_second = take_first && head_chunk_end && head_ready[1]
     && ({2'd0, position} + {1'd0, head_count_first} + {1'd0, head_count_second}) <= 5'd15;
@@ -332,7 +352,6 @@ module jtb_tape_writer (
   logic [7:0]    beat_pending;
   logic [7:0]    beat_strobe;
   logic [28:0]   beat_number;
-  logic [41:0]   beat_address;
   logic [31:0]   frontier;
   logic          packer_idle;
 
@@ -341,17 +360,19 @@ module jtb_tape_writer (
     .rst_sync_n     (rst_sync_n),
     .scan_en        (scan_en),
     .job_start      (job_start),
-    .tape_address   (job_tape_addr),
     .advance        (advance),
     .load           (take_first),
-    .row_first      (head_row[0]),
+    .head_odd       (head_odd),
+    .even_row       (even_row),
+    .even_pending   (even_pending),
+    .even_rotation  (even_rotation),
+    .odd_row        (odd_row),
+    .odd_pending    (odd_pending),
+    .odd_rotation   (odd_rotation),
     .count_first    (head_count_first),
-    .base_first     (head_meta[0][56:25]),
-    .chunk_first    (head_meta[0][24:2]),
-    .row_second     (head_row[1]),
     .count_second   (take_second ? head_count_second : 4'd0),
-    .base_second    (head_meta[1][56:25]),
-    .chunk_second   (head_meta[1][24:2]),
+    .start_first    (head_meta[0][27:25]),
+    .start_second   (head_meta[1][27:25]),
     .tape_last      (tape_last_taken),
     .patch_valid    (patch_held),
     .patch_beat     (patch_index[31:3]),
@@ -364,7 +385,6 @@ module jtb_tape_writer (
     .beat_pending   (beat_pending),
     .beat_strobe    (beat_strobe),
     .beat_number    (beat_number),
-    .beat_address   (beat_address),
     .frontier       (frontier),
     .idle           (packer_idle)
   );
@@ -378,14 +398,14 @@ module jtb_tape_writer (
   logic          hold_out_valid;
   logic [511:0]  hold_out_data;
   logic [7:0]    hold_out_strobe;
-  logic [41:0]   hold_out_address;
+  logic [28:0]   hold_out_beat;
   logic          hold_out_evicted;
   logic          hold_empty;
   logic          patch_drained;
   logic          memory_patch;
   logic          evictions_written;
 
-  assign hold_insert = beat_valid && beat_pending != 8'd0;
+  assign hold_insert = beat_valid && write_room && beat_pending != 8'd0;
 
   // entries other than opens: a pending one is the scalar that waits for its length
   logic [7:0] beat_scalar;
@@ -409,7 +429,6 @@ module jtb_tape_writer (
     .insert_scalar  (beat_scalar),
     .insert_strobe  (beat_strobe),
     .insert_beat    (beat_number),
-    .insert_address (beat_address),
     .patch_valid    (patch_held && patch_drained),
     .patch_beat     (patch_index[31:3]),
     .patch_position (patch_index[2:0]),
@@ -422,17 +441,33 @@ module jtb_tape_writer (
     .out_valid      (hold_out_valid),
     .out_data       (hold_out_data),
     .out_strobe     (hold_out_strobe),
-    .out_address    (hold_out_address),
+    .out_beat       (hold_out_beat),
     .out_evicted    (hold_out_evicted),
     .empty          (hold_empty)
   );
 
   // patches: wait until drained, then apply in the packer, the hold buffer or memory
-  logic [41:0]  patch_address;
   logic         patch_done;
 
   assign wpatch_ready = rst_sync_n && !patch_held;
-  assign patch_drained = patch_index < frontier;
+
+  // the drained test is registered, so a new patch waits one cycle before it can be applied
+  logic patch_fresh;
+  logic patch_below;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      patch_fresh <= 1'b0;
+    end else begin
+      patch_fresh <= wpatch_valid && wpatch_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    patch_below <= patch_index < frontier;
+  end
+
+  assign patch_drained = patch_below && !patch_fresh;
   assign memory_patch = patch_held && patch_drained && !packer_patch_accept && !hold_patch_hit && evictions_written
     && write_room && !beat_valid;
   assign patch_done = packer_patch_accept || hold_patch_accept || memory_patch;
@@ -453,7 +488,6 @@ module jtb_tape_writer (
       patch_mask <= wpatch_mask;
       patch_value <= wpatch_value;
       patch_curly <= wpatch_curly;
-      patch_address <= job_tape_addr + {13'd0, wpatch_index[31:3]};
     end
   end
 
@@ -461,35 +495,48 @@ module jtb_tape_writer (
   logic          write_push;
   logic [511:0]  write_data;
   logic [7:0]    write_entries;
-  logic [41:0]   write_address;
-  logic          write_single;
+  logic [28:0]   write_beat;
+  logic          write_follows;
   logic          write_evicted;
   logic          write_idle;
   logic          beat_complete;
 
-  assign beat_complete = beat_valid && beat_pending == 8'd0;
+  assign beat_complete = beat_valid && write_room && beat_pending == 8'd0;
   assign hold_release_enable = write_room && !beat_valid && !memory_patch;
   assign flush = merge_done && tape_finished && packer_idle && !patch_held;
 
-  always_comb begin
-    write_push = beat_complete || hold_out_valid || memory_patch;
-    write_data = beat_data;
-    write_entries = beat_strobe;
-    write_address = beat_address;
-    write_single = 1'b0;
-    write_evicted = 1'b0;
-    if (hold_out_valid) begin
-      write_data = hold_out_data;
-      write_entries = hold_out_strobe;
-      write_address = hold_out_address;
-      write_single = 1'b1;
-      write_evicted = hold_out_evicted;
-    end else if (memory_patch) begin
-      // only opens are patched in memory, and the type byte comes with the patch
-      write_data = {8{patch_curly ? 8'h7B : 8'h5B, patch_value}};
-      write_entries = 8'd1 << patch_index[2:0];
-      write_address = patch_address;
-      write_single = 1'b1;
+  // only opens are patched in memory, and the type byte comes with the patch
+  logic [511:0] patch_data;
+
+  assign patch_data = {8{patch_curly ? 8'h7B : 8'h5B, patch_value}};
+
+  // the three sources never push in one cycle, so an and-or picks the beat
+  assign write_push = beat_complete || hold_out_valid || memory_patch;
+  assign write_data = (beat_data & {512{beat_complete}})
+                    | (hold_out_data & {512{hold_out_valid}})
+                    | (patch_data & {512{memory_patch}});
+  assign write_entries = (beat_strobe & {8{beat_complete}})
+                       | (hold_out_strobe & {8{hold_out_valid}})
+                       | ((8'd1 << patch_index[2:0]) & {8{memory_patch}});
+  assign write_beat = (beat_number & {29{beat_complete}})
+                    | (hold_out_beat & {29{hold_out_valid}})
+                    | (patch_index[31:3] & {29{memory_patch}});
+  assign write_evicted = hold_out_evicted;
+
+  // Packer beats are numbered in order, so a complete beat continues the previous cycle's push
+  // when that push was also a complete packer beat. Any other cycle ends the run, even while the
+  // address channel stalls and the open burst waits in the queue.
+  logic       run_open;
+  logic [5:0] page_beat;
+
+  assign page_beat = job_tape_addr[11:6] + beat_number[5:0];
+  assign write_follows = beat_complete && run_open && page_beat != 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      run_open <= 1'b0;
+    end else begin
+      run_open <= beat_complete;
     end
   end
 
@@ -498,11 +545,12 @@ module jtb_tape_writer (
     .rst_sync_n        (rst_sync_n),
     .scan_en           (scan_en),
     .job_start         (job_start),
+    .tape_address      (job_tape_addr),
     .push              (write_push),
     .push_data         (write_data),
     .push_entries      (write_entries),
-    .push_address      (write_address),
-    .push_single       (write_single),
+    .push_beat         (write_beat),
+    .push_follows      (write_follows),
     .push_evicted      (write_evicted),
     .room              (write_room),
     .idle              (write_idle),
@@ -547,6 +595,6 @@ module jtb_tape_writer (
   push_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
     $onehot0({beat_complete, hold_out_valid, memory_patch}));
   second_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
-    request[1] |-> request_lane[1] != request_lane[0]);
+    !(request[1]) || (request_lane[1] != request_lane[0]));
 
 endmodule
