@@ -50,9 +50,10 @@
   "bench": {
     "top": "jtb_tb",
     "files": [
+      "rtl/top/jtb_reset_tree.sv",
       "rtl/top/jtb_register_fifo.sv",
       "rtl/top/jtb_global_stack.sv",
-      "rtl/top/jtb_record_fifo.sv",
+      "rtl/top/jtb_lane_window.sv",
       "rtl/top/jtb_merge.sv",
       "rtl/top/jtb_drain_buffer.sv",
       "rtl/top/jtb_packer.sv",

@@ -195,6 +195,11 @@ present a transfer in cycle t only if ready was high in cycle t - 4. A transfer 
 in every cycle in which valid is high, and the receiver must have room for it. The latency
 lets both levels register the signals at their edges.
 
+After a core reset the top drives `chunk_valid`, `patch_valid` and `drain_valid` low until the
+third cycle after the top's reset synchronizer releases, and `summary_ready` and
+`record_ready` low until the fourth, counting the first cycle with the synchronizer released as
+the first. On the AXI ports RREADY and BREADY are high from the first such cycle.
+
 Register ring
 -------------
 

@@ -174,10 +174,25 @@ buffer of two beats holds a beat until its pair's write phase, which costs at mo
 A lane takes one word every two cycles. Lane i reads SRAM s only in the cycles c for which
 c mod 8 equals (2i + f(s)) mod 8, with f = 1, 3, 4 and 6 for SRAMs 0 to 3. Each read slot of
 each SRAM then belongs to exactly one lane, and every lane gets four words in every eight
-cycles, spaced 2, 1, 2 and 3 cycles apart. Each lane feed keeps a buffer of four words, two
-ahead of its output, so that the uneven spacing never leaves a gap at the lane. A slot is freed once its lane feed has read all 16 words.
-The AXI reader issues a burst only while the slots for all of its beats are free, so the R
-channel is never stalled outside reset.
+cycles, spaced 2, 1, 2 and 3 cycles apart. A slot is freed once its lane feed has read all 16
+words. The AXI reader issues a burst only while the slots for all of its beats are free, so the
+R channel is never stalled outside reset.
+
+Each lane feed keeps one 256-bit entry for each SRAM. A read is issued in its SRAM's slot only
+while that SRAM's entry is free, and its word is in the entry from the third cycle after the
+issue. The word's two halves leave the entry in consecutive cycles, and the entry is free again
+in the cycle after the second. Counted from the issue of a chunk's word 0, word w = 4q + j is
+issued in cycle 8q + g(j), with g = 0, 2, 3 and 5 for j = 0 to 3. If its halves leave in
+cycles T + 2w and T + 2w + 1, the word is in time when T is at least g(j) - 2j + 3 for every
+j, which is T >= 3. The entry is free for word w + 4 when T + 2w + 1 < 8q + 8 + g(j) for
+every j, which is T <= 5. The feed therefore runs without a gap for T from 3 to 5, and a
+stall at the lane that moves T by up to two cycles costs no read slot.
+
+No smaller buffer keeps that margin. Three entries shared by all SRAMs need word w - 3 to have
+left before word w is issued, which holds only for T <= 3, so the feed would run only at
+T = 3 and a one-cycle stall at the lane would miss a read slot and leave the lane without
+data for up to eight cycles. Entries of 128 bits, one for each half, give T from 3 to 4 with
+seven entries and only T = 3 with six. The four entries of 256 bits are therefore kept.
 
 Lane
 ----
@@ -306,6 +321,18 @@ the tape base, the global depth and the global stack, 1,024 levels in four 256x6
 level l in SRAM l mod 4, with the top entries in registers. A stack entry holds the open's
 chunk number, entry index, type and running element count.
 
+Summaries and record words are received into an 8-word FIFO for each lane. Ready stays high while a FIFO holds at most one word, because
+seven more can still arrive once it falls: a word pushed in cycle t was allowed by the FIFO's
+ready in cycle t - 6, and that ready is registered once by the top on its way out. The merge
+never pops a lane's FIFO from its own decision logic. A window of three words, one for
+summaries and one for record words, fetches from the FIFO of the lane that is due, with the
+fetch request and the lane held in registers. A record window moves to the next lane after
+it has fetched a chunk's end word, and the summary window after every summary. The window
+fetches whenever it has room for the word whatever the merge takes in that cycle, which keeps
+a word per cycle moving, so the merge still resolves a close per cycle and pushes a record
+word of opens per cycle. The merge sees the chunk's end word behind its last word of opens
+in the window and takes both in one cycle.
+
 For chunk k the merge:
 
 1. takes the summary, sets the chunk's base and, if a scalar of an earlier chunk is pending,
@@ -317,13 +344,45 @@ For chunk k the merge:
 4. pushes the leftover opens, up to a record word (three) per cycle;
 5. sends the end marker to the half of chunk k - 1 and lets the writer drain chunk k - 1.
 
-Its stack pointer and running depth update in a single cycle. A close patch writes bits 31 to
-0 and an open patch writes bits 55 to 0 (the count, then the index). A patch to chunk k or to
-chunk k - 1 goes to the chunk's lane bank in chunk-relative form. A patch to an earlier chunk
-goes to the tape writer with the absolute index. A close without a match is patched with
-0xFFFFFFFF less the chunk's base, which the writer turns into 0xFFFFFFFF. At the document's
-end the merge sends the last chunk's end marker, lets it drain and tells the writer that no
-patch will follow.
+Its stack pointer and running depth update in a single cycle. That cycle's decision reads
+only registers: the head words of the two windows, which are shift registers, the stack's
+occupancy, flags for the depth (empty, full, and room for one, two or three pushes), the
+depth's distance above the previous chunk's transition, which tells whether the open on top
+belongs to that chunk, the room of each patch queue, and flags for the last two chunks of the
+job. Each of these flags is formed a cycle ahead, from candidates for every stack operation
+that the decision then selects, and the next depth is likewise one of the candidates one
+lower and up to three higher. A patch queue's room comes from a count of its entries that no
+item decided earlier has claimed. The close and open patches of a resolved pair are formed in
+the next stage from registered copies of the close record and the stack's top.
+
+A tape index is a chunk's base plus a 9-bit entry index, so only nine bits are added and the
+upper 23 come from the base or from its increment. Counters that the decision steps are kept in
+two or three parts, and a carry or borrow owed to an upper part is added in the next cycle from
+registers, so no long increment follows the decision. These are the base of the next chunk
+(bits 8 to 0, 20 to 9 and 31 to 21), the chunk number (split at bit 4), the length of a pending
+scalar (split at bit 10) and the count of opens beyond the stack's capacity (split at bits 8
+and 20). Wherever a whole value is used, the owed carry is added to it. The one exception is
+the test of the excess count for 2, which cannot hold while a carry or borrow is owed, because
+the low byte then lies within two steps of its wrap. In the final revision the running count on
+top of the stack is added in the same way, with the increment of each slot's upper 15 count
+bits formed beside the slot.
+
+The stack caches its top levels in eight slots, level l in slot l mod 8. Spills and fills are
+chosen from the registered occupancy alone, and their enable, address and data reach the SRAM
+pins from registers, so no decision of the current cycle drives an SRAM pin. When more than
+five levels are cached, the lowest ones above five are written back, at most three, so three
+pushes always fit. When at most three are cached and levels lie below, up to four are read,
+one from each SRAM. The read levels land two cycles after the choice, the highest first and
+only into slots that no cached level or push of that cycle holds. A spill chosen while a fill
+is in flight drops the fill, which keeps the cached levels contiguous. At one pop per cycle a
+fill of four levels arrives every four cycles, so a pop never waits for the SRAMs.
+
+A close patch writes bits 31 to 0 and an open patch writes bits 55 to 0 (the count, then the
+index). A patch to chunk k or to chunk k - 1 goes to the chunk's lane bank in chunk-relative
+form. A patch to an earlier chunk goes to the tape writer with the absolute index. A close
+without a match is patched with 0xFFFFFFFF less the chunk's base, which the writer turns into
+0xFFFFFFFF. At the document's end the merge sends the last chunk's end marker, lets it drain
+and tells the writer that no patch will follow.
 
 The element count of an open is its running count plus the close record's partial count,
 halved for a curly bracket and saturated at 2^24 - 1. Running counts saturate at 2^25 - 1.
@@ -464,21 +523,46 @@ nets and 10% on the SRAMs, whose timing view is typical only. The two sign-off m
 
 Each level has its own reset synchronizers, one for each clock. A reset is asserted
 asynchronously at the synchronizer and released after two edges of its clock. Every other
-flop resets synchronously from the synchronizer's output, because the kit's scan flops have no
-asynchronous reset. Every valid and ready at a port is gated by that output, so no port
-completes a transfer from the first moment of a reset.
+flop resets synchronously, because the kit's scan flops have no asynchronous reset. Every valid
+and ready at a port is gated by the synchronizer's output, so no port completes a transfer
+from the first moment of a reset.
 
 Core reset
 ~~~~~~~~~~
 
 `rst_n` resets the `clk` domain and is also ARESETn of both AXI interfaces, so the DMA
 neighbor and the memory fabric reset with the block and no transfer is owed across it. A core
-reset alone abandons the job. The ring domain keeps its registers. It sees the core reset
-through a synchronizer, drops a pending start request and sets ABORTED if a request was pending
+reset alone abandons the job.
+
+In the top, the synchronizer's output drives no unit's flops directly. A reset tree
+(`jtb_reset_tree`) gives each unit its own copy through two flops: one placed between the
+synchronizer and the unit, one among the unit's flops. The reader, the distributor, the merge,
+the job control and each lane's west and east registers have a copy of their own. The copies
+are kept apart in synthesis, so no net carries the reset across the top. A copy asserts and
+releases two cycles after the synchronizer. A port's valid and ready are gated by both the
+synchronizer's output and the copy of the unit behind it, so the port closes at once and opens
+only when that unit has left reset. Counting the first cycle in which the synchronizer's output
+is high as cycle 1, the ports open as follows.
+
+====================================== ======= ================================================
+Port                                   Cycle   Reason
+====================================== ======= ================================================
+RREADY                                 1       the read intake register resets from the
+                                               synchronizer, and no R beat can come before an AR
+BREADY, AWVALID, WVALID                1       the tape writer resets from the synchronizer
+ARVALID                                3       gated by the reader's copy
+lane pins: chunk_valid, patch_valid,   3       gated by the copy of the lane's west or east
+drain_valid                                    registers
+lane pins: summary_ready, record_ready 4       the registered ready of the east registers
+====================================== ======= ================================================
+
+The ring domain keeps its registers. It sees the core in reset from the synchronizer's
+assertion until the job control's copy releases, through a synchronizer, drops a pending start request and sets ABORTED if a request was pending
 or the job was busy. After the reset the core ignores the start request until it has seen it
 low, so an abandoned request never starts a job. `rst_n` must stay low for at least 40 ns,
 which covers four edges of `ring_clk` (three to pass the ring's synchronizer) and every
-pipeline of the core.
+pipeline of the core. The reset tree only delays the reset by two cycles and does not shorten
+it, so the minimum is unchanged.
 
 Ring reset
 ~~~~~~~~~~
@@ -488,8 +572,9 @@ pending start request is dropped. A running job keeps the parameters that it lat
 and runs to completion, and STATUS then reads its BUSY and DONE levels again. `ring_rst_n` must
 stay low for at least 40 ns, four edges of `ring_clk`.
 
-Both resets together return the whole block to its reset state. Any access on a port is
-accepted in the first cycle after the port's reset synchronizer releases.
+Both resets together return the whole block to its reset state. A ring access is accepted in
+the first cycle after the ring's synchronizer releases, and the core's ports open in the cycles
+given under Core reset.
 
 Start and status handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,6 +685,12 @@ and timed at 1.0 GHz without wires) gives 51,940 cells with 13,687 flops and a w
 132 ps, against 85,649 cells with 16,754 flops and a worst slack of -230 ps before. The final
 revision gives the same figures, since the writer carries the count field as data.
 
+Unit syntheses of the other top units (run merge-u11, on the same terms) give the merge 26,807
+cells with 4,690 flops in the base revision and 37,657 cells with 6,436 flops in the final,
+after its decision was cut down to registers and its SRAM pins were registered. In the base
+revision the distributor with its four lane feeds takes 18,985 cells with 5,630 flops and the
+AXI reader 1,760 cells, against plans of 4,000 for the merge, 5,000 and 1,500.
+
 SLOTS is kept at 4. With SLOTS at 3 the lane synthesized to 45,446 cells against 47,831 at 4,
-which is 5% nearer the plan's figure, but the sustained workload already misses its
-throughput at 4, and three slots would stall more beats.
+which is 5% nearer the plan's figure, but a lane already stalls at four slots under sustained
+chunks of four leftover brackets per beat, and three slots would stall more beats.

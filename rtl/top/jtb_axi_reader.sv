@@ -1,6 +1,7 @@
 module jtb_axi_reader (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         rst_local_n,
   input  logic         scan_en,
 
   input  logic         job_start,
@@ -38,6 +39,7 @@ module jtb_axi_reader (
   state_t      state;
   logic [26:0] remaining;
   logic [4:0]  burst_beats;
+  logic [4:0]  burst_length;
   logic [7:0]  credits;
   logic [47:10] block_address;
   logic [9:6]  beat_address;
@@ -49,27 +51,40 @@ module jtb_axi_reader (
   logic        burst_issue;
   logic [7:0]  credits_taken;
   logic [7:0]  credits_returned;
+  logic        active;
 
   logic        intake_valid;
   logic        intake_clock;
 
+  assign active = rst_sync_n && rst_local_n;
+
   // beats left to the next 1 KB boundary, so no burst crosses 4 KB
   assign room = 5'd16 - {1'b0, beat_address};
   assign remaining_short = (remaining[26:5] == 22'd0) && (remaining[4:0] < room);
-  assign address_taken = address_valid && rd_arready;
   assign burst_issue = (state == CREDIT) && ({3'd0, burst_beats} <= credits);
+
+  // AR handshake: ARREADY enters only these two flops, and the sequencer acts on the
+  // registered handshake in the next cycle, so the port keeps its whole budget
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || job_start) begin
+      address_valid <= 1'b0;
+      address_taken <= 1'b0;
+    end else begin
+      address_valid <= (address_valid && !rd_arready) || burst_issue;
+      address_taken <= address_valid && rd_arready;
+    end
+  end
 
   // burst sequencer
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       state <= IDLE;
       remaining <= 27'd0;
       burst_beats <= 5'd0;
-      address_valid <= 1'b0;
+      burst_length <= 5'd0;
     end else if (job_start) begin
       state <= SIZE;
       remaining <= {1'b0, job_length[31:6]} + {26'd0, |job_length[5:0]};
-      address_valid <= 1'b0;
     end else begin
       case (state)
         SIZE: begin
@@ -78,19 +93,18 @@ module jtb_axi_reader (
           end else begin
             state <= CREDIT;
             burst_beats <= remaining_short ? remaining[4:0] : room;
+            burst_length <= (remaining_short ? remaining[4:0] : room) - 5'd1;
           end
         end
         CREDIT: begin
           if (burst_issue) begin
             state <= ADDRESS;
-            address_valid <= 1'b1;
             remaining <= remaining - {22'd0, burst_beats};
           end
         end
         ADDRESS: begin
           if (address_taken) begin
             state <= SIZE;
-            address_valid <= 1'b0;
           end
         end
         default: begin
@@ -116,7 +130,7 @@ module jtb_axi_reader (
   assign credits_returned = slot_release ? SLOT_BEATS : 8'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       credits <= STAGING_BEATS;
     end else if (job_start) begin
       credits <= STAGING_BEATS;
@@ -126,8 +140,11 @@ module jtb_axi_reader (
   end
 
   assign rd_araddr = {block_address, beat_address, 6'd0};
-  assign rd_arlen = {3'd0, burst_beats - 5'd1};
-  assign rd_arvalid = address_valid && rst_sync_n;
+  assign rd_arlen = {3'd0, burst_length};
+  assign rd_arvalid = address_valid && active;
+
+  // RREADY rises with the synchronizer, as the neighbor expects once ARESETn ends, so the
+  // intake register resets from the synchronizer too; no beat can arrive before the first AR
   assign rd_rready = rst_sync_n;
 
   // read data intake
@@ -163,10 +180,10 @@ module jtb_axi_reader (
     end
   end
 
-  address_hold_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    address_valid && !rd_arready |=> address_valid && $stable(rd_araddr) && $stable(rd_arlen));
+  address_hold_check: assert property (@(posedge clk) disable iff (!active)
+    !$past(address_valid && !rd_arready) || (address_valid && $stable(rd_araddr) && $stable(rd_arlen)));
 
-  credit_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  credit_check: assert property (@(posedge clk) disable iff (!rst_local_n)
     credits <= STAGING_BEATS + SLOT_BEATS);
 
 endmodule

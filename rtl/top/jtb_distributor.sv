@@ -1,6 +1,6 @@
 module jtb_distributor (
   input  logic              clk,
-  input  logic              rst_sync_n,
+  input  logic              rst_local_n,
   input  logic              scan_en,
 
   input  logic              job_start,
@@ -86,7 +86,7 @@ module jtb_distributor (
   logic [2:0] cycle_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       cycle <= 3'd0;
     end else begin
       cycle <= cycle + 3'd1;
@@ -100,7 +100,7 @@ module jtb_distributor (
   logic [22:0] arrive_chunk;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       arrive_beat <= 3'd0;
       arrive_chunk <= 23'd0;
     end else if (beat_valid) begin
@@ -139,7 +139,7 @@ module jtb_distributor (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       carry1_valid <= 1'b0;
     end else begin
       carry1_valid <= beat_valid;
@@ -173,7 +173,7 @@ module jtb_distributor (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       carry2_valid <= 1'b0;
     end else begin
       carry2_valid <= carry1_valid;
@@ -202,7 +202,7 @@ module jtb_distributor (
   assign carry_state = {carry_scalar, carry_string == ESCAPE, carry_string != OUTSIDE};
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       carry_string <= OUTSIDE;
       carry_scalar <= 1'b0;
     end else if (carry2_valid) begin
@@ -241,7 +241,7 @@ module jtb_distributor (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       slot_known <= 16'd0;
       slot_done <= 16'd0;
       release_pointer <= 4'd0;
@@ -281,7 +281,7 @@ module jtb_distributor (
   assign write_hold = beat_valid && (arrive_beat[0] != write_parity);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       delay_valid <= 1'b0;
     end else begin
       delay_valid <= write_hold;
@@ -304,7 +304,7 @@ module jtb_distributor (
   assign write_address = {write_chunk[3:0], write_beat[2:1]};
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       write_chunk <= 5'd0;
       write_beat <= 3'd0;
     end else if (write_now) begin
@@ -347,8 +347,8 @@ module jtb_distributor (
       .read_data  (sram_data[sram])
     );
 
-    phase_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
-      read_enable[sram] |-> !write_phase);
+    phase_check: assert property (@(posedge clk) disable iff (!rst_local_n)
+      !read_enable[sram] || !write_phase);
   end
 
   // lane feeds
@@ -372,7 +372,7 @@ module jtb_distributor (
       .LANE (2'(lane))
     ) u_feed (
       .clk              (clk),
-      .rst_sync_n       (rst_sync_n),
+      .rst_local_n      (rst_local_n),
       .scan_en          (scan_en),
       .job_start        (job_start),
       .job_counts       (job_counts),
@@ -403,7 +403,7 @@ module jtb_distributor (
     );
   end
 
-  write_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  write_check: assert property (@(posedge clk) disable iff (!rst_local_n)
     !(write_direct && delay_valid));
 
 endmodule

@@ -189,6 +189,8 @@ module jtb_drain_buffer #(
     assign row_pending[slot] = ~stored[519:512];
   end
 
+  logic [ROWS-1:0] allocate_here;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n || clear) begin
       arrived <= '0;
@@ -222,8 +224,6 @@ module jtb_drain_buffer #(
   end
 
   // request details, written when the row is requested
-  logic [ROWS-1:0] allocate_here;
-
   for (genvar slot = 0; slot < ROWS; slot++) begin : g_meta
     logic             first_here;
     logic             second_here;

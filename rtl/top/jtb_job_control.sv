@@ -1,6 +1,6 @@
 module jtb_job_control (
   input  logic        clk,
-  input  logic        rst_sync_n,
+  input  logic        rst_local_n,
 
   // from the ring domain, static while a request is pending
   input  logic        start_request,
@@ -65,7 +65,7 @@ module jtb_job_control (
 
   // a request left over from before a core reset must be seen low first
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       request_seen_low <= 1'b0;
     end else if (!request_sync) begin
       request_seen_low <= 1'b1;
@@ -86,7 +86,7 @@ module jtb_job_control (
   assign length_zero = (job_length == 32'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       state <= IDLE;
       job_start <= 1'b0;
       start_acknowledge <= 1'b0;
@@ -149,14 +149,14 @@ module jtb_job_control (
 
   // error levels, registered before they cross
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       status_errors <= 7'd0;
     end else begin
       status_errors <= {write_error, read_error, merge_errors};
     end
   end
 
-  start_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    job_start |-> state == RUN || state == EMPTY);
+  start_check: assert property (@(posedge clk) disable iff (!rst_local_n)
+    !job_start || state == RUN || state == EMPTY);
 
 endmodule

@@ -1,6 +1,7 @@
 module jtb_lane_east_regs (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         rst_local_n,
   input  logic         scan_en,
 
   // lane pins
@@ -73,10 +74,13 @@ module jtb_lane_east_regs (
   logic patch_valid_q;
   logic drain_valid_q;
   logic drain_clock;
+  logic active;
+
+  assign active = rst_sync_n && rst_local_n;
 
   // handshake bits
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       merge_summary_valid <= 1'b0;
       summary_ready_q <= 1'b0;
       merge_record_valid <= 1'b0;
@@ -99,10 +103,10 @@ module jtb_lane_east_regs (
     end
   end
 
-  assign summary_ready = summary_ready_q && rst_sync_n;
-  assign record_ready = record_ready_q && rst_sync_n;
-  assign patch_valid = patch_valid_q && rst_sync_n;
-  assign drain_valid = drain_valid_q && rst_sync_n;
+  assign summary_ready = summary_ready_q && active;
+  assign record_ready = record_ready_q && active;
+  assign patch_valid = patch_valid_q && active;
+  assign drain_valid = drain_valid_q && active;
 
   // summary and records toward the merge
   always_ff @(posedge clk) begin

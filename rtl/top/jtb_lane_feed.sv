@@ -2,7 +2,7 @@ module jtb_lane_feed #(
   parameter logic [1:0] LANE = 2'd0
 ) (
   input  logic             clk,
-  input  logic             rst_sync_n,
+  input  logic             rst_local_n,
   input  logic             scan_en,
 
   input  logic             job_start,
@@ -85,7 +85,7 @@ module jtb_lane_feed #(
   assign issue_last = issue && (word == last_word);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       round <= 3'd0;
       word <= 4'd0;
       read_valid <= 1'b0;
@@ -120,7 +120,7 @@ module jtb_lane_feed #(
 
   // read data lands in the entry of its own SRAM
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       capture_valid <= 1'b0;
     end else begin
       capture_valid <= read_valid;
@@ -153,7 +153,7 @@ module jtb_lane_feed #(
   assign head_word = entry_data[head];
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       ready_seen <= 1'b0;
     end else begin
       ready_seen <= lane_ready;
@@ -161,7 +161,7 @@ module jtb_lane_feed #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       head <= 2'd0;
       half <= 1'b0;
       lane_valid <= 1'b0;
@@ -197,7 +197,7 @@ module jtb_lane_feed #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || job_start) begin
+    if (!rst_local_n || job_start) begin
       reserved <= 4'd0;
       filled <= 4'd0;
     end else begin
@@ -206,10 +206,10 @@ module jtb_lane_feed #(
     end
   end
 
-  capture_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    capture_valid |-> reserved[capture_entry] && !filled[capture_entry]);
+  capture_check: assert property (@(posedge clk) disable iff (!rst_local_n)
+    !capture_valid || (reserved[capture_entry] && !filled[capture_entry]));
 
-  filled_check: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  filled_check: assert property (@(posedge clk) disable iff (!rst_local_n)
     filled == (filled & reserved));
 
 endmodule

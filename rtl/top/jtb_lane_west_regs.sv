@@ -1,6 +1,7 @@
 module jtb_lane_west_regs (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         rst_local_n,
 
   // distributor side
   input  logic         feed_valid,
@@ -28,7 +29,7 @@ module jtb_lane_west_regs (
   logic valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       valid_q <= 1'b0;
       feed_ready <= 1'b0;
     end else begin
@@ -54,6 +55,6 @@ module jtb_lane_west_regs (
     assign chunk_counts = 1'b0;
   end
 
-  assign chunk_valid = valid_q && rst_sync_n;
+  assign chunk_valid = valid_q && rst_sync_n && rst_local_n;
 
 endmodule

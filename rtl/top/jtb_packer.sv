@@ -83,11 +83,17 @@ module jtb_packer (
   always_comb begin
     for (int position = 0; position < 8; position++) begin
       logic here;
+      logic [64:0] word;
       here = patch_accept && patch_position == 3'(position);
-      partial_patched[position][64] = partial[position][64] && !here;
-      partial_patched[position][63:56] = partial[position][63:56];
-      partial_patched[position][55:32] = (here && patch_mask[1]) ? patch_value[55:32] : partial[position][55:32];
-      partial_patched[position][31:0] = (here && patch_mask[0]) ? patch_value[31:0] : partial[position][31:0];
+      word = partial[position];
+      word[64] = word[64] && !here;
+      if (here && patch_mask[1]) begin
+        word[55:32] = patch_value[55:32];
+      end
+      if (here && patch_mask[0]) begin
+        word[31:0] = patch_value[31:0];
+      end
+      partial_patched[position] = word;
     end
   end
 

@@ -48,8 +48,8 @@ module jtb_register_fifo #(
   assign not_empty = (count != '0);
 
   overflow_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-    push && !pop |-> count < DEPTH[$clog2(DEPTH):0]);
+    !(push && !pop) || (count < DEPTH[$clog2(DEPTH):0]));
   underflow_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-    pop |-> count != '0);
+    !pop || (count != '0));
 
 endmodule

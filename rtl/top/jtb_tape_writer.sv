@@ -316,6 +316,8 @@ module jtb_tape_writer (
   assign head_chunk_end = head_meta[0][1];
 
   // the packer's output register moves on when the write queue has room
+  logic          beat_valid;
+
   assign advance = !beat_valid || write_room;
   assign take_first = advance && head_ready[0];
   assign take_second = take_first && head_chunk_end && head_ready[1]
@@ -347,7 +349,6 @@ module jtb_tape_writer (
   logic [55:0]   patch_value;
   logic          patch_curly;
   logic          packer_patch_accept;
-  logic          beat_valid;
   logic [511:0]  beat_data;
   logic [7:0]    beat_pending;
   logic [7:0]    beat_strobe;

@@ -51,6 +51,30 @@ module jtb_top (
     .rst_sync_n (rst_sync_n)
   );
 
+  // registered copies of the core reset, one for each unit's flops
+  localparam int RESET_READER = 0;
+  localparam int RESET_DISTRIBUTOR = 1;
+  localparam int RESET_MERGE = 2;
+  localparam int RESET_JOB = 3;
+  localparam int RESET_WEST = 4;
+  localparam int RESET_EAST = 8;
+  localparam int RESET_WRITER = 12;
+  localparam int RESET_COPIES = 13;
+
+  logic [RESET_COPIES-1:0] unit_rst_n;
+  logic                    core_active;
+
+  jtb_reset_tree #(
+    .COPIES (RESET_COPIES)
+  ) u_reset_tree (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .rst_copy_n (unit_rst_n)
+  );
+
+  // the ring sees the core in reset from the synchronizer's assertion to the job unit's release
+  assign core_active = rst_sync_n && unit_rst_n[RESET_JOB];
+
   jtb_reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
@@ -108,7 +132,7 @@ module jtb_top (
     .job_length        (ring_length),
     .job_tape_addr     (ring_tape_addr),
     .job_counts        (ring_counts),
-    .core_rst_sync_n   (rst_sync_n),
+    .core_rst_sync_n   (core_active),
     .start_acknowledge (start_acknowledge),
     .status_busy       (status_busy),
     .status_done       (status_done),
@@ -129,7 +153,7 @@ module jtb_top (
 
   jtb_job_control u_job_control (
     .clk               (clk),
-    .rst_sync_n        (rst_sync_n),
+    .rst_local_n       (unit_rst_n[RESET_JOB]),
     .start_request     (start_request),
     .ring_doc_addr     (ring_doc_addr),
     .ring_length       (ring_length),
@@ -160,6 +184,7 @@ module jtb_top (
   jtb_axi_reader u_reader (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .rst_local_n  (unit_rst_n[RESET_READER]),
     .scan_en      (scan_en),
     .job_start    (job_start),
     .job_doc_addr (job_doc_addr),
@@ -191,7 +216,7 @@ module jtb_top (
 
   jtb_distributor u_distributor (
     .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
+    .rst_local_n  (unit_rst_n[RESET_DISTRIBUTOR]),
     .scan_en      (scan_en),
     .job_start    (job_start),
     .job_length   (job_length),
@@ -251,7 +276,7 @@ module jtb_top (
 
   jtb_merge u_merge (
     .clk                 (clk),
-    .rst_sync_n          (rst_sync_n),
+    .rst_local_n         (unit_rst_n[RESET_MERGE]),
     .job_start           (job_start),
     .job_length          (job_length),
     .summary_valid       (summary_valid),
@@ -302,9 +327,19 @@ module jtb_top (
   logic [3:0][511:0]  drain_data;
   logic [3:0]         drain_data_valid;
 
+  // the writer resets from its own copy, so its AXI valids are also gated by the
+  // synchronizer, which asserts at once; BREADY follows the synchronizer alone, since no
+  // response can arrive before the writer has issued an address
+  logic writer_awvalid;
+  logic writer_wvalid;
+
+  assign wr_awvalid = writer_awvalid && rst_sync_n;
+  assign wr_wvalid = writer_wvalid && rst_sync_n;
+  assign wr_bready = rst_sync_n;
+
   jtb_tape_writer u_writer (
     .clk              (clk),
-    .rst_sync_n       (rst_sync_n),
+    .rst_sync_n       (unit_rst_n[RESET_WRITER]),
     .scan_en          (scan_en),
     .job_start        (job_start),
     .job_tape_addr    (job_tape_addr),
@@ -330,16 +365,16 @@ module jtb_top (
     .drain_data_valid (drain_data_valid),
     .wr_awaddr        (wr_awaddr),
     .wr_awlen         (wr_awlen),
-    .wr_awvalid       (wr_awvalid),
+    .wr_awvalid       (writer_awvalid),
     .wr_awready       (wr_awready),
     .wr_wdata         (wr_wdata),
     .wr_wstrb         (wr_wstrb),
     .wr_wlast         (wr_wlast),
-    .wr_wvalid        (wr_wvalid),
+    .wr_wvalid        (writer_wvalid),
     .wr_wready        (wr_wready),
     .wr_bresp         (wr_bresp),
     .wr_bvalid        (wr_bvalid),
-    .wr_bready        (wr_bready),
+    .wr_bready        (),
     .job_done         (job_done),
     .job_entries      (job_entries),
     .write_error      (write_error)
@@ -395,6 +430,7 @@ module jtb_top (
     jtb_lane_west_regs u_west (
       .clk           (clk),
       .rst_sync_n    (rst_sync_n),
+      .rst_local_n   (unit_rst_n[RESET_WEST + lane]),
       .feed_valid    (feed_valid[lane]),
       .feed_ready    (feed_ready[lane]),
       .feed_data     (feed_data[lane]),
@@ -472,6 +508,7 @@ module jtb_top (
     jtb_lane_east_regs u_east (
       .clk                       (clk),
       .rst_sync_n                (rst_sync_n),
+      .rst_local_n               (unit_rst_n[RESET_EAST + lane]),
       .scan_en                   (scan_en),
       .summary_valid             (lane_summary_valid),
       .summary_ready             (lane_summary_ready),
