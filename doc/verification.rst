@@ -453,8 +453,9 @@ ring_alone        `ring_rst_n` alone     all, with the core running
 ================= ====================== ==================================================
 
 Cycles of a domain are counted in rising edges of its own clock after its reset input rises.
-The synchronizer's second stage rises at edge 2, and every other flop resets directly from it
-(a lane has its own synchronizers on the raw resets), so there is no further reset pipeline.
+The synchronizer's second stage rises at edge 2. In the lane every other flop resets directly
+from it. In the top each unit resets from its own two-flop copy, released at edge 4, and the
+port gates take both, so the rule below from cycle 2 is stricter than the top needs.
 Outputs are sampled at the falling edge of their clock. The following rules are checked:
 
 * from cycle 2 after the release to the next reset, no control output may be unknown or
@@ -510,11 +511,10 @@ Run                       Result
 ========================= ======================================================================
 jtb_lane base and final   pass, with 459 to 500 `clk` cycles (none in ring_alone_first) and 45
                           to 50 `ring_clk` cycles judged in each case
-jtb_top base              fails to compile, because Icarus rejects the implication operators
-                          ``|->`` and ``|=>`` in concurrent assertions. With the assertions left
-                          out it also rejects a variable index into a packed array followed by a
-                          further select, and a conditional between enumeration constants
-                          assigned without a cast.
+jtb_top base and final    pass, with 459 to 500 `clk` cycles and 45 to 50 `ring_clk` cycles
+                          judged in each case. The first run that compiled found `wr_wlast`
+                          unknown from cycle 2 after each core release, a flop without reset,
+                          which now resets to 0.
 reset-sim-bad             `summary_valid` unknown from cycle 6 after the release of `rst_n`
 ========================= ======================================================================
 
@@ -533,16 +533,27 @@ Mutants
 -------
 
 `signoff run --only mutants` draws its mutants from the base revision, and CI runs it at both
-levels on every landing. With the present bench the draws give the following results.
+levels on every landing. The top's draw was taken again on the restructured tape writer and
+merge (commit 8ef4390, 1,196 s): it passes both items, with two more mutants of the draw over all modules proved equivalent and replaced, and mutants that hang a run counted as caught. The lane's figures come from the bench
+of commit 270d0b6, whose lane RTL is unchanged since.
 
-===== ================== ================ ==========
-Level Draw               Caught           Required
-===== ================== ================ ==========
-top   all modules        28 of 30         26 of 30
-top   control logic      16 of 20         14 of 20
-lane  all modules        27 of 30         26 of 30
-lane  control logic      19 of 20         14 of 20
-===== ================== ================ ==========
+===== ================== ================ ========== ===========
+Level Draw               Caught           Required   Commit
+===== ================== ================ ========== ===========
+top   all modules        26 of 30         26 of 30   8ef4390
+top   control logic      15 of 20         14 of 20   8ef4390
+lane  all modules        27 of 30         26 of 30   270d0b6
+lane  control logic      19 of 20         14 of 20   270d0b6
+===== ================== ================ ========== ===========
+
+The top's survivors at commit 8ef4390 are, in the draw over all modules, the east register's
+`active` term in the summary ready, a constant of the global stack's fill test, the reset
+synchronizer term of the ring's view of the core reset, and bit 59 of a close queue word, and,
+in the control draw, two terms of the tape bank's drain issue, the hold buffer's insert select
+of slot 5, the burst-level 4 KB test of the AXI writer and bit 31 of the chunk counter. The
+hold buffer's insert of slot 5 is a test gap: no run evicts while a pending scalar is held and
+its length arrives later. The burst-level 4 KB test is redundant, because a beat at a page
+start never continues a burst.
 
 The cases pairs, escapes, lag and heldpatch and the empty document were added for survivors of
 earlier draws. At the top they catch the line window's slot compare (dense run), the job

@@ -127,10 +127,12 @@ module jtb_axi_writer #(
 
   // burst length: consecutive beats from the first beat without an address
   logic [POINTER:0] unaddressed;
+  logic [28:0]      first_beat;
   logic [5:0]       burst_page_beat;
 
   assign unaddressed = used - addressed_count;
-  assign burst_page_beat = tape_address[5:0] + queue_beat[address_pointer][5:0];
+  assign first_beat = queue_beat[address_pointer];
+  assign burst_page_beat = tape_address[5:0] + first_beat[5:0];
 
   always_comb begin
     logic stop;
@@ -238,7 +240,14 @@ module jtb_axi_writer #(
   always_ff @(posedge w_clock) begin
     data_inverted <= ~head_data;
     strobe_inverted <= ~strobe_bytes;
-    wr_wlast <= head_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      wr_wlast <= 1'b0;
+    end else if (beat_take) begin
+      wr_wlast <= head_last;
+    end
   end
 
   assign wr_wdata = ~data_inverted;

@@ -69,9 +69,11 @@ module jtb_hold_buffer #(
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [SLOTS-1:0] row;
+      row = older[slot];
       oldest[slot] = candidate[slot];
       for (int other = 0; other < SLOTS; other++) begin
-        if (other != slot && candidate[other] && !older[slot][other]) begin
+        if (other != slot && candidate[other] && !row[other]) begin
           oldest[slot] = 1'b0;
         end
       end
@@ -104,6 +106,24 @@ module jtb_hold_buffer #(
   assign patch_hit = hit != '0;
   assign patch_accept = patch_valid && patch_hit && !insert_valid && (hit & out_here) == '0;
 
+  // age order after an insert
+  logic [SLOTS-1:0][SLOTS-1:0] older_next;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [SLOTS-1:0] row;
+      row = older[slot];
+      for (int other = 0; other < SLOTS; other++) begin
+        if (insert_here[other] && other == slot) begin
+          row = '0;
+        end else if (insert_here[other]) begin
+          row[other] = 1'b1;
+        end
+      end
+      older_next[slot] = row;
+    end
+  end
+
   // slot state
   always_ff @(posedge clk) begin
     if (!rst_sync_n || clear) begin
@@ -120,20 +140,18 @@ module jtb_hold_buffer #(
   end
 
   always_ff @(posedge clk) begin
+    older <= older_next;
     for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [7:0] remaining;
+      remaining = pending[slot];
+      remaining[patch_position] = 1'b0;
       if (insert_here[slot]) begin
         pending[slot] <= insert_pending;
         scalar[slot] <= insert_scalar;
         strobe[slot] <= insert_strobe;
         beat[slot] <= insert_beat;
-        for (int other = 0; other < SLOTS; other++) begin
-          older[slot][other] <= 1'b0;
-          if (other != slot) begin
-            older[other][slot] <= 1'b1;
-          end
-        end
       end else if (patch_accept && hit[slot]) begin
-        pending[slot][patch_position] <= 1'b0;
+        pending[slot] <= remaining;
       end
     end
   end

@@ -170,11 +170,13 @@ module jtb_packer (
 
   always_comb begin
     for (int position = 0; position < 8; position++) begin
+      logic [64:0] word;
       merged[position] = (partial_patched[position] & {65{beat_from_partial[position]}})
                        | (even_rotated[position] & {65{beat_from_even[position]}})
                        | (odd_rotated[position] & {65{beat_from_odd[position]}});
-      merged_data[position * 64 +: 64] = merged[position][63:0];
-      merged_pending[position] = merged[position][64] && low_present[position];
+      word = merged[position];
+      merged_data[position * 64 +: 64] = word[63:0];
+      merged_pending[position] = word[64] && low_present[position];
     end
   end
 

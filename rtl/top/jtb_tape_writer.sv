@@ -87,8 +87,10 @@ module jtb_tape_writer (
 
   always_comb begin
     for (int position = 0; position < 2; position++) begin
-      logic [1:0] lane;
-      lane = chunk_number[position][1:0];
+      logic [22:0] chunk;
+      logic [1:0]  lane;
+      chunk = chunk_number[position];
+      lane = chunk[1:0];
       request_lane[position] = lane;
       stream_ok[position] = stream_outstanding[lane[0]] == 8'd0 || stream_lane[lane[0]] == lane;
     end
@@ -108,8 +110,10 @@ module jtb_tape_writer (
     request_count[0] = (remaining >= 10'd8) ? 4'd8 : remaining[3:0];
     request_count[1] = (chunk_entries[1] >= 10'd8) ? 4'd8 : chunk_entries[1][3:0];
     for (int position = 0; position < 2; position++) begin
-      logic [2:0] offset;
-      offset = chunk_base[position][2:0];
+      logic [31:0] base;
+      logic [2:0]  offset;
+      base = chunk_base[position];
+      offset = base[2:0];
       request_rotation[position] = {offset[2], !offset[2], offset[1:0] == 2'd3, offset[1:0] == 2'd2, offset[1:0] == 2'd1, offset[1:0] == 2'd0};
     end
     request_meta[0] = {request_rotation[0], request_count[0], chunk_base[0], chunk_number[0], first_ends_chunk, first_ends_chunk && chunk_final[0]};
