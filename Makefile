@@ -55,12 +55,19 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   JTB_LANE_VIEWS=$(LANE_VIEWS) \
   JTB_RTL_FILES="$(rtl_files)" \
   JTB_DEFINES="$(defines)" \
+  JTB_SDC=$(sdc) \
+  JTB_SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+  JTB_SCAN_FREE=1 \
   DONT_USE_CELLS="$(dont_use)"
+
+# from the clock tree on, every stage times both sign-off corners
+corners := slow fast
+ORFS_CORNERS = $(ORFS) CORNERS="$(corners)"
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan globalplace place report views image ci-place ci-checks \
-  check-floorplan check-floorplan-bad outline clean FORCE
+.PHONY: all synth floorplan globalplace place cts grt route final report views image \
+  ci-place ci-checks check-floorplan check-floorplan-bad outline clean FORCE
 all: place
 
 # stage inputs, by content: a stage runs again when the checksum of its inputs
@@ -71,10 +78,21 @@ inputs_floorplan = $(STAMPS)/synth.done $(sdc) $(ROOT)/flow/lib/floorplan.tcl \
   $(ROOT)/flow/lib/scan_swap.tcl $(ROOT)/flow/lib/macros_fixed.tcl \
   $(ROOT)/flow/$(LEVEL)/config.mk $(ROOT)/flow/$(LEVEL)/floorplan.tcl $(ROOT)/flow/$(LEVEL)/pdn.tcl
 settings_floorplan = $(dont_use)
-inputs_globalplace = $(STAMPS)/floorplan.done $(ROOT)/flow/lib/global_connect.tcl
+inputs_globalplace = $(STAMPS)/floorplan.done $(ROOT)/flow/lib/global_connect.tcl \
+  $(ROOT)/flow/lib/scan_stitch.tcl
 settings_globalplace = $(NUM_CORES)
 inputs_place = $(STAMPS)/globalplace.done $(ROOT)/flow/lib/place_repair.tcl
 settings_place = $(NUM_CORES)
+inputs_cts = $(STAMPS)/place.done $(ROOT)/flow/lib/clock_tree.mk $(ROOT)/flow/$(LEVEL)/clock.tcl \
+  $(ROOT)/flow/$(LEVEL)/eco.tcl $(ROOT)/flow/lib/sram_clocks.tcl
+settings_cts = $(NUM_CORES) $(corners)
+inputs_grt = $(STAMPS)/cts.done $(ROOT)/flow/lib/route.mk $(ROOT)/flow/lib/fastroute.tcl \
+  $(ROOT)/flow/lib/global_connect.tcl
+settings_grt = $(NUM_CORES) $(corners)
+inputs_route = $(STAMPS)/grt.done
+settings_route = $(NUM_CORES)
+inputs_final = $(STAMPS)/route.done
+settings_final = $(NUM_CORES) $(corners)
 
 # the top reads the lane's ports at synthesis, and its views when the floorplan
 # stage loads the netlist into a database
@@ -90,6 +108,10 @@ $(STAMPS)/%.sum: FORCE
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/globalplace.sum: $(STAMPS)/floorplan.done
 $(STAMPS)/place.sum: $(STAMPS)/globalplace.done
+$(STAMPS)/cts.sum: $(STAMPS)/place.done
+$(STAMPS)/grt.sum: $(STAMPS)/cts.done
+$(STAMPS)/route.sum: $(STAMPS)/grt.done
+$(STAMPS)/final.sum: $(STAMPS)/route.done
 
 # synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -116,21 +138,58 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	cp $< $@
 
+# clock tree, with the SRAM clocks hung on it and repair against the built tree
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(ORFS_CORNERS) do-cts
+	cp $< $@
+
+# global route; overflow stops the stage
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+	$(ORFS_CORNERS) do-5_1_grt
+	cp $< $@
+
+# detailed route and filler cells
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# final database and layout, where the sign-off configuration reads them
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(ORFS_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $< $@
+
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 globalplace: $(STAMPS)/globalplace.done
 place: $(STAMPS)/place.done
 	$(MAKE) --no-print-directory report STAGE=3_place
+cts: $(STAMPS)/cts.done
+	$(MAKE) --no-print-directory report STAGE=4_cts
+	$(MAKE) --no-print-directory report STAGE=4_cts REPORT_CORNER=fast
+grt: $(STAMPS)/grt.done
+	$(MAKE) --no-print-directory report STAGE=5_1_grt
+	$(MAKE) --no-print-directory report STAGE=5_1_grt REPORT_CORNER=fast
+route: $(STAMPS)/route.done
+	$(MAKE) --no-print-directory report STAGE=5_route
+	$(MAKE) --no-print-directory report STAGE=5_route REPORT_CORNER=fast
+final: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory report STAGE=6_final
+	$(MAKE) --no-print-directory report STAGE=6_final REPORT_CORNER=fast
 
-# figures of a stage's database, timed with the committed constraints
+# figures of a stage's database, timed with the committed constraints at one
+# corner (slow unless REPORT_CORNER is given); the final stage's DEF is the flow's own
 STAGE ?= 3_place
+REPORT_CORNER ?= slow
+report_name = $(STAGE)$(if $(filter-out slow,$(REPORT_CORNER)),-$(REPORT_CORNER))
 report:
 	@mkdir -p $(REPORTS)
-	cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/$(STAGE).odb JTB_SDC=$(sdc) \
-	  JTB_LEVEL=$(LEVEL) JTB_LANE_VIEWS=$(views_of_level) JTB_FIGURES=$(REPORTS)/$(STAGE).figures \
-	  JTB_DEF=$(RESULTS)/$(STAGE).def \
-	  $(OPENROAD) $(ROOT)/flow/lib/report.tcl 2>&1 | tee $(REPORTS)/$(STAGE).log
-	@cat $(REPORTS)/$(STAGE).figures
+	cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/$(STAGE).odb JTB_SDC=$(sdc) JTB_CORNER=$(REPORT_CORNER) \
+	  JTB_LEVEL=$(LEVEL) JTB_LANE_VIEWS=$(views_of_level) JTB_FIGURES=$(REPORTS)/$(report_name).figures \
+	  $(if $(filter 6_final,$(STAGE)),,JTB_DEF=$(RESULTS)/$(STAGE).def) \
+	  $(OPENROAD) $(ROOT)/flow/lib/report.tcl 2>&1 | tee $(REPORTS)/$(report_name).log
+	@cat $(REPORTS)/$(report_name).figures
 
 image:
 	@mkdir -p $(ROOT)/runs/img
@@ -141,12 +200,15 @@ image:
 	@ls -l $(ROOT)/runs/img/$(LEVEL)-$(VARIANT)-$(STAGE).png
 
 # lane views for the top: an abstract LEF and one Liberty file per corner, each
-# corner in a session of its own
-views: $(STAMPS)/place.done
+# corner in a session of its own, from the placed (CI) or the final database
+views_after_3_place = $(STAMPS)/place.done
+views_after_6_final = $(STAMPS)/final.done
+views: $(views_after_$(STAGE))
 	@test "$(LEVEL)" = jtb_lane || (echo "views are written for jtb_lane"; exit 1)
+	@test -n "$(views_after_$(STAGE))" || (echo "views are written from STAGE 3_place or 6_final"; exit 1)
 	@mkdir -p $(LANE_VIEWS)
 	for corner in slow fast typical; do \
-	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/3_place.odb JTB_SDC=$(sdc) JTB_CORNER=$$corner \
+	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(RESULTS)/$(STAGE).odb JTB_SDC=$(sdc) JTB_CORNER=$$corner \
 	    JTB_VIEWS_DIR=$(LANE_VIEWS) JTB_VIEWS=1 \
 	    $(OPENROAD) $(ROOT)/flow/lib/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
@@ -171,12 +233,26 @@ ci-checks:
 check-floorplan:
 	python3 $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) --variant $(VARIANT) \
 	  --def $(RESULTS)/$(STAGE).def --config $(ROOT)/flow/$(LEVEL)/config.mk --pending $(ROOT)/signoff/pending \
+	  $(if $(wildcard $(BUILD)/scan_chains.txt),--chains $(BUILD)/scan_chains.txt) \
 	  $(if $(filter jtb_top,$(LEVEL)),--lef $(LANE_VIEWS)/jtb_lane.lef)
 
 # the check must fail on a lane whose floorplan breaks the targets
 check-floorplan-bad:
 	! python3 $(ROOT)/scripts/check_floorplan.py --level jtb_lane --variant base \
 	  --def $(ROOT)/tests/cases/floorplan/bad_lane.def --config $(ROOT)/flow/jtb_lane/config.mk
+
+# the final revision's placed outline and pins against the base revision's, and the
+# check on a lane whose outline and pins differ
+.PHONY: compare-revisions compare-revisions-bad
+compare-revisions:
+	python3 $(ROOT)/scripts/compare_revisions.py \
+	  --base $(ROOT)/build/$(LEVEL)-base/results/asap7/$(LEVEL)/base/$(STAGE).def \
+	  --final $(ROOT)/build/$(LEVEL)-final/results/asap7/$(LEVEL)/final/$(STAGE).def
+
+compare-revisions-bad:
+	! python3 $(ROOT)/scripts/compare_revisions.py \
+	  --base $(ROOT)/build/jtb_lane-base/results/asap7/jtb_lane/base/3_place.def \
+	  --final $(ROOT)/tests/cases/floorplan/bad_lane.def
 
 # four-state reset simulation of one level in Icarus Verilog, and its check on a
 # lane whose summary queue count has no reset

@@ -7,3 +7,8 @@ top-r2,jtb_top,base,3_place,-1191.6,-7103247.3,11.5,0.220,not routed,26155.4,177
 top-r1,jtb_top,base,2_4_floorplan_pdn (failed PDN-0179),,,,,,,157217
 lane-r3,jtb_lane,base,3_place,-1.3,-1.3,11.4,0.193,not routed,6873.1,48528
 lane-r3,jtb_lane,final,3_place,0.3,0.0,11.3,0.194,not routed,7452.4,52410
+lane-r4,jtb_lane,base,3_place,0.0,0.0,11.4,0.100,not routed,6910.7,48916
+lane-r4,jtb_lane,base,4_cts,-17.2,-297.9,-36.3,n/a,not routed,7620.8,56319
+lane-r4,jtb_lane,base,5_1_grt (failed GRT-0116),,,,397,not routed,7620.8,56319
+lane-r4,jtb_lane,base,5_1_grt,-17.2,-297.9,-36.3,0,not routed,7620.8,56319
+lane-r4,jtb_lane,base,5_2_route (stopped in iteration 1),,,,0,25671 after iteration 0,7620.8,56319

@@ -111,7 +111,117 @@ def read_def(path):
     chains = re.search(r"^SCANCHAINS\s+(\d+)\s*;", text, re.M)
     if chains:
         design["scan_chains"] = int(chains.group(1))
+    design["nets"] = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if section:
+        for statement in statements(section.group(1)):
+            match = re.match(r"-\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                continue
+            connections = match.group(2).split("+")[0]
+            pins = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+            design["nets"][match.group(1).replace("\\", "")] = pins
     return design
+
+
+def read_chains(path):
+    """The chain file that the flow writes: a header line a chain, then a line a cell in shift order."""
+    chains = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                index = int(words[1])
+                chains[index] = {"in": words[2], "out": words[3], "length": int(words[4]),
+                                 "inversions": int(words[5]), "cells": []}
+            else:
+                index, position, instance, master, clock, kind, inverts = words
+                chains[int(index)]["cells"].append((instance.replace("\\", ""), master, clock, kind, int(inverts)))
+    return chains
+
+
+# pins through which a scan path runs, and whether the cell inverts
+SCAN_OUTPUTS = {"SDF": ("QN", True), "DLL": ("Q", False), "DHL": ("Q", False)}
+REPEATERS = {"BUF": False, "HB": False, "INV": True}
+
+
+def check_chains(design, chains):
+    """Follow every declared chain through the layout's nets, from its scan_in port to its scan_out port."""
+    problems = []
+    masters = {name: master for name, master, _ in design["components"]}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+
+    # scan inputs and ports reached from a net through repeaters, each with the inversions on the way
+    def follow(net):
+        found = []
+        frontier = [(net, 0)]
+        for _ in range(64):
+            if not frontier:
+                break
+            following = []
+            for net, inversions in frontier:
+                for instance, pin in design["nets"].get(net, []):
+                    master = masters.get(instance, "")
+                    if instance == "PIN":
+                        found.append(("PIN", pin, inversions))
+                    elif pin == "SI" or (pin == "D" and master.startswith(("DLL", "DHL"))):
+                        found.append((instance, pin, inversions))
+                    elif pin == "A" and master.startswith(tuple(REPEATERS)) and (instance, "Y") in net_of:
+                        inverting = REPEATERS[next(prefix for prefix in REPEATERS if master.startswith(prefix))]
+                        following.append((net_of[(instance, "Y")], inversions + inverting))
+            frontier = following
+        return found
+
+    seen = set()
+    for index in sorted(chains):
+        chain = chains[index]
+        cells = chain["cells"]
+        if len(cells) != chain["length"]:
+            problems.append(f"chain {index} lists {len(cells)} cells, not {chain['length']}")
+        if chain["in"] != f"scan_in[{index}]" or chain["out"] != f"scan_out[{index}]":
+            problems.append(f"chain {index} runs from {chain['in']} to {chain['out']}")
+        for instance, master, clock, kind, inverts in cells:
+            if instance in seen:
+                problems.append(f"{instance} is on two chains")
+            seen.add(instance)
+            if masters.get(instance) is None:
+                problems.append(f"chain {index}: {instance} is not in the layout")
+        for (first, _, first_clock, first_kind, _), (second, second_master, second_clock, _, _) in zip(cells, cells[1:]):
+            if first_clock != second_clock and first_kind != "latch" and not second_master.startswith(("DLL", "DHL")):
+                problems.append(f"chain {index} changes clock from {first} to {second} without a lockup latch")
+        if cells and cells[-1][3] == "sync_first":
+            problems.append(f"chain {index} ends on the synchronizer stage {cells[-1][0]}")
+        if problems:
+            continue
+
+        # trace the declared order in the layout
+        inversions = 0
+        net = chain["in"]
+        for instance, master, clock, kind, inverts in cells:
+            reached = [count for target, _, count in follow(net) if target == instance]
+            if not reached:
+                problems.append(f"chain {index}: {net} does not lead to {instance}")
+                break
+            pin, inverting = next(value for prefix, value in SCAN_OUTPUTS.items() if master.startswith(prefix))
+            inversions += reached[0] + inverting
+            net = net_of.get((instance, pin))
+        else:
+            reached = [count for target, pin, count in follow(net) if target == "PIN" and pin == chain["out"]]
+            if not reached:
+                problems.append(f"chain {index}: the last cell does not reach {chain['out']}")
+            elif inversions + reached[0] != chain["inversions"]:
+                problems.append(f"chain {index} inverts {inversions + reached[0]} times, declared {chain['inversions']}")
+
+    scan_cells = {name for name, master, _ in design["components"] if master.startswith("SDF")}
+    missing = scan_cells - seen
+    if missing:
+        problems.append(f"{len(missing)} scan cells on no chain, such as {sorted(missing)[0]}")
+    return problems
 
 
 def overlaps(a, b):
@@ -162,6 +272,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", help="the project's pending list; listed misses are reported as open")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the lane's abstract")
+    parser.add_argument("--chains", help="the scan chains as the flow stitched them")
     arguments = parser.parse_args()
 
     report = Report(arguments.level, read_pending(arguments.pending))
@@ -270,8 +381,20 @@ def main():
     report.item("routing_layers", ok, detail)
 
     # scan chains
-    if design["scan_chains"] is None:
-        report.item("scan_chains", False, "not run: the database declares no scan chains")
+    if arguments.chains:
+        try:
+            chains = read_chains(arguments.chains)
+        except (OSError, ValueError) as error:
+            report.item("scan_chains", False, f"not run: {error}")
+        else:
+            problems = [] if len(chains) == SCAN_CHAINS else [f"{len(chains)} chains declared, {SCAN_CHAINS} wanted"]
+            problems += check_chains(design, chains)
+            lengths = [chain["length"] for chain in chains.values()]
+            report.item("scan_chains", not problems,
+                        f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} cells"
+                        + (", " + "; ".join(problems[:4]) if problems else ", each traced from scan_in to scan_out"))
+    elif design["scan_chains"] is None:
+        report.item("scan_chains", False, "not run: the flow declares no scan chains")
     else:
         report.item("scan_chains", design["scan_chains"] == SCAN_CHAINS,
                     f"{design['scan_chains']} chains declared, {SCAN_CHAINS} wanted")

@@ -53,6 +53,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL's scan outputs are tied low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes between clk and ring_clk, added with the chains"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

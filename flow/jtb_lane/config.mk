@@ -13,3 +13,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.62
+
+# scan chains are stitched by location once global placement has placed the registers
+export POST_GLOBAL_PLACE_TCL = $(JTB_ROOT)/flow/lib/scan_stitch.tcl
+
+include $(JTB_ROOT)/flow/lib/clock_tree.mk
+include $(JTB_ROOT)/flow/lib/route.mk

@@ -8,4 +8,5 @@ read_sdc $::env(JTB_SDC)
 
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement

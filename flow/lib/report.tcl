@@ -1,8 +1,19 @@
 source $::env(JTB_ROOT)/flow/lib/setup.tcl
 jtb_read_design $::env(JTB_ODB)
+
+# clocks are ideal until the tree is built, and wires are estimated until they are routed
+set stage [file rootname [file tail $::env(JTB_ODB)]]
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+if {[info exists ::env(JTB_DEF)]} {
+  write_def $::env(JTB_DEF)
+}
 read_sdc $::env(JTB_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[string index $stage 0] >= 5 && $stage ne "5_1_grt"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +54,7 @@ set core_area [area_of [$block getCoreArea]]
 set die_area [area_of [$block getDieArea]]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 
-# timing at the slow corner
+# timing at the session's corner
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
@@ -52,19 +63,31 @@ report_checks -path_delay min -group_path_count 2 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_setup -verbose
 
+# skew and insertion delay of each clock at its registers and SRAMs, rising edges
+set clock_figures {}
+if {$::clock_tree_built} {
+  sta::with_output_to_variable latency_report {
+    report_clock_latency -digits 1
+  }
+  report_clock_skew -setup -digits 1
+  puts $latency_report
+  foreach block [lrange [split [string map {"Clock " \x01} $latency_report] \x01] 1 end] {
+    set clock [lindex $block 0]
+    if {[regexp {([0-9.]+)\s+([0-9.]+) latency\s+([0-9.]+) skew} $block -> low high skew]} {
+      lappend clock_figures insertion_${clock}_ps $low-$high skew_${clock}_ps $skew
+    }
+  }
+}
+
 set figures [open $::env(JTB_FIGURES) w]
-foreach {key value} [list \
+foreach {key value} [concat [list \
   cells $cells taps $taps macros $macros \
   cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
   core_area_um2 [format %.1f $core_area] die_area_um2 [format %.1f $die_area] \
   utilization_pct [format %.2f $utilization] \
   slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells + $taps)}]] \
   wns_ps [format %.1f [sta::time_sta_ui $wns]] tns_ps [format %.1f [sta::time_sta_ui $tns]] \
-  hold_ps [format %.1f [sta::time_sta_ui $hold]]] {
+  hold_ps [format %.1f [sta::time_sta_ui $hold]]] $clock_figures] {
   puts $figures "$key $value"
 }
 close $figures
-
-if {[info exists ::env(JTB_DEF)]} {
-  write_def $::env(JTB_DEF)
-}

@@ -1,19 +1,20 @@
-# each SRAM clock pin joins the leaf net of the register tree whose driver is nearest
+# each SRAM clock pin joins the leaf net of its own clock's register tree whose
+# driver is nearest; the tree builder names leaf nets after the net they came from
 proc jtb_hang_sram_clocks {} {
   set block [ord::get_db_block]
-  set leaves {}
-  foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend leaves [list $net [$iterm getInst]]
-      }
-    }
-  }
   foreach entry $::jtb_sram_clocks {
     lassign $entry inst_name net_name
+    set leaves {}
+    foreach net [$block getNets] {
+      if {![string match "clknet_leaf_*_$net_name" [$net getName]]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [list $net [$iterm getInst]]
+        }
+      }
+    }
     set inst [$block findInst $inst_name]
     lassign [[$inst findITerm clk] getAvgXY] found x y
     set best ""

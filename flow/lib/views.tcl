@@ -1,9 +1,17 @@
 # one corner per session: with several loaded, every view gets the slow clock-to-output
 source $::env(JTB_ROOT)/flow/lib/setup.tcl
 read_db $::env(JTB_ODB)
+
+# a routed lane is timed on its built tree and extracted wires
+set routed [string match 6_* [file tail $::env(JTB_ODB)]]
+set ::clock_tree_built $routed
 read_sdc $::env(JTB_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # the model must not carry the clock source latency
 set_clock_latency -source 0 [all_clocks]
