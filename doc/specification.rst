@@ -671,16 +671,22 @@ The first syntheses corrected the plan's estimates:
 =================== =========== =========== ================================================
 Level               Plan        Measured    Main contributors
 =================== =========== =========== ================================================
-lane, base          26,000      48,074      tape bank 14,800, matcher and stack 7,000,
+lane, base          26,000      48,916      tape bank 14,800, matcher and stack 7,000,
                                             record store 3,900, input FIFO 3,200
-lane, final         28,000      52,912      counts in the matcher, bank and records
-top's own, base     21,000      157,217     tape writer 66,800, merge 21,700, distributor
-                                            12,700, lane edge registers 6,700
+lane, final         28,000      52,683      counts in the matcher, bank and records
+top's own, base     21,000      105,737     28,600 flops: lane feeds 4,900, drain landing
+                                            rows 4,900, held beats 4,600, lane edge
+                                            registers 3,200, write queue 2,800, merge
+                                            FIFOs 2,200
 =================== =========== =========== ================================================
 
-Lane figures are placed cells (run lane-r2 on the first back end; lane-r3 gives 48,528 and 52,410). Top figures are synthesized cells (run top-r2)
-and unit syntheses. The tape writer was rebuilt after top-r2 around the buffers described
-under Tape writer. Its unit synthesis (run writer-u8, flat onto LVT cells at the slow corner
+Lane figures are placed cells (run lane-r4, with the scan chains). The contributors were
+measured by unit syntheses at run lane-r2. The top's figure is its synthesized cells (run
+top-r3), and its flops are counted by instance name. Run top-r2 gave 157,217 before the tape
+writer and the merge were rebuilt.
+
+The tape writer was rebuilt after top-r2 around the buffers described under Tape writer. Its
+unit synthesis (run writer-u8, flat onto LVT cells at the slow corner
 and timed at 1.0 GHz without wires) gives 51,940 cells with 13,687 flops and a worst slack of
 132 ps, against 85,649 cells with 16,754 flops and a worst slack of -230 ps before. The final
 revision gives the same figures, since the writer carries the count field as data.

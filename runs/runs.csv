@@ -12,3 +12,6 @@ lane-r4,jtb_lane,base,4_cts,-17.2,-297.9,-36.3,n/a,not routed,7620.8,56319
 lane-r4,jtb_lane,base,5_1_grt (failed GRT-0116),,,,397,not routed,7620.8,56319
 lane-r4,jtb_lane,base,5_1_grt,-17.2,-297.9,-36.3,0,not routed,7620.8,56319
 lane-r4,jtb_lane,base,5_2_route (stopped in iteration 1),,,,0,25671 after iteration 0,7620.8,56319
+top-r3a,jtb_top,base,3_4_place_resized,-479.3,-363461.2,n/a,0.22,not routed,n/a,105737
+top-r3a,jtb_top,base,3_5 with setup repair (stopped),-555.0,-332454.2,n/a,0.22,not routed,n/a,105737
+top-r3b,jtb_top,base,3_4_place_resized,-401.3,-291756.5,n/a,0.22,not routed,n/a,105737

@@ -40,11 +40,17 @@ foreach inst $staging lane_y $rows {
 }
 
 # global stack
-# east column, one beside each lane, pins west towards the merge unit; the tape
-# writer and the AXI write registers keep the strip along the east edge
+# one column at the middle of the east column, pins west towards the merge unit: the
+# merge reads and writes all four SRAMs every cycle, so spreading them beside the lanes
+# stretched its one-cycle paths over the whole column; the tape writer and the AXI write
+# registers keep the strip along the east edge
 set stack_x [expr {$lane_ux + 17.28}]
-foreach inst $stack lane_y $rows {
-  jtb_place_macro $inst $stack_x [jtb_snap [expr {$lane_y + ($lane_h - $stack_h) / 2.0}]] R0
+set stack_gap 6.48
+set stack_total [expr {4 * $stack_h + 3 * $stack_gap}]
+set stack_y [jtb_snap [expr {([lindex $rows 0] + $lane_h + [lindex $rows end] - $stack_total) / 2.0 + 3 * ($stack_h + $stack_gap)}]]
+foreach inst $stack {
+  jtb_place_macro $inst $stack_x $stack_y R0
+  set stack_y [jtb_snap [expr {$stack_y - $stack_h - $stack_gap}]]
 }
 
 # pins

@@ -7,64 +7,65 @@ revision, element counts. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C,
 partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions, `base` and
 `final`.
 
-![The base top placed, with its four lanes, staging SRAMs (west) and global-stack SRAMs (east)](runs/img/top-base-r2-place.png)
+![The base top after global placement (run top-r3b): four lanes, the staging SRAMs in the west column and the global stack SRAMs gathered in the east column](runs/img/jtb_top-base-3_4_place_resized.png)
 
-**The design is not signed off.** Both levels of the base revision are placed at full size.
-The lane meets the clock at placement, the top misses it by 1.2 ns, and no level has been
-routed or run through a whole sign-off yet.
+**The design is not signed off.** Both levels of the base revision are placed at full size. The
+lane has its scan chains, its clock tree and a global route without overflow, but its detailed
+route did not converge. The top misses the clock at placement and is twice the size that its
+cell ceiling allows. No level has a GDS or a whole sign-off run yet.
 
 ## Targets and measured results
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all twelve bench runs pass at both levels in both revisions | bench, commit 3745cc5 |
-| 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles) | bench `workload`, base and final, commit 3745cc5 |
+| Tape equal to the reference model, both revisions | all twelve bench runs pass at both levels in both revisions | bench, commit 8ef4390 (top also cfa6fd6) |
+| 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles) | bench `workload`, base and final |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
-| Lane about 26,000 cells (base) and 28,000 (final) | 48,528 and 52,410 placed | lane-r3 |
-| Top's own logic about 21,000 cells (plan) | 157,217 synthesized | top-r2 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane -1.3 ps (base) and +0.3 ps (final); top -1,192 ps; all placed, ideal clocks | lane-r3, top-r2 |
-| Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r3 |
-| Lane utilization 54% final, near 50% base | 53.8% and 49.6% | lane-r3 |
-| Channels between lanes at most 12 um | 8.64 um | top-r2 |
-| SLVT at most 32% of cells | 6.6% (base lane), 7.1% (final lane) | lane-r3 |
-| Lane M1 to M6, top M7, M8 and M9 for power | set in the flow, not yet routed | lane-r3, top-r2 |
+| Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r4, lane-r4 final |
+| Top's own logic about 21,000 cells (plan) | 105,737 synthesized (96,591 without buffers and ties, against a ceiling of 54,000) | top-r3 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane 0.0 ps placed and -17.2 ps after the clock tree (base), -1.7 ps placed (final); top see `runs/top-r3-placed.rst` | lane-r4, top-r3 |
+| Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r4 |
+| Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 55.0% after the base's clock tree | lane-r4 |
+| Channels between lanes at most 12 um | 8.64 um | top-r3 |
+| SLVT at most 32% of cells | 6.5% (base lane), 7.1% (final lane) | lane-r4 |
+| Lane M1 to M6, top M7, M8 and M9 for power | lane globally routed on M2 to M6 without overflow, top not routed | lane-r4 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | not run | |
-| Full scan, eight chains per level | scan flops swapped in, chains not stitched | lane-r3 |
+| Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, traced by the floorplan check; top: not stitched | lane-r4 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
-| Same outlines and pins in both revisions | same settings, no script on the placed databases yet | |
-| SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench` and `--early` | |
-
-The bench figures come from commit 3745cc5, whose RTL is the RTL of this commit. Run lane-r3
-placed the lane RTL of commit f300540, which is also the current lane, in both revisions. Run
-top-r2 placed an earlier snapshot of the RTL, before the lane's back end was reworked, the
-merge and writer were finished and the first RTL commit, so its figures stand for the top until
-it is placed again.
+| Same outlines and pins in both revisions | lane: outline and 908 pins equal on the placed databases (`make compare-revisions`) | lane-r4 |
+| No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
+| SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench`, `mutants`, `size` and `--early` | |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
-with their table in `runs/runs.csv`.
+with their table in `runs/runs.csv`. The lane RTL of every lane run is that of this commit;
+the top's RTL changed after top-r2, and top-r3 placed the RTL of commit cfa6fd6.
 
 ## What is closed and what is open
 
 Closed: the specification and interface manual, the reference model and its test documents,
-the full RTL of both levels and both revisions, the self-checking testbench, the constraints
-of both modes, and the flow through placement of both levels (base), with the lane also placed
-in the final revision.
+the full RTL of both levels and both revisions, the self-checking testbench and its mutant
+draws at both levels, the constraints of both modes, the four-state reset simulation, the flow
+through placement of both levels, and for the lane scan stitching, the clock tree and global
+route.
 
 Open, each listed in `signoff/pending` where a check measures it:
 
+- Size: the top's own logic is 96,591 cells against the ceiling of 54,000. Its flops alone are
+  28,600: the writer's eight drain landing rows and eight held beats, the distributor's four
+  lane feeds of four words and the merge's receive FIFOs. The next cut needs a change of the
+  plan's buffering, which takes a design review.
+- Top timing: see `runs/top-r3-placed.rst`. The merge's windows still reach the per-lane FIFOs
+  across the east column in one cycle, and each unit's reset copy drives thousands of flops.
+- Lane detailed route did not converge in an hour (25,671 markers, mostly on M2, after its
+  first pass), and 389 hold misses remain at the fast corner after the clock tree, 221 of
+  them from input ports.
 - Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
   input (design-review finding R8), because the record port carries one word per cycle.
-- Size: the lane is about 1.8 times the plan and the top's own logic about 7 times. The tape
-  writer (66,800 cells) and the merge (21,700) carry most of it.
-- Top timing: the synchronized reset reaches every flop as one net, the merge's chunk pointer
-  spans the four record FIFOs along the east column, and the writer's own paths miss by up to
-  780 ps. Register stages in the RTL are needed.
 - The final revision of the top is synthesized but not placed.
-- Scan stitching, clock trees, routing, GDS, IR drop, the whole sign-off run, the scan flush
-  simulation, the four-state reset simulation, flat timing across the hierarchy, and the
-  scripts that compare the two revisions' outlines, pins and tapes.
-- Coverage is not yet measured, and the mutant draw is run outside CI (see `signoff/pending`).
+- Top scan stitching, clock trees of the top, routing, GDS, IR drop, the whole sign-off runs,
+  the scan flush simulation, flat timing across the hierarchy, coverage in CI, and the check
+  of the final revision's tape against the base's on the workload.
 
 ## Using the repository
 
@@ -74,10 +75,13 @@ project's sign-off. Nothing else is needed.
 
 | Command | Result |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, `signoff run --only lock,design,bench` on both levels and revisions, the lane through placement with the constraint and floorplan checks, `signoff run --early` on both levels |
-| `make place LEVEL=jtb_lane VARIANT=base` | synthesis, floorplan, power grid and placement of a level (`jtb_top` needs `make views LEVEL=jtb_lane` first) |
-| `make views LEVEL=jtb_lane` | the lane's abstract LEF and one Liberty view per corner for the top |
+| `scripts/ci.sh` | the test command: model tests, reset simulations, `signoff run --only lock,design,bench` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks, the top's synthesis, `signoff run --early` on both levels |
+| `make place LEVEL=jtb_lane VARIANT=base` | synthesis, floorplan, power grid, scan chains and placement of a level (`jtb_top` needs `make views LEVEL=jtb_lane` first) |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and fill, final database and GDS |
+| `make views LEVEL=jtb_lane [STAGE=6_final]` | the lane's abstract LEF and one Liberty view per corner for the top |
 | `make check-floorplan LEVEL=... VARIANT=...` | utilization, keep-outs, pin sides, macro orientation, routing layers and chains of a placed database |
+| `make compare-revisions LEVEL=... STAGE=3_place` | the final revision's outline and pins against the base's |
+| `make reset-sim LEVEL=... VARIANT=...` | the four-state reset simulation in Icarus |
 | `python3 model/generate.py` | regenerates the test documents in `tests/cases/` |
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
@@ -90,7 +94,7 @@ when the checksum of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `common/`, `lane/`, `top/` |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | the top-level testbench and its memory and ring models |
+| `tb/` | the top-level testbench and its memory and ring models, and the reset simulation benches |
 | `model/` | the Python reference model and the test-document generator |
 | `tests/` | model tests and the test documents (`tests/cases/`) |
 | `constraints/` | SDC of both levels, modes selected by `SIGNOFF_MODE` |
