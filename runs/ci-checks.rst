@@ -44,3 +44,20 @@ The floorplan check is shown failing by ``make check-floorplan-bad`` on
   FAIL pin_sides: 2 pins, chunk_valid on east, not west
   FAIL routing_layers: MAX_ROUTING_LAYER M6, limit M6, pins above it: ['drain_data[0]'], ...
   FAIL scan_chains: not run: the database declares no scan chains
+
+CI time
+-------
+
+``scripts/ci.sh`` runs its checks in three groups side by side, four threads each: the
+lane's function checks (bench in both revisions, mutants on the base), the top's, and the
+flow (the lane through placement with its checks and early run, the lane's views, the top's
+synthesis and early run), after the lock, the model tests and the reset simulations. In a
+fresh clone with an empty ``build/`` and an empty HOME (``.ci/run`` at commit f163529) all 19
+steps passed in 1,747 s::
+
+  pass function jtb_top base (1228 s)
+  pass place jtb_lane base to global placement (732 s)
+  pass synthesis jtb_top base (388 s)
+  19 passed, 0 failed
+
+The top's mutant draw sets the time, 20 minutes of the 29. The aim of 20 minutes is not met.

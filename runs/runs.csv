@@ -15,3 +15,5 @@ lane-r4,jtb_lane,base,5_2_route (stopped in iteration 1),,,,0,25671 after iterat
 top-r3a,jtb_top,base,3_4_place_resized,-479.3,-363461.2,n/a,0.22,not routed,n/a,105737
 top-r3a,jtb_top,base,3_5 with setup repair (stopped),-555.0,-332454.2,n/a,0.22,not routed,n/a,105737
 top-r3b,jtb_top,base,3_4_place_resized,-401.3,-291756.5,n/a,0.22,not routed,n/a,105737
+top-r3b,jtb_top,base,3_place,-185.2,-229525.1,11.6,0.22,not routed,19803.3,117223
+lane-r4,jtb_lane,final,3_place,-1.7,-5.3,11.3,n/a,not routed,7463.7,52683

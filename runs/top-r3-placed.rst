@@ -57,25 +57,47 @@ by start and end unit were::
   u_job_control -> u_merge                                 ~60  -119 ps
   u_writer.stream_lane[3] -> u_writer.u_drain_buffer      872   -114 ps
 
-========= ===================== ========= ========== ===========
-run       stage                 WNS       TNS        endpoints
-========= ===================== ========= ========== ===========
-top-r2    3_place               -1,192 ps -7,103 ns  18,535
+Setup repair after detailed placement then ran to its end (``make place`` completed)::
+
+  [INFO RSZ-0094] Found 4686 endpoints with setup violations.
+  worst slack max -185.20
+  tns max -229525.06
+
+and the placed database's violations by start and end unit were::
+
+  u_merge.u_summary_window -> u_merge.g_receive[0..3]      28   -185 ps
+  u_merge.u_summary_window -> u_merge.u_summary_window    100   -160 ps
+  u_writer.u_drain_buffer -> u_writer.u_packer            502   -131 ps
+  g_lane[*] -> u_writer.u_drain_buffer                     76   -127 ps
+  u_writer.stream_lane[*] -> u_writer.u_drain_buffer    1,714   -120 ps
+  u_merge.a_open[0] -> u_merge.g_patch[0]                  26   -107 ps
+  u_merge.u_record_window -> u_merge.*                    106   -103 ps
+  u_reset_sync -> wr_awvalid                                1    -86 ps
+  u_writer.u_axi_writer -> u_writer.u_axi_writer        1,816    -86 ps
+
+========= ===================== ========= ========== =========== ======= =======
+run       stage                 WNS       TNS        endpoints   cells   util
+========= ===================== ========= ========== =========== ======= =======
+top-r2    3_place               -1,192 ps -7,103 ns  18,535      177,921 33.1%
 top-r3a   3_4_place_resized     -479 ps   -363 ns
 top-r3a   3_5 + repair, stopped -555 ps   -332 ns    3,942
 top-r3b   3_4_place_resized     -401 ps   -292 ns    4,836
-========= ===================== ========= ========== ===========
+top-r3b   3_place               -185 ps   -230 ns    4,686       117,223 25.1%
+========= ===================== ========= ========== =========== ======= =======
+
+Utilization counts the lanes as macros. The floorplan check passes on the placed database
+but for the scan chains, which the top does not stitch yet.
 
 Timing is at the slow corner with ideal clocks, placement parasitics, 30 ps uncertainty
 and 5% derates, with the lanes as their placed views (paths inside a lane left out).
 
-What the remaining paths need, in the RTL: the summary and record windows must hand each
+The miss is still 3.7 times the 50 ps allowed at placement. What the remaining paths need, in the RTL: the summary and record windows must hand each
 FIFO its pop from a register beside that FIFO; the lanes' drain rows need a register at the
-east edge before the base add; the AXI write valids need their own reset synchronizer by
+east edge before the base add, and the writer's slot selects a stage of their own; the AXI write valids need their own reset synchronizer by
 the east edge, since the one on the north edge is 370 um away from the write ports; the
 job start needs a registered copy per unit. Global placement again stopped short of its
 routability target (overflow 0.22).
 
 Not run: the final revision of the top, clock tree, routing.
 
-Picture of r3b after global placement: ``img/jtb_top-base-3_4_place_resized.png``.
+Picture of r3b placed: ``img/jtb_top-base-3_place.png``.

@@ -7,12 +7,12 @@ revision, element counts. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C,
 partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions, `base` and
 `final`.
 
-![The base top after global placement (run top-r3b): four lanes, the staging SRAMs in the west column and the global stack SRAMs gathered in the east column](runs/img/jtb_top-base-3_4_place_resized.png)
+![The base top after global placement (run top-r3b, placed): four lanes, the staging SRAMs in the west column and the global stack SRAMs gathered in the east column](runs/img/jtb_top-base-3_place.png)
 
 **The design is not signed off.** Both levels of the base revision are placed at full size. The
 lane has its scan chains, its clock tree and a global route without overflow, but its detailed
-route did not converge. The top misses the clock at placement and is twice the size that its
-cell ceiling allows. No level has a GDS or a whole sign-off run yet.
+route did not converge. The top misses the clock by 185 ps at placement and is twice the size
+that its cell ceiling allows. No level has a GDS or a whole sign-off run yet.
 
 ## Targets and measured results
 
@@ -23,10 +23,10 @@ cell ceiling allows. No level has a GDS or a whole sign-off run yet.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r4, lane-r4 final |
 | Top's own logic about 21,000 cells (plan) | 105,737 synthesized (96,591 without buffers and ties, against a ceiling of 54,000) | top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane 0.0 ps placed and -17.2 ps after the clock tree (base), -1.7 ps placed (final); top see `runs/top-r3-placed.rst` | lane-r4, top-r3 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane 0.0 ps placed and -17.2 ps after the clock tree (base), -1.7 ps placed (final); top -185 ps placed (base) | lane-r4, top-r3 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r4 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 55.0% after the base's clock tree | lane-r4 |
-| Channels between lanes at most 12 um | 8.64 um | top-r3 |
+| Channels between lanes at most 12 um | 8.64 um | top-r3b |
 | SLVT at most 32% of cells | 6.5% (base lane), 7.1% (final lane) | lane-r4 |
 | Lane M1 to M6, top M7, M8 and M9 for power | lane globally routed on M2 to M6 without overflow, top not routed | lane-r4 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | not run | |
@@ -55,8 +55,10 @@ Open, each listed in `signoff/pending` where a check measures it:
   28,600: the writer's eight drain landing rows and eight held beats, the distributor's four
   lane feeds of four words and the merge's receive FIFOs. The next cut needs a change of the
   plan's buffering, which takes a design review.
-- Top timing: see `runs/top-r3-placed.rst`. The merge's windows still reach the per-lane FIFOs
-  across the east column in one cycle, and each unit's reset copy drives thousands of flops.
+- Top timing: -185 ps placed (`runs/top-r3-placed.rst`). The merge's summary window still
+  reaches the per-lane FIFOs across the east column in one cycle, the lanes' drain rows enter
+  the writer's base add unregistered, and the write valids' reset gating comes from the north
+  edge.
 - Lane detailed route did not converge in an hour (25,671 markers, mostly on M2, after its
   first pass), and 389 hold misses remain at the fast corner after the clock tree, 221 of
   them from input ports.
