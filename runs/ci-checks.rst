@@ -52,7 +52,7 @@ CI time
 lane's function checks (bench in both revisions, mutants on the base), the top's, and the
 flow (the lane through placement with its checks and early run, the lane's views, the top's
 synthesis and early run), after the lock, the model tests and the reset simulations. In a
-fresh clone with an empty ``build/`` and an empty HOME (``.ci/run`` at commit f163529) all 19
+fresh clone with an empty ``build/`` and an empty HOME (``.ci/run`` at commit b20f2d1, whose checks and flow are those of this commit) all 19
 steps passed in 1,747 s::
 
   pass function jtb_top base (1228 s)
