@@ -1,8 +1,10 @@
 LEVEL ?= jtb_lane
 VARIANT ?= base
 
-# one thread count, so that placement repeats exactly
+# one thread count per stage, so that every stage repeats exactly; detailed
+# routing, which is most of the run time, takes eight
 NUM_CORES := 4
+ROUTE_CORES := 8
 
 ROOT := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
@@ -44,6 +46,15 @@ defines := $(defines_$(VARIANT))
 # DFFHQx4 has no scan twin, so synthesis maps to DFFHQN and the flow swaps in SDFH
 dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# from the clock tree on, hold repair may take the delay cells (HB*xp67), which give
+# about twice a BUFx2's delay in 1.4 times its area; every other *xp* cell stays barred
+xp_cells := $(sort $(shell zcat -f $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_2*.lib* 2>/dev/null | \
+  sed -n 's/^ *cell (\([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_R).*/\1/p'))
+ifeq ($(filter HB4xp67,$(xp_cells)),)
+$(error no *xp* cells found in the kit's Liberty files under $(FLOW_HOME))
+endif
+dont_use_tree := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(filter-out HB%,$(xp_cells))) SDF* ICG* DFFHQx4*
+
 sdc := $(ROOT)/constraints/$(LEVEL).sdc
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
@@ -62,7 +73,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 
 # from the clock tree on, every stage times both sign-off corners
 corners := slow fast
-ORFS_CORNERS = $(ORFS) CORNERS="$(corners)"
+ORFS_CORNERS = $(ORFS) CORNERS="$(corners)" DONT_USE_CELLS="$(dont_use_tree)"
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -85,12 +96,12 @@ inputs_place = $(STAMPS)/globalplace.done $(ROOT)/flow/lib/place_repair.tcl
 settings_place = $(NUM_CORES)
 inputs_cts = $(STAMPS)/place.done $(ROOT)/flow/lib/clock_tree.mk $(ROOT)/flow/$(LEVEL)/clock.tcl \
   $(ROOT)/flow/$(LEVEL)/eco.tcl $(ROOT)/flow/lib/sram_clocks.tcl
-settings_cts = $(NUM_CORES) $(corners)
+settings_cts = $(NUM_CORES) $(corners) $(dont_use_tree)
 inputs_grt = $(STAMPS)/cts.done $(ROOT)/flow/lib/route.mk $(ROOT)/flow/lib/fastroute.tcl \
   $(ROOT)/flow/lib/global_connect.tcl
 settings_grt = $(NUM_CORES) $(corners)
 inputs_route = $(STAMPS)/grt.done
-settings_route = $(NUM_CORES)
+settings_route = $(ROUTE_CORES)
 inputs_final = $(STAMPS)/route.done
 settings_final = $(NUM_CORES) $(corners)
 
@@ -150,7 +161,7 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sum
 
 # detailed route and filler cells
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_CORNERS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # final database and layout, where the sign-off configuration reads them

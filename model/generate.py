@@ -384,6 +384,11 @@ def depth_case():
     layout.pad_to(7 * CHUNK_BYTES)
     layout.add(b"]" * 329 + b"}" + b"]" * 700)
 
+    # 1,300 levels: the count of opens beyond the stack passes 256 and falls back
+    layout.add(b"[" * 1300)
+    layout.pad_to(layout.length // CHUNK_BYTES * CHUNK_BYTES + CHUNK_BYTES)
+    layout.add(b"]" * 1300)
+
     # mismatched types inside a chunk and across chunks
     layout.add(b"[1,[}],{]")
     layout.add(b"[{")

@@ -157,7 +157,7 @@ def check_chains(design, chains):
             net_of[(instance, pin)] = net
 
     # scan inputs and ports reached from a net through repeaters, each with the inversions on the way
-    def follow(net):
+    def follow(net, extra=None):
         found = []
         frontier = [(net, 0)]
         for _ in range(64):
@@ -169,6 +169,8 @@ def check_chains(design, chains):
                     master = masters.get(instance, "")
                     if instance == "PIN":
                         found.append(("PIN", pin, inversions))
+                    elif (instance, pin) == extra:
+                        found.append((instance, pin, inversions))
                     elif pin == "SI" or (pin == "D" and master.startswith(("DLL", "DHL"))):
                         found.append((instance, pin, inversions))
                     elif pin == "A" and master.startswith(tuple(REPEATERS)) and (instance, "Y") in net_of:
@@ -183,7 +185,13 @@ def check_chains(design, chains):
         cells = chain["cells"]
         if len(cells) != chain["length"]:
             problems.append(f"chain {index} lists {len(cells)} cells, not {chain['length']}")
-        if chain["in"] != f"scan_in[{index}]" or chain["out"] != f"scan_out[{index}]":
+        # at the top, a chain ends on the first lane's scan input, and the lanes carry it on
+        entry = None
+        if "/" in chain["out"]:
+            entry = tuple(chain["out"].replace("\\", "").rsplit("/", 1))
+            if entry[1] != f"scan_in[{index}]" or masters.get(entry[0]) is None:
+                entry = None
+        if chain["in"] != f"scan_in[{index}]" or (chain["out"] != f"scan_out[{index}]" and entry is None):
             problems.append(f"chain {index} runs from {chain['in']} to {chain['out']}")
         for instance, master, clock, kind, inverts in cells:
             if instance in seen:
@@ -211,7 +219,10 @@ def check_chains(design, chains):
             inversions += reached[0] + inverting
             net = net_of.get((instance, pin))
         else:
-            reached = [count for target, pin, count in follow(net) if target == "PIN" and pin == chain["out"]]
+            if entry is None:
+                reached = [count for target, pin, count in follow(net) if target == "PIN" and pin == chain["out"]]
+            else:
+                reached = [count for target, pin, count in follow(net, entry) if (target, pin) == entry]
             if not reached:
                 problems.append(f"chain {index}: the last cell does not reach {chain['out']}")
             elif inversions + reached[0] != chain["inversions"]:

@@ -37,13 +37,14 @@ signoff_step() {
   [[ $status -eq 0 && ( $verdict == "SIGNOFF PARTIAL"* || $verdict == "SIGNOFF OPEN"* || $verdict == "SIGNOFF PASS"* ) ]]
 }
 
-# mutants on the base revision, whose draw covers the logic that both revisions share
+# coverage at both revisions; mutants on the base revision, whose draw covers the
+# logic that both revisions share
 function_group() {
   local level=$1
   step "$level" "function $level base" signoff_step "build/ci/$level-base-function" \
-    "signoff/$level.toml" -D variant=base --only lock,design,bench,mutants
+    "signoff/$level.toml" -D variant=base --only lock,design,bench,coverage,mutants
   step "$level" "function $level final" signoff_step "build/ci/$level-final-function" \
-    "signoff/$level.toml" -D variant=final --only lock,design,bench
+    "signoff/$level.toml" -D variant=final --only lock,design,bench,coverage
 }
 
 flow_group() {

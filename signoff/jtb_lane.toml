@@ -63,3 +63,13 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "resets are asserted asynchronously and released through two-flop synchronizers"
+
+[[coverage.exclude]]
+module = "jtb_reset_sync"
+text = ["assign rst_sync_n = test_mode ? rst_n : stage2;"]
+reason = "test_mode is high only in scan test and must be low in functional operation, which is all that the testbench runs"
+
+[[coverage.exclude]]
+module = "jtb_ring_node"
+text = ["end else if (position != 3'd7) begin"]
+reason = "a frame is exactly seven symbols followed by a low frame bit, so the symbol position saturates at 7 only on an over-long frame that the ring protocol does not allow"

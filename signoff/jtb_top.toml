@@ -85,3 +85,23 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "resets are asserted asynchronously and released through two-flop synchronizers"
+
+[[coverage.exclude]]
+module = "jtb_reset_sync"
+text = ["assign rst_sync_n = test_mode ? rst_n : stage2;"]
+reason = "test_mode is high only in scan test and must be low in functional operation, which is all that the testbench runs"
+
+[[coverage.exclude]]
+module = "jtb_ring_node"
+text = ["end else if (position != 3'd7) begin"]
+reason = "a frame is exactly seven symbols followed by a low frame bit, so the symbol position saturates at 7 only on an over-long frame that the ring protocol does not allow"
+
+[[coverage.exclude]]
+module = "jtb_job_control"
+text = ["if (request_sync) begin"]
+reason = "start_request is a ring_clk register, so once it is seen high it stays high for at least one ring_clk period of ten clk cycles, and it cannot fall in the two cycles that CONFIRM and COMMIT test it"
+
+[[coverage.exclude]]
+module = "jtb_job_control"
+text = ["default: begin"]
+reason = "the state register resets to IDLE and is written only with the five named states, so the three other codes never occur"

@@ -13,6 +13,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.62
+# a free site beside every cell from detailed placement on: the first detailed route
+# left 7,560 end-of-line markers on M2 in bins that the hold buffers had filled to 86%
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # scan chains are stitched by location once global placement has placed the registers
 export POST_GLOBAL_PLACE_TCL = $(JTB_ROOT)/flow/lib/scan_stitch.tcl

@@ -60,9 +60,11 @@ proc jtb_place_row {names edge x_start pitch layer} {
   lassign [jtb_die] die_lx die_ly die_ux die_uy
   set y [expr {$edge eq "north" ? $die_uy : $die_ly}]
   set x [expr {0.012 + 0.048 * round(($x_start - 0.012) / 0.048)}]
+  # a pin as wide as the layer's wire, so that a via landing on it leaves a rectangle
+  set width [dict get {M4 0.024 M5 0.024 M6 0.032 M7 0.032} $layer]
   foreach name $names {
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size {0.048 0.384} -force_to_die_boundary
+      -pin_size [list $width 0.384] -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
   return $x
@@ -73,17 +75,17 @@ proc jtb_place_row {names edge x_start pitch layer} {
 proc jtb_place_column {names edge low high layers} {
   lassign [jtb_die] die_lx die_ly die_ux die_uy
   set x [expr {$edge eq "east" ? $die_ux : $die_lx}]
-  set tracks {M4 {0.012 0.048} M6 {0.016 0.064}}
+  set tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
   set count [llength $names]
   set step [expr {($high - $low) / double($count)}]
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    lassign [dict get $tracks $layer] offset pitch
+    lassign [dict get $tracks $layer] offset pitch width
     set y [expr {$low + ($index + 0.5) * $step}]
     set y [expr {$offset + $pitch * round(($y - $offset) / $pitch)}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size {0.384 0.048} -force_to_die_boundary
+      -pin_size [list 0.384 $width] -force_to_die_boundary
     incr index
   }
 }

@@ -262,6 +262,7 @@ proc jtb_bands {units band_height start_x} {
 
 # stitch
 set chains {}
+set chain_ends {}
 set first 0
 for {set i 0} {$i < $chain_count} {incr i} {
   set strip [lrange $main_units $first [expr {$first + [lindex $sizes $i] - 1}]]
@@ -270,6 +271,16 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set out_port [$block findBTerm "scan_out\[$i\]"]
   lassign [jtb_pin_xy $in_port] in_x in_y
   lassign [jtb_pin_xy $out_port] out_x out_y
+
+  # at the top, the RTL joins scan_in to the first lane's chain: the top's own
+  # registers go between them, and the lanes carry the chain on to scan_out
+  set lane_entry ""
+  foreach iterm [[$in_port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set lane_entry $iterm
+      $iterm disconnect
+    }
+  }
 
   # input buffer at the port
   set buffer [jtb_new_cell $port_buffer_master "scan_in_buffer_$i" $in_x $in_y]
@@ -316,6 +327,14 @@ for {set i 0} {$i < $chain_count} {incr i} {
     error "scan stitch: chain $i ends on a synchronizer's first stage"
   }
 
+  if {$lane_entry ne ""} {
+    $lane_entry connect $net
+    puts "scan stitch: chain $i enters [[$lane_entry getInst] getName] after [llength $elements] cells"
+    lappend chains $elements
+    lappend chain_ends "[[$lane_entry getInst] getName]/scan_in\[$i\]"
+    continue
+  }
+
   # output buffer at the port, in place of the RTL's tie
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
@@ -329,6 +348,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
   lappend chains $elements
+  lappend chain_ends "scan_out\[$i\]"
 }
 
 # the chain file: one line a chain, then one a cell in shift order
@@ -343,7 +363,7 @@ foreach elements $chains {
       incr inversions
     }
   }
-  puts $file "chain $i scan_in\[$i\] scan_out\[$i\] [llength $elements] $inversions"
+  puts $file "chain $i scan_in\[$i\] [lindex $chain_ends $i] [llength $elements] $inversions"
   set position 0
   foreach element $elements {
     lassign $element inst clock kind
