@@ -277,3 +277,21 @@ reset-sim-bad:
 
 clean:
 	rm -rf $(BUILD)
+
+# scan shift through every chain of a stage's database, the top with the lane's final
+# database inside it, and the check on a lane with two scan inputs swapped and on a
+# chain file without chains
+SCAN_LANE_DB ?= $(ROOT)/build/jtb_lane-$(VARIANT)/final.odb
+.PHONY: scan-flush scan-flush-bad
+scan-flush:
+	python3 $(ROOT)/scripts/scan_flush.py --db $(RESULTS)/$(STAGE).odb --chains $(BUILD)/scan_chains.txt \
+	  --clock clk --clock ring_clk --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  $(if $(filter jtb_top,$(LEVEL)),--child-db $(SCAN_LANE_DB) --child-chains $(ROOT)/build/jtb_lane-$(VARIANT)/scan_chains.txt) \
+	  --out $(BUILD)/scan_flush
+
+scan-flush-bad:
+	python3 $(ROOT)/scripts/scan_flush.py --db $(ROOT)/build/jtb_lane-base/results/asap7/jtb_lane/base/3_place.odb \
+	  --chains $(ROOT)/build/jtb_lane-base/scan_chains.txt --clock clk --clock ring_clk \
+	  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --break swap --break-chain 3 --out $(ROOT)/build/scan_flush_bad
+	! python3 $(ROOT)/scripts/scan_flush.py --db $(ROOT)/build/jtb_lane-base/results/asap7/jtb_lane/base/3_place.odb \
+	  --chains $(ROOT)/tests/cases/scan/no_chains.txt --clock clk --clock ring_clk --out $(ROOT)/build/scan_flush_empty

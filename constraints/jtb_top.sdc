@@ -24,9 +24,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # modes
 if {$mode eq "shift"} {
-  # scan shift runs with the scan enable and the test mode both high
+  # scan shift runs with the scan enable and the test mode both high; the scan enable
+  # also opens the clock gates
   set_case_analysis 1 [get_ports scan_en]
-  # test mode opens the clock gates and bypasses the reset synchronizers
+  # test mode bypasses the reset synchronizers
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # the interface holds the scan enable low in functional operation

@@ -20,8 +20,8 @@ clk             in    1      core clock, 1.0 GHz in `func`, 100 MHz in `shift`
 ring_clk        in    1      ring clock, 100 MHz, asynchronous to `clk`
 rst_n           in    1      core reset, active low, asynchronous assertion
 ring_rst_n      in    1      ring reset, active low, asynchronous assertion
-scan_en         in    1      scan shift enable
-test_mode       in    1      test mode: reset synchronizers bypassed, clock gates open
+scan_en         in    1      scan shift enable, and test enable of the clock gates
+test_mode       in    1      test mode: reset synchronizers bypassed
 scan_in         in    8      scan chain inputs
 scan_out        out   8      scan chain outputs
 =============== ===== ====== ===========================================================

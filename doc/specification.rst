@@ -321,17 +321,22 @@ the tape base, the global depth and the global stack, 1,024 levels in four 256x6
 level l in SRAM l mod 4, with the top entries in registers. A stack entry holds the open's
 chunk number, entry index, type and running element count.
 
-Summaries and record words are received into an 8-word FIFO for each lane. Ready stays high while a FIFO holds at most one word, because
-seven more can still arrive once it falls: a word pushed in cycle t was allowed by the FIFO's
-ready in cycle t - 6, and that ready is registered once by the top on its way out. The merge
-never pops a lane's FIFO from its own decision logic. A window of three words, one for
-summaries and one for record words, fetches from the FIFO of the lane that is due, with the
-fetch request and the lane held in registers. A record window moves to the next lane after
-it has fetched a chunk's end word, and the summary window after every summary. The window
-fetches whenever it has room for the word whatever the merge takes in that cycle, which keeps
-a word per cycle moving, so the merge still resolves a close per cycle and pushes a record
-word of opens per cycle. The merge sees the chunk's end word behind its last word of opens
-in the window and takes both in one cycle.
+Summaries and record words are received into an 8-word FIFO for each lane, placed beside the
+lane. Ready stays high while a FIFO holds at most one word that is not leaving in the cycle,
+because seven more can still arrive once it falls: a word pushed in cycle t was allowed by the
+FIFO's ready in cycle t - 6, and that ready is registered once by the top on its way out. The
+last word of each FIFO is a head register, and a push into an empty FIFO goes straight to it.
+
+Two windows of four words, one for summaries and one for record words, take the words in chunk
+order. The lane whose turn it is sends its head word while a registered copy of the window's
+room, kept beside its FIFO, is set. The turn is a flag at each FIFO. It passes to the next lane
+with every summary, and with a chunk's end word for records. No decision of the merge reaches a
+FIFO in its own cycle, and every word reaches the window from a register. A word pushed in
+cycle t can be in the window from cycle t + 2. The room is judged from the window's count, the
+word arriving and the room already granted, because the lanes see it two cycles later, so four
+words keep a word per cycle moving whatever the merge takes. The merge thus still resolves a
+close per cycle and pushes a record word of opens per cycle. It sees the chunk's end word
+behind its last word of opens in the window and takes both in one cycle.
 
 For chunk k the merge:
 
@@ -353,7 +358,8 @@ job. Each of these flags is formed a cycle ahead, from candidates for every stac
 that the decision then selects, and the next depth is likewise one of the candidates one
 lower and up to three higher. A patch queue's room comes from a count of its entries that no
 item decided earlier has claimed. The close and open patches of a resolved pair are formed in
-the next stage from registered copies of the close record and the stack's top.
+the next stage from registered copies of the close record and the stack's top, and registered
+once more before they enter the lane patch queues, which stand beside the lanes.
 
 A tape index is a chunk's base plus a 9-bit entry index, so only nine bits are added and the
 upper 23 come from the base or from its increment. Counters that the decision steps are kept in
@@ -443,7 +449,10 @@ bracket with index 0, or a scalar with length 0. A pending open is stored with i
 0xFFFFFFFF, the value that it carries if it is never patched. The slot of each lane pair's next
 row, and that row's base, chunk and entry count, are chosen a cycle ahead from the slots still
 waiting for a row and held in registers, so a landing row passes only the lane select, the
-base add and the slot's write select.
+base add and the slot's write select. The lane select of each pair is taken from eight copies of a
+register, one for each entry of the row, which follow the pair's lane a cycle late. That is
+safe because a pair changes lanes only while none of its rows is in flight, and a row returns
+seven cycles after its request at the earliest.
 
 Packer
 ~~~~~~
@@ -521,7 +530,8 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% on-chip variation 
 nets and 10% on the SRAMs, whose timing view is typical only. The two sign-off modes are
 `func` and `shift` (scan shift, with `scan_en` and `test_mode` high and both clocks at 100 MHz).
 
-Each level has its own reset synchronizers, one for each clock. A reset is asserted
+Each level has its own reset synchronizers, one for each clock, and the top has a second one
+for `clk` beside the AXI write ports. A reset is asserted
 asynchronously at the synchronizer and released after two edges of its clock. Every other
 flop resets synchronously, because the kit's scan flops have no asynchronous reset. Every valid
 and ready at a port is gated by the synchronizer's output, so no port completes a transfer
@@ -537,7 +547,8 @@ reset alone abandons the job.
 In the top, the synchronizer's output drives no unit's flops directly. A reset tree
 (`jtb_reset_tree`) gives each unit its own copy through two flops: one placed between the
 synchronizer and the unit, one among the unit's flops. The reader, the distributor, the merge,
-the job control and each lane's west and east registers have a copy of their own. The copies
+the job control, the tape writer and each lane's west and east registers have a copy of their
+own. The copies
 are kept apart in synthesis, so no net carries the reset across the top. A copy asserts and
 releases two cycles after the synchronizer. A port's valid and ready are gated by both the
 synchronizer's output and the copy of the unit behind it, so the port closes at once and opens
@@ -549,12 +560,18 @@ Port                                   Cycle   Reason
 ====================================== ======= ================================================
 RREADY                                 1       the read intake register resets from the
                                                synchronizer, and no R beat can come before an AR
-BREADY, AWVALID, WVALID                1       the tape writer resets from the synchronizer
+BREADY, AWVALID, WVALID                1       gated by the write-side synchronizer
 ARVALID                                3       gated by the reader's copy
 lane pins: chunk_valid, patch_valid,   3       gated by the copy of the lane's west or east
 drain_valid                                    registers
 lane pins: summary_ready, record_ready 4       the registered ready of the east registers
 ====================================== ======= ================================================
+
+The write ports lie on the east edge, far from the synchronizer on the north edge, so their
+valids and BREADY are gated by the write-side synchronizer beside them. It asserts together
+with the first one. Its release may differ from the first one's by a cycle, which no port
+shows, because the writer's own copy releases two cycles after the first synchronizer and
+BREADY has no response to take before the writer's first address.
 
 The ring domain keeps its registers. It sees the core in reset from the synchronizer's
 assertion until the job control's copy releases, through a synchronizer, drops a pending start request and sets ABORTED if a request was pending
@@ -587,6 +604,10 @@ when it sees the acknowledge, and the core drops the acknowledge when it sees th
 Status returns as BUSY, DONE and the error bits, levels synchronized into `ring_clk`. Either
 side's reset returns its half to idle with no false start and no false completion. The job
 registers change only while the core is idle, so they cross as static values.
+
+Each unit of the core (the reader, the distributor, the merge, the tape writer and the tape
+writer's write queue) takes the start pulse from a register of its own, so every unit starts
+one cycle after the job control raises BUSY, and all of them in the same cycle.
 
 Scan
 ~~~~

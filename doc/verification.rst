@@ -104,14 +104,15 @@ Leftovers are a chunk's unmatched closes and opens after the matching inside the
        strings of 1.3 KB and 3 KB and a 700-byte number that leave chunks without an entry,
        scalars directly followed by brackets and quotes, empty strings
    * - depth
-     - 5,126
-     - 4,135
-     - 0.807
-     - 374
+     - 7,686
+     - 6,735
+     - 0.876
+     - 420
      - type_mismatch, close_unmatched, depth_overflow
      - 1,024 levels and back, then 1,030 levels whose six deepest opens stay open to their
-       chunk's end, mismatched pairs inside a chunk and across a chunk boundary, and a close
-       at depth zero
+       chunk's end, 1,300 levels opened in one chunk and closed in a later one (276 beyond
+       the global stack, so the merge's excess count carries and borrows), mismatched pairs
+       inside a chunk and across a chunk boundary, and a close at depth zero
    * - dense
      - 5,120
      - 5,120
@@ -528,6 +529,72 @@ Not checked
   condition can look known.
 * The later resets of a domain start from the known state that the earlier ones left.
 * Resets shorter than 40 ns, scan shift and `test_mode`, and the gate-level netlist.
+
+Coverage
+--------
+
+`signoff run --only coverage` measures line and branch coverage over all twelve runs, and CI
+runs it at both levels in both revisions. The figures below come from the bench of commit
+62ccf2e (lane and top RTL as at commit cfa6fd6):
+
+====== ======== ===================== =====================
+Level  Revision Lines                 Branches
+====== ======== ===================== =====================
+lane   base     99.9 % (1,477/1,479)  99.8 % (576/577)
+lane   final    100 % (1,475/1,475)   100 % (577/577)
+top    base     99.7 % (2,932/2,940)  99.4 % (1,123/1,130)
+top    final    99.8 % (2,944/2,950)  99.4 % (1,129/1,136)
+====== ======== ===================== =====================
+
+Four exclusions stand in the level configurations, each with its reason: the test-mode bypass
+of the reset synchronizer, the symbol position's saturation on an over-long ring frame, the
+job control's request-dropped arms of CONFIRM and COMMIT, whose ring_clk request cannot fall
+within two clk cycles, and its unused state codes. What stays uncovered is reachable but not
+run: the count logic of the local and global stacks in the base revision (the final covers it),
+and the saturation of the merge's scalar length, element count and excess count and of the
+global stack's running count, which need documents of 16 MB and more.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_flush.py`` shifts a pattern through every scan chain of a placed or routed
+database (``make scan-flush LEVEL=... STAGE=...``). It writes the netlist out of the database,
+builds cell models from the kit's typical Liberty files with Yosys (the clock gate's model is
+``sim/asap7_icg.sv``), and simulates in Icarus with four-state values. `scan_en` and
+`test_mode` are held high, both resets are held low for 50 ns, and all clocks pulse in phase at
+10 ns. Each chain receives its own pseudo-random pattern for its length plus 64 cycles, and
+`scan_out[i]` must equal the pattern delayed by the chain length and inverted as many times as
+the chain file says. Every flop of every chain is read after the last shift, so a failure names
+the first wrong flop. An unknown value after the flush length fails. Only the cells that reach
+a scan input, a scan enable, a clock pin or a scan output are simulated, since leaving out a
+flop's functional input can only make a chain fail. At the top, a chain continues through the
+lanes' chains, read from the lane's database and chain file.
+
+The simulation is zero-delay: it checks connections, polarity, the scan enable, the clock
+gates and the lockup latches, not hold in shift, which sign-off times. The four reset
+synchronizer flops of each level are not scan flops and are on no chain.
+
+``make scan-flush-bad`` breaks chain 3 of the placed lane (the scan inputs of the flops a third
+and two thirds along it swapped) and passes only if exactly that chain fails, and it runs a
+chain file without chains, which must fail. Figures of the last runs (lane, base, at placement
+and after the clock tree, 22 to 37 s):
+
+================================= ==============================================================
+Run                               Result
+================================= ==============================================================
+lane, placed                      PASS, 8 chains, 7,985 flops (997 to 1,000 a chain)
+lane, after the clock tree        PASS, 15,200 of 58,771 cells simulated
+lane, every cell (``--full``)     PASS, 85 s
+chain 3 broken (swap)             chain 3 FAIL at shift 998, first wrong flop at position 332,
+                                  the other seven PASS
+chain 5 broken (cross)            chain 5 FAIL at shift 1,000, first wrong flop at position 503
+`scan_en` held low                every chain FAIL with 64 to 67 unknown bits
+top, unstitched (scratch chains)  PASS, 8 chains of 3,988 to 4,000 flops through lanes 0 to 3,
+                                  585 s
+================================= ==============================================================
+
+The top's run takes about ten minutes and is not part of CI. The stitched top has not been
+simulated yet.
 
 Mutants
 -------

@@ -52,6 +52,8 @@ flow_group() {
   step flow "place jtb_lane base" make place LEVEL=jtb_lane VARIANT=base
   step flow "floorplan check jtb_lane base" make check-floorplan LEVEL=jtb_lane VARIANT=base
   step flow "floorplan check bad input" make check-floorplan-bad
+  step flow "scan flush jtb_lane base" make scan-flush LEVEL=jtb_lane VARIANT=base STAGE=3_place
+  step flow "scan flush bad input" make scan-flush-bad
   step flow "early jtb_lane base" signoff_step build/ci/jtb_lane-base-early \
     signoff/jtb_lane.toml --early build/jtb_lane-base/placed.odb
 
@@ -88,7 +90,7 @@ failed=$(cat "$logs"/*.result | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
 
 # a group that stopped early leaves steps without a result
-expected=19
+expected=21
 if [[ $((passed + failed)) -ne $expected ]]; then
   echo "only $((passed + failed)) of $expected steps gave a result"
   exit 1

@@ -63,11 +63,26 @@ module jtb_drain_buffer #(
   logic [1:0]               stream_valid;
   logic [1:0][511:0]        stream_data;
 
-  // the lane of each pair is known before its rows return, so the select comes from a register
+  // A pair changes lanes only while none of its rows is in flight, and a row returns at the
+  // earliest seven cycles after its request, so the lane select may lag stream_upper by a cycle.
+  // Each entry of a row takes the select from a copy of its own, which keeps the fan-out short.
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
     assign stream_valid[stream] = drain_data_valid[stream] || drain_data_valid[stream + 2];
-    assign stream_data[stream] = (drain_data[stream] & {512{!stream_upper[stream]}})
-                               | (drain_data[stream + 2] & {512{stream_upper[stream]}});
+
+    for (genvar position = 0; position < 8; position++) begin : g_select
+      logic upper;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        upper <= stream_upper[stream];
+      end
+
+      assign stream_data[stream][position * 64 +: 64] = (drain_data[stream][position * 64 +: 64] & {64{!upper}})
+                                                      | (drain_data[stream + 2][position * 64 +: 64] & {64{upper}});
+
+      select_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+        !stream_valid[stream] || upper == stream_upper[stream]);
+    end
   end
 
   // The slot of each lane pair's next row, and that row's request details, are kept in

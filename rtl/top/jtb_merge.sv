@@ -61,7 +61,7 @@ module jtb_merge (
 
   localparam int RECEIVE_DEPTH = 8;
   localparam int QUEUE_DEPTH = 2;
-  localparam int WINDOW_DEPTH = 3;
+  localparam int WINDOW_DEPTH = 4;
 
   // Patches to drained chunks wait in the writer until their rows have been read. One item can
   // be in stage A when a push is decided, so three entries keep a patch per cycle moving and the
@@ -97,16 +97,9 @@ module jtb_merge (
   // receive FIFOs beside the lanes, read into the merge through a window in chunk order
 
   logic [3:0][SUMMARY_WIDTH-1:0] summary_packed;
-  logic [3:0][SUMMARY_WIDTH-1:0] summary_head;
-  logic [3:0]                    summary_present;
-  logic [3:0][3:0]               summary_count;
-  logic [3:0]                    summary_pop;
-
   logic [3:0][RECORD_WORD-1:0]   record_packed;
-  logic [3:0][RECORD_WORD-1:0]   record_head;
-  logic [3:0]                    record_present;
-  logic [3:0][3:0]               record_count_used;
-  logic [3:0]                    record_pop;
+  logic [3:0]                    summary_space;
+  logic [3:0]                    record_space;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_receive
     logic [41:0] summary_full;
@@ -124,80 +117,54 @@ module jtb_merge (
       end
     end
 
-    jtb_register_fifo #(
-      .WIDTH (SUMMARY_WIDTH),
-      .DEPTH (RECEIVE_DEPTH)
-    ) u_summary_fifo (
-      .clk        (clk),
-      .rst_sync_n (rst_local_n),
-      .clear      (job_start),
-      .push       (summary_valid[lane]),
-      .push_data  (summary_packed[lane]),
-      .pop        (summary_pop[lane]),
-      .head_data  (summary_head[lane]),
-      .not_empty  (summary_present[lane]),
-      .count      (summary_count[lane])
-    );
-
-    jtb_register_fifo #(
-      .WIDTH (RECORD_WORD),
-      .DEPTH (RECEIVE_DEPTH)
-    ) u_record_fifo (
-      .clk        (clk),
-      .rst_sync_n (rst_local_n),
-      .clear      (job_start),
-      .push       (record_valid[lane]),
-      .push_data  (record_packed[lane]),
-      .pop        (record_pop[lane]),
-      .head_data  (record_head[lane]),
-      .not_empty  (record_present[lane]),
-      .count      (record_count_used[lane])
-    );
-
-    assign summary_ready[lane] = rst_local_n && summary_count[lane] <= 4'(RECEIVE_LIMIT);
-    assign record_ready[lane] = rst_local_n && record_count_used[lane] <= 4'(RECEIVE_LIMIT);
+    assign summary_ready[lane] = rst_local_n && summary_space[lane];
+    assign record_ready[lane] = rst_local_n && record_space[lane];
   end
 
   logic [1:0]               summary_take;
   logic [SUMMARY_WIDTH-1:0] summary;
-  logic [1:0]               summary_window_count;
+  logic [2:0]               summary_window_count;
   logic [1:0]               record_take;
   logic [RECORD_WORD-1:0]   word;
   logic [RECORD_WORD-1:0]   word_second;
-  logic [1:0]               record_window_count;
+  logic [2:0]               record_window_count;
 
   jtb_lane_window #(
     .WIDTH      (SUMMARY_WIDTH),
     .DEPTH      (WINDOW_DEPTH),
+    .LANE_WORDS (RECEIVE_DEPTH),
+    .LIMIT      (RECEIVE_LIMIT),
     .EVERY_WORD (1'b1)
   ) u_summary_window (
-    .clk          (clk),
-    .rst_sync_n   (rst_local_n),
-    .clear        (job_start),
-    .lane_present (summary_present),
-    .lane_head    (summary_head),
-    .lane_pop     (summary_pop),
-    .take         (summary_take),
-    .head_data    (summary),
-    .second_data  (),
-    .count        (summary_window_count)
+    .clk         (clk),
+    .rst_sync_n  (rst_local_n),
+    .clear       (job_start),
+    .lane_push   (summary_valid),
+    .lane_data   (summary_packed),
+    .lane_ready  (summary_space),
+    .take        (summary_take),
+    .head_data   (summary),
+    .second_data (),
+    .count       (summary_window_count)
   );
 
   jtb_lane_window #(
     .WIDTH      (RECORD_WORD),
     .DEPTH      (WINDOW_DEPTH),
+    .LANE_WORDS (RECEIVE_DEPTH),
+    .LIMIT      (RECEIVE_LIMIT),
     .EVERY_WORD (1'b0)
   ) u_record_window (
-    .clk          (clk),
-    .rst_sync_n   (rst_local_n),
-    .clear        (job_start),
-    .lane_present (record_present),
-    .lane_head    (record_head),
-    .lane_pop     (record_pop),
-    .take         (record_take),
-    .head_data    (word),
-    .second_data  (word_second),
-    .count        (record_window_count)
+    .clk         (clk),
+    .rst_sync_n  (rst_local_n),
+    .clear       (job_start),
+    .lane_push   (record_valid),
+    .lane_data   (record_packed),
+    .lane_ready  (record_space),
+    .take        (record_take),
+    .head_data   (word),
+    .second_data (word_second),
+    .count       (record_window_count)
   );
 
   // cycle decisions
@@ -440,8 +407,8 @@ module jtb_merge (
   logic                    record_curly;
   logic [9:0]              record_partial;
 
-  assign word_present = (record_window_count != 2'd0);
-  assign end_follows = record_window_count >= 2'd2 && word_second[1:0] == jtb_pkg::RECORD_END;
+  assign word_present = (record_window_count != 3'd0);
+  assign end_follows = record_window_count >= 3'd2 && word_second[1:0] == jtb_pkg::RECORD_END;
   assign end_error = (word_kind == jtb_pkg::RECORD_END) ? word[4] : word_second[4];
   assign word_kind = word[1:0];
   assign word_records = word[3:2];
@@ -468,7 +435,7 @@ module jtb_merge (
   logic [9:0]               summary_low;
   logic                     summary_is_last;
 
-  assign summary_present_next = (summary_window_count != 2'd0);
+  assign summary_present_next = (summary_window_count != 3'd0);
   assign summary_entry_count = summary[9:0];
   assign summary_head_bytes = summary[19:10];
   assign summary_head_continues = summary[20];
@@ -816,9 +783,35 @@ module jtb_merge (
     end
   end
 
+  // The lane patch queues stand beside the lanes, so the items are registered here first and
+  // reach the queues from flops. Their room was claimed when they were decided.
+  logic                   c_item0_valid;
+  logic [1:0]             c_item0_lane;
+  logic [LANE_ITEM-1:0]   c_item0;
+  logic                   c_item1_valid;
+  logic [1:0]             c_item1_lane;
+  logic [LANE_ITEM-1:0]   c_item1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || job_start) begin
+      c_item0_valid <= 1'b0;
+      c_item1_valid <= 1'b0;
+    end else begin
+      c_item0_valid <= b_item0_valid;
+      c_item1_valid <= b_item1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_item0_lane <= b_item0_lane;
+    c_item0 <= b_item0;
+    c_item1_lane <= b_item1_lane;
+    c_item1 <= b_item1;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_push
-    assign lane_push[lane] = (b_item0_valid && b_item0_lane == 2'(lane)) || (b_item1_valid && b_item1_lane == 2'(lane));
-    assign lane_push_data[lane] = (b_item0_valid && b_item0_lane == 2'(lane)) ? b_item0 : b_item1;
+    assign lane_push[lane] = (c_item0_valid && c_item0_lane == 2'(lane)) || (c_item1_valid && c_item1_lane == 2'(lane));
+    assign lane_push_data[lane] = (c_item0_valid && c_item0_lane == 2'(lane)) ? c_item0 : c_item1;
   end
 
   assign grant_push = a_grant_valid;

@@ -3,6 +3,7 @@ module jtb_tape_writer (
   input  logic              rst_sync_n,
   input  logic              scan_en,
   input  logic              job_start,
+  input  logic              queue_start,
   input  logic [47:6]       job_tape_addr,
 
   // drain grants from the merge
@@ -549,7 +550,7 @@ module jtb_tape_writer (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
     .scan_en           (scan_en),
-    .job_start         (job_start),
+    .job_start         (queue_start),
     .tape_address      (job_tape_addr),
     .push              (write_push),
     .push_data         (write_data),

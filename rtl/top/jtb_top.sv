@@ -75,6 +75,18 @@ module jtb_top (
   // the ring sees the core in reset from the synchronizer's assertion to the job unit's release
   assign core_active = rst_sync_n && unit_rst_n[RESET_JOB];
 
+  // The write ports sit on the east edge, far from the first synchronizer, so a second one
+  // beside them gates their valids. It asserts with the first and may release a cycle apart,
+  // which the ports never see, because the writer leaves reset from its copy two cycles later.
+  logic write_rst_sync_n;
+
+  jtb_reset_sync u_write_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (write_rst_sync_n)
+  );
+
   jtb_reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
@@ -176,6 +188,28 @@ module jtb_top (
     .write_error       (write_error)
   );
 
+  // Each unit takes the start pulse from a register of its own, so the pulse reaches no unit
+  // across the top. Every copy is one cycle late, so the units still start together.
+  localparam int START_READER = 0;
+  localparam int START_DISTRIBUTOR = 1;
+  localparam int START_MERGE = 2;
+  localparam int START_WRITER = 3;
+  localparam int START_QUEUE = 4;
+  localparam int START_COPIES = 5;
+
+  logic [START_COPIES-1:0] unit_start;
+
+  for (genvar copy = 0; copy < START_COPIES; copy++) begin : g_start
+    logic start;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      start <= job_start;
+    end
+
+    assign unit_start[copy] = start;
+  end
+
   // document input
   logic         beat_valid;
   logic [511:0] beat_data;
@@ -186,7 +220,7 @@ module jtb_top (
     .rst_sync_n   (rst_sync_n),
     .rst_local_n  (unit_rst_n[RESET_READER]),
     .scan_en      (scan_en),
-    .job_start    (job_start),
+    .job_start    (unit_start[START_READER]),
     .job_doc_addr (job_doc_addr),
     .job_length   (job_length),
     .rd_araddr    (rd_araddr),
@@ -218,7 +252,7 @@ module jtb_top (
     .clk          (clk),
     .rst_local_n  (unit_rst_n[RESET_DISTRIBUTOR]),
     .scan_en      (scan_en),
-    .job_start    (job_start),
+    .job_start    (unit_start[START_DISTRIBUTOR]),
     .job_length   (job_length),
     .job_counts   (job_counts),
     .beat_valid   (beat_valid),
@@ -277,7 +311,7 @@ module jtb_top (
   jtb_merge u_merge (
     .clk                 (clk),
     .rst_local_n         (unit_rst_n[RESET_MERGE]),
-    .job_start           (job_start),
+    .job_start           (unit_start[START_MERGE]),
     .job_length          (job_length),
     .summary_valid       (summary_valid),
     .summary_ready       (summary_ready),
@@ -327,21 +361,22 @@ module jtb_top (
   logic [3:0][511:0]  drain_data;
   logic [3:0]         drain_data_valid;
 
-  // the writer resets from its own copy, so its AXI valids are also gated by the
-  // synchronizer, which asserts at once; BREADY follows the synchronizer alone, since no
-  // response can arrive before the writer has issued an address
+  // The writer resets from its own copy, so its AXI valids are also gated by the write-side
+  // synchronizer, which asserts at once. BREADY follows that synchronizer alone, since no
+  // response can arrive before the writer has issued an address.
   logic writer_awvalid;
   logic writer_wvalid;
 
-  assign wr_awvalid = writer_awvalid && rst_sync_n;
-  assign wr_wvalid = writer_wvalid && rst_sync_n;
-  assign wr_bready = rst_sync_n;
+  assign wr_awvalid = writer_awvalid && write_rst_sync_n;
+  assign wr_wvalid = writer_wvalid && write_rst_sync_n;
+  assign wr_bready = write_rst_sync_n;
 
   jtb_tape_writer u_writer (
     .clk              (clk),
     .rst_sync_n       (unit_rst_n[RESET_WRITER]),
     .scan_en          (scan_en),
-    .job_start        (job_start),
+    .job_start        (unit_start[START_WRITER]),
+    .queue_start      (unit_start[START_QUEUE]),
     .job_tape_addr    (job_tape_addr),
     .grant_valid      (grant_valid),
     .grant_ready      (grant_ready),
