@@ -49,15 +49,20 @@ CI time
 -------
 
 ``scripts/ci.sh`` runs its checks in three groups side by side, four threads each: the
-lane's function checks (bench in both revisions, mutants on the base), the top's, and the
-flow (the lane through placement with its checks and early run, the lane's views, the top's
-synthesis and early run), after the lock, the model tests and the reset simulations. In a
-fresh clone with an empty ``build/`` and an empty HOME (``.ci/run`` at commit b20f2d1, whose checks and flow are those of this commit) all 19
-steps passed in 1,747 s::
+lane's function checks (bench and coverage in both revisions, mutants on the base), the top's,
+and the flow (the lane through placement with its floorplan check and scan shift simulation,
+the early run, the lane's views, the top's synthesis and early run), after the lock, the model
+tests and the reset simulations. In a fresh clone with an empty ``build/`` and an empty HOME
+(``.ci/run`` at commit 51884ed) all 21 steps passed in 2,017 s, while a detailed route at
+eight threads and a top placement at four ran on the same machine::
 
-  pass function jtb_top base (1228 s)
-  pass place jtb_lane base to global placement (732 s)
-  pass synthesis jtb_top base (388 s)
-  19 passed, 0 failed
+  pass function jtb_top base (1432 s)
+  pass place jtb_lane base to global placement (899 s)
+  pass synthesis jtb_top base (406 s)
+  pass scan flush jtb_lane base (29 s)
+  pass scan flush bad input (32 s)
+  21 passed, 0 failed
 
-The top's mutant draw sets the time, 20 minutes of the 29. The aim of 20 minutes is not met.
+Coverage takes about 300 s at each level. The top's mutant draw sets the time, 24 minutes of
+the 34. The aim of 20 minutes is not met; on an idle machine the same checks took 1,747 s
+without coverage and the scan shift simulation (commit b20f2d1).

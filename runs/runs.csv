@@ -17,3 +17,7 @@ top-r3a,jtb_top,base,3_5 with setup repair (stopped),-555.0,-332454.2,n/a,0.22,n
 top-r3b,jtb_top,base,3_4_place_resized,-401.3,-291756.5,n/a,0.22,not routed,n/a,105737
 top-r3b,jtb_top,base,3_place,-185.2,-229525.1,11.6,0.22,not routed,19803.3,117223
 lane-r4,jtb_lane,final,3_place,-1.7,-5.3,11.3,n/a,not routed,7463.7,52683
+lane-r5,jtb_lane,base,3_place,0.0,0.0,11.4,n/a,not routed,6910.7,48916
+lane-r5,jtb_lane,base,4_cts,-27.6,-696.3,-43.7,n/a,not routed,7574.1,54214
+lane-r5,jtb_lane,base,5_1_grt,-27.6,-696.3,-43.7,0,not routed,7574.1,54214
+lane-r5,jtb_lane,base,5_2_route iteration 1 (running),n/a,n/a,n/a,0,4802 markers,7574.1,54214

@@ -10,9 +10,12 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 ![The base top after global placement (run top-r3b, placed): four lanes, the staging SRAMs in the west column and the global stack SRAMs gathered in the east column](runs/img/jtb_top-base-3_place.png)
 
 **The design is not signed off.** Both levels of the base revision are placed at full size. The
-lane has its scan chains, its clock tree and a global route without overflow, but its detailed
-route did not converge. The top misses the clock by 185 ps at placement and is twice the size
-that its cell ceiling allows. No level has a GDS or a whole sign-off run yet.
+lane has its scan chains, its clock tree and a global route without overflow, and its detailed
+route, which did not converge in r4, fell from 23,575 markers to 4,802 in its first two passes
+in r5 (`runs/lane-r5-routing.rst`) and is still running at this commit. The top missed the clock
+by 185 ps at its last placement (r3b); the RTL fixes for its worst paths are in, and their
+placement is not measured yet. The top is twice the size that its cell ceiling allows. No level
+has a GDS or a whole sign-off run yet.
 
 ## Targets and measured results
 
@@ -30,16 +33,17 @@ that its cell ceiling allows. No level has a GDS or a whole sign-off run yet.
 | SLVT at most 32% of cells | 6.5% (base lane), 7.1% (final lane) | lane-r4 |
 | Lane M1 to M6, top M7, M8 and M9 for power | lane globally routed on M2 to M6 without overflow, top not routed | lane-r4 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | not run | |
-| Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, traced by the floorplan check; top: not stitched | lane-r4 |
+| Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, traced by the floorplan check and flushed by the scan shift simulation; top: not stitched | lane-r4, `make scan-flush` |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal on the placed databases (`make compare-revisions`) | lane-r4 |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench`, `mutants`, `size` and `--early` | |
+| SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench`, `coverage`, `mutants`, `size` and `--early` | |
+| Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
 with their table in `runs/runs.csv`. The lane RTL of every lane run is that of this commit;
-the top's RTL changed after top-r2, and top-r3 placed the RTL of commit cfa6fd6.
+top-r3 placed the top RTL of commit cfa6fd6, which commit 51884ed changed for timing.
 
 ## What is closed and what is open
 
@@ -55,19 +59,20 @@ Open, each listed in `signoff/pending` where a check measures it:
   28,600: the writer's eight drain landing rows and eight held beats, the distributor's four
   lane feeds of four words and the merge's receive FIFOs. The next cut needs a change of the
   plan's buffering, which takes a design review.
-- Top timing: -185 ps placed (`runs/top-r3-placed.rst`). The merge's summary window still
-  reaches the per-lane FIFOs across the east column in one cycle, the lanes' drain rows enter
-  the writer's base add unregistered, and the write valids' reset gating comes from the north
-  edge.
-- Lane detailed route did not converge in an hour (25,671 markers, mostly on M2, after its
-  first pass), and 389 hold misses remain at the fast corner after the clock tree, 221 of
-  them from input ports.
+- Top timing: -185 ps at the placement of r3b (`runs/top-r3-placed.rst`). The merge's
+  windows now take each lane's word from a head register beside its FIFO, the write ports have
+  their own reset synchronizer and each unit its own copy of the job start; the lanes' drain
+  rows still enter the writer's base add unregistered, and the drain buffer's slot select has
+  no stage of its own.
+- Lane detailed route (r5) had not ended at this commit, and the fast-corner hold misses from
+  the lane's inputs into registers clocked later than the mean (worst -49.2 ps) remain after
+  the clock tree, whose insertion delays spread over 185 ps at the slow corner.
 - Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
   input (design-review finding R8), because the record port carries one word per cycle.
 - The final revision of the top is synthesized but not placed.
 - Top scan stitching, clock trees of the top, routing, GDS, IR drop, the whole sign-off runs,
-  the scan flush simulation, flat timing across the hierarchy, coverage in CI, and the check
-  of the final revision's tape against the base's on the workload.
+  flat timing across the hierarchy, and the check of the final revision's tape against the
+  base's on the workload.
 
 ## Using the repository
 
@@ -77,13 +82,14 @@ project's sign-off. Nothing else is needed.
 
 | Command | Result |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, reset simulations, `signoff run --only lock,design,bench` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks, the top's synthesis, `signoff run --early` on both levels |
+| `scripts/ci.sh` | the test command: model tests, reset simulations, `signoff run --only lock,design,bench,coverage` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks and the scan shift simulation, the top's synthesis, `signoff run --early` on both levels |
 | `make place LEVEL=jtb_lane VARIANT=base` | synthesis, floorplan, power grid, scan chains and placement of a level (`jtb_top` needs `make views LEVEL=jtb_lane` first) |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and fill, final database and GDS |
 | `make views LEVEL=jtb_lane [STAGE=6_final]` | the lane's abstract LEF and one Liberty view per corner for the top |
 | `make check-floorplan LEVEL=... VARIANT=...` | utilization, keep-outs, pin sides, macro orientation, routing layers and chains of a placed database |
 | `make compare-revisions LEVEL=... STAGE=3_place` | the final revision's outline and pins against the base's |
 | `make reset-sim LEVEL=... VARIANT=...` | the four-state reset simulation in Icarus |
+| `make scan-flush LEVEL=... STAGE=...` | a pattern shifted through every scan chain of a stage's database |
 | `python3 model/generate.py` | regenerates the test documents in `tests/cases/` |
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
