@@ -46,9 +46,10 @@ if {$scan_free} {
   # the interface holds the test mode low in functional operation
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # scan shift runs with the scan enable and the test mode both high
+  # scan shift runs with the scan enable and the test mode both high; the scan enable
+  # also opens the clock gates
   set_case_analysis 1 [get_ports scan_en]
-  # test mode opens the clock gates and bypasses the reset synchronizers
+  # test mode bypasses the reset synchronizers
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # the interface holds the scan enable low in functional operation

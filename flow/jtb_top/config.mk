@@ -19,3 +19,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export PLACE_DENSITY = 0.60
+
+# scan chains by location once global placement has placed the registers; each
+# then enters the first lane, and the lanes carry it on to scan_out
+export POST_GLOBAL_PLACE_TCL = $(JTB_ROOT)/flow/lib/scan_stitch.tcl

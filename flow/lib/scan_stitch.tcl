@@ -66,6 +66,40 @@ proc jtb_driving_register {net} {
   return ""
 }
 
+# the instances that a register's outputs reach, through buffers and inverters only
+proc jtb_loads_through_repeaters {inst} {
+  set loads {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+          lappend loads $load
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
 proc jtb_xy {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
@@ -142,8 +176,8 @@ dict for {inst clock} $registers {
     continue
   }
   set found ""
-  dict for {load load_clock} $registers {
-    if {$load ne $inst && $load_clock eq $clock && [jtb_driving_register [[$load findITerm D] getNet]] eq $inst} {
+  foreach load [jtb_loads_through_repeaters $inst] {
+    if {$load ne $inst && [dict exists $registers $load] && [dict get $registers $load] eq $clock} {
       set found $load
     }
   }
@@ -275,11 +309,26 @@ for {set i 0} {$i < $chain_count} {incr i} {
   # at the top, the RTL joins scan_in to the first lane's chain: the top's own
   # registers go between them, and the lanes carry the chain on to scan_out
   set lane_entry ""
-  foreach iterm [[$in_port getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set lane_entry $iterm
-      $iterm disconnect
+  set nets [list [$in_port getNet]]
+  for {set depth 0} {$depth < 16 && $lane_entry eq "" && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$load getMaster] isBlock]} {
+          set lane_entry $iterm
+        } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
     }
+    set nets $next
+  }
+  if {$lane_entry ne ""} {
+    $lane_entry disconnect
   }
 
   # input buffer at the port
