@@ -7,14 +7,14 @@ revision, element counts. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C,
 partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions, `base` and
 `final`.
 
-![The base top after global placement (run top-r3b, placed): four lanes, the staging SRAMs in the west column and the global stack SRAMs gathered in the east column](runs/img/jtb_top-base-3_place.png)
+![The base top after global placement (run top-r4, placed): four lanes, the staging SRAMs in the west column and the global stack SRAMs gathered in the east column](runs/img/jtb_top-base-3_place.png)
 
 **The design is not signed off.** Both levels of the base revision are placed at full size. The
 lane has its scan chains, its clock tree and a global route without overflow, and its detailed
 route, which did not converge in r4, fell from 23,575 markers to 4,802 in its first two passes
-in r5 (`runs/lane-r5-routing.rst`) and is still running at this commit. The top missed the clock
-by 185 ps at its last placement (r3b); the RTL fixes for its worst paths are in, and their
-placement is not measured yet. The top is twice the size that its cell ceiling allows. No level
+in r5 (`runs/lane-r5-routing.rst`) and is still running at this commit. The top misses the clock
+by 85 ps at placement (r4, down from 185 ps in r3b after RTL fixes in the merge, the write
+ports and the job start). The top is twice the size that its cell ceiling allows. No level
 has a GDS or a whole sign-off run yet.
 
 ## Targets and measured results
@@ -25,17 +25,17 @@ has a GDS or a whole sign-off run yet.
 | 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles) | bench `workload`, base and final |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r4, lane-r4 final |
-| Top's own logic about 21,000 cells (plan) | 105,737 synthesized (96,591 without buffers and ties, against a ceiling of 54,000) | top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane 0.0 ps placed and -17.2 ps after the clock tree (base), -1.7 ps placed (final); top -185 ps placed (base) | lane-r4, top-r3 |
+| Top's own logic about 21,000 cells (plan) | 105,623 synthesized (r4); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r4, top-r3 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane 0.0 ps placed and -27.6 ps after the clock tree (base), -1.7 ps placed (final); top -85.1 ps placed (base) | lane-r5, lane-r4 final, top-r4 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r4 |
-| Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 55.0% after the base's clock tree | lane-r4 |
-| Channels between lanes at most 12 um | 8.64 um | top-r3b |
+| Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.7% after the base's clock tree | lane-r4, lane-r5 |
+| Channels between lanes at most 12 um | 8.64 um | top-r4 |
 | SLVT at most 32% of cells | 6.5% (base lane), 7.1% (final lane) | lane-r4 |
 | Lane M1 to M6, top M7, M8 and M9 for power | lane globally routed on M2 to M6 without overflow, top not routed | lane-r4 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | not run | |
 | Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, traced by the floorplan check and flushed by the scan shift simulation; top: not stitched | lane-r4, `make scan-flush` |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
-| Same outlines and pins in both revisions | lane: outline and 908 pins equal on the placed databases (`make compare-revisions`) | lane-r4 |
+| Same outlines and pins in both revisions | lane: outline and 908 pins equal on the r4 placed databases (`make compare-revisions`); r5 narrowed the base's pins, and the final revision is not placed again yet | lane-r4 |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
 | SIGNOFF PASS at every level, both revisions | not run beyond `lock`, `design`, `bench`, `coverage`, `mutants`, `size` and `--early` | |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
@@ -43,7 +43,7 @@ has a GDS or a whole sign-off run yet.
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
 with their table in `runs/runs.csv`. The lane RTL of every lane run is that of this commit;
-top-r3 placed the top RTL of commit cfa6fd6, which commit 51884ed changed for timing.
+top-r4 placed the top RTL of commit 51884ed.
 
 ## What is closed and what is open
 
@@ -59,11 +59,11 @@ Open, each listed in `signoff/pending` where a check measures it:
   28,600: the writer's eight drain landing rows and eight held beats, the distributor's four
   lane feeds of four words and the merge's receive FIFOs. The next cut needs a change of the
   plan's buffering, which takes a design review.
-- Top timing: -185 ps at the placement of r3b (`runs/top-r3-placed.rst`). The merge's
-  windows now take each lane's word from a head register beside its FIFO, the write ports have
-  their own reset synchronizer and each unit its own copy of the job start; the lanes' drain
-  rows still enter the writer's base add unregistered, and the drain buffer's slot select has
-  no stage of its own.
+- Top timing: -85 ps at placement (`runs/top-r4-placed.rst`, the limit is -50 ps). The drain
+  buffer's slot select and the lanes' drain rows before the base add have no stage of their
+  own, the AXI writer's queue terms and the summary window's room copies are long, and
+  synthesis merged the write ports' reset synchronizer with the core's, so one synchronizer
+  again gates ports on both edges.
 - Lane detailed route (r5) had not ended at this commit, and the fast-corner hold misses from
   the lane's inputs into registers clocked later than the mean (worst -49.2 ps) remain after
   the clock tree, whose insertion delays spread over 185 ps at the slow corner.
