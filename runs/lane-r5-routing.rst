@@ -1,5 +1,5 @@
-Lane r5: pins, padding and delay cells for detailed route
-=========================================================
+Lane r5: pins, padding and delay cells, routed to GDS
+=====================================================
 
 Detailed route of r4 did not converge: after its first pass it held 25,671 markers, and the
 second pass had done a tenth of the die after nine minutes. Three causes were found in its
@@ -8,6 +8,7 @@ report and fixed together, and the lane ran again from the floorplan::
   make cts LEVEL=jtb_lane VARIANT=base
   make grt LEVEL=jtb_lane VARIANT=base
   make route LEVEL=jtb_lane VARIANT=base
+  make final LEVEL=jtb_lane VARIANT=base
 
 Causes and fixes
 ----------------
@@ -46,15 +47,51 @@ r5 tree     54,214  7,574 um2 54.7 % -27.6 ps -696 ps   -43.7 ps -49.2 ps 3,606 
 =========== ======= ========= ====== ======== ========= ======== ======== ======== ========
 
 Global route passed without overflow (usage 50.9% on M2, 51.3% on M3, 39.4% in all). Detailed
-route at eight threads::
+route at eight threads converged to no marker in ten passes, 2 h 24 min in all:
 
-  iteration 0   23,575 markers   32 min
-  iteration 1    4,802 markers   46 min
+====== ======= =======
+pass   markers time
+====== ======= =======
+0      23,575  32 min
+1      4,802   46 min
+2      3,995   48 min
+3      3,132   36 min
+4      199     18 min
+5      38      5 min
+6      8       1.5 min
+7      4       0.4 min
+8      4       0.2 min
+9      0       2.4 min
+====== ======= =======
 
-against 25,671 after iteration 0 of r4, which took 60 minutes at four threads, with pin
-access 13 minutes. Iteration 1 ran beside a second router on the same database, started by
-an earlier make chain that had not stopped; that router ran out of memory and was killed, and
-the memory peak of one router is 21 GB at eight threads.
+r4 held 25,671 markers after pass 0, which took 60 minutes at four threads after 13 minutes
+of pin access. Passes 1 and 2 of r5 ran beside a second router on the same database, started
+by an earlier make chain that had not stopped when it was meant to; that router ran out of
+memory and was killed in pass 2 (one router peaks at 21 GB at eight threads). Its shell had
+already renamed the stage's log, so the surviving router's stage ended with an error on the
+log's rename after ``5_2_route.odb`` had been written. The stage's remaining steps (filler
+cells, ``5_route``) were run by hand with the same command, and its stamp written.
+
+Final database and GDS
+----------------------
+
+``make final`` added fill, extracted parasitics for each corner and wrote
+``build/jtb_lane-base/final.odb`` and ``final.gds``. Timed by ``make report`` on the final
+database with extracted parasitics:
+
+=========== ======= ========= ====== ======== ========= ======== ================ ======
+corner      cells   cell area util   WNS      TNS       hold     clk insertion    skew
+=========== ======= ========= ====== ======== ========= ======== ================ ======
+slow        54,214  7,574 um2 54.7 % 0        0         -34.8 ps 85 to 255 ps     170 ps
+fast        54,214  7,574 um2 54.7 % 0        0         -24.4 ps 50 to 144 ps     95 ps
+=========== ======= ========= ====== ======== ========= ======== ================ ======
+
+Setup is met at both corners once the wires are extracted (-27.6 ps after the tree, on
+placement estimates). The hold misses are the scan entry of chain 5 from its port
+(``scan_in[5]`` into ``scan_lockup_5_entry``, -24.4 ps fast) and the other port paths of the
+tree stage; they want an ECO on the routed database with delay cells at those inputs.
+
+Picture of the routed lane: ``img/jtb_lane-base-6_final.png``.
 
 The fast-corner hold misses after the tree are still those of r4: the scan inputs and the
 chunk inputs into registers clocked later than the mean arrival (worst ``scan_in[5]`` into

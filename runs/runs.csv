@@ -20,6 +20,8 @@ lane-r4,jtb_lane,final,3_place,-1.7,-5.3,11.3,n/a,not routed,7463.7,52683
 lane-r5,jtb_lane,base,3_place,0.0,0.0,11.4,n/a,not routed,6910.7,48916
 lane-r5,jtb_lane,base,4_cts,-27.6,-696.3,-43.7,n/a,not routed,7574.1,54214
 lane-r5,jtb_lane,base,5_1_grt,-27.6,-696.3,-43.7,0,not routed,7574.1,54214
-lane-r5,jtb_lane,base,5_2_route iteration 1 (running),n/a,n/a,n/a,0,4802 markers,7574.1,54214
+lane-r5,jtb_lane,base,5_2_route pass 1,n/a,n/a,n/a,0,4802 markers,7574.1,54214
 top-r4,jtb_top,base,3_4_place_resized,-146.6,-204463.0,n/a,n/a,not routed,n/a,105623
 top-r4,jtb_top,base,3_place,-85.1,-114094.1,11.4,n/a,not routed,19797.6,116298
+lane-r5,jtb_lane,base,5_route,0.0,0.0,-34.8,0,0 router markers,7574.1,54214
+lane-r5,jtb_lane,base,6_final (extracted),0.0,0.0,-34.8,0,0 router markers,7574.1,54214
