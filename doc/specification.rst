@@ -444,15 +444,25 @@ same eight slots hold every requested row while the W channel stalls, so no seco
 rows or beats is needed for backpressure. A lane that delays its reads holds its slots longer
 and slows the drain, but no row can arrive without a slot.
 
-As a row lands, its entries are made absolute and its pending entries are marked: an open
-bracket with index 0, or a scalar with length 0. A pending open is stored with index
-0xFFFFFFFF, the value that it carries if it is never patched. The slot of each lane pair's next
-row, and that row's base, chunk and entry count, are chosen a cycle ahead from the slots still
-waiting for a row and held in registers, so a landing row passes only the lane select, the
-base add and the slot's write select. The lane select of each pair is taken from eight copies of a
+A landing row is stored in its slot as the lane returned it. The slot of each lane pair's next
+row, and that row's base, chunk, entry count and rotation, are chosen a cycle ahead from the
+slots still waiting for a row and held in registers, so a landing row passes only the lane
+select and the slot's write select. The lane select of each pair is taken from eight copies of a
 register, one for each entry of the row, which follow the pair's lane a cycle late. That is
 safe because a pair changes lanes only while none of its rows is in flight, and a row returns
 seven cycles after its request at the earliest.
+
+The even slots and the odd slots each have a head register, which holds the row of the oldest
+slot of its parity together with that row's base, chunk, entry count and rotation. A slot
+pointer for each parity steps to the next slot of the parity when its row is released, and the
+head register is then loaded from that slot. A row that lands in the cycle in which its head
+register needs it is loaded straight from the lane select, beside its slot, so the head
+register is ready in c + 8 and the round trip stays at eight cycles. The pointer that selects
+the slot is kept in eight copies, one for each entry of the row.
+
+After the head registers, the entries are made absolute and the pending entries are marked: an
+open bracket with index 0, or a scalar with length 0. A pending open leaves with index
+0xFFFFFFFF, the value that it carries if it is never patched.
 
 Packer
 ~~~~~~
@@ -463,7 +473,8 @@ the request, and for the chunk's first row it equals the fill of the partial bea
 keeps one partial beat. In each cycle it takes the oldest row, and at a chunk boundary also
 the next one when the partial beat and both rows hold at most 15 entries, and it sends at most
 one finished beat to its output register. The two oldest rows always lie in an even and an
-odd slot of the drain buffer, so each is read through a four-way select.
+odd slot of the drain buffer, so the packer reads them from the two head registers, through
+the base add and without a slot select.
 
 Write queue
 ~~~~~~~~~~~

@@ -93,6 +93,28 @@ tree stage; they want an ECO on the routed database with delay cells at those in
 
 Picture of the routed lane: ``img/jtb_lane-base-6_final.png``.
 
+Sign-off run
+------------
+
+``signoff run signoff/jtb_lane.toml -D variant=base`` on the final database (26 minutes at
+eight jobs) gave ``SIGNOFF FAIL``, 21 checks passed, among them routing (no marker), drc,
+lvs, equiv, grid, ir (0.50% drop), power (45.6 mW, 35.0 mW of it the SRAMs' assumed figure),
+bench, coverage and mutants. Failed, each now a row of ``signoff/pending``::
+
+  fail setup/func/SS: -0.17336 ns, u_tape_bank.patch_head[1] to u_tape_bank.g_sram[3]...wd_in[43]; 1255 of 17211 endpoints miss
+  fail hold/func/SS: -0.027961 ns, scan_in[5] to scan_lockup_5_entry/D
+  fail setup/shift/SS: -0.11413 ns, scan_lockup_5_entry/Q to u_lane_regs.u_ring_node.out_data[1]/SI
+  fail slew/func/SS: 63 pins over; worst _52728_/B 0.4517 ns (at most 0.25)
+  fail port_skew/func/SS/clk: 0.052051 ns (at most 0.05)
+  fail unlisted/func: 101 crossings with no [[crossing]] entry
+  fail constant_output: 40 constant outputs; fail unread_input: chunk_counts
+  gatesim: every run fails with flops starting at one (jtb_merge queue_check assertion)
+  error run: runs/signoff.csv has no row for jtb_lane-base
+
+The setup miss into the tape SRAMs is seen only by sign-off: the flow's own report on the same
+database reads no setup miss, so the two differ in the SRAM view's derate or in the SRAMs'
+clock, which is hung on a register leaf after the tree. That is the first thing to trace.
+
 The fast-corner hold misses after the tree are still those of r4: the scan inputs and the
 chunk inputs into registers clocked later than the mean arrival (worst ``scan_in[5]`` into
 ``scan_lockup_5_entry``, -49.2 ps), which the resizer leaves alone. The clock tree puts the

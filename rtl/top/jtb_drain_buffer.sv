@@ -96,6 +96,7 @@ module jtb_drain_buffer #(
   logic [1:0][3:0]          expected_count;
   logic [1:0][31:0]         expected_base;
   logic [1:0][22:0]         expected_chunk;
+  logic [1:0][5:0]          expected_rotation;
   logic [1:0][ROWS-1:0]     target;
   logic [ROWS-1:0][INDEX-1:0] distance;
 
@@ -146,47 +147,18 @@ module jtb_drain_buffer #(
       expected_count[stream] <= meta_count(oldest_meta);
       expected_base[stream] <= meta_base(oldest_meta);
       expected_chunk[stream] <= meta_chunk(oldest_meta);
+      expected_rotation[stream] <= meta_rotation(oldest_meta);
     end
   end
 
-  // base add and pending test as a row arrives
-  logic [1:0][511:0]        landed_data;
-  logic [1:0][7:0]          landed_pending;
-
-  for (genvar stream = 0; stream < 2; stream++) begin : g_arrival
-    // Brackets take the chunk's tape base and scalars its byte offset. A pending open is landed
-    // with the index it must carry if never patched, so a held beat needs no fix on its way out.
-    for (genvar position = 0; position < 8; position++) begin : g_entry
-      logic [63:0] entry;
-      logic [7:0]  character;
-      logic        open;
-      logic        close;
-      logic        waiting;
-      logic [31:0] addend;
-      logic [31:0] index;
-
-      assign entry = stream_data[stream][position * 64 +: 64];
-      assign character = entry[63:56];
-      assign open = character == 8'h7B || character == 8'h5B;
-      assign close = character == 8'h7D || character == 8'h5D;
-      assign waiting = open ? entry[31:0] == 32'd0 : !close && entry[55:32] == 24'd0;
-      assign addend = (open || close) ? expected_base[stream] : {expected_chunk[stream], 9'd0};
-      assign index = (open && waiting) ? 32'hFFFF_FFFF : entry[31:0] + addend;
-
-      assign landed_data[stream][position * 64 +: 64] = {entry[63:32], index};
-      assign landed_pending[stream][position] = waiting && 4'(position) < expected_count[stream];
-    end
-  end
-
-  // Row storage is kept inverted: the kit's flops have only an inverted output, so one inverter
-  // on each write bus replaces one behind every stored bit.
+  // Rows are stored as they arrive, and row storage is kept inverted: the kit's flops have only
+  // an inverted output, so one inverter on each write bus replaces one behind every stored bit.
   logic [ROWS-1:0][511:0] row;
-  logic [ROWS-1:0][7:0]   row_pending;
 
   // each slot's lane pair is fixed when the row is requested, so its write select is a register
   for (genvar slot = 0; slot < ROWS; slot++) begin : g_row
     logic         row_clock;
-    logic [519:0] stored;
+    logic [511:0] stored;
 
     jtb_clock_gate u_gate (
       .clk         (clk),
@@ -196,14 +168,147 @@ module jtb_drain_buffer #(
     );
 
     always_ff @(posedge row_clock) begin
-      stored <= ~(({landed_pending[0], landed_data[0]} & {520{slot_even[slot]}})
-                | ({landed_pending[1], landed_data[1]} & {520{slot_odd[slot]}}));
+      stored <= ~((stream_data[0] & {512{slot_even[slot]}}) | (stream_data[1] & {512{slot_odd[slot]}}));
     end
 
-    assign row[slot] = ~stored[511:0];
-    assign row_pending[slot] = ~stored[519:512];
+    assign row[slot] = ~stored;
   end
 
+  // head registers, one for the even slots and one for the odd
+  logic [1:0]              release_parity;
+  logic [1:0][511:0]       head_data;
+  logic [1:0][3:0]         head_count;
+  logic [1:0][31:0]        head_base;
+  logic [1:0][22:0]        head_chunk;
+  logic [1:0][5:0]         head_rotation;
+
+  assign release_parity[0] = (release_count != 2'd0 && !head_odd) || release_count == 2'd2;
+  assign release_parity[1] = (release_count != 2'd0 && head_odd) || release_count == 2'd2;
+
+  // Each slot parity keeps a copy of its oldest row, so the packer reads a register instead of a
+  // slot select. The copy is loaded from the parity's next slot when its row is released, and
+  // straight from the lane select when the row it needs lands in the same cycle. The slot
+  // pointer is registered, with a copy for each entry of the row to keep the fan-out short.
+  for (genvar parity = 0; parity < 2; parity++) begin : g_head
+    logic [ROWS/2-1:0]      pointer;
+    logic [ROWS/2-1:0]      following;
+    logic [ROWS-1:0]        current_slot;
+    logic [ROWS-1:0]        next_slot;
+    logic [1:0]             hit;
+    logic                   from_slot;
+    logic                   head_clock;
+    logic [511:0]           slot_data;
+    logic [META-1:0]        slot_meta;
+
+    assign following = {pointer[ROWS/2-2:0], pointer[ROWS/2-1]};
+
+    always_comb begin
+      current_slot = '0;
+      next_slot = '0;
+      for (int index = 0; index < ROWS / 2; index++) begin
+        current_slot[2 * index + parity] = pointer[index];
+        next_slot[2 * index + parity] = following[index];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n || clear) begin
+        pointer <= (ROWS / 2)'(1);
+      end else if (release_parity[parity]) begin
+        pointer <= following;
+      end
+    end
+
+    for (genvar stream = 0; stream < 2; stream++) begin : g_hit
+      assign hit[stream] = release_parity[parity] ? (target[stream] & next_slot) != '0
+                                                   : (target[stream] & current_slot) != '0;
+    end
+
+    assign from_slot = release_parity[parity] && hit == 2'b00;
+
+    always_comb begin
+      slot_meta = '0;
+      for (int slot = 0; slot < ROWS; slot++) begin
+        slot_meta = slot_meta | (meta[slot] & {META{next_slot[slot]}});
+      end
+    end
+
+    for (genvar position = 0; position < 8; position++) begin : g_select
+      logic [ROWS/2-1:0] copy;
+      logic [ROWS/2-1:0] copy_following;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_sync_n || clear) begin
+          copy <= (ROWS / 2)'(1);
+        end else if (release_parity[parity]) begin
+          copy <= copy_following;
+        end
+      end
+
+      assign copy_following = {copy[ROWS/2-2:0], copy[ROWS/2-1]};
+
+      logic [ROWS/2-1:0][63:0] word;
+      logic [63:0]             selected;
+
+      for (genvar index = 0; index < ROWS / 2; index++) begin : g_word
+        assign word[index] = row[2 * index + parity][position * 64 +: 64] & {64{copy_following[index]}};
+      end
+
+      always_comb begin
+        selected = '0;
+        for (int index = 0; index < ROWS / 2; index++) begin
+          selected = selected | word[index];
+        end
+      end
+
+      assign slot_data[position * 64 +: 64] = selected;
+
+      copy_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+        copy == pointer);
+    end
+
+    jtb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (release_parity[parity] || hit != 2'b00),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head_data[parity] <= (stream_data[0] & {512{hit[0]}}) | (stream_data[1] & {512{hit[1]}})
+                         | (slot_data & {512{from_slot}});
+      head_count[parity] <= (expected_count[0] & {4{hit[0]}}) | (expected_count[1] & {4{hit[1]}})
+                          | (meta_count(slot_meta) & {4{from_slot}});
+      head_base[parity] <= (expected_base[0] & {32{hit[0]}}) | (expected_base[1] & {32{hit[1]}})
+                         | (meta_base(slot_meta) & {32{from_slot}});
+      head_chunk[parity] <= (expected_chunk[0] & {23{hit[0]}}) | (expected_chunk[1] & {23{hit[1]}})
+                          | (meta_chunk(slot_meta) & {23{from_slot}});
+      head_rotation[parity] <= (expected_rotation[0] & {6{hit[0]}}) | (expected_rotation[1] & {6{hit[1]}})
+                             | (meta_rotation(slot_meta) & {6{from_slot}});
+    end
+
+    hit_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+      hit != 2'b11);
+
+    // the head register against its slot, once the row has arrived
+    logic [511:0]    current_row;
+    logic [META-1:0] current_meta;
+
+    always_comb begin
+      current_row = '0;
+      current_meta = '0;
+      for (int slot = 0; slot < ROWS; slot++) begin
+        current_row = current_row | (row[slot] & {512{current_slot[slot]}});
+        current_meta = current_meta | (meta[slot] & {META{current_slot[slot]}});
+      end
+    end
+
+    head_data_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+      (arrived & current_slot) == '0 || (head_data[parity] == current_row
+        && head_count[parity] == meta_count(current_meta) && head_base[parity] == meta_base(current_meta)
+        && head_chunk[parity] == meta_chunk(current_meta) && head_rotation[parity] == meta_rotation(current_meta)));
+  end
   logic [ROWS-1:0] allocate_here;
 
   always_ff @(posedge clk) begin
@@ -272,27 +377,45 @@ module jtb_drain_buffer #(
 
   assign free = (INDEX + 1)'(ROWS) - used;
 
-  // the two oldest rows lie in an even and an odd slot, so each is a four-way select
+  // base add and pending test on the head registers
+  logic [1:0][511:0] head_row;
+  logic [1:0][7:0]   head_pending;
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_arrival
+    // Brackets take the chunk's tape base and scalars its byte offset. A pending open leaves
+    // with the index it must carry if never patched, so a held beat needs no fix on its way out.
+    for (genvar position = 0; position < 8; position++) begin : g_entry
+      logic [63:0] entry;
+      logic [7:0]  character;
+      logic        open;
+      logic        close;
+      logic        waiting;
+      logic [31:0] addend;
+      logic [31:0] index;
+
+      assign entry = head_data[parity][position * 64 +: 64];
+      assign character = entry[63:56];
+      assign open = character == 8'h7B || character == 8'h5B;
+      assign close = character == 8'h7D || character == 8'h5D;
+      assign waiting = open ? entry[31:0] == 32'd0 : !close && entry[55:32] == 24'd0;
+      assign addend = (open || close) ? head_base[parity] : {head_chunk[parity], 9'd0};
+      assign index = (open && waiting) ? 32'hFFFF_FFFF : entry[31:0] + addend;
+
+      assign head_row[parity][position * 64 +: 64] = {entry[63:32], index};
+      assign head_pending[parity][position] = waiting && 4'(position) < head_count[parity];
+    end
+  end
+
+  assign even_row = head_row[0];
+  assign even_pending = head_pending[0];
+  assign even_rotation = head_rotation[0];
+  assign odd_row = head_row[1];
+  assign odd_pending = head_pending[1];
+  assign odd_rotation = head_rotation[1];
+
   always_comb begin
-    even_row = '0;
-    even_pending = '0;
-    even_rotation = '0;
-    odd_row = '0;
-    odd_pending = '0;
-    odd_rotation = '0;
     head_meta = '0;
     for (int slot = 0; slot < ROWS; slot++) begin
-      logic chosen;
-      chosen = head[slot] || second[slot];
-      if (slot % 2 == 0) begin
-        even_row = even_row | (row[slot] & {512{chosen}});
-        even_pending = even_pending | (row_pending[slot] & {8{chosen}});
-        even_rotation = even_rotation | (meta_rotation(meta[slot]) & {6{chosen}});
-      end else begin
-        odd_row = odd_row | (row[slot] & {512{chosen}});
-        odd_pending = odd_pending | (row_pending[slot] & {8{chosen}});
-        odd_rotation = odd_rotation | (meta_rotation(meta[slot]) & {6{chosen}});
-      end
       head_meta[0] = head_meta[0] | (meta[slot] & {META{head[slot]}});
       head_meta[1] = head_meta[1] | (meta[slot] & {META{second[slot]}});
     end
