@@ -22,8 +22,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# the flow leaves the scan enable free of case analysis: the enable is static
+# in both modes, so its paths are false here, but its net then gets port and
+# fanout buffers (held at 0, it fed 30,000 scan pins from the port unbuffered at
+# top-r8n), and the shift paths get hold repair
+set scan_free 0
+if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(JTB_SCAN_FREE)]} {
+  set scan_free $::env(JTB_SCAN_FREE)
+}
+
 # modes
-if {$mode eq "shift"} {
+if {$scan_free} {
+  # scan_en is held in either mode and never switches during a capture or shift cycle
+  set_false_path -from [get_ports scan_en]
+  # the interface holds the test mode low in functional operation
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
   # scan shift runs with the scan enable and the test mode both high; the scan enable
   # also opens the clock gates
   set_case_analysis 1 [get_ports scan_en]

@@ -1,6 +1,6 @@
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well
-# before the registers: take their clock pins off the tree and hang them on a
-# leaf of the register tree once it is built
+# before the registers: take their clock pins off the tree and hang them on the
+# nearest tap once it is built
 set_wire_rc -clock -layer M5
 
 set ::jtb_sram_clocks {}
@@ -14,6 +14,65 @@ foreach inst [find_macros] {
   $clock_pin disconnect
 }
 puts "clock: [llength $::jtb_sram_clocks] SRAM clock pins taken off the tree"
+
+# Lane feeds
+# Lanes 1 to 3 face a channel with their north edges, which carry M5 pins that the
+# lanes' M6 blockage leaves no way up to M7 inside the pin's routing cell. Global route of
+# top-b45 ran the nets that the top drives there (ring_clk, the test mode, the resets
+# and the scan enable) straight through the lanes on M3: 1,500 of its 2,621 overflow.
+# Each such pin therefore gets a buffer of its own in the west column beside the channel
+# north of its lane, so that its wire runs east along the channel and reaches the pin
+# from the north. The lanes' clock pins get the same place as trunk nodes. Pins driven
+# by the lane to the north (ring and scan hops) cross the channel directly.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set feeds {}
+set lane_insts {}
+set north_edge 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "jtb_lane"} {
+    lappend lane_insts $inst
+    set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
+  }
+}
+foreach lane $lane_insts {
+  set box [$lane getBBox]
+  if {[$box yMax] == $north_edge} {
+    continue
+  }
+  set slot 0
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net isSpecial] || $pin eq "clk" || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {abs($y - [$box yMax]) > $micron} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "jtb_lane"} {
+      continue
+    }
+    lappend feeds [list $lane $pin $box $slot]
+    incr slot
+  }
+}
+set feed_index 0
+foreach feed $feeds {
+  lassign $feed lane pin box slot
+  set name [string map {\\ ""} [$lane getName]]/$pin
+  set cell [expr {$pin eq "ring_clk" ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set location [list [expr {[$box xMin] / double($micron) - 4.0 - 1.5 * $slot}] \
+    [expr {[$box yMax] / double($micron) + 4.32}]]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+    -buffer_name lane_feed_$feed_index -net_name lane_feed_$feed_index
+  puts "clock: lane feed $feed_index for $name at $location"
+  incr feed_index
+}
+if {$feed_index < 12} {
+  error "clock: expected ring_clk, test_mode, rst_n and ring_rst_n fed on lanes 1 to 3, found $feed_index feeds"
+}
 
 # A trunk of placed buffers runs from the port to one tap in each square of the tap grid,
 # every clock gate is cloned into the squares that its registers occupy, and the tree
@@ -274,8 +333,9 @@ set nearest_first [list apply {{root a b} {
 }} $root]
 set lane_nodes {}
 foreach lane $lanes {
-  lassign [[$lane findITerm clk] getAvgXY] - x y
-  lappend lane_nodes [list $x [expr {$y + 4 * $micron}] [$lane findITerm clk]]
+  set box [$lane getBBox]
+  lappend lane_nodes [list [expr {[$box xMin] - 4 * $micron}] [expr {[$box yMax] + round(4.32 * $micron)}] \
+    [$lane findITerm clk]]
 }
 set branches [concat [lsort -command $nearest_first $lane_nodes] [lsort -command $nearest_first $taps]]
 set nodes [list [list $root_x $root_y $root_net 0 0 0]]

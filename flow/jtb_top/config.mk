@@ -26,7 +26,7 @@ export MACRO_ROWS_HALO_Y = 4.32
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 
 # Global placement's routability mode counts the lanes, which block M1 to M6, as overflowed
 # tiles (48.8% of tiles at top-r8, with the lanes on 47.6% of the core), and spread every

@@ -1,5 +1,32 @@
-source $::env(JTB_ROOT)/flow/lib/sram_clocks.tcl
-jtb_hang_sram_clocks
+# Each SRAM's clock pin joins the net of the nearest tap, above the local trees, so that
+# the branch delays below can bring it to the registers' arrival. On a register leaf
+# (top-r8n) the leaf and its wire left the four stack SRAMs 100 to 250 ps after the
+# registers, which no delay could take back.
+set block [ord::get_db_block]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+if {![llength $taps]} {
+  error "eco: no clock taps"
+}
+foreach entry $::jtb_sram_clocks {
+  set pin [[$block findInst [lindex $entry 0]] findITerm clk]
+  lassign [$pin getAvgXY] - x y
+  set best ""
+  foreach tap $taps {
+    lassign [$tap getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  $pin connect [[$best findITerm Y] getNet]
+  puts "clock: [lindex $entry 0] on [$best getName], [expr {$best_distance / 1000.0}] um"
+}
 estimate_parasitics -placement
 
 # The merge's registers are all behind clock gates, so its SRAMs hang on leaves up to
@@ -89,6 +116,9 @@ proc jtb_balance {branches target rounds} {
       lassign $branch iterm name sinks
       if {$sinks eq "lane"} {
         set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + $::jtb_lane_insertion}]
+      } elseif {$sinks eq "pin"} {
+        # an SRAM's clock pin, which no data reaches, is its own branch
+        set arrival [get_property [get_pins $name] arrival_max_rise]
       } else {
         set values {}
         foreach sink [concat $sinks [list $name]] {
@@ -165,7 +195,7 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     lappend branches [list $clock_pin $name/CLK [jtb_branch_sinks [[$inst findITerm GCLK] getNet]]]
   } elseif {[string match fakeram* $master]} {
-    lappend branches [list [$inst findITerm clk] $name/clk {}]
+    lappend branches [list [$inst findITerm clk] $name/clk pin]
   }
 }
 foreach tap $taps {
@@ -179,9 +209,18 @@ foreach tap $taps {
 jtb_balance $branches $target 4
 puts "clock: $::jtb_delays delay buffers in the branches"
 
-# No repair against the built tree yet. On r5 the tree left thousands of scan paths short
-# of hold by up to 188 ps: hold repair had added 912 buffers in 25 minutes at -135 ps, and
-# setup repair on a tenth of its 6,224 failing endpoints went at ten endpoints a minute,
-# when each was stopped. Both wait for the RTL and the tree's skew to be mended.
+# Repair against the built tree: setup first, then hold kept from taking setup slack
+# below 30 ps, then delay cells at the pins that hold repair leaves short. With the
+# SRAMs on the taps and the lanes' pins ahead by their insertion delay, what hold repair
+# meets is mostly scan hops between squares.
+estimate_parasitics -placement
+repair_timing_helper -setup
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set ::env(SETUP_SLACK_MARGIN) 30
+repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
+source $::env(JTB_ROOT)/flow/lib/hold_cells.tcl
+jtb_hold_delay_cells cts
 detailed_placement
+global_connect
 check_placement

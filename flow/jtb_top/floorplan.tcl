@@ -40,16 +40,20 @@ foreach inst $staging lane_y $rows {
 }
 
 # global stack
-# one column at the middle of the east column, pins west towards the merge unit: the
+# one column at the east edge of the core, pins west towards the merge unit: the
 # merge reads and writes all four SRAMs every cycle, so spreading them beside the lanes
-# stretched its one-cycle paths over the whole column; the tape writer and the AXI write
-# registers keep the strip along the east edge
-set stack_x [expr {$lane_ux + 17.28}]
+# stretched its one-cycle paths over the whole column. At top-r8n the column stood
+# 17.28 um east of the lanes, where it walled lanes 1 and 2's drain pins off from the
+# drain buffer (it blocks M1 to M4): global route took their wires north and south
+# through the gap and overflowed there (23,408 of it at a density of 0.45).
+set stack_x [expr {$core_ux - $stack_w - 2.16}]
 set stack_gap 6.48
 set stack_total [expr {4 * $stack_h + 3 * $stack_gap}]
 set stack_y [jtb_snap [expr {([lindex $rows 0] + $lane_h + [lindex $rows end] - $stack_total) / 2.0 + 3 * ($stack_h + $stack_gap)}]]
+set stack_top [expr {$stack_y + $stack_h}]
 foreach inst $stack {
   jtb_place_macro $inst $stack_x $stack_y R0
+  set stack_low $stack_y
   set stack_y [jtb_snap [expr {$stack_y - $stack_h - $stack_gap}]]
 }
 
@@ -60,7 +64,10 @@ set read [jtb_ports_in_order {rd_arvalid rd_arready rd_arlen* rd_araddr* rd_rval
 jtb_place_column $read west [expr {$die_ly + 4.0}] [expr {$die_uy - 4.0}] {M4 M6}
 
 set write [jtb_ports_in_order {wr_awvalid wr_awready wr_awlen* wr_awaddr* wr_wvalid wr_wready wr_wlast wr_wstrb* wr_bvalid wr_bready wr_bresp* wr_wdata*}]
-jtb_place_column $write east [expr {$die_ly + 4.0}] [expr {$die_uy - 4.0}] {M4 M6}
+# the write pins take the east edge north and south of the stack column, which blocks
+# their M4 tracks
+jtb_place_column_spans $write east [list [list [expr {$die_ly + 4.0}] [expr {$stack_low - 4.32}]] \
+  [list [expr {$stack_top + 4.32}] [expr {$die_uy - 4.0}]]] {M4 M6}
 
 set x [jtb_place_row {clk ring_clk rst_n ring_rst_n scan_en test_mode} north [expr {$core_lx + 4.0}] 1.92 M5]
 set x [jtb_place_row [concat [jtb_ports ring_in_*] [jtb_ports ring_out_*]] north [expr {$x + 2.88}] 0.96 M5]

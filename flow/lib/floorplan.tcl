@@ -90,6 +90,42 @@ proc jtb_place_column {names edge low high layers} {
   }
 }
 
+# pins spread evenly along the west or east edge over several spans {low high}, in
+# order from the first span to the last
+proc jtb_place_column_spans {names edge spans layers} {
+  lassign [jtb_die] die_lx die_ly die_ux die_uy
+  set x [expr {$edge eq "east" ? $die_ux : $die_lx}]
+  set tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
+  set total 0.0
+  foreach span $spans {
+    lassign $span low high
+    if {$high <= $low} {
+      error "pin span $low to $high is empty"
+    }
+    set total [expr {$total + $high - $low}]
+  }
+  set step [expr {$total / double([llength $names])}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [dict get $tracks $layer] offset pitch width
+    # distance along the spans, then the span it falls in
+    set along [expr {($index + 0.5) * $step}]
+    foreach span $spans {
+      lassign $span low high
+      if {$along <= $high - $low} {
+        break
+      }
+      set along [expr {$along - ($high - $low)}]
+    }
+    set y [expr {$low + $along}]
+    set y [expr {$offset + $pitch * round(($y - $offset) / $pitch)}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list 0.384 $width] -force_to_die_boundary
+    incr index
+  }
+}
+
 # ports matching each pattern in turn, each port once
 proc jtb_ports_in_order {patterns} {
   set names {}
