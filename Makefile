@@ -82,7 +82,7 @@ ORFS_CORNERS = $(ORFS) CORNERS="$(corners)" DONT_USE_CELLS="$(dont_use_tree)" JT
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan globalplace place cts grt route final eco report views image \
+.PHONY: all synth floorplan globalplace place cts grt route final eco report views image grt-trial \
   ci-place ci-checks check-floorplan check-floorplan-bad outline clean FORCE
 all: place
 
@@ -235,6 +235,18 @@ report:
 	  $(if $(filter 6_final eco,$(STAGE)),,JTB_DEF=$(RESULTS)/$(STAGE).def) \
 	  $(OPENROAD) $(ROOT)/flow/lib/report.tcl 2>&1 | tee $(REPORTS)/$(report_name).log
 	@cat $(REPORTS)/$(report_name).figures
+
+# a global-route trial of a stage's database (two congestion iterations) and its overflow
+# map; the layers are the level's, the clock's lowest layer the platform's
+max_layer_jtb_lane = M6
+max_layer_jtb_top = M7
+grt-trial:
+	@mkdir -p $(REPORTS)/grt-trial-$(STAGE)
+	cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(stage_odb) JTB_LANE_VIEWS=$(views_of_level) \
+	  JTB_OUT=$(REPORTS)/grt-trial-$(STAGE) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(max_layer_$(LEVEL)) \
+	  MIN_CLK_ROUTING_LAYER=M4 $(OPENROAD) $(ROOT)/flow/lib/grt_trial.tcl > $(REPORTS)/grt-trial-$(STAGE)/log 2>&1
+	grep -A 11 'Final congestion report' $(REPORTS)/grt-trial-$(STAGE)/log
+	python3 $(ROOT)/scripts/congestion_map.py $(REPORTS)/grt-trial-$(STAGE)/congestion.rpt
 
 image:
 	@mkdir -p $(ROOT)/runs/img

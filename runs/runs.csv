@@ -41,3 +41,7 @@ top-r8n,jtb_top,base,3_place (no routability mode),-1.8,-11.2,11.5,42003 (trial)
 top-r8n,jtb_top,base,4_cts (designed tree; no repair),-441.8,-403242.0,-268.6,n/a,not routed,22688.2,130634
 lane-r8,jtb_lane,base,6_final (SPEF read back),-41.8,-563.6,-5.9,0,0 router markers,n/a,54627
 top-r8d,jtb_top,base,3_place (no routability mode; density 0.45),-7.9,-126.1,n/a,n/a,not routed,n/a,125360
+top-r8n,jtb_top,base,global-route trial of 3_place,n/a,n/a,n/a,42003 (trial),not routed,n/a,n/a
+top-r8d,jtb_top,base,global-route trial of 3_place,n/a,n/a,n/a,23408 (trial),not routed,n/a,n/a
+top-r9,jtb_top,base,3_place (stack SRAMs at the east edge; density 0.45),-2.9,-44.1,11.8,2621 (trial),not routed,21958.3,126649
+top-r9l,jtb_top,base,3_place (as top-r9; density 0.35),-104.6,-66633.9,11.3,n/a,not routed,22401.1,129958

@@ -18,7 +18,7 @@ puts "clock: [llength $::jtb_sram_clocks] SRAM clock pins taken off the tree"
 # Lane feeds
 # Lanes 1 to 3 face a channel with their north edges, which carry M5 pins that the
 # lanes' M6 blockage leaves no way up to M7 inside the pin's routing cell. Global route of
-# top-b45 ran the nets that the top drives there (ring_clk, the test mode, the resets
+# top-r9 ran the nets that the top drives there (ring_clk, the test mode, the resets
 # and the scan enable) straight through the lanes on M3: 1,500 of its 2,621 overflow.
 # Each such pin therefore gets a buffer of its own in the west column beside the channel
 # north of its lane, so that its wire runs east along the channel and reaches the pin

@@ -45,7 +45,7 @@ foreach inst $staging lane_y $rows {
 # stretched its one-cycle paths over the whole column. At top-r8n the column stood
 # 17.28 um east of the lanes, where it walled lanes 1 and 2's drain pins off from the
 # drain buffer (it blocks M1 to M4): global route took their wires north and south
-# through the gap and overflowed there (23,408 of it at a density of 0.45).
+# through the gap and overflowed there (23,408 of it at a density of 0.45, run top-r8d).
 set stack_x [expr {$core_ux - $stack_w - 2.16}]
 set stack_gap 6.48
 set stack_total [expr {4 * $stack_h + 3 * $stack_gap}]

@@ -7,15 +7,17 @@ revision, element counts. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C,
 partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions, `base` and
 `final`.
 
-![The base top placed (run top-r8n): four lanes, the staging SRAMs and the distributor in the west column, the global stack SRAMs, the merge and the tape writer in the east column](runs/img/jtb_top-base-3_place.png)
+![The base top placed (run top-r9): four lanes, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-3_place.png)
 
-**The design is not signed off.** The figures below come from commit 624bac0 and the runs
+**The design is not signed off.** The figures below come from commit 531dd61 and the runs
 it names. The base lane is routed on M2 to M6 with its GDS (run lane-r8); its full sign-off
 run gives SIGNOFF OPEN with 25 checks passed, open on setup (-35 ps into a tape SRAM's write
 data) and 9 slew pins, with hold met at every corner (`runs/lane-r8-signoff.rst`). The top is
-placed at -1.8 ps (run top-r8n) and has its designed clock tree, but is not routed: a
-global-route trial of the placement still overflows (`runs/top-r8-tree.rst`). The final
-revision of the lane is placed in the base's outline and pins.
+placed at -2.9 ps (run top-r9) with the global stack SRAMs moved to the east edge, which took
+the global-route trial's overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`); its
+tree stage, with the lanes' channel-side pins fed from the west column, and its routing
+have not finished. The final revision of the lane is placed in the base's outline and pins.
+The RTL is frozen at commit 9676c9c.
 
 ## Targets and measured results
 
@@ -26,13 +28,13 @@ revision of the lane is placed in the base's outline and pins.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 112,402 synthesized (r5); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r5, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: -35 ps setup routed and signed off, hold met (r8); final lane -0.9 ps placed; top: -1.8 ps placed (r8n), -441.8 ps after the tree with no repair | lane-r8, lane-r5 final, top-r8n |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: -35 ps setup routed and signed off, hold met (r8); final lane -0.9 ps placed; top: -2.9 ps placed (r9) | lane-r8, lane-r5 final, top-r9 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
-| Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r8n |
+| Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r9 |
 | Channels between lanes at most 12 um | 8.64 um | top-r5 |
 | SLVT at most 32% of cells | 6.8% (base lane), 7.1% (final lane), 5.3% (top) | lane-r6, lane-r5 final, top-r5 |
-| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes; top not routed | lane-r8 |
+| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes; top not routed (global-route trial of the placement: 2,621 overflow) | lane-r8, top-r9 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | lane 0.50% VDD, 0.35% VSS (sign-off); top not run | lane-r8 sign-off |
 | Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, flushed by the scan shift simulation; top: eight chains of 3,730 to 3,882 top cells, each traced through the four lanes by the floorplan check | lane-r4, top-r5 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
@@ -61,20 +63,31 @@ Open, each listed in `signoff/pending` where a check measures it:
   ran into hundreds of thousands of markers and a pin without access (`runs/lane-r5-eco.rst`).
 - Size: the top's own logic is 96,591 cells (r3 count) against the ceiling of 54,000. The
   next cut needs a change of the plan's buffering, which takes a design review.
-- Top placement and route: placed at -1.8 ps without the routability mode, whose estimate
-  counts the lanes as overflow (`runs/top-r8-placed.rst`); a global-route trial left 42,003
-  overflow, in the middle of the east column and across lanes 1 and 2. A density of 0.45
-  placed at -7.9 ps and was not routed. The drain buffer's paths still carry 600 to 800 ps
-  of wire under the routability mode and need register-to-register transfers.
-- Top tree: designed and run through `make cts` (registers within 82 ps at about 840 ps,
-  lanes' pins 253 to 278 ps ahead), but four SRAMs hang 100 to 250 ps late, the top's
-  `scan_en` is left unbuffered, and there is no repair after the tree (hold -268.6 ps).
+- Top placement and route: placed at -2.9 ps (top-r9); a global-route trial of the
+  placement left 2,621 overflow, 1,500 of it from six nets that the top drives into the
+  lanes' north-edge pins and that the router ran through the lanes. The tree stage now puts
+  a feed buffer before each such pin of lanes 1 to 3 in the west column, so that its wire
+  reaches the pin along the channel; that stage, with setup and hold repair after the tree,
+  had not finished at this commit. A density of 0.35 placed at -104.6 ps (top-r9l).
+- Top tree: designed (trunk, taps, cloned clock gates, branch delays, lanes' pins ahead by
+  their insertion delay); the SRAMs' clock pins now hang on the nearest tap and the top's
+  `scan_en` is buffered by the flow. Figures after the tree stage at top-r8n, before these
+  changes: registers within 82 ps, four SRAMs 100 to 250 ps late, hold -268.6 ps with no
+  repair (`runs/top-r8-tree.rst`).
 - Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
   input (design-review finding R8), because the record port carries one word per cycle.
 - The final revision of the top is synthesized but not placed.
 - The top's routing, GDS, IR drop and sign-off run; `make flat-timing` (written, needs the
   routed top), and with it the skew across levels; a full `make signoff` run (the target is
-  written, not yet run end to end); the RTL freeze.
+  written, not yet run end to end).
+
+## RTL freeze
+
+The RTL of both levels and both revisions is frozen at commit 9676c9c (the drain buffer's
+base add ahead of the slots, called for by the placed paths of run top-r8 in
+`runs/top-r8-placed.rst`). Line and branch coverage is checked in CI at each level (`signoff
+run --only coverage`). A later RTL change needs a reason from a report, a review or a failing
+test, named in `runs/`.
 
 ## Using the repository
 
@@ -90,6 +103,7 @@ project's sign-off. Nothing else is needed.
 | `make eco` | repair of the routed database against its extracted wires, and incremental routing (not working yet) |
 | `make views LEVEL=jtb_lane [STAGE=3_place\|4_cts\|6_final]` | the lane's abstract LEF and one Liberty view per corner for the top, into `views-placed`, `views-cts` or `views` |
 | `make signoff VARIANT=base` | both levels from an empty folder to GDS, the project's scripts and `signoff run` at both levels |
+| `make grt-trial LEVEL=... STAGE=3_place` | a global-route trial of a stage's database (two congestion iterations) and its overflow map by `scripts/congestion_map.py` |
 | `make check-floorplan LEVEL=... VARIANT=...` | utilization, keep-outs, pin sides, macro orientation, routing layers and chains of a placed database |
 | `make compare-revisions LEVEL=... STAGE=3_place` | the final revision's outline and pins against the base's |
 | `make reset-sim LEVEL=... VARIANT=...` | the four-state reset simulation in Icarus |
