@@ -214,7 +214,13 @@ puts "clock: $::jtb_delays delay buffers in the branches"
 # SRAMs on the taps and the lanes' pins ahead by their insertion delay, what hold repair
 # meets is mostly scan hops between squares.
 estimate_parasitics -placement
+# Setup repair takes the worst 5% of the failing endpoints only: over all of them it went
+# at six endpoints a minute after the first ten minutes at top-r9 (4,385 failing, TNS -168
+# ns after the tree), which would hold up the stage for hours.
+set tns_end [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100}]
+set ::env(TNS_END_PERCENT) 5
 repair_timing_helper -setup
+set ::env(TNS_END_PERCENT) $tns_end
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -hold

@@ -1,0 +1,48 @@
+Top r9: the tree stage with feeds and repair
+============================================
+
+The top-r9 placement (``runs/top-r9-floorplan.rst``) ran through the tree stage::
+
+  make cts LEVEL=jtb_top VARIANT=base NUM_CORES=8
+
+against the routed lane's views (lane-r8; insertion 225 to 308 ps on the clock pin of the
+slow view, aimed at 267 ps).
+
+The tree
+--------
+
+The stage inserted 15 lane feeds (five on each of lanes 1 to 3), placed 44 taps and cloned
+186 clock gates into 242 copies, and the tree builder grew the local trees in 36 s. The
+branch delays then brought every tap, gate, register tree, SRAM and lane pin to a target of
+731.2 ps (the latest tap's median register arrival at the slow corner, placement wires), with
+931 delay buffers::
+
+  clock: round 1, target 731.2 ps, 88 branches delayed at 50.0 ps a buffer
+  clock: round 2, target 731.2 ps, 169 branches delayed at 21.6 ps a buffer
+  clock: round 3, target 731.2 ps, 42 branches delayed at 18.6 ps a buffer
+  clock: round 4, target 731.2 ps, 2 branches delayed at 18.6 ps a buffer
+
+The eight SRAMs now hang on taps 12 to 46 um away, for example::
+
+  clock: u_merge.u_stack.g_bank\[1\].u_sram.u_macro on clock_tap_6_4, 12.744 um
+  clock: u_merge.u_stack.g_bank\[2\].u_sram.u_macro on clock_tap_6_3, 45.9 um
+
+Setup repair over every endpoint: stopped
+-----------------------------------------
+
+After the tree 4,385 endpoints failed setup (TNS -168.8 ns, WNS -250 ps)::
+
+  [INFO RSZ-0094] Found 4385 endpoints with setup violations.
+  [INFO RSZ-0099] Repairing 4385 out of 4385 (100.00%) violating endpoints...
+
+Repair took TNS to -126 ns in its first 8 minutes (690 iterations) and then slowed to six
+iterations a minute (750 iterations, -114 ns, after 29 minutes), with the worst path fixed
+at -222 ps on ``scan_out[6]``. The stage was stopped. The top's own tree stage now repairs
+the worst 5% of the failing endpoints only (``TNS_END_PERCENT`` 5 during setup repair in
+``flow/jtb_top/eco.tcl``), and then hold.
+
+The worst endpoints are the eight ``scan_out`` ports. Each top chain ends in lane 3, the
+southmost lane, and its last cell drives the port across the whole die: lane 3's
+``scan_out[6]`` pin stands at (151.1, 26.1) um and the port at (54.1, 496.4) um, 567 um apart,
+against a budget of 400 ps in the functional mode. That is a floorplan fault: the scan-out
+pins belong on the south edge below lane 3, where the chains end. Not changed in this run.
