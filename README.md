@@ -69,6 +69,10 @@ Open, each listed in `signoff/pending` where a check measures it:
   a feed buffer before each such pin of lanes 1 to 3 in the west column, so that its wire
   reaches the pin along the channel; that stage, with setup and hold repair after the tree,
   had not finished at this commit. A density of 0.35 placed at -104.6 ps (top-r9l).
+  After the tree 4,385 endpoints failed setup (TNS -168.8 ns), and repair over all of them
+  was too slow to finish; the stage now repairs the worst 5% (`runs/top-r9-tree.rst`). The
+  worst endpoints are the `scan_out` ports: on the north edge, 567 um from the chains' ends
+  in lane 3, against a 400 ps budget; they belong on the south edge.
 - Top tree: designed (trunk, taps, cloned clock gates, branch delays, lanes' pins ahead by
   their insertion delay); the SRAMs' clock pins now hang on the nearest tap and the top's
   `scan_en` is buffered by the flow. Figures after the tree stage at top-r8n, before these
