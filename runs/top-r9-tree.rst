@@ -37,9 +37,14 @@ After the tree 4,385 endpoints failed setup (TNS -168.8 ns, WNS -250 ps)::
 
 Repair took TNS to -126 ns in its first 8 minutes (690 iterations) and then slowed to six
 iterations a minute (750 iterations, -114 ns, after 29 minutes), with the worst path fixed
-at -222 ps on ``scan_out[6]``. The stage was stopped. The top's own tree stage now repairs
-the worst 5% of the failing endpoints only (``TNS_END_PERCENT`` 5 during setup repair in
-``flow/jtb_top/eco.tcl``), and then hold.
+at -222 ps on ``scan_out[6]``. The stage was stopped. A second run repaired the worst 5% of
+the endpoints (``-repair_tns 5``)::
+
+  [INFO RSZ-0099] Repairing 219 out of 4385 (5.00%) violating endpoints...
+       690* |      66 |     173 |       22 |      0 |     4 |    -0.0% | -222.424 |   -32214.6 |  -126145.6 |   4385 | scan_out[6]
+
+and went exactly as the first, line for line, so it was stopped at the same point. The tree
+stage (``flow/jtb_top/eco.tcl``) now repairs hold only; setup after the tree stays open.
 
 The worst endpoints are the eight ``scan_out`` ports. Each top chain ends in lane 3, the
 southmost lane, and its last cell drives the port across the whole die: lane 3's

@@ -209,18 +209,14 @@ foreach tap $taps {
 jtb_balance $branches $target 4
 puts "clock: $::jtb_delays delay buffers in the branches"
 
-# Repair against the built tree: setup first, then hold kept from taking setup slack
-# below 30 ps, then delay cells at the pins that hold repair leaves short. With the
-# SRAMs on the taps and the lanes' pins ahead by their insertion delay, what hold repair
-# meets is mostly scan hops between squares.
+# Repair against the built tree: hold, kept from taking setup slack below 30 ps, then delay
+# cells at the pins that hold repair leaves short. With the SRAMs on the taps and the lanes'
+# pins ahead by their insertion delay, what hold repair meets is mostly scan hops between
+# squares. Setup is not repaired here yet: at top-r9 4,385 endpoints failed after the tree
+# (TNS -168.8 ns), and repair over all of them, and over the worst 5%, spent its time on the
+# scan-out ports that no repair can mend (567 um from the chains' ends) and slowed to six
+# iterations a minute; both runs were stopped.
 estimate_parasitics -placement
-# Setup repair takes the worst 5% of the failing endpoints only: over all of them it went
-# at six endpoints a minute after the first ten minutes at top-r9 (4,385 failing, TNS -168
-# ns after the tree), which would hold up the stage for hours.
-set tns_end [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100}]
-set ::env(TNS_END_PERCENT) 5
-repair_timing_helper -setup
-set ::env(TNS_END_PERCENT) $tns_end
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -hold
