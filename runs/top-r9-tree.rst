@@ -43,8 +43,20 @@ the endpoints (``-repair_tns 5``)::
   [INFO RSZ-0099] Repairing 219 out of 4385 (5.00%) violating endpoints...
        690* |      66 |     173 |       22 |      0 |     4 |    -0.0% | -222.424 |   -32214.6 |  -126145.6 |   4385 | scan_out[6]
 
-and went exactly as the first, line for line, so it was stopped at the same point. The tree
-stage (``flow/jtb_top/eco.tcl``) now repairs hold only; setup after the tree stays open.
+and went exactly as the first, line for line, so it was stopped at the same point.
+
+Hold repair: stopped
+--------------------
+
+A third run repaired hold only, kept from taking setup slack below 30 ps. It found::
+
+  [INFO RSZ-0046] Found 19922 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -106.853 | -101141.766 | u_writer.u_axi_writer.g_entry[3].stored_data[244]$_DFF_P_/SI
+
+At one buffer an endpoint, and the 36 buffers a minute that hold repair added at the top in run
+top-r5 (912 in 25 minutes), that is
+hours, so this run was stopped too. The first pass through routing goes without repair after
+the tree (``flow/jtb_top/eco.tcl``); setup and hold after the top's tree stay open.
 
 The worst endpoints are the eight ``scan_out`` ports. Each top chain ends in lane 3, the
 southmost lane, and its last cell drives the port across the whole die: lane 3's

@@ -209,20 +209,12 @@ foreach tap $taps {
 jtb_balance $branches $target 4
 puts "clock: $::jtb_delays delay buffers in the branches"
 
-# Repair against the built tree: hold, kept from taking setup slack below 30 ps, then delay
-# cells at the pins that hold repair leaves short. With the SRAMs on the taps and the lanes'
-# pins ahead by their insertion delay, what hold repair meets is mostly scan hops between
-# squares. Setup is not repaired here yet: at top-r9 4,385 endpoints failed after the tree
-# (TNS -168.8 ns), and repair over all of them, and over the worst 5%, spent its time on the
-# scan-out ports that no repair can mend (567 um from the chains' ends) and slowed to six
-# iterations a minute; both runs were stopped.
-estimate_parasitics -placement
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set ::env(SETUP_SLACK_MARGIN) 30
-repair_timing_helper -hold
-set ::env(SETUP_SLACK_MARGIN) $setup_margin
-source $::env(JTB_ROOT)/flow/lib/hold_cells.tcl
-jtb_hold_delay_cells cts
+# No repair against the built tree yet. Setup: at top-r9 4,385 endpoints failed after the
+# tree (TNS -168.8 ns), and repair over all of them, and over the worst 5%, spent its time
+# on the scan-out ports that no repair can mend (567 um from the chains' ends) and slowed to
+# six iterations a minute; both runs were stopped. Hold: 19,922 endpoints failed (WHS
+# -106.9 ps, THS -101.1 ns), most of them scan inputs, which repair one buffer at a time
+# could not finish within the stage. The first pass through routing goes without either.
 detailed_placement
 global_connect
 check_placement
