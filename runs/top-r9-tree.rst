@@ -45,6 +45,12 @@ the endpoints (``-repair_tns 5``)::
 
 and went exactly as the first, line for line, so it was stopped at the same point.
 
+The worst endpoints are the eight ``scan_out`` ports. Each top chain ends in lane 3, the
+southmost lane, and its last cell drives the port across the whole die: lane 3's
+``scan_out[6]`` pin stands at (151.1, 26.1) um and the port at (54.1, 496.4) um, 567 um apart,
+against a budget of 400 ps in the functional mode. That is a floorplan fault: the scan-out
+pins belong on the south edge below lane 3, where the chains end. Not changed in this run.
+
 Hold repair: stopped
 --------------------
 
@@ -53,13 +59,20 @@ A third run repaired hold only, kept from taking setup slack below 30 ps. It fou
   [INFO RSZ-0046] Found 19922 endpoints with hold violations.
           0 |       0 |       0 |            0 |    +0.0% | -106.853 | -101141.766 | u_writer.u_axi_writer.g_entry[3].stored_data[244]$_DFF_P_/SI
 
-At one buffer an endpoint, and the 36 buffers a minute that hold repair added at the top in run
-top-r5 (912 in 25 minutes), that is
-hours, so this run was stopped too. The first pass through routing goes without repair after
+At one buffer an endpoint, and the 36 buffers a minute that hold repair added at the top in
+run top-r5 (912 in 25 minutes), that is hours, so this run was stopped too. The first pass through routing goes without repair after
 the tree (``flow/jtb_top/eco.tcl``); setup and hold after the top's tree stay open.
 
-The worst endpoints are the eight ``scan_out`` ports. Each top chain ends in lane 3, the
-southmost lane, and its last cell drives the port across the whole die: lane 3's
-``scan_out[6]`` pin stands at (151.1, 26.1) um and the port at (54.1, 496.4) um, 567 um apart,
-against a budget of 400 ps in the functional mode. That is a floorplan fault: the scan-out
-pins belong on the south edge below lane 3, where the chains end. Not changed in this run.
+The database after the tree without repair (``4_cts.odb``) was timed again in a scratch
+session, one corner at a time, with placement wires and the routed lane's views. Endpoints
+failing hold::
+
+  corner   failing   scan inputs (SI)   data inputs (D)   SRAM inputs
+  fast       6,287              2,725             3,109           453
+  slow       2,175              1,227               915            33
+
+The flow's repair counted 19,922 with both corners loaded in one session; the difference is
+not explained yet. Scan hops, register-to-register paths and SRAM write data and address
+pins (bits up to 255, so the staging SRAMs among them) all fail at the fast corner, so the tree's balance at the slow corner does not hold there. Next: read
+the fast corner's arrivals per square and per SRAM before choosing between a tree balanced at
+both corners and delay cells placed in bulk.
