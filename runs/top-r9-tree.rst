@@ -73,6 +73,16 @@ failing hold::
 
 The flow's repair counted 19,922 with both corners loaded in one session; the difference is
 not explained yet. Scan hops, register-to-register paths and SRAM write data and address
-pins (bits up to 255, so the staging SRAMs among them) all fail at the fast corner, so the tree's balance at the slow corner does not hold there. Next: read
-the fast corner's arrivals per square and per SRAM before choosing between a tree balanced at
-both corners and delay cells placed in bulk.
+pins (bits up to 255, so the staging SRAMs among them) all fail at the fast corner, so the tree's balance at the slow corner does not hold there. Clock
+arrival at the register clock pins of the same database (29,907 registers), and at the lanes'
+and SRAMs' clock pins, by corner::
+
+  corner   registers p1 to p99      spread p1-p99   lanes' pins     SRAMs' pins
+  slow     721.7 to 783.6 ps        61.9 ps         462.4 to 474.9  732.0 to 791.0
+  fast     447.5 to 547.6 ps        100.0 ps        283.0 to 320.9  446.4 to 504.6
+
+The branch delays that balance the slow corner (931 two-input buffers, 18.6 ps each there)
+leave 100 ps between the earliest and latest registers at the fast corner, which is what the
+scan hops and short register paths fail on. Next: balance the branches at both corners (delay
+cells whose fast-to-slow ratio matches the wires' and the trunk's), then hold repair or delay
+cells placed in bulk on what is left.
