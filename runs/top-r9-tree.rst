@@ -81,7 +81,7 @@ and SRAMs' clock pins, by corner::
   slow     721.7 to 783.6 ps        61.9 ps         462.4 to 474.9  732.0 to 791.0
   fast     447.5 to 547.6 ps        100.0 ps        283.0 to 320.9  446.4 to 504.6
 
-The branch delays that balance the slow corner (931 two-input buffers, 18.6 ps each there)
+The branch delays that balance the slow corner (931 BUFx2 delay buffers, 18.6 ps each there)
 leave 100 ps between the earliest and latest registers at the fast corner, which is what the
 scan hops and short register paths fail on. Next: balance the branches at both corners (delay
 cells whose fast-to-slow ratio matches the wires' and the trunk's), then hold repair or delay
