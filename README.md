@@ -14,9 +14,10 @@ it names. The base lane is routed on M2 to M6 with its GDS (run lane-r8); its fu
 run gives SIGNOFF OPEN with 25 checks passed, open on setup (-35 ps into a tape SRAM's write
 data) and 9 slew pins, with hold met at every corner (`runs/lane-r8-signoff.rst`). The top is
 placed at -2.9 ps (run top-r9) with the global stack SRAMs moved to the east edge, which took
-the global-route trial's overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`); its
-tree stage, with the lanes' channel-side pins fed from the west column, and its routing
-have not finished. The final revision of the lane is placed in the base's outline and pins.
+the global-route trial's overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`). Its
+tree is built, with the lanes' channel-side pins fed from the west column, but timing repair
+after the tree did not finish (4,385 setup and, at the fast corner alone, 6,287 hold
+endpoints failing; `runs/top-r9-tree.rst`), and its routing has not finished. The final revision of the lane is placed in the base's outline and pins.
 The RTL is frozen at commit 9676c9c.
 
 ## Targets and measured results
@@ -67,17 +68,18 @@ Open, each listed in `signoff/pending` where a check measures it:
   placement left 2,621 overflow, 1,500 of it from six nets that the top drives into the
   lanes' north-edge pins and that the router ran through the lanes. The tree stage now puts
   a feed buffer before each such pin of lanes 1 to 3 in the west column, so that its wire
-  reaches the pin along the channel; that stage, with setup and hold repair after the tree,
-  had not finished at this commit. A density of 0.35 placed at -104.6 ps (top-r9l).
-  After the tree 4,385 endpoints failed setup (TNS -168.8 ns), and repair over all of them
-  was too slow to finish; the stage now repairs the worst 5% (`runs/top-r9-tree.rst`). The
-  worst endpoints are the `scan_out` ports: on the north edge, 567 um from the chains' ends
-  in lane 3, against a 400 ps budget; they belong on the south edge.
+  reaches the pin along the channel. A density of 0.35 placed at -104.6 ps (top-r9l).
+- Top timing after the tree (top-r9, no repair): 4,385 endpoints fail setup (TNS -168.8 ns),
+  the worst the `scan_out` ports, which stand on the north edge 567 um from the chains' ends
+  in lane 3 against a 400 ps budget and belong on the south edge; repair over all endpoints,
+  and over the worst 5%, slowed to six iterations a minute and was stopped. Hold fails at
+  6,287 endpoints at the fast corner (scan hops, register paths, SRAM inputs), because the
+  branch delays that hold the registers within 62 ps at the slow corner leave 100 ps at the
+  fast one; hold repair was stopped too. The tree stage runs without repair until the tree
+  is balanced at both corners.
 - Top tree: designed (trunk, taps, cloned clock gates, branch delays, lanes' pins ahead by
-  their insertion delay); the SRAMs' clock pins now hang on the nearest tap and the top's
-  `scan_en` is buffered by the flow. Figures after the tree stage at top-r8n, before these
-  changes: registers within 82 ps, four SRAMs 100 to 250 ps late, hold -268.6 ps with no
-  repair (`runs/top-r8-tree.rst`).
+  their insertion delay); the SRAMs' clock pins hang on the nearest tap, and the top's
+  `scan_en` is buffered by the flow.
 - Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
   input (design-review finding R8), because the record port carries one word per cycle.
 - The final revision of the top is synthesized but not placed.
