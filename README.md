@@ -9,15 +9,16 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top placed (run top-r9): four lanes, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-3_place.png)
 
-**The design is not signed off.** The figures below come from commit 531dd61 and the runs
-it names. The base lane is routed on M2 to M6 with its GDS (run lane-r8); its full sign-off
+**The design is not signed off.** The figures below come from commits 531dd61 (top placement)
+and 4da7067 (top tree) and the runs they name. The base lane is routed on M2 to M6 with its GDS (run lane-r8); its full sign-off
 run gives SIGNOFF OPEN with 25 checks passed, open on setup (-35 ps into a tape SRAM's write
 data) and 9 slew pins, with hold met at every corner (`runs/lane-r8-signoff.rst`). The top is
 placed at -2.9 ps (run top-r9) with the global stack SRAMs moved to the east edge, which took
 the global-route trial's overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`). Its
 tree is built, with the lanes' channel-side pins fed from the west column, but timing repair
 after the tree did not finish (4,385 setup and, at the fast corner alone, 6,287 hold
-endpoints failing; `runs/top-r9-tree.rst`), and its routing has not finished. The final revision of the lane is placed in the base's outline and pins.
+endpoints failing; `runs/top-r9-tree.rst`), and its routing has not finished. The final revision of the lane is placed in the base's
+outline and pins.
 The RTL is frozen at commit 9676c9c.
 
 ## Targets and measured results
