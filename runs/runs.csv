@@ -46,3 +46,4 @@ top-r8d,jtb_top,base,global-route trial of 3_place,n/a,n/a,n/a,23408 (trial),not
 top-r9,jtb_top,base,3_place (stack SRAMs at the east edge; density 0.45),-2.9,-44.1,11.8,2621 (trial),not routed,21958.3,126649
 top-r9l,jtb_top,base,3_place (as top-r9; density 0.35),-104.6,-66633.9,11.3,n/a,not routed,22401.1,129958
 top-r9,jtb_top,base,4_cts (designed tree with feeds; setup repair stopped twice),-250.2,-168819.8,n/a,n/a,not routed,n/a,n/a
+top-r9,jtb_top,base,5_1_grt (tree without repair),n/a,n/a,n/a,0,not routed,n/a,136566 nets

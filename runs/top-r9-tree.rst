@@ -86,3 +86,26 @@ leave 100 ps between the earliest and latest registers at the fast corner, which
 scan hops and short register paths fail on. Next: balance the branches at both corners (delay
 cells whose fast-to-slow ratio matches the wires' and the trunk's), then hold repair or delay
 cells placed in bulk on what is left.
+
+Global route
+------------
+
+The tree stage without repair went on to global route (``make final LEVEL=jtb_top
+VARIANT=base NUM_CORES=8 ROUTE_CORES=12``; 30 congestion iterations, the flow's layer
+adjustments): pin access took 6 minutes 39 s, and global route ended with no overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2510183        607066           24.18%             0 /  0 /  0
+  M3             3322914       1256754           37.82%             0 /  0 /  0
+  M4             2531279        379856           15.01%             0 /  0 /  0
+  M5             3131541        894638           28.57%             0 /  0 /  0
+  M6             2492079        154771            6.21%             0 /  0 /  0
+  M7             1924493        326847           16.98%             0 /  0 /  0
+  Total         15912489       3619932           22.75%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2390232 um
+  [INFO GRT-0014] Routed nets: 136566
+  [INFO ANT-0002] Found 0 net violations.
+
+This is the first global route of the top without overflow (top-r7: 231,913 in the trial,
+top-r8n: 42,003, top-r9's placement: 2,621); the feeds took the remaining overflow off the
+lanes.
