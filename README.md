@@ -66,11 +66,9 @@ Open, each listed in `signoff/pending` where a check measures it:
   ran into hundreds of thousands of markers and a pin without access (`runs/lane-r5-eco.rst`).
 - Size: the top's own logic is 96,591 cells (r3 count) against the ceiling of 54,000. The
   next cut needs a change of the plan's buffering, which takes a design review.
-- Top placement and route: placed at -2.9 ps (top-r9); a global-route trial of the
-  placement left 2,621 overflow, 1,500 of it from six nets that the top drives into the
-  lanes' north-edge pins and that the router ran through the lanes. The tree stage now puts
-  a feed buffer before each such pin of lanes 1 to 3 in the west column, so that its wire
-  reaches the pin along the channel. A density of 0.35 placed at -104.6 ps (top-r9l).
+- Top route: placed at -2.9 ps and, after its tree, globally routed with no overflow
+  (top-r9), once the stack SRAMs stood at the east edge and each north-edge pin of lanes 1
+  to 3 got a feed buffer in the west column; detailed route, GDS and sign-off not yet run.
 - Top timing after the tree (top-r9, no repair): 4,385 endpoints fail setup (TNS -168.8 ns),
   the worst the `scan_out` ports, which stand on the north edge 567 um from the chains' ends
   in lane 3 against a 400 ps budget and belong on the south edge; repair over all endpoints,
@@ -85,7 +83,7 @@ Open, each listed in `signoff/pending` where a check measures it:
 - Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
   input (design-review finding R8), because the record port carries one word per cycle.
 - The final revision of the top is synthesized but not placed.
-- The top's routing, GDS, IR drop and sign-off run; `make flat-timing` (written, needs the
+- The top's detailed routing, GDS, IR drop and sign-off run; `make flat-timing` (written, needs the
   routed top), and with it the skew across levels; a full `make signoff` run (the target is
   written, not yet run end to end).
 
