@@ -109,3 +109,13 @@ adjustments): pin access took 6 minutes 39 s, and global route ended with no ove
 This is the first global route of the top without overflow (top-r7: 231,913 in the trial,
 top-r8n: 42,003, top-r9's placement: 2,621); the feeds took the remaining overflow off the
 lanes.
+
+Detailed route (in progress at this record)
+-------------------------------------------
+
+Detailed route of the same database (12 threads, 20 to 24 GB) reported after each of its
+first iterations::
+
+  iteration 0   42,446 violations   (about 15 minutes)
+  iteration 1    8,673 violations
+  iteration 2    6,390 violations
