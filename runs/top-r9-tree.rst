@@ -110,12 +110,23 @@ This is the first global route of the top without overflow (top-r7: 231,913 in t
 top-r8n: 42,003, top-r9's placement: 2,621); the feeds took the remaining overflow off the
 lanes.
 
-Detailed route (in progress at this record)
--------------------------------------------
+Detailed route
+--------------
 
-Detailed route of the same database (12 threads, 20 to 24 GB) reported after each of its
-first iterations::
+Detailed route of the same database (12 threads, 25.7 GB peak) took 43.5 minutes and ended
+with no violation::
 
-  iteration 0   42,446 violations   (about 15 minutes)
-  iteration 1    8,673 violations
-  iteration 2    6,390 violations
+  iteration 0   42,446 violations
+  iteration 1    8,673
+  iteration 2    6,390
+  iteration 3      217
+  iteration 4       28
+  iterations 5 to 7  2
+  iteration 10       0
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 2091902 um.   (M2 311,459  M3 739,970  M4 259,024  M5 507,179
+                                     M6 87,100   M7 187,167; none on M1, M8, M9)
+  Total number of vias = 1730307.
+
+The top is routed on M2 to M7, M7 over the lanes, with M8 and M9 left to the supply straps.
+Timing of the routed top is that of a tree without repair (setup and hold above).

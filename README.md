@@ -17,8 +17,8 @@ placed at -2.9 ps (run top-r9) with the global stack SRAMs moved to the east edg
 the global-route trial's overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`). Its
 tree is built, with the lanes' channel-side pins fed from the west column, but timing repair
 after the tree did not finish (4,385 setup and, at the fast corner alone, 6,287 hold
-endpoints failing; `runs/top-r9-tree.rst`). It is globally routed with no overflow; detailed
-routing has not finished. The final revision of the lane is placed in the base's
+endpoints failing; `runs/top-r9-tree.rst`). It is routed on M2 to M7 with no router violation (global
+route no overflow, detailed route 0 violations); its GDS and sign-off run are not done yet. The final revision of the lane is placed in the base's
 outline and pins.
 The RTL is frozen at commit 9676c9c.
 
@@ -37,7 +37,7 @@ The RTL is frozen at commit 9676c9c.
 | Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r9 |
 | Channels between lanes at most 12 um | 8.64 um | top-r5 |
 | SLVT at most 32% of cells | 6.8% (base lane), 7.1% (final lane), 5.3% (top) | lane-r6, lane-r5 final, top-r5 |
-| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes; top globally routed on M2 to M7 with no overflow, not detail-routed | lane-r8, top-r9 |
+| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes; top routed on M2 to M7 (M7 over the lanes), 0 router violations | lane-r8, top-r9 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | lane 0.50% VDD, 0.35% VSS (sign-off); top not run | lane-r8 sign-off |
 | Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, flushed by the scan shift simulation; top: eight chains of 3,730 to 3,882 top cells, each traced through the four lanes by the floorplan check | lane-r4, top-r5 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
@@ -66,9 +66,9 @@ Open, each listed in `signoff/pending` where a check measures it:
   ran into hundreds of thousands of markers and a pin without access (`runs/lane-r5-eco.rst`).
 - Size: the top's own logic is 96,591 cells (r3 count) against the ceiling of 54,000. The
   next cut needs a change of the plan's buffering, which takes a design review.
-- Top route: placed at -2.9 ps and, after its tree, globally routed with no overflow
-  (top-r9), once the stack SRAMs stood at the east edge and each north-edge pin of lanes 1
-  to 3 got a feed buffer in the west column; detailed route, GDS and sign-off not yet run.
+- Top route: placed at -2.9 ps and, after its tree, routed with no overflow and no router
+  violation (top-r9), once the stack SRAMs stood at the east edge and each north-edge pin of
+  lanes 1 to 3 got a feed buffer in the west column; GDS and sign-off not yet run.
 - Top timing after the tree (top-r9, no repair): 4,385 endpoints fail setup (TNS -168.8 ns),
   the worst the `scan_out` ports, which stand on the north edge 567 um from the chains' ends
   in lane 3 against a 400 ps budget and belong on the south edge; repair over all endpoints,
