@@ -130,3 +130,7 @@ with no violation::
 
 The top is routed on M2 to M7, M7 over the lanes, with M8 and M9 left to the supply straps.
 Timing of the routed top is that of a tree without repair (setup and hold above).
+
+The final stage filled the rows, extracted the wires and merged the lanes' layout into the
+top's GDS (``build/jtb_top-base/final.gds``, 332 MB, no orphan cell; the SRAM abstracts have
+no layout in the kit). Picture: ``img/jtb_top-base-6_final.png``.
