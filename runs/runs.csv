@@ -48,3 +48,5 @@ top-r9l,jtb_top,base,3_place (as top-r9; density 0.35),-104.6,-66633.9,11.3,n/a,
 top-r9,jtb_top,base,4_cts (designed tree with feeds; setup repair stopped twice),-250.2,-168819.8,n/a,n/a,not routed,n/a,n/a
 top-r9,jtb_top,base,5_1_grt (tree without repair),n/a,n/a,n/a,0,not routed,n/a,136566 nets
 top-r9,jtb_top,base,5_route (tree without repair),n/a,n/a,n/a,0,0 router violations,n/a,n/a
+top-r9,jtb_top,base,6_final slow (tree without repair),-429.4,-589378.4,-238.4,0,0 router violations,n/a,134611
+top-r9,jtb_top,base,6_final fast (tree without repair),-32.4,-89.3,-135.4,0,0 router violations,n/a,134611

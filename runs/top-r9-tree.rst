@@ -134,3 +134,28 @@ Timing of the routed top is that of a tree without repair (setup and hold above)
 The final stage filled the rows, extracted the wires and merged the lanes' layout into the
 top's GDS (``build/jtb_top-base/final.gds``, 332 MB, no orphan cell; the SRAM abstracts have
 no layout in the kit). Picture: ``img/jtb_top-base-6_final.png``.
+
+The final stage's report (``flow/lib/report.tcl``, extracted wires, each corner in turn)::
+
+  corner  cells    utilization  WNS        TNS           hold
+  slow    134,611  25.43%       -429.4 ps  -589,378 ps   -238.4 ps
+  fast    134,611  25.43%        -32.4 ps      -89.3 ps  -135.4 ps
+
+Its clock figures (``insertion_clk_ps 51.5-771.5`` at the slow corner) count the lanes' clock
+pins, which lead the registers by design, and say nothing of the registers' skew.
+
+Sign-off run on the routed top
+------------------------------
+
+``signoff run signoff/jtb_top.toml -D variant=base --record`` was started on this database.
+Its first checks: lock, design (14 of 14), placement (4 of 4) and bench (16 of 16) pass; size
+is open as before (102,050 cells against 54,000); crossings and equiv stop with an error,
+because the netlist written from the database names an instance and a net alike::
+
+  ERROR: Cannot add cell `\clock_root' because a signal with the same name was already
+  created at .../layout/final.v:124786
+
+The top's tree script gives each trunk buffer, tap, feed and delay buffer the name of the
+net that it drives (``clock_root``, ``clock_tap_*``, ``lane_feed_*``, ``clock_delay_*``,
+``clock_sram_*``), which Verilog does not allow. Next: distinct names for the nets, and the
+tree stage run again.
