@@ -10,7 +10,7 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 ![The base top routed (run top-r9): four lanes under the M8 and M9 supply straps, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
 **The design is not signed off.** The figures below come from commits 531dd61 (top placement)
-and 4da7067 (top tree) and the runs they name. The base lane is routed on M2 to M6 with its GDS (run lane-r8); its full sign-off
+and 4da7067 (top tree and route) and the runs they name. The base lane is routed on M2 to M6 with its GDS (run lane-r8); its full sign-off
 run gives SIGNOFF OPEN with 25 checks passed, open on setup (-35 ps into a tape SRAM's write
 data) and 9 slew pins, with hold met at every corner (`runs/lane-r8-signoff.rst`). The top is
 placed at -2.9 ps (run top-r9) with the global stack SRAMs moved to the east edge, which took
@@ -18,7 +18,9 @@ the global-route trial's overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.r
 tree is built, with the lanes' channel-side pins fed from the west column, but timing repair
 after the tree did not finish (4,385 setup and, at the fast corner alone, 6,287 hold
 endpoints failing; `runs/top-r9-tree.rst`). It is routed on M2 to M7 with no router violation (global
-route no overflow, detailed route 0 violations); its GDS and sign-off run are not done yet. The final revision of the lane is placed in the base's
+route no overflow, detailed route 0 violations); its GDS is written. Without repair after the
+tree it reads -429.4 ps setup and -238.4 ps hold at the slow corner; a sign-off run on it
+stopped at crossings and equiv, on instances that the tree script names like their nets. The final revision of the lane is placed in the base's
 outline and pins.
 The RTL is frozen at commit 9676c9c.
 
@@ -31,7 +33,7 @@ The RTL is frozen at commit 9676c9c.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 112,402 synthesized (r5); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r5, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: -35 ps setup routed and signed off, hold met (r8); final lane -0.9 ps placed; top: -2.9 ps placed (r9) | lane-r8, lane-r5 final, top-r9 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: -35 ps setup routed and signed off, hold met (r8); final lane -0.9 ps placed; top: -2.9 ps placed, -429.4 ps setup and -238.4 ps hold routed with no repair after the tree (r9) | lane-r8, lane-r5 final, top-r9 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
 | Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r9 |
@@ -68,7 +70,10 @@ Open, each listed in `signoff/pending` where a check measures it:
   next cut needs a change of the plan's buffering, which takes a design review.
 - Top route: placed at -2.9 ps and, after its tree, routed with no overflow and no router
   violation (top-r9), once the stack SRAMs stood at the east edge and each north-edge pin of
-  lanes 1 to 3 got a feed buffer in the west column; GDS and sign-off not yet run.
+  lanes 1 to 3 got a feed buffer in the west column; its GDS is written (lanes merged). The
+  tree script names trunk, tap, feed and delay buffers like the nets they drive, so the
+  written netlist cannot be read (sign-off's crossings and equiv stop); the names must
+  differ and the tree stage run again before a full sign-off run.
 - Top timing after the tree (top-r9, no repair): 4,385 endpoints fail setup (TNS -168.8 ns),
   the worst the `scan_out` ports, which stand on the north edge 567 um from the chains' ends
   in lane 3 against a 400 ps budget and belong on the south edge; repair over all endpoints,
