@@ -9,19 +9,20 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r9): four lanes under the M8 and M9 supply straps, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** The figures below come from commits 531dd61 (top placement)
-and 4da7067 (top tree and route) and the runs they name. The base lane is routed on M2 to M6 with its GDS (run lane-r8); its full sign-off
-run gives SIGNOFF OPEN with 25 checks passed, open on setup (-35 ps into a tape SRAM's write
-data) and 9 slew pins, with hold met at every corner (`runs/lane-r8-signoff.rst`). The top is
-placed at -2.9 ps (run top-r9) with the global stack SRAMs moved to the east edge, which took
-the global-route trial's overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`). Its
-tree is built, with the lanes' channel-side pins fed from the west column, but timing repair
-after the tree did not finish (4,385 setup and, at the fast corner alone, 6,287 hold
-endpoints failing; `runs/top-r9-tree.rst`). It is routed on M2 to M7 with no router violation (global
-route no overflow, detailed route 0 violations); its GDS is written. Without repair after the
-tree it reads -429.4 ps setup and -238.4 ps hold at the slow corner; a sign-off run on it
-stopped at crossings and equiv, on instances that the tree script names like their nets. The final revision of the lane is placed in the base's
-outline and pins.
+**The design is not signed off.** The figures below come from commits 531dd61 (top
+placement) and 4da7067 (top tree and route) and the runs they name. The base lane is routed
+on M2 to M6 with its GDS (run lane-r8); its full sign-off run gives SIGNOFF OPEN with 25
+checks passed, open on setup (-35 ps into a tape SRAM's write data) and 9 slew pins, with hold
+met at every corner (`runs/lane-r8-signoff.rst`). The top is placed at -2.9 ps (run top-r9)
+with the global stack SRAMs moved to the east edge, which took the global-route trial's
+overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`). Its tree is built, with the
+lanes' channel-side pins fed from the west column, but timing repair after the tree did not
+finish (4,385 setup and, at the fast corner alone, 6,287 hold endpoints failing;
+`runs/top-r9-tree.rst`). It is routed on M2 to M7 with no router violation (global route no
+overflow, detailed route 0 violations) and its GDS is written. Without repair after the tree
+it reads -429.4 ps setup and -238.4 ps hold at the slow corner; in a sign-off run on it,
+crossings and equiv end in an error on instances that the tree script names like their nets.
+The final revision of the lane is placed in the base's outline and pins.
 The RTL is frozen at commit 9676c9c.
 
 ## Targets and measured results
