@@ -159,3 +159,22 @@ The top's tree script gives each trunk buffer, tap, feed and delay buffer the na
 net that it drives (``clock_root``, ``clock_tap_*``, ``lane_feed_*``, ``clock_delay_*``,
 ``clock_sram_*``), which Verilog does not allow. Next: distinct names for the nets, and the
 tree stage run again.
+
+Checks of that run reported by the end of this session (the run had not finished; the
+remaining checks, among them timing, electrical, routing and drc, have no result here)::
+
+  PASS  lock         2 of 2
+  ERROR rtl, structure, crossings, equiv   (the netlist error above)
+  OPEN  size         1 of 2   (102,050 cells against 54,000)
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14
+  PASS  placement    4 of 4
+  PASS  bench        16 of 16
+  PASS  grid         7 of 7
+  PASS  coverage     7 of 7
+  ERROR gatesim      12 of 13  (the netlist error above)
+  ERROR power, ir    (the netlist error above)
+  PASS  lvs          7 of 7
+
+So the routed top's layout matches its netlist and its grid passes; every check that reads
+the written Verilog fails on the clash of names.
