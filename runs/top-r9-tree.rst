@@ -176,5 +176,19 @@ remaining checks, among them timing, electrical, routing and drc, have no result
   ERROR power, ir    (the netlist error above)
   PASS  lvs          7 of 7
 
+Reported later in the same run::
+
+  PASS  macros       15 of 15
+  FAIL  parasitics   0 of 3    106 of 136566 loaded nets have no or partial parasitics:
+                               clock_tap_5_1, clock_tap_0_8, clock_tap_6_0, ... (the nets
+                               that share their names with instances)
+  FAIL  electrical   7 of 19
+  FAIL  slack        28 of 45  setup/func/SS -0.429 ns (g_lane[0].u_east drain data to the
+                               drain buffer), 4,307 of 63,141 endpoints; output_setup/func/SS
+                               -0.379 ns on scan_out[7]; hold/func/SS -0.236 ns
+                               (rd_rdata[304] to u_reader), 2,313 endpoints
+  PASS  corners      11 of 11
+
 So the routed top's layout matches its netlist and its grid passes; every check that reads
-the written Verilog fails on the clash of names.
+the written Verilog, and the parasitics of the nets named like instances, fail on the clash
+of names; timing is that of a tree without repair.
