@@ -100,7 +100,8 @@ settings_globalplace = $(NUM_CORES)
 inputs_place = $(STAMPS)/globalplace.done $(ROOT)/flow/lib/place_repair.tcl
 settings_place = $(NUM_CORES)
 inputs_cts = $(STAMPS)/place.done $(ROOT)/flow/lib/clock_tree.mk $(ROOT)/flow/$(LEVEL)/clock.tcl \
-  $(ROOT)/flow/$(LEVEL)/eco.tcl $(ROOT)/flow/lib/sram_clocks.tcl $(ROOT)/flow/lib/hold_cells.tcl
+  $(ROOT)/flow/$(LEVEL)/eco.tcl $(ROOT)/flow/lib/sram_clocks.tcl $(ROOT)/flow/lib/hold_cells.tcl \
+  $(ROOT)/flow/lib/hold_bulk.tcl $(ROOT)/flow/lib/names_unique.tcl
 settings_cts = $(NUM_CORES) $(corners) $(dont_use_tree)
 inputs_grt = $(STAMPS)/cts.done $(ROOT)/flow/lib/route.mk $(ROOT)/flow/lib/fastroute.tcl \
   $(ROOT)/flow/lib/global_connect.tcl
@@ -303,7 +304,9 @@ flat-timing:
 	    JTB_LANE_NETLIST=$(LANE_RESULTS)/6_final.v JTB_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
 	    JTB_TOP_NETLIST=$(TOP_RESULTS)/6_final.v JTB_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    JTB_SDC=$(ROOT)/constraints/jtb_top.sdc \
-	    $(OPENROAD) $(ROOT)/scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || exit 1; \
+	    sta -no_init -threads $(NUM_CORES) -exit $(ROOT)/scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || exit 1; \
+	  if grep -m 3 "Warning 1652" $(FLAT)/$$mode-$$corner.log; then \
+	    echo "flat timing: a SPEF names pins that the netlists lack"; exit 1; fi; \
 	  cat $(FLAT)/$$mode-$$corner.figures; \
 	done; done
 

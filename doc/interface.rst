@@ -27,7 +27,8 @@ scan_out        out   8      scan chain outputs
 =============== ===== ====== ===========================================================
 
 `rst_n` is also ARESETn of both AXI interfaces. `scan_en` and `test_mode` must be low in
-functional operation.
+functional operation. These ports are on the north edge, except `scan_out`, which is on the
+south edge below the last lane, where the chains end.
 
 AXI4 read manager (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

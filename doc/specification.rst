@@ -755,6 +755,13 @@ holds the merge with the four global-stack SRAMs, pins facing west, the tape wri
 AXI write pins. Top signals route on M7 over the lanes. M8 and M9 carry only supply straps,
 and the top's supply pins are on M9.
 
+The AXI read pins take the west edge and the write pins the east edge, north and south of the
+stack column. Clocks, resets, the test inputs and both ring ports are on the north edge over
+the west column. The scan outputs are the exception to the plan's north edge. Every top chain
+ends in lane 3, so they stand on the south edge under that lane's scan outputs. On the north
+edge (run top-r9) the last cell of each chain drove its port across 567 um and missed the
+400 ps budget of the functional mode by up to 379 ps.
+
 Clock distribution
 ------------------
 
@@ -783,9 +790,9 @@ The trunk starts at a root buffer under the `clk` port. The lanes' clock pins ar
 it first and then the taps, each set in order of distance from the root. A node joins the
 placed node that reaches it through the fewest buffers while its path from the root stays
 within 1.2 times its direct distance plus one square, and the nearest such node on a tie.
-No trunk buffer drives more than four nodes. The trunk buffers are BUFx16f in SLVT, and a
-wire longer than 130 um gets repeaters along it, a spacing that reached the farthest taps
-sooner than 90 um did. The tree builder then
+No trunk buffer drives more than four nodes. The trunk buffers are BUFx16f in LVT, the
+flavor of the delay buffers and the local trees, so that a branch balanced at the slow corner
+stays balanced at the fast one. A wire longer than 130 um gets repeaters along it. The tree builder then
 builds a tree below each tap and each gate. Each SRAM's clock pin hangs on the register leaf
 whose driver is nearest, outside the gates. The merge's registers are all gated, so its
 SRAMs hang on leaves up to 130 um away, and those wires get a buffer every 50 um.
@@ -808,6 +815,12 @@ The target is the latest tap's median after the taps are aligned. The lane's ins
 is the mean of the rising `min_clock_tree_path` and `max_clock_tree_path` on the `clk` pin
 of its slow view (259 and 343 ps in the views written from the lane's tree stage, so
 301 ps).
+
+After the branches are aligned, setup repair runs for at most 700 iterations, and every
+endpoint whose hold slack in either corner is under 10 ps gets a chain of HB4xp67 delay cells
+at its pin, as many as its setup slack allows with 20 ps to spare. The cells are inserted in
+bulk, a few passes in all, because the resizer's hold repair adds one buffer at a time with a
+full timing update between, which at the top's size takes hours.
 
 Power
 -----

@@ -34,7 +34,8 @@ PIN_SIDES = {
         ("west", ["rd_*"]),
         ("east", ["wr_*"]),
         ("north", ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode",
-                   "scan_*", "ring_*"]),
+                   "scan_in*", "ring_*"]),
+        ("south", ["scan_out*"]),
     ],
 }
 

@@ -66,7 +66,7 @@ foreach feed $feeds {
   set location [list [expr {[$box xMin] / double($micron) - 4.0 - 1.5 * $slot}] \
     [expr {[$box yMax] / double($micron) + 4.32}]]
   insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
-    -buffer_name lane_feed_$feed_index -net_name lane_feed_$feed_index
+    -buffer_name lane_feed_$feed_index -net_name lane_feed_${feed_index}_net
   puts "clock: lane feed $feed_index for $name at $location"
   incr feed_index
 }
@@ -81,7 +81,11 @@ if {$feed_index < 12} {
 # lanes' pins later than the registers.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set ::jtb_trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+# The trunk is LVT like the delay buffers and the local trees. In SLVT (top-r9) its delay
+# shrank less from the slow to the fast corner than theirs, so branches balanced at the
+# slow corner spread over 100 ps at the fast one, and registers fed through many delay
+# buffers ran 90 ps early there.
+set ::jtb_trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 # 130 um between trunk buffers reached the farthest taps 35 ps sooner than 90 um
 set ::jtb_trunk_span [expr {130 * $micron}]
 set tap_pitch [expr {60 * $micron}]
@@ -126,7 +130,9 @@ proc jtb_clock_buffer {name x y input_net} {
   set inst [odb::dbInst_create $block $::jtb_trunk_master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # the net is named apart from its driver: a written Verilog netlist cannot hold a
+  # wire and a cell of one name
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -216,7 +222,7 @@ dict for {square loads} $squares {
   set name clock_tap_[join $square _]
   set tap [jtb_clock_buffer $name [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] ""]
   lappend taps [lrange $tap 0 2]
-  lappend tap_nets $name
+  lappend tap_nets [[lindex $tap 3] getName]
   dict set tap_net_of $square [lindex $tap 3]
 }
 

@@ -48,7 +48,7 @@ foreach entry $::jtb_sram_clocks {
       [expr {($from_y + $fraction * ($to_y - $from_y)) / $micron}]]
     set name [string map {\\ ""} [lindex $entry 0]]/clk
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name] -location $location \
-      -buffer_name clock_sram_[incr sram_buffers] -net_name clock_sram_$sram_buffers
+      -buffer_name clock_sram_[incr sram_buffers] -net_name clock_sram_${sram_buffers}_net
   }
 }
 
@@ -160,7 +160,7 @@ proc jtb_balance {branches target rounds} {
         set micron [[ord::get_db_block] getDbUnitsPerMicron]
         set location [lmap value [$driver getLocation] {expr {double($value) / $micron}}]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] \
-          -location $location -buffer_name clock_delay_[incr ::jtb_delays] -net_name clock_delay_$::jtb_delays
+          -location $location -buffer_name clock_delay_[incr ::jtb_delays] -net_name clock_delay_${::jtb_delays}_net
       }
       if {$count > 0} {
         dict set added $name $count
@@ -199,7 +199,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach tap $taps {
-  set register_tree [$block findNet [lindex [split [lindex $tap 1] /] 0]_regs]
+  # the tree builder names a tap's register tree after the tap's net
+  set tap_inst [$block findInst [lindex [split [lindex $tap 1] /] 0]]
+  set register_tree [$block findNet [[[$tap_inst findITerm Y] getNet] getName]_regs]
   if {$register_tree ne "NULL"} {
     set root [[$register_tree getFirstOutput] getInst]
     set input [$root findITerm A]
@@ -209,12 +211,15 @@ foreach tap $taps {
 jtb_balance $branches $target 4
 puts "clock: $::jtb_delays delay buffers in the branches"
 
-# No repair against the built tree yet. Setup: at top-r9 4,385 endpoints failed after the
-# tree (TNS -168.8 ns), and repair over all of them, and over the worst 5%, spent its time
-# on the scan-out ports that no repair can mend (567 um from the chains' ends) and slowed to
-# six iterations a minute; both runs were stopped. Hold: 19,922 endpoints failed (WHS
-# -106.9 ps, THS -101.1 ns), most of them scan inputs, which repair one buffer at a time
-# could not finish within the stage. The first pass through routing goes without either.
+# No setup repair against the built tree. At top-r9 it took TNS from -168.8 to -126 ns in
+# 8 minutes and then slowed to six iterations a minute; at top-r10 it had not finished its
+# first iteration after 20 minutes, on the enables of the cloned clock gates. Hold repair
+# adds one buffer at a time, 36 a minute at this size, against 6,287 endpoints that failed
+# hold at the fast corner at top-r9, so hold gets delay cells in bulk.
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+source $::env(JTB_ROOT)/flow/lib/hold_bulk.tcl
+jtb_bulk_hold cts 3 10 20
 detailed_placement
 global_connect
 check_placement
+source $::env(JTB_ROOT)/flow/lib/names_unique.tcl

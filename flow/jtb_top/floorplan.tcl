@@ -59,7 +59,7 @@ foreach inst $stack {
 
 # pins
 # AXI read on the west edge and AXI write on the east edge, full height; ring,
-# scan, clocks and resets on the north edge over the west column
+# scan inputs, clocks and resets on the north edge over the west column
 set read [jtb_ports_in_order {rd_arvalid rd_arready rd_arlen* rd_araddr* rd_rvalid rd_rready rd_rlast rd_rresp* rd_rdata*}]
 jtb_place_column $read west [expr {$die_ly + 4.0}] [expr {$die_uy - 4.0}] {M4 M6}
 
@@ -71,7 +71,15 @@ jtb_place_column_spans $write east [list [list [expr {$die_ly + 4.0}] [expr {$st
 
 set x [jtb_place_row {clk ring_clk rst_n ring_rst_n scan_en test_mode} north [expr {$core_lx + 4.0}] 1.92 M5]
 set x [jtb_place_row [concat [jtb_ports ring_in_*] [jtb_ports ring_out_*]] north [expr {$x + 2.88}] 0.96 M5]
-jtb_place_row [concat [jtb_ports scan_in*] [jtb_ports scan_out*]] north [expr {$x + 2.88}] 0.96 M5
+jtb_place_row [jtb_ports scan_in*] north [expr {$x + 2.88}] 0.96 M5
+
+# The chains end in the south lane, so the scan outputs stand on the south edge under
+# its scan outputs. On the north edge (run top-r9) they were 567 um from the chains'
+# ends and missed their 400 ps budget by up to 379 ps.
+set south_lane [lindex $lanes end 1]
+set lane_pin [[lindex [[[$south_lane getMaster] findMTerm {scan_out[0]}] getMPins] 0] getBBox]
+set scan_x [expr {$lane_x + ([$lane_pin xMin] + [$lane_pin xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+jtb_place_row [jtb_ports scan_out*] south $scan_x 0.96 M5
 
 jtb_check_pins
 

@@ -1,0 +1,89 @@
+# Hold repair at the top adds about 36 buffers a minute (run top-r5), against thousands of
+# failing endpoints after the tree. Here every endpoint that fails hold in the loaded
+# corners gets a chain of delay cells at its pin in one pass, as long as its setup slack
+# can carry them, and the timing is updated once a pass. The first pass puts one cell at
+# each pin and measures what a cell gives at the fast corner and costs at the slow one.
+proc jtb_bulk_hold {prefix passes hold_margin setup_margin} {
+  set cell [get_name [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set gain ""
+  set cost ""
+  set previous [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set gains {}
+    set costs {}
+    dict for {name entry} $previous {
+      lassign $entry pin old_hold old_setup count
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {abs($old_hold) < 1e20 && abs($hold) < 1e20} {
+        lappend gains [expr {($hold - $old_hold) / $count}]
+      }
+      if {abs($old_setup) < 1e20 && abs($setup) < 1e20} {
+        lappend costs [expr {($old_setup - $setup) / $count}]
+      }
+    }
+    # endpoints of every kind (register, SRAM and lane inputs); ports take no cell here
+    # path ends are read out before any pin query, which can update the timing and free them
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+      lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
+    set failing [dict create]
+    foreach end $ends {
+      lassign $end pin hold
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      dict set failing [get_full_name $pin] [list $pin $hold [get_property $pin slack_max]]
+    }
+    if {[llength $gains]} {
+      set gain [jtb_median_of $gains]
+      set cost [jtb_median_of $costs]
+    }
+    puts [format "%s: pass %d, %d pins under %.0f ps of hold%s" $prefix $pass [dict size $failing] $hold_margin \
+      [expr {$gain eq "" ? "" : [format ", a cell gives %.1f ps of hold and costs %.1f ps of setup" $gain $cost]}]]
+    if {![dict size $failing]} {
+      return
+    }
+
+    set previous [dict create]
+    set inserted 0
+    set short 0
+    dict for {name entry} $failing {
+      lassign $entry pin hold setup
+      if {$gain eq "" || $gain <= 1.0} {
+        set count 1
+      } else {
+        set count [expr {int(ceil(($hold_margin - $hold) / $gain))}]
+      }
+      set step [expr {$cost eq "" ? 40.0 : max($cost, 1.0)}]
+      if {abs($setup) < 1e20} {
+        set count [expr {min($count, int(floor(($setup - $setup_margin) / $step)))}]
+      }
+      if {$count < 1} {
+        incr short
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] - x y
+      set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+          -buffer_name ${prefix}_hold_${pass}_$inserted -net_name ${prefix}_hold_net_${pass}_$inserted
+        incr inserted
+      }
+      dict set previous $name [list $pin $hold $setup $count]
+    }
+    puts "$prefix: pass $pass, $inserted delay cells at [dict size $previous] pins, $short pins left for want of setup slack"
+    if {!$inserted} {
+      return
+    }
+  }
+}
+
+proc jtb_median_of {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
