@@ -816,11 +816,12 @@ is the mean of the rising `min_clock_tree_path` and `max_clock_tree_path` on the
 of its slow view (259 and 343 ps in the views written from the lane's tree stage, so
 301 ps).
 
-After the branches are aligned, setup repair runs for at most 700 iterations, and every
-endpoint whose hold slack in either corner is under 10 ps gets a chain of HB4xp67 delay cells
-at its pin, as many as its setup slack allows with 20 ps to spare. The cells are inserted in
-bulk, a few passes in all, because the resizer's hold repair adds one buffer at a time with a
-full timing update between, which at the top's size takes hours.
+After the branches are aligned, every endpoint whose hold slack in either corner is under
+10 ps gets a chain of HB4xp67 delay cells at its pin, as many as its setup slack allows with
+20 ps to spare. The cells are inserted in bulk, three passes in all, because the resizer's
+hold repair adds one buffer at a time with a full timing update between, which at the top's
+size takes hours. The stage runs no setup repair, which at this size did not finish its first
+iteration in 20 minutes.
 
 Power
 -----
