@@ -376,7 +376,7 @@ scan-flush:
 	python3 $(ROOT)/scripts/scan_flush.py --db $(stage_odb) --chains $(BUILD)/scan_chains.txt \
 	  --clock clk --clock ring_clk --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  $(if $(filter jtb_top,$(LEVEL)),--child-db $(SCAN_LANE_DB) --child-chains $(ROOT)/build/jtb_lane-$(VARIANT)/scan_chains.txt) \
-	  --out $(BUILD)/scan_flush
+	  $(if $(filter jtb_top,$(LEVEL)),--timeout 5400) --out $(BUILD)/scan_flush
 
 scan-flush-bad:
 	python3 $(ROOT)/scripts/scan_flush.py --db $(ROOT)/build/jtb_lane-base/results/asap7/jtb_lane/base/3_place.odb \

@@ -1,0 +1,143 @@
+Top r10: scan outputs south, tree nets renamed, LVT trunk, bulk hold cells
+==========================================================================
+
+Run top-r10 is the flow of commit 9ab3f48 from the floorplan on::
+
+  make place LEVEL=jtb_top VARIANT=base
+  make cts LEVEL=jtb_top VARIANT=base
+  make final LEVEL=jtb_top VARIANT=base ROUTE_CORES=12
+
+Names in the tree
+-----------------
+
+The sign-off run of top-r9 stopped in every check that reads the routed netlist::
+
+  ERROR: Cannot add cell `\clock_root' because a signal with the same name was already created
+
+The tree script created each trunk, tap and feed buffer with a net of the same name, and
+passed one name to ``insert_buffer`` for both. The same names also broke the SPEF: 106 clock
+nets (taps, trunk, delays) were read without their wires, both in sign-off's parasitics check
+and in the flow's own report, so every routed top-r9 figure on the clock (setup -429.4 ps and
+hold -238.4 ps at the slow corner) is void. A scratch timing of the r9 database showed it:
+branches with few delay buffers and a long trunk read up to 393 ps earlier routed than at
+the tree stage, since their trunk wires counted as nothing. Nets now take a ``_net`` suffix,
+and ``flow/lib/names_unique.tcl`` stops the tree stage on any net named like an instance. On
+the r9 tree database it fails as intended::
+
+  CHECK FAILED: 106 nets are named like instances, such as clock_tap_5_1 clock_tap_0_8 ...
+
+Scan outputs on the south edge
+------------------------------
+
+Every top chain ends in lane 3, so the eight ``scan_out`` ports moved from the north edge to
+the south edge under lane 3's own scan outputs (x from 136.7 um). The placement met timing
+as before:
+
+========== ========== ========== ======== ======== ===========
+run        WNS        TNS        hold     cells    utilization
+========== ========== ========== ======== ======== ===========
+top-r9     -2.9 ps    -44.1 ps   11.8 ps  126,649  22.8%
+top-r10    -0.9 ps    -0.9 ps    11.6 ps  127,087  23.9%
+========== ========== ========== ======== ======== ===========
+
+The tree
+--------
+
+The trunk buffers are now BUFx16f in LVT, the flavor of the delay buffers and the local
+trees. At top-r9 (SLVT trunk) the registers behind many delay buffers arrived up to 90 ps
+early at the fast corner. The branches met a target of 759.2 ps at the slow corner
+(top-r9: 731.2 ps) with 974 delay buffers; 43 taps, 186 clock gates with 245 clones.
+
+Clock arrival at the registers after the branch delays (database saved by the stage as
+``4_1_balanced.odb``, one corner a session, placement wires with the clock on M5), by the
+number of delay buffers in the register's branch:
+
+=============== ========= ============ ============
+delay buffers   registers slow median  fast median
+=============== ========= ============ ============
+0 to 2          3,084     764 ps       523 ps
+9 to 11         5,904     761 ps       482 ps
+21 to 23        1,503     764 ps       457 ps
+24 to 26        436       761 ps       445 ps
+=============== ========= ============ ============
+
+All registers: 748 to 806 ps (p1 to p99) at the slow corner, 445 to 552 ps at the fast one.
+The LVT trunk narrowed the fast corner's spread a little (top-r9 100 ps, now 107 ps over a
+wider p1-p99 but 80 ps between the delay classes, against 95 ps), because most of the trunk's
+delay is in its 130 um wires, whose delay does not shrink at the fast corner. Balance at both
+corners needs delay that scales like those wires, or a trunk of equal length to every tap.
+
+Setup repair: not run
+---------------------
+
+Repair against the built tree was first kept to 700 iterations. It had not printed its
+first iteration after 20 minutes, on the enables of the cloned clock gates::
+
+  [INFO RSZ-0094] Found 4456 endpoints with setup violations.
+       0* | ... |  -339.898 |   -45502.7 |  -214035.3 |   4456 | u_writer.u_axi_writer.g_entry\[3\].u_gate.u_cell_clon...
+
+and the stage was stopped and run without it. Before the hold cells, at the slow corner alone
+(placement wires), 4,456 endpoints failed setup, TNS -214.0 ns, all but a hundred of them in
+the tape writer: drain buffer 1,709, AXI writer 1,338, hold buffer 761 and packer 329 data
+inputs, and 187 clock-gate enables. The worst are the enables of the write queue's gates,
+fed from ``u_writer.u_packer.beat_pending``: a cloned gate is clocked about 250 ps ahead of
+its registers, by the depth of the tree below it, so its enable loses that much of the
+cycle (-339.9 ps). The writer's data paths met timing with ideal clocks (placement -0.9 ps)
+and lose the 5% derates on a 760 ps insertion (about 76 ps between launch and capture on
+branches that share only the root) besides the skew.
+
+Hold: bulk delay cells
+----------------------
+
+The resizer's hold repair adds about 36 buffers a minute at this size. The stage now puts
+chains of HB4xp67 at every pin whose hold slack in either corner is under 10 ps, within its
+setup slack less 20 ps (``flow/lib/hold_bulk.tcl``)::
+
+  cts: pass 1, 18984 pins under 10 ps of hold
+  cts: pass 1, 18184 delay cells at 18184 pins, 800 pins left for want of setup slack
+  cts: pass 2, 1726 pins under 10 ps of hold, a cell gives 43.5 ps of hold and costs 105.2 ps of setup
+  cts: pass 2, 890 delay cells at 884 pins, 842 pins left for want of setup slack
+  cts: pass 3, 847 pins under 10 ps of hold, a cell gives 39.1 ps of hold and costs 111.6 ps of setup
+  cts: pass 3, 5 delay cells at 5 pins, 842 pins left for want of setup slack
+
+Of the 18,984 pins, 6,598 failed hold at the fast corner and 2,505 at the slow one; the
+others had under 10 ps of margin. The first pass gives every pin one cell, since a cell's
+worth is not known yet, which is more than a pin a few picoseconds short needs: a cell
+sized to the shortfall (BUFx2 gives about 11 ps at the fast corner and costs 19 ps at the
+slow one) would cut both the count and the setup cost. Timing at the slow corner alone,
+before and after the cells (placement wires):
+
+============= ========== ============ ============= ===================
+database      setup WNS  setup TNS    hold failing  worst hold
+============= ========== ============ ============= ===================
+balanced      -339.9 ps  -214.0 ns    2,505         -115.0 ps (rd_rdata)
+after cells   -333.6 ps  -242.0 ns    251           -32.5 ps (scan_in[1])
+============= ========== ============ ============= ===================
+
+The ``rd_rdata`` inputs failed hold by 115 ps at the slow corner: the port budget counts from
+the register nearest the mean arrival (``u_job_control.u_parameter_sync.stage1[54]``), whose
+clock takes the early derate while the reader's registers take the late one, on 760 ps of
+insertion. The stage's own report (both corners loaded, the platform's clock wire RC) reads
+worse: slow -445.9 ps, TNS -766.5 ns, hold -183.5 ps; fast -71.3 ps, hold -251.8 ps;
+154,246 cells, 27.6% utilization.
+
+Global route
+------------
+
+Pin access took 13 minutes (top-r9: 6.6 minutes, with 19,000 cells fewer), and global
+route ended with no overflow after its congestion iterations (wire 2,451,845 um, top-r9
+2.09 m)::
+
+  Total         15912272       3694315           23.22%             0 /  0 /  0
+
+The final revision
+------------------
+
+The final revision of both levels was placed in the base's outlines (``make place
+LEVEL=jtb_lane VARIANT=final``, its placed views, then ``make place LEVEL=jtb_top
+VARIANT=final``). The lane placed at 53.85% utilization (52,683 cells, -0.9 ps, as at
+lane-r5), the top at -37.5 ps (TNS -2.45 ns) with 141,074 cells and 25.9% utilization.
+``make compare-revisions LEVEL=jtb_top STAGE=3_place``::
+
+  PASS outline: ((0.0, 0.0), (394.848, 496.8))
+  PASS pins: 1258 pins with equal layers, shapes and places
