@@ -9,21 +9,18 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r9): four lanes under the M8 and M9 supply straps, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** The figures below come from commits 531dd61 (top
-placement) and 4da7067 (top tree and route) and the runs they name. The base lane is routed
-on M2 to M6 with its GDS (run lane-r8); its full sign-off run gives SIGNOFF OPEN with 25
-checks passed, open on setup (-35 ps into a tape SRAM's write data) and 9 slew pins, with hold
-met at every corner (`runs/lane-r8-signoff.rst`). The top is placed at -2.9 ps (run top-r9)
-with the global stack SRAMs moved to the east edge, which took the global-route trial's
-overflow from 42,003 to 2,621 (`runs/top-r9-floorplan.rst`). Its tree is built, with the
-lanes' channel-side pins fed from the west column, but timing repair after the tree did not
-finish (4,385 setup and, at the fast corner alone, 6,287 hold endpoints failing;
-`runs/top-r9-tree.rst`). It is routed on M2 to M7 with no router violation (global route no
-overflow, detailed route 0 violations) and its GDS is written. Without repair after the tree
-it reads -429.4 ps setup and -238.4 ps hold at the slow corner; in a sign-off run on it,
-crossings and equiv end in an error on instances that the tree script names like their nets.
-The final revision of the lane is placed in the base's outline and pins.
-The RTL is frozen at commit 9676c9c.
+**The design is not signed off.** The figures below come from commit 9ab3f48 (top run
+top-r10) and the earlier runs they name. The base lane is routed on M2 to M6 with its GDS
+(run lane-r8); its full sign-off run gives SIGNOFF OPEN with 25 checks passed, open on setup
+(-35 ps into a tape SRAM's write data) and 9 slew pins, with hold met at every corner
+(`runs/lane-r8-signoff.rst`). The top is placed at -0.9 ps with its scan outputs on the south
+edge under lane 3 (run top-r10). Its tree now names nets apart from their buffers, which
+had made the routed netlist and SPEF of top-r9 unreadable, and hold is mended by delay cells
+in bulk at the tree stage; setup after the tree is not repaired (4,456 endpoints, TNS
+-214 ns at the slow corner before the hold cells, most of them in the tape writer;
+`runs/top-r10-tree.rst`). ROUTED_STATUS
+The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
+top -37.5 ps). The RTL is frozen at commit 9676c9c.
 
 ## Targets and measured results
 
@@ -69,29 +66,18 @@ Open, each listed in `signoff/pending` where a check measures it:
   ran into hundreds of thousands of markers and a pin without access (`runs/lane-r5-eco.rst`).
 - Size: the top's own logic is 96,591 cells (r3 count) against the ceiling of 54,000. The
   next cut needs a change of the plan's buffering, which takes a design review.
-- Top route: placed at -2.9 ps and, after its tree, routed with no overflow and no router
-  violation (top-r9), once the stack SRAMs stood at the east edge and each north-edge pin of
-  lanes 1 to 3 got a feed buffer in the west column; its GDS is written (lanes merged). The
-  tree script names trunk, tap, feed and delay buffers like the nets they drive, so the
-  written netlist cannot be read (sign-off's crossings and equiv stop); the names must
-  differ and the tree stage run again before a full sign-off run.
-- Top timing after the tree (top-r9, no repair): 4,385 endpoints fail setup (TNS -168.8 ns),
-  the worst the `scan_out` ports, which stand on the north edge 567 um from the chains' ends
-  in lane 3 against a 400 ps budget and belong on the south edge; repair over all endpoints,
-  and over the worst 5%, slowed to six iterations a minute and was stopped. Hold fails at
-  6,287 endpoints at the fast corner (scan hops, register paths, SRAM inputs), because the
-  branch delays that hold the registers within 62 ps at the slow corner leave 100 ps at the
-  fast one; hold repair was stopped too. The tree stage runs without repair until the tree
-  is balanced at both corners.
-- Top tree: designed (trunk, taps, cloned clock gates, branch delays, lanes' pins ahead by
-  their insertion delay); the SRAMs' clock pins hang on the nearest tap, and the top's
-  `scan_en` is buffered by the flow.
+- Top setup after the tree (top-r10): the cloned clock gates are clocked about 250 ps ahead
+  of their registers, so their enables miss by up to 340 ps, and the tape writer's paths,
+  which met timing with ideal clocks, lose the derates on a 760 ps insertion. Setup repair at
+  this size did not finish one iteration in 20 minutes. Next: gates cloned nearer their
+  registers or fed a registered enable, a shorter insertion, and repair limited to the writer.
+- Top tree balance at the fast corner: registers behind many delay buffers arrive up to 80 ps
+  early there, because the trunk's delay is mostly wire; the bulk hold cells (19,079 HB4xp67)
+  cover it at a cost in cells and setup. A cell sized to each pin's shortfall would cut both.
 - Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
   input (design-review finding R8), because the record port carries one word per cycle.
-- The final revision of the top is synthesized but not placed.
-- The top's detailed routing, GDS, IR drop and sign-off run; `make flat-timing` (written, needs the
-  routed top), and with it the skew across levels; a full `make signoff` run (the target is
-  written, not yet run end to end).
+- OPEN_ROUTED
+- A full `make signoff` run end to end (the target is written; its steps were run one by one).
 
 ## RTL freeze
 
