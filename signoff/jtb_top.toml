@@ -77,6 +77,21 @@ lef = "build/jtb_lane-$variant/$views/jtb_lane.lef"
 gds = "build/jtb_lane-$variant/final.gds"
 lib = { slow = "build/jtb_lane-$variant/$views/jtb_lane_slow.lib", fast = "build/jtb_lane-$variant/$views/jtb_lane_fast.lib", typical = "build/jtb_lane-$variant/$views/jtb_lane_typical.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes between clk and ring_clk, added with the chains"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_araddr[0]", "rd_araddr[1]", "rd_araddr[2]", "rd_araddr[3]", "rd_araddr[4]", "rd_araddr[5]", "rd_arlen[5]", "rd_arlen[6]", "rd_arlen[7]", "wr_awaddr[0]", "wr_awaddr[1]", "wr_awaddr[2]", "wr_awaddr[3]", "wr_awaddr[4]", "wr_awaddr[5]"]
+reason = "every burst starts on a 64-byte line, so the six low address bits are zero, and a read burst has at most 32 beats, so the top three bits of its length are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_rlast"]
+reason = "the reader counts the beats of every burst it requested, so the last-beat flag adds nothing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
