@@ -141,3 +141,67 @@ lane-r5), the top at -37.5 ps (TNS -2.45 ns) with 141,074 cells and 25.9% utiliz
 
   PASS outline: ((0.0, 0.0), (394.848, 496.8))
   PASS pins: 1258 pins with equal layers, shapes and places
+
+Detailed route, final stage and flat timing
+-------------------------------------------
+
+Detailed route took 49 minutes at 12 threads and ended with no violation (15,234 at the
+middle of its first pass, 8,131 in its second, 2 and then 0 in the last)::
+
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 2133350 um.
+
+The final stage wrote the GDS with the lanes merged. Its report, read through the written
+SPEF with each corner in a session of its own:
+
+====== ========== ============= ========== ================ ==========
+corner WNS        TNS           hold       clk insertion    clk skew
+====== ========== ============= ========== ================ ==========
+slow   -426.5 ps  -683,093 ps   -162.8 ps  574.3 to 870.4   296.1 ps
+fast   n/a        n/a           see flat   n/a              n/a
+====== ========== ============= ========== ================ ==========
+
+154,246 cells, 27.6% utilization. The flow's own drop analysis (every top strap a source)
+read 2.21% on VDD and 2.53% on VSS at 0.17 W; sign-off's, fed at the bumps, is the figure of
+record.
+
+``make flat-timing`` then timed the top with each lane's own routed netlist and SPEF
+(lane-r8) inside it, one corner and mode a session in OpenSTA. Every driver of a loaded net
+had parasitics; 3,329 drivers, the nets that cross a lane's edge, have their wires in two
+files and count as partial:
+
+====== ====== ========== ============= ========== ===================== ==========
+mode   corner WNS        TNS           hold       clk insertion (both   clk skew
+                                                  levels' registers)
+====== ====== ========== ============= ========== ===================== ==========
+func   slow   -426.5 ps  -685,989 ps   -162.8 ps  569.3 to 870.4 ps     301.1 ps
+func   fast   met        0             -181.7 ps  328.7 to 637.1 ps     308.3 ps
+shift  slow   +885.2 ps  0             -113.5 ps  574.3 to 849.7 ps     275.5 ps
+====== ====== ========== ============= ========== ===================== ==========
+
+The worst setup path ends in the drain buffer's head registers and the worst hold path in
+the AXI writer's entries, whose clock arrives late after routing::
+
+  u_writer.u_drain_buffer.g_head[0].g_select[2].held[7]$_DFF_P_/D  1573.8 2000.3 -426.5 (VIOLATED)
+  u_writer.u_axi_writer.g_entry[2].stored_beat[4]$_DFF_P_/D         870.5  707.7 -162.8 (VIOLATED)
+
+The writer's registers arrive 870 ps at the slow corner routed, against 784 ps median at the
+tree stage's estimate, where the east column's congestion lengthened the clock wires. Hold
+there needs a pass on the routed database, which the ECO stage is to give.
+
+The annotation check of ``scripts/flat_timing.tcl`` fails as intended on a bad input, the
+lane's SPEF given as the top's::
+
+  flat timing: 132204 drivers of loaded nets without parasitics, 4362 partially annotated
+
+and ``make flat-timing`` stops on a SPEF that names pins the netlist lacks, as the r9 SPEF
+did (8,567 warnings of that kind on its clock nets).
+
+Scan flush
+----------
+
+``make scan-flush LEVEL=jtb_top STAGE=4_cts`` shifted a pattern through the eight top chains
+and on through the four lanes' chains (7,975 shift cycles in Icarus, 18 minutes; the
+time-out for the top is now 90 minutes)::
+
+  scan-flush: PASS, 8 chains, 62192 flops (1102 s)
