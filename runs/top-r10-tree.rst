@@ -176,6 +176,7 @@ mode   corner WNS        TNS           hold       clk insertion (both   clk skew
 ====== ====== ========== ============= ========== ===================== ==========
 func   slow   -426.5 ps  -685,989 ps   -162.8 ps  569.3 to 870.4 ps     301.1 ps
 func   fast   met        0             -181.7 ps  328.7 to 637.1 ps     308.3 ps
+shift  fast   +848.8 ps  0             -155.2 ps  345.0 to 622.8 ps     277.7 ps
 shift  slow   +885.2 ps  0             -113.5 ps  574.3 to 849.7 ps     275.5 ps
 ====== ====== ========== ============= ========== ===================== ==========
 
