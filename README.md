@@ -18,7 +18,10 @@ edge under lane 3 (run top-r10). Its tree now names nets apart from their buffer
 had made the routed netlist and SPEF of top-r9 unreadable, and hold is mended by delay cells
 in bulk at the tree stage; setup after the tree is not repaired (4,456 endpoints, TNS
 -214 ns at the slow corner before the hold cells, most of them in the tape writer;
-`runs/top-r10-tree.rst`). ROUTED_STATUS
+`runs/top-r10-tree.rst`). It is routed on M2 to M7 with no overflow and no router
+violation, and its GDS is written with the lanes merged. Flat timing with each lane's own
+netlist and wires inside reads -426.5 ps setup and -162.8 ps hold at SS, -181.7 ps hold at
+FF; the top's scan chains flush through all four lanes. Its full sign-off run is recorded in `runs/signoff.csv` once it ends.
 The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
 top -37.5 ps). The RTL is frozen at commit 9676c9c.
 
@@ -31,17 +34,18 @@ top -37.5 ps). The RTL is frozen at commit 9676c9c.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 112,402 synthesized (r5); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r5, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: -35 ps setup routed and signed off, hold met (r8); final lane -0.9 ps placed; top: -2.9 ps placed, -429.4 ps setup and -238.4 ps hold routed with no repair after the tree (r9) | lane-r8, lane-r5 final, top-r9 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: -35 ps setup routed and signed off, hold met (r8); final lane -0.9 ps placed; top: -0.9 ps placed (r10), routed -426.5 ps setup and -162.8 ps hold at SS with no setup repair after the tree (r10, flat timing with the lanes inside); final top -37.5 ps placed | lane-r8, lane-r5 final, top-r10 |
+| Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 569.3 to 870.4 ps at SS (skew 301.1 ps) and 328.7 to 637.1 ps at FF (308.3 ps) | `make flat-timing`, top-r10 with lane-r8 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
 | Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r9 |
 | Channels between lanes at most 12 um | 8.64 um | top-r5 |
 | SLVT at most 32% of cells | 6.8% (base lane), 7.1% (final lane), 5.3% (top) | lane-r6, lane-r5 final, top-r5 |
-| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes; top routed on M2 to M7 (M7 over the lanes), 0 router violations | lane-r8, top-r9 |
+| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes; top routed on M2 to M7 (M7 over the lanes), 0 router violations | lane-r8, top-r10 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | lane 0.50% VDD, 0.35% VSS (sign-off); top not run | lane-r8 sign-off |
-| Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, flushed by the scan shift simulation; top: eight chains of 3,730 to 3,882 top cells, each traced through the four lanes by the floorplan check | lane-r4, top-r5 |
+| Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, flushed by the scan shift simulation; top: eight chains through the top's cells and the four lanes, 62,192 flops, flushed by the scan shift simulation | lane-r4, top-r10 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
-| Same outlines and pins in both revisions | lane: outline and 908 pins equal (`make compare-revisions`) | lane-r5, lane-r5 final |
+| Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
 | SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF OPEN, 25 checks passed, open on slack and electrical (`runs/signoff.csv`); top: not run | lane-r8 sign-off, commit 624bac0 |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
@@ -56,8 +60,9 @@ timed on in-session extraction and are void (`runs/lane-r5-eco.rst`).
 Closed: the specification and interface manual, the reference model and its test documents,
 the full RTL of both levels and both revisions, the self-checking testbench and its mutant
 draws at both levels, the constraints of both modes, the four-state reset simulation, the flow
-through placement of both levels, the lane's scan chains, clock tree, routing and GDS, and the
-top's scan stitching.
+through placement of both levels and both revisions, the scan chains, clock trees, routing
+and GDS of both base levels, the scan shift simulation of both levels, and the flat timing
+across both levels.
 
 Open, each listed in `signoff/pending` where a check measures it:
 
@@ -76,7 +81,10 @@ Open, each listed in `signoff/pending` where a check measures it:
   cover it at a cost in cells and setup. A cell sized to each pin's shortfall would cut both.
 - Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
   input (design-review finding R8), because the record port carries one word per cycle.
-- OPEN_ROUTED
+- Top hold after routing: the AXI writer's registers are clocked about 90 ps later routed
+  than the tree stage estimated (the east column is the most congested), which leaves hold
+  misses of up to 163 ps at SS and 182 ps at FF; a repair pass on the routed database is
+  needed, and the ECO stage does not work yet.
 - A full `make signoff` run end to end (the target is written; its steps were run one by one).
 
 ## RTL freeze
@@ -98,6 +106,7 @@ project's sign-off. Nothing else is needed.
 | `scripts/ci.sh` | the test command: model tests, reset simulations, `signoff run --only lock,design,bench,coverage` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks and the scan shift simulation, the top's synthesis, `signoff run --early` on both levels |
 | `make place LEVEL=jtb_lane VARIANT=base` | synthesis, floorplan, power grid, scan chains and placement of a level (`jtb_top` needs `make views LEVEL=jtb_lane` first) |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and fill, final database and GDS |
+| `make flat-timing VARIANT=base` | the routed top with each lane's own routed netlist and SPEF inside, in OpenSTA, both corners and modes, with the clock insertion and skew over both levels' registers; fails on a driver without parasitics |
 | `make eco` | repair of the routed database against its extracted wires, and incremental routing (not working yet) |
 | `make views LEVEL=jtb_lane [STAGE=3_place\|4_cts\|6_final]` | the lane's abstract LEF and one Liberty view per corner for the top, into `views-placed`, `views-cts` or `views` |
 | `make signoff VARIANT=base` | both levels from an empty folder to GDS, the project's scripts and `signoff run` at both levels |
