@@ -98,11 +98,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL's scan outputs are tied low"
 
+# each lane synchronizes both resets itself, which the lane's own sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["g_lane[0].u_lane.rst_n", "g_lane[0].u_lane.ring_rst_n", "g_lane[1].u_lane.rst_n", "g_lane[1].u_lane.ring_rst_n", "g_lane[2].u_lane.rst_n", "g_lane[2].u_lane.ring_rst_n", "g_lane[3].u_lane.rst_n", "g_lane[3].u_lane.ring_rst_n"]
+modes = ["func"]
+reason = "both resets enter each lane raw, as the interface specifies, and every lane releases them through its own two-flop synchronizers, which the lane's sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "resets are asserted asynchronously and released through two-flop synchronizers"
+
+# core state into the ring domain
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2", "u_reset_tree.g_copy[3].local_reset_n"]
+modes = ["func"]
+reason = "the core's synchronized reset is reported as a status bit: it enters the ring domain's two-flop status synchronizer, and the ring side takes the status only when two successive samples agree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_job_control.start_acknowledge", "u_job_control.status_busy", "u_job_control.status_done", "u_job_control.status_entries", "u_job_control.status_errors"]
+reason = "job status into the ring domain through the two-flop status synchronizer; the ring side takes the bus only when two successive samples agree, and the counts change at most once per chunk"
+
+# job registers into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.doc_addr_high", "u_regs.doc_addr_low", "u_regs.job_length", "u_regs.start_request", "u_regs.tape_addr_high", "u_regs.tape_addr_low"]
+reason = "job registers into the core through the two-flop parameter synchronizer; they are written only while the core is idle, and the core latches them at start, after the synchronized start request"
 
 [[coverage.exclude]]
 module = "jtb_reset_sync"
