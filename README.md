@@ -21,7 +21,10 @@ in bulk at the tree stage; setup after the tree is not repaired (4,456 endpoints
 `runs/top-r10-tree.rst`). It is routed on M2 to M7 with no overflow and no router
 violation, and its GDS is written with the lanes merged. Flat timing with each lane's own
 netlist and wires inside reads -426.5 ps setup and -162.8 ps hold at SS, -181.7 ps hold at
-FF; the top's scan chains flush through all four lanes. Its full sign-off run is recorded in `runs/signoff.csv` once it ends.
+FF; the top's scan chains flush through all four lanes. Its full sign-off run (`runs/top-r10-tree.rst`) fails on slack, electrical,
+clocks, IR drop (5.1%), DRC (M6 and M7 maximum width), crossings, equiv and rtl, and
+passes the bench, gatesim, mutants, coverage, power, parasitics, sdc, exceptions and the
+grid, placement and macro checks; every miss stands in `signoff/pending`.
 The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
 top -37.5 ps). The RTL is frozen at commit 9676c9c.
 
@@ -42,12 +45,12 @@ top -37.5 ps). The RTL is frozen at commit 9676c9c.
 | Channels between lanes at most 12 um | 8.64 um | top-r5 |
 | SLVT at most 32% of cells | 6.8% (base lane), 7.1% (final lane), 5.3% (top) | lane-r6, lane-r5 final, top-r5 |
 | Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes; top routed on M2 to M7 (M7 over the lanes), 0 router violations | lane-r8, top-r10 |
-| Static IR drop 1.0% in a lane, 2.0% in the top | lane 0.50% VDD, 0.35% VSS (sign-off); top not run | lane-r8 sign-off |
+| Static IR drop 1.0% in a lane, 2.0% in the top | lane 0.50% VDD, 0.35% VSS; top 5.09% VDD, 4.72% VSS, at the global stack SRAMs (sign-off, bumps on M9) | lane-r8, top-r10 sign-off |
 | Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, flushed by the scan shift simulation; top: eight chains through the top's cells and the four lanes, 62,192 flops, flushed by the scan shift simulation | lane-r4, top-r10 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF OPEN, 25 checks passed, open on slack and electrical (`runs/signoff.csv`); top: not run | lane-r8 sign-off, commit 624bac0 |
+| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF OPEN, 25 checks passed, open on slack and electrical; top base: not signed off, open or failing on slack, electrical, clocks, IR, DRC, crossings, equiv and rtl (`runs/signoff.csv`) | lane-r8 sign-off, top-r10 sign-off |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
@@ -85,6 +88,15 @@ Open, each listed in `signoff/pending` where a check measures it:
   than the tree stage estimated (the east column is the most congested), which leaves hold
   misses of up to 163 ps at SS and 182 ps at FF; a repair pass on the routed database is
   needed, and the ECO stage does not work yet.
+- Top power and layout (sign-off top-r10): static drop 5.1% on VDD and 4.7% on VSS at the
+  global stack SRAMs against 2.0%, M6 and M7 shapes over the 640 nm maximum width (704
+  markers in the windows drawn), port registers up to 136 ps off the mean clock arrival, and
+  slew on the reset and test-enable nets that cross the die.
+- Top equiv and rtl: the first lane's scan inputs, which each top chain reaches through the
+  top's own flops, differ from the RTL, and the sign-off's list of inserted scan connections
+  takes ports only (a `tool:` row; the scan shift simulation stands in).
+- The top's crossings and structure allowances were listed after the recorded run; each
+  check passes alone with them.
 - A full `make signoff` run end to end (the target is written; its steps were run one by one).
 
 ## RTL freeze
