@@ -206,3 +206,58 @@ and on through the four lanes' chains (7,975 shift cycles in Icarus, 18 minutes;
 time-out for the top is now 90 minutes)::
 
   scan-flush: PASS, 8 chains, 62192 flops (1102 s)
+
+Sign-off run
+------------
+
+::
+
+  signoff run signoff/jtb_top.toml -D variant=base -j 8 --record
+
+Checks by verdict (times from the run's start):
+
+=========== ================ ==========================================================
+check       verdict          figure or first miss
+=========== ================ ==========================================================
+lock        PASS
+bench       PASS             16 of 16
+structure   PASS             7 of 7 (lockup latches, constant address bits, unread RLAST
+                             listed)
+design      PASS             14 of 14
+coverage    PASS             7 of 7
+grid        PASS             7 of 7
+gatesim     PASS             24 of 24
+mutants     PASS             2 of 2
+power       PASS             4 of 4
+placement   PASS             4 of 4
+parasitics  PASS             3 of 3 (every loaded net annotated, as the renamed tree allows)
+corners     PASS             11 of 11
+sdc         PASS             21 of 21
+exceptions  PASS             3 of 3
+constrained PASS             19 of 19
+macros      PASS             15 of 15
+size        OPEN             102,050 cells against 54,000 (pending)
+slack       OPEN             setup SS -426.5 ps (5,991 endpoints), hold SS -162.8 ps, FF -181.7 ps
+electrical  FAIL             4,361 slew pins at SS, worst 2.435 ns
+clocks      FAIL             port registers up to 92 ps (SS) and 136 ps (FF) off the mean;
+                             141 clock pins over 60 ps slew at TT
+ir          FAIL             5.09% VDD, 4.72% VSS, at the global stack SRAMs
+drc         FAIL             M6.W.2 666, M7.W.2 38 markers (400 of 2,000 windows)
+crossings   FAIL             161 crossings not listed; raw resets reach the lanes' pins
+equiv       FAIL             8 of 2,348 macro inputs differ: g_lane[0].u_lane/scan_in
+rtl         FAIL             the same 8 inputs; 14 registers undecided
+=========== ================ ==========================================================
+
+The slack figures equal the flow's flat timing to the picosecond. The scan outputs, on the
+south edge now, meet their output budget at every corner.
+
+After the run the top's configuration lists the crossings (the raw resets into the lanes,
+which each lane synchronizes itself, the core's reset bit and job status into the ring domain,
+the job registers into the core), and ``signoff run --only crossings`` passes (3 of 3 items).
+The equiv and rtl misses are the first lane's scan inputs, which each top chain reaches
+through the top's own flops; ``[[inserted]]`` names ports only, and a lane pin there is
+refused::
+
+  error run: [[inserted]] ports: g_lane[0].u_lane/scan_in* matches no port of the final netlist
+
+so both stand as ``tool:`` rows, with the scan shift simulation in their place.
