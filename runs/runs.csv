@@ -54,3 +54,7 @@ top-r10,jtb_top,base,3_place (scan_out on the south edge),-0.9,-0.9,11.6,n/a,not
 top-r10,jtb_top,base,4_cts balanced (slow corner alone; no repair),-339.9,-213992.0,-115.0,n/a,not routed,n/a,n/a
 top-r10,jtb_top,base,4_cts with bulk hold cells (slow corner alone),-333.6,-242016.0,-32.5,n/a,not routed,25327.2,154246
 top-r10,jtb_top,final,3_place (final revision; same outline and pins as the base),-37.5,-2450.5,11.7,n/a,not routed,23814.2,141074
+top-r10,jtb_top,base,5_1_grt,n/a,n/a,n/a,0,not routed,n/a,156595 nets
+top-r10,jtb_top,base,5_route,n/a,n/a,n/a,0,0 router violations,n/a,n/a
+top-r10,jtb_top,base,6_final slow (flat timing with the lanes inside),-426.5,-685989.1,-162.8,0,0 router violations,25327.2,154246
+top-r10,jtb_top,base,6_final fast (flat timing with the lanes inside),0.0,0.0,-181.7,0,0 router violations,25327.2,154246
