@@ -236,6 +236,7 @@ sdc         PASS             21 of 21
 exceptions  PASS             3 of 3
 constrained PASS             19 of 19
 macros      PASS             15 of 15
+lvs         PASS             7 of 7 (metal and vias traced to the cells' pins; lanes by their pins)
 size        OPEN             102,050 cells against 54,000 (pending)
 slack       OPEN             setup SS -426.5 ps (5,991 endpoints), hold SS -162.8 ps, FF -181.7 ps
 electrical  FAIL             4,361 slew pins at SS, worst 2.435 ns

@@ -23,8 +23,8 @@ violation, and its GDS is written with the lanes merged. Flat timing with each l
 netlist and wires inside reads -426.5 ps setup and -162.8 ps hold at SS, -181.7 ps hold at
 FF; the top's scan chains flush through all four lanes. Its full sign-off run (`runs/top-r10-tree.rst`) fails on slack, electrical,
 clocks, IR drop (5.1%), DRC (M6 and M7 maximum width), crossings, equiv and rtl, and
-passes the bench, gatesim, mutants, coverage, power, parasitics, sdc, exceptions and the
-grid, placement and macro checks; every miss stands in `signoff/pending`.
+passes the bench, gatesim, mutants, coverage, power, parasitics, sdc, exceptions, lvs and
+the grid, placement and macro checks; every miss stands in `signoff/pending`.
 The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
 top -37.5 ps). The RTL is frozen at commit 9676c9c.
 
