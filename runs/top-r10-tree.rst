@@ -249,9 +249,12 @@ equiv       FAIL             8 of 2,348 macro inputs differ: g_lane[0].u_lane/sc
 rtl         FAIL             the same 8 inputs; 14 registers undecided
 =========== ================ ==========================================================
 
-The routing check was still working through its tiles when this record was written (87
-minutes into the run), so the run's verdict and its row in ``runs/signoff.csv`` were not yet
-written; the verdicts above are the run's own lines.
+The routing check passed (6 of 6 items) after 108 minutes, and the run ended::
+
+  SIGNOFF FAIL jtb_top-base (not signed off): 19 passed; failed: equiv, rtl, crossings, ir, drc, clocks, electrical, levels; open: size, slack
+
+``levels`` fails because the lane's own run must say PASS on the same GDS, and lane-r8 is
+OPEN. The run's figures are in ``runs/signoff.csv``.
 
 The slack figures equal the flow's flat timing to the picosecond. The scan outputs, on the
 south edge now, meet their output budget at every corner.

@@ -24,8 +24,8 @@ netlist and wires inside reads -426.5 ps setup and -162.8 ps hold at SS, -181.7 
 FF; the top's scan chains flush through all four lanes. Its full sign-off run (`runs/top-r10-tree.rst`) fails on slack, electrical,
 clocks, IR drop (5.1%), DRC (M6 and M7 maximum width), crossings, equiv and rtl, and
 passes the bench, gatesim, mutants, coverage, power, parasitics, sdc, exceptions, lvs and
-the grid, placement and macro checks; every miss stands in `signoff/pending`. Its routing
-check had not finished at this commit, so its verdict is not yet in `runs/signoff.csv`.
+the grid, placement, macro and routing checks: SIGNOFF FAIL, 19 checks passed, figures in
+`runs/signoff.csv`; every miss stands in `signoff/pending`.
 The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
 top -37.5 ps). The RTL is frozen at commit 9676c9c.
 
@@ -51,7 +51,7 @@ top -37.5 ps). The RTL is frozen at commit 9676c9c.
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF OPEN, 25 checks passed, open on slack and electrical; top base: not signed off, open or failing on slack, electrical, clocks, IR, DRC, crossings, equiv and rtl (`runs/top-r10-tree.rst`; routing check unfinished) | lane-r8 sign-off, top-r10 sign-off |
+| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF OPEN, 25 checks passed, open on slack and electrical; top base: not signed off, open or failing on slack, electrical, clocks, IR, DRC, crossings, equiv and rtl (SIGNOFF FAIL, 19 checks passed; `runs/top-r10-tree.rst`) | lane-r8 sign-off, top-r10 sign-off |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
