@@ -102,8 +102,7 @@ foreach inst [$block getInsts] {
   if {[jtb_register_leaf $net]} {
     continue
   }
-  set root [string map {clknet_leaf_ {}} [$net getName]]
-  regsub {^[0-9]+_} $root {} root
+  set root [lindex [jtb_clock_root $net] 0]
   lappend ::jtb_sram_clocks [list [$inst getName] $root]
   lappend ::jtb_touched_nets [$net getName]
 }
