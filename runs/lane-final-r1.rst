@@ -178,8 +178,13 @@ gated leaves that end in ``gated_clk`` also match. Their loads are registers, so
 passes them, and the ECO round keeps such a leaf as well. In the base the nearest leaf of
 every SRAM happened to be one of ``clk_regs``. Since equiv finds this pin to be the only
 difference between the synthesized and the final netlist, and every test passes on the
-synthesized one, the gate-level failures follow from it. The rtl check's 63 registers differ
-between the RTL and synthesis, since equiv finds the two netlists' registers equal. The lock
+synthesized one, the gate-level failures follow from it. The rtl check's 63 registers follow
+from the same pin. Every one of them reads slot 0's depth in the bracket matcher's group
+register (``group_register[74]`` and its copy ``group_item_depth[0]``), which is always 1 and
+has no reset, so synthesis ties it to 1. The check's first reading of the RTL keeps these bits
+as registers that start at 0. Its second reading folds them as synthesis does, but it is used
+only when it finds no other difference, and the SRAM clock is one. On the placed database,
+which has no clock tree, the rtl check passes with the same RTL and netlist. The lock
 check had no ``../shared/lock`` beside this work tree and was not applicable.
 
 What was not run
