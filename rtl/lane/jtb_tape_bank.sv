@@ -137,39 +137,19 @@ module jtb_tape_bank (
     end
   end
 
-  // In the final revision the count test deepens current_free, whose path through the
-  // current group's own fields then misses the clock gates' setup at their early clock. The
-  // gates there open on the shallow part of each load, and the registers hold through a mux.
-  logic   current_load;
-  logic   skid_load;
-  group_t current_in;
-  group_t skid_in;
-
-  if (jtb_pkg::COUNTS) begin : g_load_held
-    assign current_load = skid_valid || accept;
-    assign current_in = !current_free ? current : skid_valid ? skid : incoming;
-    assign skid_load = accept;
-    assign skid_in = current_free ? skid : incoming;
-  end else begin : g_load_gated
-    assign current_load = current_free && (skid_valid || accept);
-    assign current_in = skid_valid ? skid : incoming;
-    assign skid_load = accept && !current_free;
-    assign skid_in = incoming;
-  end
-
   jtb_load_register #(.WIDTH($bits(group_t))) u_current (
     .clk      (clk),
     .scan_en  (scan_en),
-    .load     (current_load),
-    .data_in  (current_in),
+    .load     ((current_free || jtb_pkg::COUNTS) && (skid_valid || accept)),
+    .data_in  (jtb_pkg::COUNTS && !current_free ? current : skid_valid ? skid : incoming),
     .data_out (current)
   );
-
+  // with counts, current_free misses the gates' setup, so they open early and a mux holds
   jtb_load_register #(.WIDTH($bits(group_t))) u_skid (
     .clk      (clk),
     .scan_en  (scan_en),
-    .load     (skid_load),
-    .data_in  (skid_in),
+    .load     (accept && (!current_free || jtb_pkg::COUNTS)),
+    .data_in  (jtb_pkg::COUNTS && current_free ? skid : incoming),
     .data_out (skid)
   );
 
