@@ -122,7 +122,8 @@ inputs_eco = $(STAMPS)/final.done $(sdc) $(ROOT)/flow/lib/eco_routed.tcl $(ROOT)
   $(ROOT)/flow/lib/eco_edits.tcl $(ROOT)/scripts/def_end_stubs.py $(ROOT)/flow/lib/setup_procs.tcl \
   $(ROOT)/flow/lib/hold_cells.tcl \
   $(ROOT)/flow/lib/sram_clocks.tcl $(ROOT)/flow/lib/fastroute.tcl $(ROOT)/flow/lib/global_connect.tcl
-settings_eco = $(ROUTE_CORES) $(corners) $(dont_use_tree) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN)
+settings_eco = $(ROUTE_CORES) $(corners) $(dont_use_tree) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) \
+  $(if $(filter jtb_top,$(LEVEL)),$(TOP_ECO_THREADS) $(TOP_ECO_HOLD))
 
 # the top reads the lane's ports at synthesis, and its views when the floorplan
 # stage loads the netlist into a database
@@ -224,12 +225,17 @@ ECO_ROUNDS := 1
 # the setup margin is also the target of the SRAMs' clock skew
 ECO_SETUP_MARGIN := 25
 ECO_SLEW_MARGIN := 20
+# The top's session routes at eight threads (about 23 GB, 27 GB at twelve), and a lane's
+# route (20 GB) waits for it. Its delay cells stay off until their route is shown to finish.
+TOP_ECO_THREADS := 8
+TOP_ECO_HOLD := 0
 ORFS_ECO = $(ORFS_CORNERS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) JTB_ECO_DIR=$(BUILD)/eco
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	@mkdir -p $(RESULTS_ECO) $(BUILD)/eco
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(RESULTS_ECO)/
 ifeq ($(LEVEL),jtb_top)
 	$(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) JTB_ECO_DIR=$(BUILD)/eco RUN_LOG_NAME_STEM=eco_hold \
+	  JTB_ECO_HOLD=$(TOP_ECO_HOLD) JTB_ECO_THREADS=$(TOP_ECO_THREADS) \
 	  RUN_SCRIPT=$(ROOT)/flow/jtb_top/hold_eco.tcl JTB_ECO_INPUT=$(RESULTS)/6_final.odb \
 	  JTB_ECO_OUTPUT=$(RESULTS_ECO)/6_1_fill.odb run
 else

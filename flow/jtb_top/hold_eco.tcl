@@ -92,11 +92,16 @@ proc jtb_median_of {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# extracted wires, read back for each corner
+# Delay cells at the hold endpoints are placed only where asked (JTB_ECO_HOLD): top-r11's
+# route with 5,376 of them did not get through its first pass. Without them the stage
+# routes the nets of the router's remaining markers again.
+set hold_cells [expr {[info exists ::env(JTB_ECO_HOLD)] && $::env(JTB_ECO_HOLD)}]
 remove_fillers
-jtb_extract_parasitics $out/before.spef
-jtb_elapsed "extracted"
-jtb_figures before
+if {$hold_cells} {
+  jtb_extract_parasitics $out/before.spef
+  jtb_elapsed "extracted"
+  jtb_figures before
+}
 
 # Delay cells go in the database, in passes with one timing update each. Each endpoint
 # under the margin takes them at the input pin nearest to it on its hold path whose setup
@@ -114,8 +119,10 @@ set inserted {}
 set gains [dict create]
 set cost ""
 set previous [dict create]
-global_route -start_incremental
-for {set pass 1} {$pass <= 8} {incr pass} {
+if {$hold_cells} {
+  global_route -start_incremental
+}
+for {set pass 1} {$hold_cells && $pass <= 8} {incr pass} {
   # Gain per HB1xp67 unit at each corner and setup cost are measured once, on the first
   # pass, which gives every endpoint one unit. In later passes an endpoint's hold path at
   # one corner can differ from the path that took its cells.
@@ -264,7 +271,9 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     break
   }
 }
-jtb_figures "cells placed, new nets without wires"
+if {$hold_cells} {
+  jtb_figures "cells placed, new nets without wires"
+}
 
 # only the new cells move in legalization
 source $::env(JTB_ROOT)/flow/lib/global_connect.tcl
@@ -316,17 +325,28 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength $inserted] delay cells, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-jtb_elapsed "global route"
+if {$hold_cells} {
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+  jtb_elapsed "global route"
+}
 
 # placed database, with guides for the nets without wires
 write_db $out/placed.odb
 
 # A pin left without an access point (DRT-1231) stops the router, on nets that were not
-# touched. The nets of its instance lose their wires too and the router runs again.
+# touched. The nets of its instance lose their wires too and the router runs again. The
+# pin is named only in the router's output, not in the error.
+set_thread_count $::env(JTB_ECO_THREADS)
 set attempt 1
-while {[catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1 \
+    -drc_report_iter_step 5} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error $message
   }
   set split [string last / $pin_name]
