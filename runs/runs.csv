@@ -82,3 +82,4 @@ top-r13,jtb_top,base,4_cts setup repair session (placement estimates),-101.6,-10
 top-r13,jtb_top,base,5_1_grt (route repair's own figures on global-route wires),-228.7,-247220.9,-55.4,0,not routed,25337.1,165262
 top-r13,jtb_top,base,5_route (stopped after pass 30),n/a,n/a,n/a,0,2 router markers (M2 and M3 shorts beside staging SRAM 2),n/a,n/a
 top-r13,jtb_top,base,6_final (extracted; FF hold -76.6),-348.3,-383768.0,-49.1,0,2 router markers,25337.1,165262
+top-r13-eco,jtb_top,base,eco session on 6_final.odb (three marker nets and two registers' nets rerouted; 30 passes),n/a,n/a,n/a,0,133 router markers (not written),n/a,n/a
