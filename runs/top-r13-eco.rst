@@ -49,9 +49,22 @@ markers without moving the wires around them. In this channel every track near t
 pins is taken, so the three nets found no clean path, and more nets taken off only gave it
 more to place in the same tracks. Nets that the router takes up for a marker elsewhere have
 no access points computed and stop it with DRT-1231, one at a time. The shorts come from the
-floorplan, and the cure is room at the SRAM's pin edge: the channel beside staging SRAM 2, and
-fewer hold cells on its write data, as top-r12's stalled route had already shown. That needs
-a new placement of the top.
+floorplan. Counted on the r13 database in a 10 um strip east of the staging SRAMs' pin edge
+(x 48.4 to 58.4 um), the hold cells crowd the middle two SRAMs' pins:
+
+============================ ============= ================ ============
+strip (y, 20 um each)        staging SRAM  other cells      hold cells
+============================ ============= ================ ============
+400 to 440 um                0             1,145            0
+280 to 320 um                1             1,621            409
+180 to 200 um                2             793              403
+200 to 220 um                2, north end  894              140
+60 to 100 um                 3             1,221            8
+============================ ============= ================ ============
+
+The cure is room at the pin edge of staging SRAMs 1 and 2, and fewer hold cells on their
+write data, as top-r12's stalled route had already shown. That needs a new placement of the
+top.
 
 Results
 -------
