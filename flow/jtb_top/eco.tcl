@@ -99,7 +99,6 @@ set ::jtb_lane_insertion [jtb_lane_insertion $::env(JTB_LANE_VIEWS)]
 proc jtb_balance {branches target rounds} {
   set step_estimate 50.0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set own_targets [dict create]
     estimate_parasitics -placement
     set arrivals [dict create]
     foreach pin [all_registers -edge_triggered -clock clk -clock_pins] {
@@ -110,22 +109,9 @@ proc jtb_balance {branches target rounds} {
       lassign $branch iterm name sinks
       if {$sinks eq "lane"} {
         set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + $::jtb_lane_insertion}]
-      } elseif {[lindex $sinks 0] eq "pin"} {
-        # An SRAM's clock pin, which no data reaches, is its own branch. Its target is the
-        # median arrival at the registers that write it, since its inputs need 50 ps of hold
-        # at every corner: on the common target, staging SRAMs 1 and 2 took their clocks 52
-        # to 57 ps after those registers at FF, and 409 and 543 hold cells crowded their pin
-        # edges, where top-r13's route left its two shorts.
+      } elseif {$sinks eq "pin"} {
+        # an SRAM's clock pin, which no data reaches, is its own branch
         set arrival [get_property [get_pins $name] arrival_max_rise]
-        set values {}
-        foreach sink [lrange $sinks 1 end] {
-          if {[dict exists $arrivals $sink]} {
-            lappend values [dict get $arrivals $sink]
-          }
-        }
-        if {[llength $values]} {
-          dict set own_targets $name [jtb_median $values]
-        }
       } else {
         set values {}
         foreach sink [concat $sinks [list $name]] {
@@ -161,11 +147,7 @@ proc jtb_balance {branches target rounds} {
     foreach figure $figures {
       lassign $figure iterm name arrival
       dict set previous $name $arrival
-      set branch_target $target
-      if {[dict exists $own_targets $name]} {
-        set branch_target [expr {min($target, [dict get $own_targets $name])}]
-      }
-      set count [expr {int(($branch_target - $arrival) / $step_estimate + 0.4)}]
+      set count [expr {int(($target - $arrival) / $step_estimate + 0.4)}]
       for {set index 0} {$index < $count} {incr index} {
         set driver [[[$iterm getNet] getFirstOutput] getInst]
         set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -206,20 +188,7 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     lappend branches [list $clock_pin $name/CLK [jtb_branch_sinks [[$inst findITerm GCLK] getNet]]]
   } elseif {[string match fakeram* $master]} {
-    set writers {}
-    set inputs {}
-    foreach pin [get_pins $name/* -filter "direction == input"] {
-      if {![string match */clk [get_full_name $pin]]} {
-        lappend inputs $pin
-      }
-    }
-    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-      if {[get_property $pin is_register_clock]} {
-        lappend writers [get_full_name $pin]
-      }
-    }
-    puts "clock: $name written by [llength $writers] registers"
-    lappend branches [list [$inst findITerm clk] $name/clk [list pin {*}$writers]]
+    lappend branches [list [$inst findITerm clk] $name/clk pin]
   }
 }
 foreach tap $taps {

@@ -173,65 +173,6 @@ foreach inst [$block getInsts] {
 }
 jtb_route_balance clock_leaf $branches p90 3 $lane_insertion
 
-# An SRAM clocked after the registers that write it needs hold cells on every input, and
-# at top-r13 staging SRAM 2's clock came 52 ps after its write-data registers at FF, its
-# last delay buffer driving a long wire (37.7 ps), while 543 hold cells crowded its pin
-# edge. The buffers between the SRAM and its tap are sized up, nearest first, while the
-# SRAM stays after the median of its writers.
-proc jtb_sram_writers {name} {
-  set inputs {}
-  foreach pin [get_pins $name/* -filter "direction == input"] {
-    if {![string match */clk [get_full_name $pin]]} {
-      lappend inputs $pin
-    }
-  }
-  set writers {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[get_property $pin is_register_clock]} {
-      lappend writers $pin
-    }
-  }
-  return $writers
-}
-
-set db [ord::get_db]
-set sized 0
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set name [string map {\\ ""} [$inst getName]]
-  set writers [jtb_sram_writers $name]
-  if {![llength $writers]} {
-    continue
-  }
-  estimate_parasitics -global_routing
-  set writes [jtb_median [lmap pin $writers {get_property $pin arrival_max_rise}]]
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  puts [format "sram clock: %s at %.1f ps, its %d writers at %.1f ps" $name $arrival [llength $writers] $writes]
-  set net [[$inst findITerm clk] getNet]
-  while {$arrival > $writes} {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {![string match BUFx2_* $master] && ![string match BUFx4f_* $master]} {
-      break
-    }
-    set next [expr {[string match BUFx2_* $master] ? "BUFx4f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-    $driver swapMaster [$db findMaster $next]
-    incr sized
-    estimate_parasitics -global_routing
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    puts [format "sram clock: %s at %.1f ps, %s now %s" $name $arrival [$driver getName] $next]
-    if {[string match BUFx12f_* $next]} {
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-}
-detailed_placement
-global_route -end_incremental
-puts "sram clock: $sized buffers sized up"
-
 # Slew is repaired on placement estimates: on global-route wires every resizer change is
 # routed again at once, and repair_design had not finished its first pass in 15 minutes.
 # The margin stands for the routed wires that the estimate misses: with 5% at top-r11,
