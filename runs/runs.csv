@@ -83,5 +83,5 @@ top-r13,jtb_top,base,5_1_grt (route repair's own figures on global-route wires),
 top-r13,jtb_top,base,5_route (stopped after pass 30),n/a,n/a,n/a,0,2 router markers (M2 and M3 shorts beside staging SRAM 2),n/a,n/a
 top-r13,jtb_top,base,6_final (extracted; FF hold -76.6),-348.3,-383768.0,-49.1,0,2 router markers,25337.1,165262
 top-r13-eco,jtb_top,base,eco session on 6_final.odb (three marker nets and two registers' nets rerouted; 30 passes),n/a,n/a,n/a,0,133 router markers (not written),n/a,n/a
-top-r14,jtb_top,base,4_cts setup repair session (placement estimates; SRAM clock targets at the writers' median),-101.6,-10558.1,-119.7,n/a,not routed,n/a,n/a
+top-r14,jtb_top,base,4_cts setup repair session (placement estimates; SRAM clock targets at the writers' median),-101.6,-10956.1,-119.7,n/a,not routed,n/a,n/a
 top-r14,jtb_top,base,5_1_grt (route repair's own figures on global-route wires; no SRAM buffer sized),-339.1,-194516.2,-49.9,0,not routed,25317.1,165152
