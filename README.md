@@ -16,8 +16,12 @@ those SRAMs had the slack for, and repairs setup and slew by sizing on the extra
 setup is met with 0 ns to spare at a scan lockup latch and hold by 1.9 ps at FF. Figures
 come from the runs they name: lane-r10 was built by the flow of commit d8d788c and signed
 off at commit 25285aa, top-r11 by the flow of commit 6fd5f54, top-r13 by that of commit
-4ee772b (placed as top-r12, by f213fee) with the lane of lane-r10, and lane-final-r1 by that
-of commit cfb7938.
+4ee772b (placed as top-r12, by f213fee) with the lane of lane-r10, lane-final-r1 by that
+of commit cfb7938, lane-final-r3 by that of commit 5085edd and top-r14 by that of commit
+439ab30. Since lane-r10, the base lane's synthesized netlist has changed with the tape
+bank's final-revision change (48,142 cells against 48,195, from the same logic) and its tree
+stage's SRAM leaf step has been mended, so lane-r10's PASS stands for its own commit and the
+base lane must be built again at this one (run lane-r11 had reached detailed route).
 
 The top's latest routed run is top-r13 (`runs/top-r13-route.rst`). Setup is now repaired
 after the tree in a session of its own (-337.2 to -101.6 ps on placement estimates, TNS
@@ -33,13 +37,25 @@ bench, and reads setup -348.3 ps at SS, hold -76.6 ps at FF, 1,244 slew pins at 
 inside. Its verdict is SIGNOFF FAIL with 19 checks passed: LVS and routing fail on the two
 shorts, and slack, electrical, clocks, equiv, rtl and size stay open (the drop and levels
 checks failed only on their now removed pending rows).
+Four ECO sessions on the routed top could not clear the two shorts: the channel at staging
+SRAM 2's pin edge holds 543 hold cells, and the router on a routed block found no clean path
+there (`runs/top-r13-eco.rst`). Run top-r14 aimed the SRAMs' clocks at the median of their
+writers and changed nothing that mattered, since the hold cells follow the earliest writers
+(`runs/top-r14-grt.rst`).
 
 The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
-top -37.5 ps). The final lane is routed with no marker and signed off on its final stage's
-database (run lane-final-r1, `runs/lane-final-r1.rst`): SIGNOFF FAIL with 19 checks passed,
-open on setup (-53.1 ps), slew (64 pins) and a tape SRAM that the tree stage hung on a gated
-clock leaf, which also fails equiv and the gate-level simulations; its ECO stage did not
-finish. Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676c9c.
+top -37.5 ps). The final lane was routed with no marker and signed off on its final stage's
+database at run lane-final-r1 (`runs/lane-final-r1.rst`): SIGNOFF FAIL with 19 checks
+passed, open on setup (-53.1 ps), slew (64 pins) and a tape SRAM that the tree stage hung on
+a gated clock leaf, which also fails equiv, rtl and the gate-level simulations. Run
+lane-final-r3 (`runs/lane-final-r3.rst`) mends the leaf step and, in the final revision's
+tape bank, replaces the two clock gates' deep enables with early gates and a hold mux: its
+global route repaired setup to 0.0 ps with no endpoint failing and hold to +10.0 ps, where
+lane-final-r2, with the leaf mended alone, stopped at -62.7 ps on the gates. Its detailed
+route was still converging when this was written (486 violations after its 14th pass, nearly
+all in the south-west corner of the west zone), so it has no routed database or sign-off yet.
+Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676c9c, with one later
+change for the final revision's tape bank (commit 5085edd).
 
 ## Targets and measured results
 
@@ -50,7 +66,7 @@ finish. Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 112,402 synthesized (r5); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r5, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: setup met with 0 ns to spare at a scan lockup latch, hold +1.9 ps at FF, no slew pin over (lane-r10 sign-off); final lane -53.1 ps routed, hold met (lane-final-r1 sign-off, final stage's database); top: -0.9 ps placed (r10 to r13), routed -348.3 ps setup at SS, hold -49.1 ps at SS and -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing); final top -37.5 ps placed | lane-r10, lane-final-r1, top-r13 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: setup met with 0 ns to spare at a scan lockup latch, hold +1.9 ps at FF, no slew pin over (lane-r10 sign-off); final lane -53.1 ps routed, hold met (lane-final-r1 sign-off, final stage's database), 0.0 ps and hold +10.0 ps at global route (lane-final-r3); top: -0.9 ps placed (r10 to r13), routed -348.3 ps setup at SS, hold -49.1 ps at SS and -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing); final top -37.5 ps placed | lane-r10, lane-final-r1, lane-final-r3, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
@@ -106,14 +122,19 @@ Open, each listed in `signoff/pending` where a check measures it:
   top, but its detailed route on the whole routed top does not finish (`runs/top-r11-eco.rst`).
 - Top routing and LVS: two shorts beside staging SRAM 2, one of them to VDD, on hold cells'
   nets, where the write data, hold cells, feed entries and leaves meet at the SRAM's pin edge
-  (top-r13).
-- The flow's SRAM clock step (`flow/lib/sram_clocks.tcl`) can hang an SRAM on a gated
-  clock leaf, since its leaf pattern also matches gated leaves: the final lane's tape SRAM 1
-  was hung so (lane-final-r1). The base lane's SRAMs came out on register leaves, which its
-  sign-off confirms; mending the pattern changes an input of the signed-off base's tree
-  stage, so it waits for the base's next run.
-- Final lane: setup -53.1 ps and 64 slew pins on the final stage's database; its ECO stage
-  was stopped in its routing session and needs running again (lane-final-r1).
+  (top-r13). Rerouting them on the routed top left 133 violations in that channel over 30
+  passes (`runs/top-r13-eco.rst`). The channel needs fewer hold cells, which follow the
+  earliest of the SRAM's 550 writers (`runs/top-r14-grt.rst`), and a new placement.
+- Base lane at this commit: the tape bank's final-revision change moved the base's
+  synthesized netlist (48,142 cells against lane-r10's 48,195), and the SRAM leaf step
+  changed, so the base lane must be routed, repaired and signed off again; run lane-r11 at
+  this commit reached global route with -37.3 ps on the report's placement estimates and
+  hold +5.4 ps, where lane-r10 had needed its ECO stage. Its detailed route was
+  started and has no result here.
+- Final lane: run lane-final-r3 met setup and hold at global route, but its
+  detailed route, ECO stage, views and sign-off are still to be finished. The leaf and gate
+  faults of lane-final-r1 are mended in the flow and the RTL but not yet confirmed by sign-off,
+  so the pending rows still hold lane-final-r1's figures.
 - Top slew: 1,244 pins over at SS (top-r13; top-r11: 3,325), worst on the scan enable pins of
   lane 2's feed, whose tree is constant under case analysis in both modes.
 - Top equiv and rtl: the first lane's scan inputs, which each top chain reaches through the
@@ -129,7 +150,10 @@ The RTL of both levels and both revisions is frozen at commit 9676c9c (the drain
 base add ahead of the slots, called for by the placed paths of run top-r8 in
 `runs/top-r8-placed.rst`). Line and branch coverage is checked in CI at each level (`signoff
 run --only coverage`). A later RTL change needs a reason from a report, a review or a failing
-test, named in `runs/`.
+test, named in `runs/`. One has been made since: in the final revision the tape bank's current
+and skid groups open their clock gates on the shallow part of their loads and hold through a
+mux (commits f26fe1d and 5085edd), since global route of run lane-final-r2 left the gates'
+enables at -62.7 ps (`runs/lane-final-r3.rst`).
 
 ## Using the repository
 
@@ -143,7 +167,7 @@ project's sign-off. Nothing else is needed.
 | `make place LEVEL=jtb_lane VARIANT=base` | synthesis, floorplan, power grid, scan chains and placement of a level (`jtb_top` needs `make views LEVEL=jtb_lane` first) |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree (at the top followed by setup repair in a session of its own), global route, detailed route and fill, final database and GDS |
 | `make flat-timing VARIANT=base` | the routed top with each lane's own routed netlist and SPEF inside, in OpenSTA, both corners and modes, with the clock insertion and skew over both levels' registers; fails on a driver without parasitics |
-| `make eco` | repair of the routed database against its extracted wires, then the block routed again from its guides, in `ECO_ROUNDS` rounds; the lane's final database. For `LEVEL=jtb_top`, delay cells on the hold paths and the router's marker nets rerouted in one session (`flow/jtb_top/hold_eco.tcl`), which does not yet finish its detailed route |
+| `make eco` | repair of the routed database against its extracted wires, then the block routed again from its guides, in `ECO_ROUNDS` rounds; the lane's final database. For `LEVEL=jtb_top`, the router's marker nets rerouted, with delay cells on the hold paths when `TOP_ECO_HOLD=1`, in one session (`flow/jtb_top/hold_eco.tcl`); on top-r13 neither gave a clean route (`runs/top-r13-eco.rst`) |
 | `make views LEVEL=jtb_lane [STAGE=3_place\|4_cts\|6_final\|eco]` | the lane's abstract LEF and one Liberty view per corner for the top, into `views-placed`, `views-cts` or `views` |
 | `make signoff VARIANT=base` | both levels from an empty folder to GDS, the project's scripts and `signoff run` at both levels |
 | `make grt-trial LEVEL=... STAGE=3_place` | a global-route trial of a stage's database (two congestion iterations) and its overflow map by `scripts/congestion_map.py` |
@@ -156,8 +180,8 @@ project's sign-off. Nothing else is needed.
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
 `.ci/run` installs what the test command needs and runs it; in a clean clone with an empty
-HOME it passed at commit c15a600 (22 passed, 22 minutes with a detailed route running beside
-it).
+HOME it passed at commit d4193c1 (22 passed, 18 minutes 53 seconds with a detailed route
+running beside it).
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage runs again
 when the checksum of its inputs changes.
