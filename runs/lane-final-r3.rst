@@ -57,3 +57,24 @@ Global route of lane-final-r3 (setup repair, then hold repair)::
 
   final | 12 | 469 | 154 | 17 | 35 | +0.1% | 0.000 | -932.8 | 0.0 | 0 | scan_lockup_4_entry/D
   final | 0 | 269 | 0 | +0.2% | 10.002 | 0.000 | u_input.g_entry[1].entry_data[9]$_DFF_P_/SI
+
+Detailed route at eight threads converges slowly, against lane-final-r1's seven passes
+(30,456, 5,840, 5,240, 330, 46, 6 and 0 markers)::
+
+  passes 0 to 5     35,753  10,194  9,645  3,399  2,402  2,127
+  passes 6 to 11     1,636   1,256  1,026  1,009    739    683
+  passes 12 to 14      606     510    486
+
+After pass 10, 685 of its markers (of 708 in the report) lay in x 10 to 30 um, y 10 to 30 um
+and x 0 to 10 um, y 80 to 90 um, the south-west and north-west corners of the west zone that
+the tree stage's one-sided pad had opened at lane-final-r1, now with the final netlist's
+hold-mux cells placed again. Passes take about six minutes, with 1.5 of the eight threads
+busy.
+
+What was not run
+----------------
+
+When this was written the detailed route was still running. The final stage, the ECO stage,
+the views and the sign-off of lane-final-r3 were not run, so the pending rows keep
+lane-final-r1's figures. The hold-mux change was checked by the bench at both levels in both
+revisions and by CI (commit d4193c1), not by equiv or gatesim on a netlist of this run.

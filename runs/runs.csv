@@ -85,3 +85,5 @@ top-r13,jtb_top,base,6_final (extracted; FF hold -76.6),-348.3,-383768.0,-49.1,0
 top-r13-eco,jtb_top,base,eco session on 6_final.odb (three marker nets and two registers' nets rerouted; 30 passes),n/a,n/a,n/a,0,133 router markers (not written),n/a,n/a
 top-r14,jtb_top,base,4_cts setup repair session (placement estimates; SRAM clock targets at the writers' median),-101.6,-10956.1,-119.7,n/a,not routed,n/a,n/a
 top-r14,jtb_top,base,5_1_grt (route repair's own figures on global-route wires; no SRAM buffer sized),-339.1,-194516.2,-49.9,0,not routed,25317.1,165152
+lane-final-r2,jtb_lane,final,5_1_grt (repair's own figures; SRAM leaf mended; stopped after this stage),-62.7,-109.1,n/a,0,not routed,n/a,n/a
+lane-final-r3,jtb_lane,final,5_1_grt (repair's own figures; tape bank hold mux),0.0,0.0,10.0,0,not routed,n/a,n/a
