@@ -65,8 +65,8 @@ Detailed route at eight threads converges slowly, against lane-final-r1's seven 
   passes 6 to 11     1,636   1,256  1,026  1,009    739    683
   passes 12 to 14      606     510    486
 
-After pass 10, 685 of its markers (of 708 in the report) lay in x 10 to 30 um, y 10 to 30 um
-and x 0 to 10 um, y 80 to 90 um, the south-west and north-west corners of the west zone that
+Of the 739 markers in the router's report of its tenth pass, 729 lay in x 10 to 30 um, y 10
+to 30 um and x 0 to 10 um, y 80 to 90 um, the south-west and north-west corners of the west zone that
 the tree stage's one-sided pad had opened at lane-final-r1, now with the final netlist's
 hold-mux cells placed again. Passes take about six minutes, with 1.5 of the eight threads
 busy.
