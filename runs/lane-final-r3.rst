@@ -71,6 +71,14 @@ the tree stage's one-sided pad had opened at lane-final-r1, now with the final n
 hold-mux cells placed again. Passes take about six minutes, with 1.5 of the eight threads
 busy.
 
+Counted on the global route's database, cells (fillers and taps left out) cover 79% of the
+window x 10 to 30 um, y 10 to 30 um (2,187 cells, 314.4 um2), most of them the compactor's
+rank logic (``ranked_char``, ``ranked_offset``, ``ranked_kind``) and ``held_data`` registers,
+70% of x 0 to 10 um, y 80 to 90 um (the input port's entries and 73 HB4xp67 hold cells), and
+29% of a window at the core's middle (x 40 to 60 um, y 40 to 60 um). The next run needs the
+compactor spread over more of the west zone, by a lower placement density there or a wider
+zone.
+
 What was not run
 ----------------
 
