@@ -119,7 +119,8 @@ Open, each listed in `signoff/pending` where a check measures it:
   registers, which setup wants late (top-r13). Of about 19,700 pins that need hold cells at
   global route, three quarters are scan inputs, which chains stitched by location across
   clock branches make short paths. The top's ECO stage places the delay cells on a routed
-  top, but its detailed route on the whole routed top does not finish (`runs/top-r11-eco.rst`).
+  top with `TOP_ECO_HOLD=1`, but its detailed route on the whole routed top did not finish
+  (`runs/top-r11-eco.rst`).
 - Top routing and LVS: two shorts beside staging SRAM 2, one of them to VDD, on hold cells'
   nets, where the write data, hold cells, feed entries and leaves meet at the SRAM's pin edge
   (top-r13). Rerouting them on the routed top left 133 violations in that channel over 30
