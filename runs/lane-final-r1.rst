@@ -185,7 +185,7 @@ has no reset, so synthesis ties it to 1. The check's first reading of the RTL ke
 as registers that start at 0. Its second reading folds them as synthesis does, but it is used
 only when it finds no other difference, and the SRAM clock is one. On the placed database,
 which has no clock tree, the rtl check passes with the same RTL and netlist. The lock
-check had no ``../shared/lock`` beside this work tree and was not applicable.
+check found no locked limits beside this work tree and was not applicable.
 
 What was not run
 ----------------
