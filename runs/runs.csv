@@ -87,3 +87,5 @@ top-r14,jtb_top,base,4_cts setup repair session (placement estimates; SRAM clock
 top-r14,jtb_top,base,5_1_grt (route repair's own figures on global-route wires; no SRAM buffer sized),-339.1,-194516.2,-49.9,0,not routed,25317.1,165152
 lane-final-r2,jtb_lane,final,5_1_grt (repair's own figures; SRAM leaf mended; stopped after this stage),-62.7,-109.1,n/a,0,not routed,n/a,n/a
 lane-final-r3,jtb_lane,final,5_1_grt (repair's own figures; tape bank hold mux),0.0,0.0,10.0,0,not routed,n/a,n/a
+lane-r11,jtb_lane,base,5_1_grt (report on placement estimates),-37.3,-967.5,5.4,0,not routed,7634.8,54745
+lane-r11,jtb_lane,base,5_route (SPEF read back; FF hold -6.0),-61.6,-2923.3,-7.5,0,0 router markers,7634.8,54745

@@ -1,0 +1,40 @@
+Lane r11: the base lane built again after the final revision's tape bank change
+===============================================================================
+
+The final revision's hold mux in the tape bank (``runs/lane-final-r3.rst``) is switched off in
+the base by ``jtb_pkg::COUNTS``, yet the base's synthesized netlist changed with it: 48,142
+cells against lane-r10's 48,195, from the same logic. At commit 63f239e, before the change,
+synthesis gave lane-r10's netlist byte for byte; a first version of the change with named
+wires gave 48,260. The tree stage's SRAM leaf step had changed as well. Lane-r10's sign-off
+therefore stands for its own commit, and run lane-r11 builds the base lane at the present
+flow, in a build folder of its own, from synthesis on.
+
+Results
+-------
+
+The flow's report of each stage, at SS unless named (placement estimates up to global route,
+then the extracted wires read back from SPEF):
+
+============================ ============== ============== ==============
+figure                       lane-r8        lane-r11
+============================ ============== ==============
+cells after global route     n/a            54,745
+utilization after global     n/a            55.09%
+route
+setup, global route          n/a            -37.3 ps
+setup, routed (extracted)    -41.8 ps       -61.6 ps
+TNS, routed                  -563.6 ps      -2,923.3 ps
+hold, routed, SS and FF      n/a, -5.9 ps   -7.5 ps, -6.0 ps
+clk skew, routed             n/a            104.1 ps
+============================ ============== ==============
+
+Lane-r8 was the last base run whose routed figures came from the final stage before the ECO
+stage took over; lane-r10 started from its placement. Detailed route of lane-r11 ended clean
+after seven passes (24,746, 4,266, 3,628, 325, 57, 7 and 0 violations), as lane-r8's had.
+
+What was not run
+----------------
+
+The ECO stage, which took lane-r10 to 0.0 ps, was started on lane-r11's routed database when
+this was written and has no result here. Views, flat timing and sign-off of lane-r11 were
+not run, so the base lane's SIGNOFF PASS is still lane-r10's, for commit 25285aa.
