@@ -15,22 +15,21 @@ Results
 The flow's report of each stage, at SS unless named (placement estimates up to global route,
 then the extracted wires read back from SPEF):
 
-============================ ============== ============== ==============
+============================ ============== ================
 figure                       lane-r8        lane-r11
-============================ ============== ==============
-cells after global route     n/a            54,745
-utilization after global     n/a            55.09%
-route
-setup, global route          n/a            -37.3 ps
-setup, routed (extracted)    -41.8 ps       -61.6 ps
+============================ ============== ================
+cells, global route          not read       54,745
+utilization, global route    not read       55.09%
+setup, global route          not read       -37.3 ps
+setup, routed                -41.8 ps       -61.6 ps
 TNS, routed                  -563.6 ps      -2,923.3 ps
-hold, routed, SS and FF      n/a, -5.9 ps   -7.5 ps, -6.0 ps
-clk skew, routed             n/a            104.1 ps
-============================ ============== ==============
+hold, routed, FF             -5.9 ps        -6.0 ps
+clk skew, routed             not read       104.1 ps
+============================ ============== ================
 
-Lane-r8 was the last base run whose routed figures came from the final stage before the ECO
-stage took over; lane-r10 started from its placement. Detailed route of lane-r11 ended clean
-after seven passes (24,746, 4,266, 3,628, 325, 57, 7 and 0 violations), as lane-r8's had.
+Lane-r8 is the last base run whose final stage's own figures are recorded in the table of
+runs. Detailed route of lane-r11 ended clean after seven passes (24,746, 4,266, 3,628, 325,
+57, 7 and 0 violations), as lane-r8's ended with no marker.
 
 What was not run
 ----------------
