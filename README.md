@@ -21,7 +21,8 @@ of commit cfb7938, lane-final-r3 by that of commit 5085edd and top-r14 by that o
 439ab30. Since lane-r10, the base lane's synthesized netlist has changed with the tape
 bank's final-revision change (48,142 cells against 48,195, from the same logic) and its tree
 stage's SRAM leaf step has been mended, so lane-r10's PASS stands for its own commit and the
-base lane must be built again at this one (run lane-r11 had reached detailed route).
+base lane must be built again at this one: run lane-r11 routed clean at this flow, with
+-61.6 ps before its ECO stage (`runs/lane-r11-route.rst`).
 
 The top's latest routed run is top-r13 (`runs/top-r13-route.rst`). Setup is now repaired
 after the tree in a session of its own (-337.2 to -101.6 ps on placement estimates, TNS
@@ -52,8 +53,9 @@ lane-final-r3 (`runs/lane-final-r3.rst`) mends the leaf step and, in the final r
 tape bank, replaces the two clock gates' deep enables with early gates and a hold mux: its
 global route repaired setup to 0.0 ps with no endpoint failing and hold to +10.0 ps, where
 lane-final-r2, with the leaf mended alone, stopped at -62.7 ps on the gates. Its detailed
-route was still converging when this was written (486 violations after its 14th pass, nearly
-all in the south-west corner of the west zone), so it has no routed database or sign-off yet.
+route had not converged when this was written (443 violations after its 16th pass, 715 after
+its 18th, nearly all in the west zone's corners, where cells cover 79% of a 20 um window), so
+it has no routed database or sign-off yet.
 Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676c9c, with one later
 change for the final revision's tape bank (commit 5085edd).
 
@@ -130,8 +132,9 @@ Open, each listed in `signoff/pending` where a check measures it:
   synthesized netlist (48,142 cells against lane-r10's 48,195), and the SRAM leaf step
   changed, so the base lane must be routed, repaired and signed off again; run lane-r11 at
   this commit reached global route with -37.3 ps on the report's placement estimates and
-  hold +5.4 ps, where lane-r10 had needed its ECO stage. Its detailed route was
-  started and has no result here.
+  hold +5.4 ps. It routed clean in seven
+  passes, with -61.6 ps and hold -6.0 ps at FF on its extracted wires (lane-r8: -41.8 and
+  -5.9 ps); its ECO stage was started, and its views and sign-off are still to be run.
 - Final lane: run lane-final-r3 met setup and hold at global route, but its
   detailed route, ECO stage, views and sign-off are still to be finished. The leaf and gate
   faults of lane-final-r1 are mended in the flow and the RTL but not yet confirmed by sign-off,
