@@ -9,7 +9,7 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** The base lane is: its sign-off run gives SIGNOFF PASS
+**The design is not signed off.** The base lane was, at commit 25285aa: its sign-off run gave SIGNOFF PASS
 with 27 checks passed (run lane-r10, the ECO stage's second attempt, `runs/lane-r10-eco.rst`).
 The ECO stage (`make eco`) delays each tape SRAM's clock by one buffer, which the paths out of
 those SRAMs had the slack for, and repairs setup and slew by sizing on the extracted wires;
@@ -81,7 +81,7 @@ change for the final revision's tape bank (commit 5085edd).
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF PASS, 27 checks passed (lane-r10); lane final: SIGNOFF FAIL, 19 checks passed, on the final stage's database (lane-final-r1); top base: SIGNOFF FAIL, 19 checks passed (top-r11), and top-r13: SIGNOFF FAIL, 19 checks passed, DRC, drop and levels passing, LVS and routing failing on two shorts, open on slack, electrical, clocks, equiv, rtl and size; final top not routed | lane-r10, lane-final-r1, top-r11 and top-r13 sign-off |
+| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF PASS, 27 checks passed (lane-r10, at commit 25285aa, to be repeated at this commit); lane final: SIGNOFF FAIL, 19 checks passed, on the final stage's database (lane-final-r1); top base: SIGNOFF FAIL, 19 checks passed (top-r11), and top-r13: SIGNOFF FAIL, 19 checks passed, DRC, drop and levels passing, LVS and routing failing on two shorts, open on slack, electrical, clocks, equiv, rtl and size; final top not routed | lane-r10, lane-final-r1, top-r11 and top-r13 sign-off |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
@@ -96,7 +96,8 @@ the full RTL of both levels and both revisions, the self-checking testbench and 
 draws at both levels, the constraints of both modes, the four-state reset simulation, the flow
 through placement of both levels and both revisions, the scan chains, clock trees, routing
 and GDS of both base levels, the scan shift simulation of both levels, the flat timing
-across both levels, and the base lane's sign-off (SIGNOFF PASS, run lane-r10).
+across both levels, and the base lane's sign-off (SIGNOFF PASS, run lane-r10, at commit 25285aa; to be repeated
+at this commit, see below).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
