@@ -9,8 +9,9 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** The base lane was, at commit 25285aa: its sign-off run gave SIGNOFF PASS
-with 27 checks passed (run lane-r10, the ECO stage's second attempt, `runs/lane-r10-eco.rst`).
+**The design is not signed off.** The base lane was, at commit 25285aa: its sign-off run
+gave SIGNOFF PASS with 27 checks passed (run lane-r10, the ECO stage's second attempt,
+`runs/lane-r10-eco.rst`).
 The ECO stage (`make eco`) delays each tape SRAM's clock by one buffer, which the paths out of
 those SRAMs had the slack for, and repairs setup and slew by sizing on the extracted wires;
 setup is met with 0 ns to spare at a scan lockup latch and hold by 1.9 ps at FF. Figures
