@@ -63,7 +63,7 @@ Detailed route at eight threads converges slowly, against lane-final-r1's seven 
 
   passes 0 to 5     35,753  10,194  9,645  3,399  2,402  2,127
   passes 6 to 11     1,636   1,256  1,026  1,009    739    683
-  passes 12 to 18      606     510    486    447    443  1,932    715
+  passes 12 to 19      606     510    486    447    443  1,932    715    543
 
 Of the 739 markers in the router's report of its tenth pass, 729 lay in x 10 to 30 um, y 10
 to 30 um and x 0 to 10 um, y 80 to 90 um, the south-west and north-west corners of the west zone that
@@ -82,7 +82,8 @@ zone.
 What was not run
 ----------------
 
-When this was written the detailed route was still running, after its 18th pass. The final stage, the ECO stage,
+The detailed route was stopped after pass 19, with 543 violations, to free its 20 GB for the
+base lane's ECO stage (run lane-r11) and CI. The final stage, the ECO stage,
 the views and the sign-off of lane-final-r3 were not run, so the pending rows keep
 lane-final-r1's figures. The hold-mux change was checked by the bench at both levels in both
 revisions and by CI (commit d4193c1), not by equiv or gatesim on a netlist of this run.

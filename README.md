@@ -54,9 +54,9 @@ lane-final-r3 (`runs/lane-final-r3.rst`) mends the leaf step and, in the final r
 tape bank, replaces the two clock gates' deep enables with early gates and a hold mux: its
 global route repaired setup to 0.0 ps with no endpoint failing and hold to +10.0 ps, where
 lane-final-r2, with the leaf mended alone, stopped at -62.7 ps on the gates. Its detailed
-route had not converged when this was written (443 violations after its 16th pass, 715 after
-its 18th, nearly all in the west zone's corners, where cells cover 79% of a 20 um window), so
-it has no routed database or sign-off yet.
+route did not converge: it was stopped after pass 19 with 543 violations (443 after pass 16),
+nearly all in the west zone's corners, where cells cover 79% of a 20 um window, so it has no
+routed database or sign-off.
 Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676c9c, with one later
 change for the final revision's tape bank (commit 5085edd).
 
@@ -138,7 +138,9 @@ Open, each listed in `signoff/pending` where a check measures it:
   passes, with -61.6 ps and hold -6.0 ps at FF on its extracted wires (lane-r8: -41.8 and
   -5.9 ps); its ECO stage was started, and its views and sign-off are still to be run.
 - Final lane: run lane-final-r3 met setup and hold at global route, but its
-  detailed route, ECO stage, views and sign-off are still to be finished. The leaf and gate
+  detailed route did not converge in the west zone's crowded corners (stopped after pass 19
+  with 543 violations), so the compactor needs more room there before the ECO stage, views
+  and sign-off. The leaf and gate
   faults of lane-final-r1 are mended in the flow and the RTL but not yet confirmed by sign-off,
   so the pending rows still hold lane-final-r1's figures.
 - Top slew: 1,244 pins over at SS (top-r13; top-r11: 3,325), worst on the scan enable pins of
