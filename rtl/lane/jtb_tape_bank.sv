@@ -140,16 +140,16 @@ module jtb_tape_bank (
   jtb_load_register #(.WIDTH($bits(group_t))) u_current (
     .clk      (clk),
     .scan_en  (scan_en),
-    .load     ((current_free || jtb_pkg::COUNTS) && (skid_valid || accept)),
-    .data_in  (jtb_pkg::COUNTS && !current_free ? current : skid_valid ? skid : incoming),
+    .load     (skid_valid || accept),
+    .data_in  (!current_free ? current : skid_valid ? skid : incoming),
     .data_out (current)
   );
-  // with counts, current_free misses the gates' setup, so they open early and a mux holds
+  // current_free misses the gates' setup, so they open early and a mux holds
   jtb_load_register #(.WIDTH($bits(group_t))) u_skid (
     .clk      (clk),
     .scan_en  (scan_en),
-    .load     (accept && (!current_free || jtb_pkg::COUNTS)),
-    .data_in  (jtb_pkg::COUNTS && current_free ? skid : incoming),
+    .load     (accept),
+    .data_in  (current_free ? skid : incoming),
     .data_out (skid)
   );
 
