@@ -31,9 +31,24 @@ Lane-r8 is the last base run whose final stage's own figures are recorded in the
 runs. Detailed route of lane-r11 ended clean after seven passes (24,746, 4,266, 3,628, 325,
 57, 7 and 0 violations), as lane-r8's ended with no marker.
 
+ECO stage
+---------
+
+The ECO stage's repair session (``make eco``, one round) read the routed database at
+-61.6 ps and hold -7.5 ps on its own extraction. The SRAM clock buffers and the sizing pass
+took setup to -33.4 ps and hold to +10.0 ps, and stopped on the tape bank's clock gate::
+
+  final | 0 | 207 | 0 | 0 | 0 | +0.0% | -33.366 | -1964.9 | -49.0 | 3 | u_tape_bank.u_current.u_gate.u_cell/ENA
+
+The global route had stopped on the same two gates (``u_current`` and ``u_skid``, -29.8 to
+-39.7 ps over its last iterations). Sizing cannot reach them, since the gate and the
+registers that launch its enable share the short ``clk`` branch. The base revision therefore
+takes the final revision's early gates and hold mux as well (commit 0f4dfb4), and lane-r11
+is replaced by lane-r12. The ECO round's routing session was stopped in its first pass, at
+the end of a working session, and was not run again.
+
 What was not run
 ----------------
 
-The ECO stage, which took lane-r10 to 0.0 ps, was started on lane-r11's routed database when
-this was written and has no result here. Views, flat timing and sign-off of lane-r11 were
-not run, so the base lane's SIGNOFF PASS is still lane-r10's, for commit 25285aa.
+Views, flat timing and sign-off of lane-r11 were not run, so the base lane's SIGNOFF PASS is
+still lane-r10's, for commit 25285aa.

@@ -89,3 +89,4 @@ lane-final-r2,jtb_lane,final,5_1_grt (repair's own figures; SRAM leaf mended; st
 lane-final-r3,jtb_lane,final,5_1_grt (repair's own figures; tape bank hold mux),0.0,0.0,10.0,0,not routed,n/a,n/a
 lane-r11,jtb_lane,base,5_1_grt (report on placement estimates),-37.3,-967.5,5.4,0,not routed,7634.8,54745
 lane-r11,jtb_lane,base,5_route (SPEF read back; FF hold -6.0),-61.6,-2923.3,-7.5,0,0 router markers,7634.8,54745
+lane-r11,jtb_lane,base,eco repair session (its extraction; route not run),-33.4,-1964.9,10.0,0,not routed again,not read,not read
