@@ -7,6 +7,10 @@ set_placement_padding -global -left 1 -right 0
 set_placement_padding -masters $::env(CTS_BUF_LIST) -left 2 -right 2
 detailed_placement
 
+# the repairs' legalizations keep the one-site pad everywhere: with the tree buffers'
+# wider pad, 4,380 hold cells left two registers unplaced (DPL-0036)
+set_placement_padding -masters $::env(CTS_BUF_LIST) -left 1 -right 0
+
 if {[catch {source $::env(JTB_ROOT)/flow/jtb_lane/eco.tcl} message]} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
   error $message
