@@ -90,3 +90,9 @@ lane-final-r3,jtb_lane,final,5_1_grt (repair's own figures; tape bank hold mux),
 lane-r11,jtb_lane,base,5_1_grt (report on placement estimates),-37.3,-967.5,5.4,0,not routed,7634.8,54745
 lane-r11,jtb_lane,base,5_route (SPEF read back; FF hold -6.0),-61.6,-2923.3,-7.5,0,0 router markers,7634.8,54745
 lane-r11,jtb_lane,base,eco repair session (its extraction; route not run),-33.4,-1964.9,10.0,0,not routed again,not read,not read
+lane-r12,jtb_lane,base,5_1_grt (repair's own figures),-5.8,n/a,3.6,0,not routed,n/a,n/a
+lane-r12,jtb_lane,base,5_route (flow extraction; FF hold),-93.1,-967.8,0.9,0,0 router markers,n/a,n/a
+lane-r12,jtb_lane,base,eco round 1 (flow extraction; sign-off read the same setup),-232.8,-1377.9,-0.3,0,0 router markers,7779.7,56022
+lane-final-r4,jtb_lane,final,5_1_grt (repair's own figures),0.0,n/a,10.0,0,not routed,n/a,n/a
+lane-final-r4,jtb_lane,final,5_route (flow extraction; FF hold),-36.9,-1231.0,4.0,0,0 router markers,n/a,n/a
+lane-final-r4,jtb_lane,final,eco round 1 (flow extraction; sign-off hold -4.8 at FF),0.0,0.0,-4.8,0,0 router markers,8416.9,60697

@@ -19,11 +19,16 @@ come from the runs they name: lane-r10 was built by the flow of commit d8d788c a
 off at commit 25285aa, top-r11 by the flow of commit 6fd5f54, top-r13 by that of commit
 4ee772b (placed as top-r12, by f213fee) with the lane of lane-r10, lane-final-r1 by that
 of commit cfb7938, lane-final-r3 by that of commit 5085edd and top-r14 by that of commit
-439ab30. Since lane-r10, the base lane's synthesized netlist has changed with the tape
-bank's final-revision change (48,142 cells against 48,195, from the same logic) and its tree
-stage's SRAM leaf step has been mended, so lane-r10's PASS stands for its own commit and the
-base lane must be built again at this one: run lane-r11 routed clean at this flow, with
--61.6 ps before its ECO stage (`runs/lane-r11-route.rst`).
+439ab30, lane-r12 by that of commit 078e791 and lane-final-r4 by that of commit 959728b,
+each with a second ECO round run from its first round's database by the stage's own
+commands, as the Makefile's two rounds now do (commit afc1f53). Since lane-r10, the tape
+bank's early clock gates and hold mux have joined the base revision as well, because run lane-r11 stopped on the same gates as the
+final revision (`runs/lane-r11-route.rst`), so lane-r10's PASS stands for its own commit.
+The base lane at this commit is run lane-r12 (`runs/lane-r12-eco.rst`): global route -5.8 ps,
+routed clean in eight passes, and its first ECO round's repair reached 0 ns, but the
+round's route from guides sent one 2-pin net between the tape SRAMs' pin channels round the
+lane's south edge, so that sign-off read -232.8 ps and 132 slew pins.
+The ECO stage therefore runs a second round.
 
 The top's latest routed run is top-r13 (`runs/top-r13-route.rst`). Setup is now repaired
 after the tree in a session of its own (-337.2 to -101.6 ps on placement estimates, TNS
@@ -46,17 +51,14 @@ writers and changed nothing that mattered, since the hold cells follow the earli
 (`runs/top-r14-grt.rst`).
 
 The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
-top -37.5 ps). The final lane was routed with no marker and signed off on its final stage's
-database at run lane-final-r1 (`runs/lane-final-r1.rst`): SIGNOFF FAIL with 19 checks
-passed, open on setup (-53.1 ps), slew (64 pins) and a tape SRAM that the tree stage hung on
-a gated clock leaf, which also fails equiv, rtl and the gate-level simulations. Run
-lane-final-r3 (`runs/lane-final-r3.rst`) mends the leaf step and, in the final revision's
-tape bank, replaces the two clock gates' deep enables with early gates and a hold mux: its
-global route repaired setup to 0.0 ps with no endpoint failing and hold to +10.0 ps, where
-lane-final-r2, with the leaf mended alone, stopped at -62.7 ps on the gates. Its detailed
-route did not converge: it was stopped after pass 19 with 543 violations (443 after pass 16),
-nearly all in the west zone's corners, where cells cover 79% of a 20 um window, so it has no
-routed database or sign-off.
+top -37.5 ps). Run lane-final-r4 (`runs/lane-final-r4.rst`) routed the final lane clean in
+nine passes, where lane-final-r3 stalled at 543 violations in a corner of the west zone: the
+tree stage now spreads the tree buffers that it had stacked there beside the compactor's
+rank multiplexers. Its global route met setup and hold, and after the first ECO round
+sign-off gave SIGNOFF FAIL with 20 checks passed, setup met at every corner, hold -4.8 ps at
+FF on three write data pins of tape SRAM 2 and 23 slew pins up to 0.303 ns. The tape SRAM
+leaf, the gate-level simulations, equiv, rtl, power and drop checks that failed at
+lane-final-r1 all pass, and failed only on their stale pending rows, which are removed.
 Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676c9c, with one later
 change for the final revision's tape bank (commit 5085edd).
 
@@ -69,20 +71,20 @@ change for the final revision's tape bank (commit 5085edd).
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 112,402 synthesized (r5); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r5, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: setup met with 0 ns to spare at a scan lockup latch, hold +1.9 ps at FF, no slew pin over (lane-r10 sign-off); final lane -53.1 ps routed, hold met (lane-final-r1 sign-off, final stage's database), 0.0 ps and hold +10.0 ps at global route (lane-final-r3); top: -0.9 ps placed (r10 to r13), routed -348.3 ps setup at SS, hold -49.1 ps at SS and -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing); final top -37.5 ps placed | lane-r10, lane-final-r1, lane-final-r3, top-r13 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: setup met with 0 ns to spare at a scan lockup latch, hold +1.9 ps at FF, no slew pin over (lane-r10 sign-off, commit 25285aa); at this commit -232.8 ps after one ECO round (lane-r12 sign-off); final lane: setup met at every corner, hold -4.8 ps at FF on 3 endpoints, 23 slew pins over (lane-final-r4 sign-off after one ECO round); top: -0.9 ps placed (r10 to r13), routed -348.3 ps setup at SS, hold -49.1 ps at SS and -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing); final top -37.5 ps placed | lane-r10, lane-r12, lane-final-r4, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
 | Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r9 |
 | Channels between lanes at most 12 um | 8.64 um | top-r5 |
 | SLVT at most 32% of cells | 6.8% (base lane), 7.1% (final lane), 5.3% (top) | lane-r6, lane-r5 final, top-r5 |
-| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes (lane-r10); top routed on M2 to M7 (M7 over the lanes), 2 router markers (shorts beside staging SRAM 2), DRC passes on the grid with M8 and M9 straps | lane-r10, top-r13 |
+| Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes (lane-r10, and both revisions at lane-r12 and lane-final-r4); top routed on M2 to M7 (M7 over the lanes), 2 router markers (shorts beside staging SRAM 2), DRC passes on the grid with M8 and M9 straps | lane-r10, lane-final-r4, top-r13 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | lane 0.50% VDD, 0.49% VSS (lane-r10 sign-off); top 1.54% VDD, 1.51% VSS on the grid with 2 um M8 and M9 straps every 10.8 um a rail and 16 um bump pads (top-r13 sign-off; top-r11 read 8.55% and 8.54%) | lane-r10 and top-r13 sign-off |
 | Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, flushed by the scan shift simulation; top: eight chains through the top's cells and the four lanes, 62,192 flops, flushed by the scan shift simulation | lane-r4, top-r10 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF PASS, 27 checks passed (lane-r10, at commit 25285aa, to be repeated at this commit); lane final: SIGNOFF FAIL, 19 checks passed, on the final stage's database (lane-final-r1); top base: SIGNOFF FAIL, 19 checks passed (top-r11), and top-r13: SIGNOFF FAIL, 19 checks passed, DRC, drop and levels passing, LVS and routing failing on two shorts, open on slack, electrical, clocks, equiv, rtl and size; final top not routed | lane-r10, lane-final-r1, top-r11 and top-r13 sign-off |
+| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF PASS, 27 checks passed (lane-r10, at commit 25285aa); at this commit open on slack and electrical after one ECO round (lane-r12, run stopped before its last checks); lane final: SIGNOFF FAIL, 20 checks passed, open on hold and slew only, after one ECO round (lane-final-r4); top base: SIGNOFF FAIL, 19 checks passed (top-r11), and top-r13: SIGNOFF FAIL, 19 checks passed, DRC, drop and levels passing, LVS and routing failing on two shorts, open on slack, electrical, clocks, equiv, rtl and size; final top not routed | lane-r10, lane-r12, lane-final-r4, top-r11 and top-r13 sign-off |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
@@ -97,8 +99,8 @@ the full RTL of both levels and both revisions, the self-checking testbench and 
 draws at both levels, the constraints of both modes, the four-state reset simulation, the flow
 through placement of both levels and both revisions, the scan chains, clock trees, routing
 and GDS of both base levels, the scan shift simulation of both levels, the flat timing
-across both levels, and the base lane's sign-off (SIGNOFF PASS, run lane-r10, at commit 25285aa; to be repeated
-at this commit, see below).
+across both levels, and the base lane's sign-off at commit 25285aa (SIGNOFF PASS, run
+lane-r10), which is to be repeated at this commit (see below).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
@@ -108,10 +110,13 @@ Open, each listed in `signoff/pending` where a check measures it:
   -101.6 ps on placement estimates (top-r13), where it stopped on the AXI writer's W gate
   enable (held, and fed from the `wr_wready` port), but the routed and extracted top reads
   -348.3 ps again, now inside lane 3's feed (head pointer to lane data, 1.13 ns of data path
-  between registers 166 and 80 ps below their taps). Where the slack went between the tree
-  and the routed database was not traced. The cloned clock gates are still clocked ahead of
-  their registers by the tree below them, and the drain select from the lanes' east edge
-  registers still needs a cut in the RTL, which needs a report line for the frozen RTL.
+  between registers 166 and 80 ps below their taps). The loss from the tree to the routed
+  database is in the routed wires (`runs/top-r13-analysis.rst`): on placement estimates 530
+  of the 5,458 routed failures failed, on global-route wires 4,412. Threshold voltage swaps
+  on the global-route database took -228.7 to -136.3 ps there (TNS -247.4 to -92.4 ns),
+  but the pass needs a bound on its run time before the flow takes it. The drain select
+  from the lanes' east edge registers needs a cut in the RTL (report line in the same
+  record), which the frozen RTL allows.
 - Top clock balance: the branches are aligned after global route by adding delay only, so the
   insertion is about 890 ps at SS on global-route wires, and one gated branch (lane 1's first
   feed entry) stays 78 ps behind the rest (top-r13). Across both levels the registers span
@@ -128,21 +133,17 @@ Open, each listed in `signoff/pending` where a check measures it:
 - Top routing and LVS: two shorts beside staging SRAM 2, one of them to VDD, on hold cells'
   nets, where the write data, hold cells, feed entries and leaves meet at the SRAM's pin edge
   (top-r13). Rerouting them on the routed top left 133 violations in that channel over 30
-  passes (`runs/top-r13-eco.rst`). The channel needs fewer hold cells, which follow the
-  earliest of the SRAM's 550 writers (`runs/top-r14-grt.rst`), and a new placement.
-- Base lane at this commit: the tape bank's final-revision change moved the base's
-  synthesized netlist (48,142 cells against lane-r10's 48,195), and the SRAM leaf step
-  changed, so the base lane must be routed, repaired and signed off again; run lane-r11 at
-  this commit reached global route with -37.3 ps on the report's placement estimates and
-  hold +5.4 ps. It routed clean in seven
-  passes, with -61.6 ps and hold -6.0 ps at FF on its extracted wires (lane-r8: -41.8 and
-  -5.9 ps); its ECO stage was started, and its views and sign-off are still to be run.
-- Final lane: run lane-final-r3 met setup and hold at global route, but its
-  detailed route did not converge in the west zone's crowded corners (stopped after pass 19
-  with 543 violations), so the compactor needs more room there before the ECO stage, views
-  and sign-off. The leaf and gate
-  faults of lane-final-r1 are mended in the flow and the RTL but not yet confirmed by sign-off,
-  so the pending rows still hold lane-final-r1's figures.
+  passes (`runs/top-r13-eco.rst`). The channel needs fewer hold cells. With the hold cells
+  taken out of top-r13's global route database, 362 staging SRAM pins are under +10 ps of FF
+  hold; hung on the taps that carry most of their writers, with delay ahead of each SRAM's
+  clock, 64 (`runs/top-r13-analysis.rst`). That hang has not been through the flow.
+- Base lane at this commit: run lane-r12 (`runs/lane-r12-eco.rst`) must pass sign-off after
+  its second ECO round. After the first, sign-off read setup -232.8 ps at SS on 29
+  endpoints through one detoured net, 132 slew pins, one capacitance pin and hold -0.3 ps at
+  FF, and those stand in `signoff/pending`.
+- Final lane: run lane-final-r4 (`runs/lane-final-r4.rst`) must pass sign-off after its
+  second ECO round. After the first, hold -4.8 ps at FF on three write data pins of tape
+  SRAM 2 and 23 slew pins up to 0.303 ns were open.
 - Top slew: 1,244 pins over at SS (top-r13; top-r11: 3,325), worst on the scan enable pins of
   lane 2's feed, whose tree is constant under case analysis in both modes.
 - Top equiv and rtl: the first lane's scan inputs, which each top chain reaches through the
