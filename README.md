@@ -11,24 +11,24 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 **The design is not signed off.** The base lane was, at commit 25285aa: its sign-off run
 gave SIGNOFF PASS with 27 checks passed (run lane-r10, the ECO stage's second attempt,
-`runs/lane-r10-eco.rst`).
-The ECO stage (`make eco`) delays each tape SRAM's clock by one buffer, which the paths out of
-those SRAMs had the slack for, and repairs setup and slew by sizing on the extracted wires;
-setup is met with 0 ns to spare at a scan lockup latch and hold by 1.9 ps at FF. Figures
-come from the runs they name: lane-r10 was built by the flow of commit d8d788c and signed
-off at commit 25285aa, top-r11 by the flow of commit 6fd5f54, top-r13 by that of commit
-4ee772b (placed as top-r12, by f213fee) with the lane of lane-r10, lane-final-r1 by that
-of commit cfb7938, lane-final-r3 by that of commit 5085edd and top-r14 by that of commit
-439ab30, lane-r12 by that of commit 078e791 and lane-final-r4 by that of commit 959728b,
-each with a second ECO round run from its first round's database by the stage's own
-commands, as the Makefile's two rounds now do (commit afc1f53). Since lane-r10, the tape
-bank's early clock gates and hold mux have joined the base revision as well, because run lane-r11 stopped on the same gates as the
-final revision (`runs/lane-r11-route.rst`), so lane-r10's PASS stands for its own commit.
-The base lane at this commit is run lane-r12 (`runs/lane-r12-eco.rst`): global route -5.8 ps,
-routed clean in eight passes, and its first ECO round's repair reached 0 ns, but the
-round's route from guides sent one 2-pin net between the tape SRAMs' pin channels round the
-lane's south edge, so that sign-off read -232.8 ps and 132 slew pins.
-The ECO stage therefore runs a second round.
+`runs/lane-r10-eco.rst`). The ECO stage (`make eco`) delays each tape SRAM's clock by one
+buffer, which the paths out of those SRAMs had the slack for, and repairs setup and slew by
+sizing on the extracted wires; setup is met with 0 ns to spare at a scan lockup latch and
+hold by 1.9 ps at FF. Figures come from the runs they name: lane-r10 was built by the flow
+of commit d8d788c and signed off at commit 25285aa, top-r11 by the flow of commit 6fd5f54,
+top-r13 by that of commit 4ee772b (placed as top-r12, by f213fee) with the lane of lane-r10,
+lane-final-r1 by that of commit cfb7938, lane-final-r3 by that of commit 5085edd and top-r14
+by that of commit 439ab30, lane-r12 by that of commit 078e791 and lane-final-r4 by that of
+commit 959728b, each with a second ECO round run from its first round's database by the
+stage's own commands, as the Makefile's two rounds now do (commit afc1f53). Since lane-r10,
+the tape bank's early clock gates and hold mux have joined the base revision as well,
+because run lane-r11 stopped on the same gates as the final revision
+(`runs/lane-r11-route.rst`), so lane-r10's PASS stands for its own commit. The base lane at
+this commit is run lane-r12 (`runs/lane-r12-eco.rst`): global route -5.8 ps, routed clean in
+eight passes, and its first ECO round's repair reached 0 ns, but the round's route from
+guides sent one 2-pin net between the tape SRAMs' pin channels round the lane's south edge,
+so that sign-off read -232.8 ps and 132 slew pins. The ECO stage therefore runs a second
+round.
 
 The top's latest routed run is top-r13 (`runs/top-r13-route.rst`). Setup is now repaired
 after the tree in a session of its own (-337.2 to -101.6 ps on placement estimates, TNS
