@@ -70,4 +70,8 @@ and 0). Sign-off on that database (``signoff run signoff/jtb_lane.toml -D varian
   lane-final-r1, whose faults this run no longer has: the SRAM clock leaf is mended, so equiv
   and rtl pass, the gate-level simulations pass, and so do the activity and drop runs.
 
-The second round's result is recorded below when it has run.
+The second round's repair session read 0.0 ps and -4.8 ps of hold and ended at 0.0 ps and
++10.0 ps (77 instances changed). Its route from guides was killed by the kernel in its second
+pass, when the machine ran out of memory with the base lane's route and a testbench build
+beside it, and was not run again in the session. The final lane's database is therefore the
+first round's, with the figures above, until the stage runs its two rounds.

@@ -19,16 +19,16 @@ of commit d8d788c and signed off at commit 25285aa, top-r11 by the flow of commi
 top-r13 by that of commit 4ee772b (placed as top-r12, by f213fee) with the lane of lane-r10,
 lane-final-r1 by that of commit cfb7938, lane-final-r3 by that of commit 5085edd and top-r14
 by that of commit 439ab30, lane-r12 by that of commit 078e791 and lane-final-r4 by that of
-commit 959728b, each with a second ECO round run from its first round's database by the
-stage's own commands, as the Makefile's two rounds now do (commit afc1f53). Since lane-r10,
-the tape bank's early clock gates and hold mux have joined the base revision as well,
-because run lane-r11 stopped on the same gates as the final revision
+commit 959728b. For each a second ECO round was started from its first round's database by
+the stage's own commands, as the Makefile's two rounds now do (commit afc1f53). Since
+lane-r10, the tape bank's early clock gates and hold mux have joined the base revision as
+well, because run lane-r11 stopped on the same gates as the final revision
 (`runs/lane-r11-route.rst`), so lane-r10's PASS stands for its own commit. The base lane at
 this commit is run lane-r12 (`runs/lane-r12-eco.rst`): global route -5.8 ps, routed clean in
 eight passes, and its first ECO round's repair reached 0 ns, but the round's route from
 guides sent one 2-pin net between the tape SRAMs' pin channels round the lane's south edge,
 so that sign-off read -232.8 ps and 132 slew pins. The ECO stage therefore runs a second
-round.
+round, whose route had not finished at this commit.
 
 The top's latest routed run is top-r13 (`runs/top-r13-route.rst`). Setup is now repaired
 after the tree in a session of its own (-337.2 to -101.6 ps on placement estimates, TNS
@@ -137,13 +137,14 @@ Open, each listed in `signoff/pending` where a check measures it:
   taken out of top-r13's global route database, 362 staging SRAM pins are under +10 ps of FF
   hold; hung on the taps that carry most of their writers, with delay ahead of each SRAM's
   clock, 64 (`runs/top-r13-analysis.rst`). That hang has not been through the flow.
-- Base lane at this commit: run lane-r12 (`runs/lane-r12-eco.rst`) must pass sign-off after
-  its second ECO round. After the first, sign-off read setup -232.8 ps at SS on 29
+- Base lane at this commit: run lane-r12 (`runs/lane-r12-eco.rst`) needs its second ECO
+  round and a sign-off. After the first, sign-off read setup -232.8 ps at SS on 29
   endpoints through one detoured net, 132 slew pins, one capacitance pin and hold -0.3 ps at
   FF, and those stand in `signoff/pending`.
-- Final lane: run lane-final-r4 (`runs/lane-final-r4.rst`) must pass sign-off after its
-  second ECO round. After the first, hold -4.8 ps at FF on three write data pins of tape
-  SRAM 2 and 23 slew pins up to 0.303 ns were open.
+- Final lane: run lane-final-r4 (`runs/lane-final-r4.rst`) needs its second ECO round,
+  whose route was killed when the machine ran out of memory, and a sign-off. After the
+  first, hold -4.8 ps at FF on three write data pins of tape SRAM 2 and 23 slew pins up to
+  0.303 ns were open.
 - Top slew: 1,244 pins over at SS (top-r13; top-r11: 3,325), worst on the scan enable pins of
   lane 2's feed, whose tree is constant under case analysis in both modes.
 - Top equiv and rtl: the first lane's scan inputs, which each top chain reaches through the
