@@ -96,3 +96,4 @@ lane-r12,jtb_lane,base,eco round 1 (flow extraction; sign-off read the same setu
 lane-final-r4,jtb_lane,final,5_1_grt (repair's own figures),0.0,n/a,10.0,0,not routed,n/a,n/a
 lane-final-r4,jtb_lane,final,5_route (flow extraction; FF hold),-36.9,-1231.0,4.0,0,0 router markers,n/a,n/a
 lane-final-r4,jtb_lane,final,eco round 1 (flow extraction; sign-off hold -4.8 at FF),0.0,0.0,-4.8,0,0 router markers,8416.9,60697
+top-r15,jtb_top,base,3_place (lane-r12 placed views; tree and route not run),-8.8,-75.3,11.6,n/a,not routed,21947.5,126950
