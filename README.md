@@ -71,7 +71,7 @@ change for the final revision's tape bank (commit 5085edd).
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 112,402 synthesized (r5); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r5, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: setup met with 0 ns to spare at a scan lockup latch, hold +1.9 ps at FF, no slew pin over (lane-r10 sign-off, commit 25285aa); at this commit -232.8 ps after one ECO round (lane-r12 sign-off); final lane: setup met at every corner, hold -4.8 ps at FF on 3 endpoints, 23 slew pins over (lane-final-r4 sign-off after one ECO round); top: -0.9 ps placed (r10 to r13), routed -348.3 ps setup at SS, hold -49.1 ps at SS and -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing); final top -37.5 ps placed | lane-r10, lane-r12, lane-final-r4, top-r13 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: setup met with 0 ns to spare at a scan lockup latch, hold +1.9 ps at FF, no slew pin over (lane-r10 sign-off, commit 25285aa); at this commit -232.8 ps after one ECO round (lane-r12 sign-off); final lane: setup met at every corner, hold -4.8 ps at FF on 3 endpoints, 23 slew pins over (lane-final-r4 sign-off after one ECO round); top: -0.9 ps placed (r10 to r13) and -8.8 ps at this commit (top-r15), routed -348.3 ps setup at SS, hold -49.1 ps at SS and -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing); final top -37.5 ps placed | lane-r10, lane-r12, lane-final-r4, top-r13, top-r15 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
