@@ -44,5 +44,26 @@ checks passed. The run was stopped before its routing, simulation and power chec
 since the database was to be replaced.
 
 The ECO stage now runs a second round, which repairs on the first round's routed wires.
-The second round's repair session read -232.8 ps and ended at 0.0 ps with hold +10.1 ps.
-Its result is recorded below when the route and sign-off have run.
+The second round was run from the first round's database by the stage's own commands. Its
+repair session read -232.8 ps and ended at 0.0 ps with hold +10.1 ps (214 instances
+changed). Its route from guides converged in nine passes (24,290, 4,493, 3,749, 145, 30, 12,
+10, 10 and 0) and made a new detour in the second pin channel: the net of the round's own
+slew repeater ``slew_repeater_617067`` (BUFx12f at x 180.3 um, y 42.0 um), whose 32 loads
+lie within x 179 to 183 um, reached ``_53854_/B`` with 712 ps of slew. On the round's own
+extraction:
+
+=============================== ============== ==============
+figure                          round 1        round 2
+=============================== ============== ==============
+setup at SS                     -232.8 ps      -128.5 ps
+TNS at SS                       -1,377.9 ps    -847.1 ps
+hold                            -0.3 ps        -12.8 ps
+worst slew                      717 ps         712 ps
+capacitance over                hold16921/Y    hold17113/Y, 26.5 fF
+=============================== ============== ==============
+
+Every round routes the whole block again from its guides, and in the tape SRAMs' 13 um pin
+channels that route finds a different detour each time (lane-r10 passed at its second
+attempt). The next step is to route only the nets that a round changes, on the routed
+database, so that the routes that were clean stay as they are. Sign-off was not run on the
+second round's database.

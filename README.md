@@ -28,7 +28,8 @@ this commit is run lane-r12 (`runs/lane-r12-eco.rst`): global route -5.8 ps, rou
 eight passes, and its first ECO round's repair reached 0 ns, but the round's route from
 guides sent one 2-pin net between the tape SRAMs' pin channels round the lane's south edge,
 so that sign-off read -232.8 ps and 132 slew pins. The ECO stage therefore runs a second
-round, whose route had not finished at this commit.
+round, but its route from guides detoured another net in the same channels (-128.5 ps, 712
+ps of slew), so the ECO route must keep the clean routes and route only the changed nets.
 
 The top's latest routed run is top-r13 (`runs/top-r13-route.rst`). Setup is now repaired
 after the tree in a session of its own (-337.2 to -101.6 ps on placement estimates, TNS
@@ -137,10 +138,12 @@ Open, each listed in `signoff/pending` where a check measures it:
   taken out of top-r13's global route database, 362 staging SRAM pins are under +10 ps of FF
   hold; hung on the taps that carry most of their writers, with delay ahead of each SRAM's
   clock, 64 (`runs/top-r13-analysis.rst`). That hang has not been through the flow.
-- Base lane at this commit: run lane-r12 (`runs/lane-r12-eco.rst`) needs its second ECO
-  round and a sign-off. After the first, sign-off read setup -232.8 ps at SS on 29
-  endpoints through one detoured net, 132 slew pins, one capacitance pin and hold -0.3 ps at
-  FF, and those stand in `signoff/pending`.
+- Base lane at this commit: run lane-r12 (`runs/lane-r12-eco.rst`) is not signed off.
+  After its first ECO round, sign-off read setup -232.8 ps at SS on 29 endpoints through
+  one detoured net, 132 slew pins, one capacitance pin and hold -0.3 ps at FF. The second
+  round's route detoured another net in the tape SRAMs' pin channels (-128.5 ps, hold
+  -12.8 ps on its own extraction; no sign-off). Each round routes the whole block again
+  from its guides; it must route only the nets that it changes.
 - Final lane: run lane-final-r4 (`runs/lane-final-r4.rst`) needs its second ECO round,
   whose route was killed when the machine ran out of memory, and a sign-off. After the
   first, hold -4.8 ps at FF on three write data pins of tape SRAM 2 and 23 slew pins up to
