@@ -61,7 +61,7 @@ FF on three write data pins of tape SRAM 2 and 23 slew pins up to 0.303 ns. The 
 leaf, the gate-level simulations, equiv, rtl, power and drop checks that failed at
 lane-final-r1 all pass, and failed only on their stale pending rows, which are removed.
 Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676c9c, with one later
-change for the final revision's tape bank (commit 5085edd).
+change, the tape bank's early clock gates (commits 5085edd and 0f4dfb4).
 
 ## Targets and measured results
 
@@ -163,10 +163,12 @@ The RTL of both levels and both revisions is frozen at commit 9676c9c (the drain
 base add ahead of the slots, called for by the placed paths of run top-r8 in
 `runs/top-r8-placed.rst`). Line and branch coverage is checked in CI at each level (`signoff
 run --only coverage`). A later RTL change needs a reason from a report, a review or a failing
-test, named in `runs/`. One has been made since: in the final revision the tape bank's current
-and skid groups open their clock gates on the shallow part of their loads and hold through a
-mux (commits f26fe1d and 5085edd), since global route of run lane-final-r2 left the gates'
-enables at -62.7 ps (`runs/lane-final-r3.rst`).
+test, named in `runs/`. One has been made since: the tape bank's current and skid groups
+open their clock gates on the shallow part of their loads and hold through a mux, first in
+the final revision (commits f26fe1d and 5085edd), since global route of run lane-final-r2
+left the gates' enables at -62.7 ps (`runs/lane-final-r3.rst`), then in the base revision too
+(commit 0f4dfb4), since run lane-r11 stopped on the same enables at -33.4 ps
+(`runs/lane-r11-route.rst`).
 
 ## Using the repository
 
