@@ -195,8 +195,7 @@ project's sign-off. Nothing else is needed.
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
 `.ci/run` installs what the test command needs and runs it; in a clean clone with an empty
-HOME it passed at commit aab6657 (22 passed, 18 minutes 28 seconds with two lanes' detailed
-routes running beside it).
+HOME it passed at commit 5e667ae (22 passed, 18 minutes 19 seconds).
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage runs again
 when the checksum of its inputs changes.
