@@ -219,10 +219,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # session at the flow's thread count, since a full route of the top takes over an hour.
 ECO_VARIANT := $(VARIANT)_eco
 RESULTS_ECO := $(BUILD)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
-# Two rounds: the first round's route from guides gave lane-r12 a 2-pin net between the
-# tape SRAMs' pin channels routed around them (716 ps of slew, -232.8 ps), and left
-# lane-final-r4 with 23 slew pins and -4.8 ps of hold. The second round repairs those on
-# the first round's routed wires, though at lane-r12 its own route detoured another net.
+# Two rounds, each routing only the nets that it changed: lane-final-r4's first round left
+# 23 slew pins and -4.8 ps of hold, which the second repairs on the first's routed wires.
 ECO_ROUNDS := 2
 # margins against sign-off's own extraction: lane-r8 missed setup by 35 ps and slew by
 # 41 ps on the tape SRAMs' write data, whose routes detour through the pin channels;

@@ -13,20 +13,47 @@ set block [ord::get_db_block]
 set out $::env(JTB_ECO_DIR)
 set round $::env(JTB_ECO_ROUND)
 
-# Every signal wire is taken off and the block is routed again from its guides, in a
-# session of its own. Routed around the kept wires, the router stopped on pins without an
-# access point (DRT-1231) on untouched nets, or reported 2.5 million markers after its
-# first pass and crashed.
+# Only the nets that the round changed are routed, from the guides that the repair
+# session gave them; every other wire stays. Routed again from guides in full, lane-r12's
+# rounds each sent a net round the tape SRAMs' pin channels (717 and 712 ps of slew).
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
   }
-  odb::dbWire_destroy [$net getWire]
-  incr unrouted
 }
-puts "eco: round $round, $unrouted nets routed again"
-detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter 64 -verbose 1
+puts "eco: round $round, $unrouted nets to route"
+
+# A pin left without an access point (DRT-1231) stops the router, on nets that were not
+# touched. The nets of its instance lose their wires too and the router runs again. The
+# pin is named only in the router's output, not in the error.
+set attempt 1
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
+  }
+  puts "eco: attempt $attempt, no access point at $pin_name, the nets of [$inst getName] routed again"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr attempt
+}
+set markers [$block findMarkerCategory DRC]
+puts "eco: round $round, [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}] router markers"
 
 # fill, supplies and the result
 filler_placement $::env(FILL_CELLS)

@@ -28,7 +28,7 @@ proc jtb_snapshot {} {
 }
 
 # Wires of the nets on new, resized or moved instances are taken off, and global route
-# gives those nets new guides. The routing session routes every net again from its guides.
+# gives those nets new guides. The routing session routes only those nets.
 proc jtb_unroute_changes {before} {
   global block out round
   set changed {}
