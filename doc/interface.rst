@@ -74,7 +74,8 @@ wr_bready       out   1      write response ready, high whenever the block is ou
 =============== ===== ====== ===========================================================
 
 The integration ties AWSIZE 3'b110, AWBURST INCR, AWID 0, AWLOCK 0, AWCACHE 4'b0011 and
-AWPROT 3'b000. An 8-byte patch write is a one-beat burst whose strobe selects one entry.
+AWPROT 3'b000. An 8-byte patch write is a one-beat burst to its beat's 64-byte-aligned address whose strobe
+selects one entry.
 
 Register ring (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,7 +200,7 @@ lets both levels register the signals at their edges.
 After a core reset the top drives `chunk_valid`, `patch_valid` and `drain_valid` low until the
 third cycle after the top's reset synchronizer releases, and `summary_ready` and
 `record_ready` low until the fourth, counting the first cycle with the synchronizer released as
-the first. On the AXI ports RREADY and BREADY are high from the first such cycle.
+the first. On the AXI ports RREADY is high from the first such cycle and BREADY within a cycle of it.
 
 Register ring
 -------------
@@ -253,7 +254,7 @@ handshake has ended. Otherwise the write of START is ignored. The job registers 
 latched by the core at start, and a write to them during a job changes the register but not
 the running job. DONE and the error bits clear when the next job starts. ABORTED is set when a
 core reset is seen while a request is pending or BUSY is set, and clears when START is next
-written. The error bits are the specification's.
+written as 1. The error bits are the specification's.
 
 Lane node registers
 ~~~~~~~~~~~~~~~~~~~
@@ -261,8 +262,8 @@ Lane node registers
 ======= ============= ====== ======================================================== =======
 Address Name          Access Function                                                 Reset
 ======= ============= ====== ======================================================== =======
-0x00    LANE_STATUS   RO     bit 0 a chunk in progress, bits 2 to 1 halves holding    0
-                             a chunk
+0x00    LANE_STATUS   RO     bit 0 a chunk in progress, bit 1 half 0 holds a chunk,   0
+                             bit 2 half 1 holds a chunk
 0x01    LANE_CHUNKS   RO     chunks finished since the core reset                     0
 0x02    LANE_ENTRIES  RO     entries written since the core reset                     0
 0x03    LANE_STALLS   RO     cycles with `chunk_ready` low during a chunk since the   0
@@ -272,3 +273,5 @@ Address Name          Access Function                                           
 The lane's values are copied into the ring domain continuously by a four-phase handshake, so a
 read returns a value at most about 100 ns old. All lanes decode the same addresses. The
 counters wrap at 2^32.
+
+In both register maps, bits that the tables do not name read as 0 and ignore writes.

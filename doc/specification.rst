@@ -102,7 +102,7 @@ Errors
 STATUS bit Name                  Set when
 ========== ===================== ===========================================================
 8          type_mismatch         a matched pair has brackets of different types
-9          close_unmatched       a close is left without an open
+9          close_unmatched       a leftover close finds the depth at zero
 10         depth_overflow        a leftover open would lie deeper than 1,024 levels
 11         open_at_end           the document ends with containers open
 12         string_open           the document ends inside a string
@@ -203,7 +203,8 @@ Pipeline
 ============================ ====== =======================================================
 Stage                        Cycles Function
 ============================ ====== =======================================================
-input register and FIFO      1      port register, then an 8-beat FIFO behind `chunk_ready`
+input register and FIFO      1      port register, then the classified-beat buffer, an 8-beat
+                                    FIFO behind `chunk_ready`
 classify                     2      scanner state, in-string mask, byte classes, token ends
 per-beat totals              1      entries, depth change and lowest depth, counts
 summary                      1      chunk totals, scalar state at the chunk's edges
@@ -583,9 +584,12 @@ Throughput
 
 The block sustains 64 bytes per cycle while, over every window of 16 chunks, documents average
 at most one entry per 8 bytes and eight leftover brackets per chunk, and while the AXI read
-data arrives without gaps and the write channels do not stall. The figure is the bytes
-accepted on R divided by the cycles from the first to the last accepted beat, printed by the
-workload run as `FIGURE input_bytes_per_cycle`.
+data arrives without gaps, each burst's first beat at most 64 cycles after its address, and the
+write channels do not stall. The figure is the bytes accepted on R divided by the cycles from
+the first to the last accepted beat, both included, printed by the workload run as `FIGURE
+input_bytes_per_cycle`. The reader issues at most one burst every four cycles, so a document
+that starts n < 4 beats before a 1 KB line leaves R idle for 4 - n cycles after its first
+burst.
 
 ============================ ========================================= ==================
 Resource                     Demand at the limit                       Capacity
@@ -648,7 +652,7 @@ Port                                   Cycle   Reason
 ====================================== ======= ================================================
 RREADY                                 1       the read intake register resets from the
                                                synchronizer, and no R beat can come before an AR
-BREADY, AWVALID, WVALID                1       gated by the write-side synchronizer
+BREADY, AWVALID, WVALID                1 or 2  gated by the write-side synchronizer
 ARVALID                                3       gated by the reader's copy
 lane pins: chunk_valid, patch_valid,   3       gated by the copy of the lane's west or east
 drain_valid                                    registers
@@ -657,13 +661,14 @@ lane pins: summary_ready, record_ready 4       the registered ready of the east 
 
 The write ports lie on the east edge, far from the synchronizer on the north edge, so their
 valids and BREADY are gated by the write-side synchronizer beside them. It asserts together
-with the first one. Its release may differ from the first one's by a cycle, which no port
-shows, because the writer's own copy releases two cycles after the first synchronizer and
-BREADY has no response to take before the writer's first address.
+with the first one. Its release may differ from the first one's by a cycle, which only BREADY
+shows. No transfer depends on it, because the writer's own copy releases two cycles after the
+first synchronizer and BREADY has no response to take before the writer's first address.
 
-The ring domain keeps its registers. It sees the core in reset from the synchronizer's
-assertion until the job control's copy releases, through a synchronizer, drops a pending start request and sets ABORTED if a request was pending
-or the job was busy. After the reset the core ignores the start request until it has seen it
+The ring domain keeps its registers, but DONE, the error bits and TAPE_ENTRIES show the
+core's levels, so a core reset clears them. The ring side sees the core in reset, through a
+synchronizer, from the synchronizer's assertion until the job control's copy releases. It then
+drops a pending start request and sets ABORTED if a request was pending or the job was busy. After the reset the core ignores the start request until it has seen it
 low, so an abandoned request never starts a job. `rst_n` must stay low for at least 40 ns,
 which covers four edges of `ring_clk` (three to pass the ring's synchronizer) and every
 pipeline of the core. The reset tree only delays the release by two cycles and does not
@@ -674,7 +679,8 @@ Ring reset
 
 `ring_rst_n` resets the ring domain: the ring registers return to their reset values and a
 pending start request is dropped. A running job keeps the parameters that it latched at start
-and runs to completion, and STATUS then reads its BUSY and DONE levels again. `ring_rst_n` must
+and runs to completion. STATUS and TAPE_ENTRIES then read the core's values again, also for a
+job that ended before the reset. `ring_rst_n` must
 stay low for at least 40 ns, four edges of `ring_clk`.
 
 Both resets together return the whole block to its reset state. A ring access is accepted in
