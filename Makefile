@@ -359,19 +359,43 @@ FLAT := $(ROOT)/build/flat-$(VARIANT)
 # the lane's final netlist and wires are those of its ECO stage
 LANE_RESULTS := $(ROOT)/build/jtb_lane-$(VARIANT)/results/asap7/jtb_lane/$(VARIANT)_eco
 TOP_RESULTS := $(ROOT)/build/jtb_top-$(VARIANT)/results/asap7/jtb_top/$(VARIANT)
-.PHONY: flat-timing
+# Every session runs before the verdict, so that a failing run still reports each mode and
+# corner. Figures of an earlier run are removed first, so that a session that stops leaves
+# no figures to be read as its own.
+.PHONY: flat-timing flat-timing-bad
 flat-timing:
 	@mkdir -p $(FLAT)
+	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_CORNER=$$corner SIGNOFF_MODE=$$mode JTB_FLAT_OUT=$(FLAT)/$$mode-$$corner \
+	  rm -f $(FLAT)/$$mode-$$corner.figures; \
+	  echo "flat timing: $$mode $$corner"; \
+	  (cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_CORNER=$$corner SIGNOFF_MODE=$$mode JTB_FLAT_OUT=$(FLAT)/$$mode-$$corner \
 	    JTB_LANE_NETLIST=$(LANE_RESULTS)/6_final.v JTB_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
 	    JTB_TOP_NETLIST=$(TOP_RESULTS)/6_final.v JTB_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    JTB_SDC=$(ROOT)/constraints/jtb_top.sdc \
-	    sta -no_init -threads $(NUM_CORES) -exit $(ROOT)/scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || exit 1; \
+	    sta -no_init -threads $(NUM_CORES) -exit $(ROOT)/scripts/flat_timing.tcl) > $(FLAT)/$$mode-$$corner.log 2>&1 || \
+	    { tail -n 5 $(FLAT)/$$mode-$$corner.log; status=1; }; \
 	  if grep -m 3 "Warning 1652" $(FLAT)/$$mode-$$corner.log; then \
-	    echo "flat timing: a SPEF names pins that the netlists lack"; exit 1; fi; \
-	  cat $(FLAT)/$$mode-$$corner.figures; \
-	done; done
+	    echo "flat timing: a SPEF names pins that the netlists lack"; status=1; fi; \
+	done; done; \
+	python3 $(ROOT)/scripts/check_flat_timing.py $(FLAT) || status=1; \
+	exit $$status
+
+# the flat timing verdict on figures that must pass, and on sets with a negative setup or
+# hold slack, a missing file, a missing line or a value that is not a number, each of which
+# must fail with its own message
+flat_timing_cases := $(ROOT)/tests/cases/flat_timing
+flat-timing-bad:
+	@mkdir -p $(ROOT)/build/flat_timing_bad
+	python3 $(ROOT)/scripts/check_flat_timing.py $(flat_timing_cases)/pass
+	@for case in setup hold missing_file missing_line unparsed; do \
+	  log=$(ROOT)/build/flat_timing_bad/$$case.log; \
+	  if python3 $(ROOT)/scripts/check_flat_timing.py $(flat_timing_cases)/$$case > $$log 2>&1; then \
+	    cat $$log; echo "flat timing: case $$case passed"; exit 1; fi; \
+	  if ! grep -qF -f $(flat_timing_cases)/$$case/expected $$log; then \
+	    cat $$log; echo "flat timing: case $$case failed without the expected message"; exit 1; fi; \
+	  echo "flat timing: case $$case failed as expected: $$(cat $(flat_timing_cases)/$$case/expected)"; \
+	done
 
 # the top's supply feed points for sign-off, from its power grid
 .PHONY: bump-sources

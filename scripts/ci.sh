@@ -73,6 +73,7 @@ step setup "reset simulation jtb_top base" make reset-sim LEVEL=jtb_top VARIANT=
 step setup "reset simulation jtb_top final" make reset-sim LEVEL=jtb_top VARIANT=final
 step setup "reset simulation bad input" make reset-sim-bad
 step setup "write queue simulation" make writer-sim
+step setup "flat timing bad input" make flat-timing-bad
 
 function_group jtb_lane &
 function_group jtb_top &
@@ -91,7 +92,7 @@ failed=$(cat "$logs"/*.result | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
 
 # a group that stopped early leaves steps without a result
-expected=22
+expected=23
 if [[ $((passed + failed)) -ne $expected ]]; then
   echo "only $((passed + failed)) of $expected steps gave a result"
   exit 1
