@@ -8,8 +8,9 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
-# views of the placed lane leave the port drivers out, because write_timing_model
-# would add the driver's delay to every arc
+# The views leave the driver off the clock ports, because write_timing_model adds the
+# clock port's driver delay to every arc of the view (about 25 ps). Sign-off and the flow
+# never set JTB_VIEWS.
 set views 0
 if {[info exists ::JTB_VIEWS]} {
   set views $::JTB_VIEWS
@@ -59,7 +60,9 @@ if {$scan_free} {
 }
 
 # drivers and loads
-if {!$views} {
+if {$views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]

@@ -8,6 +8,16 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
+# The views leave the driver off the clock ports, because write_timing_model adds the
+# clock port's driver delay to every arc of the view (about 25 ps). Sign-off and the flow
+# never set JTB_VIEWS.
+set views 0
+if {[info exists ::JTB_VIEWS]} {
+  set views $::JTB_VIEWS
+} elseif {[info exists ::env(JTB_VIEWS)]} {
+  set views $::env(JTB_VIEWS)
+}
+
 # clocks
 set clk_period [expr {$mode eq "func" ? 1000.0 : 10000.0}]
 set ring_period 10000.0
@@ -51,7 +61,11 @@ if {$scan_free} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {$views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 8 [get_ports -filter "direction == output" wr_*]
 
