@@ -319,22 +319,31 @@ image:
 	convert $(image_file) -resize 50% -colors 64 $(image_file)
 	@ls -l $(image_file)
 
-# lane views for the top: an abstract LEF and one Liberty file per corner, each
-# corner in a session of its own, from the placed (CI) or the final database
+# views of a level: an abstract LEF and one Liberty file per corner, each corner in a
+# session of its own, in the functional mode with both clocks. The lane's serve the top,
+# from the placed (CI), tree or final database; the top's are the hand-off views, from its
+# final database with the routed lane's views loaded for the four lanes.
 views_after_3_place = $(STAMPS)/place.done
 views_after_4_cts = $(STAMPS)/cts.done
 views_after_6_final = $(STAMPS)/final.done
 views_after_eco = $(STAMPS)/eco.done
+views_stages_jtb_lane = 3_place 4_cts 6_final eco
+views_stages_jtb_top = 6_final eco
+views_stage = $(filter $(STAGE),$(views_stages_$(LEVEL)))
 # views of the lane after its tree let the top's tree start before the lane is routed
-views_dir = $(if $(placed_stage),$(LANE_VIEWS_PLACED),$(if $(filter 4_cts,$(STAGE)),$(LANE_VIEWS)-cts,$(LANE_VIEWS)))
-views: $(views_after_$(STAGE))
-	@test "$(LEVEL)" = jtb_lane || (echo "views are written for jtb_lane"; exit 1)
-	@test -n "$(views_after_$(STAGE))" || (echo "views are written from STAGE 3_place, 4_cts, 6_final or eco"; exit 1)
+views_dir_jtb_lane = $(if $(placed_stage),$(LANE_VIEWS_PLACED),$(if $(filter 4_cts,$(STAGE)),$(LANE_VIEWS)-cts,$(LANE_VIEWS)))
+views_dir_jtb_top = $(BUILD)/views
+views_dir = $(views_dir_$(LEVEL))
+views_lane_files = $(if $(filter jtb_top,$(LEVEL)),$(LANE_VIEWS)/jtb_lane.lef \
+  $(foreach corner,slow fast typical,$(LANE_VIEWS)/jtb_lane_$(corner).lib))
+views: $(views_lane_files) $(views_after_$(views_stage))
+	@test -n "$(views_stage)" || (echo "views of $(LEVEL) are written from STAGE $(views_stages_$(LEVEL))"; exit 1)
 	@mkdir -p $(views_dir)
 	for corner in slow fast typical; do \
 	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(stage_odb) JTB_SDC=$(sdc) JTB_CORNER=$$corner \
-	    JTB_VIEWS_DIR=$(views_dir) JTB_VIEWS=1 \
-	    $(OPENROAD) $(ROOT)/flow/lib/views.tcl > $(views_dir)/$$corner.log 2>&1 || exit 1; \
+	    JTB_VIEWS_DIR=$(views_dir) JTB_VIEWS=1 $(if $(views_lane_files),JTB_LANE_VIEWS=$(LANE_VIEWS)) \
+	    $(OPENROAD) $(ROOT)/flow/lib/views.tcl > $(views_dir)/$$corner.log 2>&1 || \
+	    { tail -n 5 $(views_dir)/$$corner.log; exit 1; }; \
 	done
 	@ls -l $(views_dir)
 
