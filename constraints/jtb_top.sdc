@@ -8,8 +8,9 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
-# The views leave the driver off the clock ports, because write_timing_model adds the
-# clock port's driver delay to every arc of the view (about 25 ps). Sign-off and the flow
+# The views leave the port drivers out, because write_timing_model adds a port's driver
+# delay to its arcs: at the clock port to every arc (about 25 ps), at a data input to its
+# own setup and hold (hold 5 to 22 ps too small on the placed lane). Sign-off and the flow
 # never set JTB_VIEWS.
 set views 0
 if {[info exists ::JTB_VIEWS]} {
@@ -61,9 +62,7 @@ if {$scan_free} {
 }
 
 # drivers and loads
-if {$views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-} else {
+if {!$views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
