@@ -8,10 +8,8 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
-# The views leave the port drivers out, because write_timing_model adds a port's driver
-# delay to its arcs: at the clock port to every arc (about 25 ps), at a data input to its
-# own setup and hold (hold 5 to 22 ps too small on the placed lane). Sign-off and the flow
-# never set JTB_VIEWS.
+# views of the placed lane leave the port drivers out, because write_timing_model
+# would add the driver's delay to every arc
 set views 0
 if {[info exists ::JTB_VIEWS]} {
   set views $::JTB_VIEWS
