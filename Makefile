@@ -317,22 +317,31 @@ image:
 	convert $(image_file) -resize 50% -colors 64 $(image_file)
 	@ls -l $(image_file)
 
-# lane views for the top: an abstract LEF and one Liberty file per corner, each
-# corner in a session of its own, from the placed (CI) or the final database
+# views of a level: an abstract LEF and one Liberty file per corner, each corner in a
+# session of its own, in the functional mode with both clocks. The lane's serve the top,
+# from the placed (CI), tree or final database; the top's are the hand-off views, from its
+# final database with the routed lane's views loaded for the four lanes.
 views_after_3_place = $(STAMPS)/place.done
 views_after_4_cts = $(STAMPS)/cts.done
 views_after_6_final = $(STAMPS)/final.done
 views_after_eco = $(STAMPS)/eco.done
+views_stages_jtb_lane = 3_place 4_cts 6_final eco
+views_stages_jtb_top = 6_final eco
+views_stage = $(filter $(STAGE),$(views_stages_$(LEVEL)))
 # views of the lane after its tree let the top's tree start before the lane is routed
-views_dir = $(if $(placed_stage),$(LANE_VIEWS_PLACED),$(if $(filter 4_cts,$(STAGE)),$(LANE_VIEWS)-cts,$(LANE_VIEWS)))
-views: $(views_after_$(STAGE))
-	@test "$(LEVEL)" = jtb_lane || (echo "views are written for jtb_lane"; exit 1)
-	@test -n "$(views_after_$(STAGE))" || (echo "views are written from STAGE 3_place, 4_cts, 6_final or eco"; exit 1)
+views_dir_jtb_lane = $(if $(placed_stage),$(LANE_VIEWS_PLACED),$(if $(filter 4_cts,$(STAGE)),$(LANE_VIEWS)-cts,$(LANE_VIEWS)))
+views_dir_jtb_top = $(BUILD)/views
+views_dir = $(views_dir_$(LEVEL))
+views_lane_files = $(if $(filter jtb_top,$(LEVEL)),$(LANE_VIEWS)/jtb_lane.lef \
+  $(foreach corner,slow fast typical,$(LANE_VIEWS)/jtb_lane_$(corner).lib))
+views: $(views_lane_files) $(views_after_$(views_stage))
+	@test -n "$(views_stage)" || (echo "views of $(LEVEL) are written from STAGE $(views_stages_$(LEVEL))"; exit 1)
 	@mkdir -p $(views_dir)
 	for corner in slow fast typical; do \
 	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_ODB=$(stage_odb) JTB_SDC=$(sdc) JTB_CORNER=$$corner \
-	    JTB_VIEWS_DIR=$(views_dir) JTB_VIEWS=1 \
-	    $(OPENROAD) $(ROOT)/flow/lib/views.tcl > $(views_dir)/$$corner.log 2>&1 || exit 1; \
+	    JTB_VIEWS_DIR=$(views_dir) JTB_VIEWS=1 $(if $(views_lane_files),JTB_LANE_VIEWS=$(LANE_VIEWS)) \
+	    $(OPENROAD) $(ROOT)/flow/lib/views.tcl > $(views_dir)/$$corner.log 2>&1 || \
+	    { tail -n 5 $(views_dir)/$$corner.log; exit 1; }; \
 	done
 	@ls -l $(views_dir)
 
@@ -357,19 +366,43 @@ FLAT := $(ROOT)/build/flat-$(VARIANT)
 # the lane's final netlist and wires are those of its ECO stage
 LANE_RESULTS := $(ROOT)/build/jtb_lane-$(VARIANT)/results/asap7/jtb_lane/$(VARIANT)_eco
 TOP_RESULTS := $(ROOT)/build/jtb_top-$(VARIANT)/results/asap7/jtb_top/$(VARIANT)
-.PHONY: flat-timing
+# Every session runs before the verdict, so that a failing run still reports each mode and
+# corner. Figures of an earlier run are removed first, so that a session that stops leaves
+# no figures to be read as its own.
+.PHONY: flat-timing flat-timing-bad
 flat-timing:
 	@mkdir -p $(FLAT)
+	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_CORNER=$$corner SIGNOFF_MODE=$$mode JTB_FLAT_OUT=$(FLAT)/$$mode-$$corner \
+	  rm -f $(FLAT)/$$mode-$$corner.figures; \
+	  echo "flat timing: $$mode $$corner"; \
+	  (cd $(ROOT) && JTB_ROOT=$(ROOT) JTB_CORNER=$$corner SIGNOFF_MODE=$$mode JTB_FLAT_OUT=$(FLAT)/$$mode-$$corner \
 	    JTB_LANE_NETLIST=$(LANE_RESULTS)/6_final.v JTB_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
 	    JTB_TOP_NETLIST=$(TOP_RESULTS)/6_final.v JTB_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    JTB_SDC=$(ROOT)/constraints/jtb_top.sdc \
-	    sta -no_init -threads $(NUM_CORES) -exit $(ROOT)/scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || exit 1; \
+	    sta -no_init -threads $(NUM_CORES) -exit $(ROOT)/scripts/flat_timing.tcl) > $(FLAT)/$$mode-$$corner.log 2>&1 || \
+	    { tail -n 5 $(FLAT)/$$mode-$$corner.log; status=1; }; \
 	  if grep -m 3 "Warning 1652" $(FLAT)/$$mode-$$corner.log; then \
-	    echo "flat timing: a SPEF names pins that the netlists lack"; exit 1; fi; \
-	  cat $(FLAT)/$$mode-$$corner.figures; \
-	done; done
+	    echo "flat timing: a SPEF names pins that the netlists lack"; status=1; fi; \
+	done; done; \
+	python3 $(ROOT)/scripts/check_flat_timing.py $(FLAT) || status=1; \
+	exit $$status
+
+# the flat timing verdict on figures that must pass, and on sets with a negative setup or
+# hold slack, a missing file, a missing line or a value that is not a number, each of which
+# must fail with its own message
+flat_timing_cases := $(ROOT)/tests/cases/flat_timing
+flat-timing-bad:
+	@mkdir -p $(ROOT)/build/flat_timing_bad
+	python3 $(ROOT)/scripts/check_flat_timing.py $(flat_timing_cases)/pass
+	@for case in setup hold missing_file missing_line unparsed; do \
+	  log=$(ROOT)/build/flat_timing_bad/$$case.log; \
+	  if python3 $(ROOT)/scripts/check_flat_timing.py $(flat_timing_cases)/$$case > $$log 2>&1; then \
+	    cat $$log; echo "flat timing: case $$case passed"; exit 1; fi; \
+	  if ! grep -qF -f $(flat_timing_cases)/$$case/expected $$log; then \
+	    cat $$log; echo "flat timing: case $$case failed without the expected message"; exit 1; fi; \
+	  echo "flat timing: case $$case failed as expected: $$(cat $(flat_timing_cases)/$$case/expected)"; \
+	done
 
 # the top's supply feed points for sign-off, from its power grid
 .PHONY: bump-sources
