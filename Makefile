@@ -488,7 +488,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for step in "LEVEL=jtb_lane eco" "LEVEL=jtb_lane views STAGE=3_place" "LEVEL=jtb_lane views STAGE=eco" \
-	    "LEVEL=jtb_top final" "LEVEL=jtb_top check-floorplan STAGE=3_place" "flat-timing" \
+	    "LEVEL=jtb_top final" "LEVEL=jtb_top views STAGE=6_final" "LEVEL=jtb_top check-floorplan STAGE=3_place" \
+	    "flat-timing" \
 	    "LEVEL=jtb_lane scan-flush STAGE=eco" "LEVEL=jtb_top scan-flush STAGE=6_final" \
 	    "LEVEL=jtb_lane reset-sim" "LEVEL=jtb_top reset-sim"; do \
 	  echo "=== make $$step"; \
