@@ -815,8 +815,10 @@ module jtb_tb;
     end
   endtask
 
-  // a start that meets a reset, judged once both sides have settled
-  task automatic settle_trial(input string what);
+  // A start that meets a reset, judged once both sides have settled. A start accepted before a
+  // core reset alone must end in a job or in ABORTED. A ring reset clears ABORTED whatever
+  // happened, so accepted is clear there.
+  task automatic settle_trial(input string what, input bit accepted);
     logic [31:0] value;
     logic [31:0] control;
     realtime limit;
@@ -854,6 +856,9 @@ module jtb_tb;
       u_write.allowed = 1'b0;
       if ((value & ABORTED) != 0) begin
         $display("%s: no job after the reset, aborted", what);
+      end else if (accepted) begin
+        fail($sformatf("%s: the start was accepted and no job ran, but ABORTED is clear, STATUS %s", what,
+                       status_text(value)));
       end else begin
         $display("%s: no job after the reset", what);
       end
@@ -915,7 +920,7 @@ module jtb_tb;
     rearm();
     #(100.0);
     u_ring.forget();
-    settle_trial(what);
+    settle_trial(what, 1'b1);
     repeat_job(1'b0);
   endtask
 
@@ -946,8 +951,42 @@ module jtb_tb;
     first_ring_access();
     u_ring.forget();
     expect_ring_reset(what);
-    settle_trial(what);
+    settle_trial(what, 1'b0);
     repeat_job(1'b1);
+  endtask
+
+  // The START frame is handed to the ring master lead ns before the core reset falls. Its write
+  // lands in the ring cycle that begins 79 ns after the hand-over, and the ring side first sees
+  // the reset in the cycle that begins at the third ring edge after the fall, so a lead of 49 to
+  // 59 ns puts the write in that cycle.
+  task automatic start_at_reset_trial(input real lead);
+    string what;
+    logic [31:0] value;
+
+    what = $sformatf("START handed over %.2f ns before a core reset", lead);
+    reset_both(RESET_NS);
+    first_ring_access();
+    rearm();
+    program_job();
+    expect_status(32'h0, what);
+
+    @(posedge ring_clk);
+    #(1.0);
+    u_ring.post(0, 1'b1, CONTROL, {30'd0, counts, 1'b1});
+    #(lead);
+    reset_core(150.0);
+    #(1500.0);
+    u_ring.forget();
+
+    read_top(STATUS, value);
+    if ((value & STATUS_FIELDS) != ABORTED) begin
+      fail($sformatf("%s: STATUS reads %s, expected aborted alone", what, status_text(value)));
+    end
+    expect_register(0, CONTROL, 32'h1, 32'h0, what);
+    if (u_read.bursts != 0 || u_write.bursts != 0) begin
+      fail($sformatf("%s: %0d AR and %0d AW bursts without a job", what, u_read.bursts, u_write.bursts));
+    end
+    $display("%s: aborted, no job", what);
   endtask
 
   task automatic run_reset_core();
@@ -987,6 +1026,12 @@ module jtb_tb;
     for (int step = 0; step < steps; step++) begin
       both_trial(7.37 * step);
     end
+
+    // a START landing as the ring first sees a core reset, and a ring cycle either side
+    for (int step = 0; step < 12; step++) begin
+      start_at_reset_trial(39.0 + 2.5 * step);
+    end
+    run_job("small", 1'b1);
   endtask
 
   task automatic run_reset_ring();
