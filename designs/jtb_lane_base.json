@@ -81,17 +81,15 @@
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=patchrace +seed=2",
-      "+test=holdbuf +seed=3",
+      "+test=patches +seed=2",
       "+test=strings +seed=4",
-      "+test=depth +seed=5",
+      "+test=errors +seed=5",
       "+test=dense +seed=6",
       "+test=axi +seed=7",
       "+test=ring +seed=8",
       "+test=counts +seed=9",
       "+test=reset_core +seed=10 +verilator+rand+reset+2",
-      "+test=reset_ring +seed=11 +verilator+rand+reset+2",
-      "+test=truncated +seed=12"
+      "+test=reset_ring +seed=11 +verilator+rand+reset+2"
     ],
     "defines": []
   },

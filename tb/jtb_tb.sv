@@ -222,17 +222,15 @@ module jtb_tb;
 
     case (test)
       "workload": run_workload();
-      "patchrace": run_patchrace();
-      "holdbuf": run_holdbuf();
+      "patches": run_patches();
       "strings": run_strings();
-      "depth": run_depth();
+      "errors": run_errors();
       "dense": run_dense();
       "axi": run_axi();
       "ring": run_ring();
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "truncated": run_truncated();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -580,7 +578,7 @@ module jtb_tb;
     end
   endtask
 
-  task automatic run_patchrace();
+  task automatic run_patches();
     power_up();
     run_job("small", 1'b1);
     run_job("patchrace", 1'b1);
@@ -588,10 +586,10 @@ module jtb_tb;
     u_write.response_delay_max = 24;
     u_write.data_stall_percent = 20;
     run_job("patchrace", 1'b0);
-  endtask
 
-  task automatic run_holdbuf();
-    power_up();
+    // patches to held beats
+    u_write.response_delay_max = 0;
+    u_write.data_stall_percent = 0;
     run_job("heldpatch", 1'b1);
     run_job("holdbuf", 1'b1);
     u_write.response_delay_max = 64;
@@ -606,10 +604,20 @@ module jtb_tb;
     run_job("strings", 1'b0);
   endtask
 
-  task automatic run_depth();
+  task automatic run_errors();
     power_up();
     run_job("depth", 1'b1);
     run_job("depth", 1'b0);
+
+    // documents cut off inside a token or a container
+    run_job("truncated_string", 1'b1);
+    run_job("truncated_scalar", 1'b1);
+    run_job("truncated_open", 1'b1);
+    run_job("truncated_open", 1'b0);
+
+    // the errors of the last job clear when an empty document starts
+    run_empty_job(1'b1);
+    run_job("small", 1'b0);
   endtask
 
   task automatic run_dense();
@@ -787,18 +795,6 @@ module jtb_tb;
     run_job("counts", 1'b1);
     run_job("counts", 1'b0);
     run_job("workload", 1'b0);
-  endtask
-
-  task automatic run_truncated();
-    power_up();
-    run_job("truncated_string", 1'b1);
-    run_job("truncated_scalar", 1'b1);
-    run_job("truncated_open", 1'b1);
-    run_job("truncated_open", 1'b0);
-
-    // the errors of the last job clear when an empty document starts
-    run_empty_job(1'b1);
-    run_job("small", 1'b0);
   endtask
 
   // resets in mid-traffic
