@@ -29,6 +29,7 @@ module jtb_axi_read_memory (
   int           gap_percent = 0;
   int           stall_percent = 0;
   int           error_word = -1;
+  int           latency = 1;
 
   // measurement
   longint       cycle = 0;
@@ -49,6 +50,7 @@ module jtb_axi_read_memory (
   // outstanding bursts
   logic [47:0]  burst_address [0:BURSTS-1];
   int           burst_length [0:BURSTS-1];
+  longint       burst_due [0:BURSTS-1];
   int           head = 0;
   int           tail = 0;
   int           beat = 0;
@@ -143,6 +145,7 @@ module jtb_axi_read_memory (
     end
     burst_address[tail] = address;
     burst_length[tail] = int'(length);
+    burst_due[tail] = cycle + longint'(latency) - 1;
     tail = (tail + 1) % BURSTS;
     bursts++;
   endtask
@@ -210,8 +213,9 @@ module jtb_axi_read_memory (
         end
       end
 
-      // next beat, with an optional gap
-      if ((!rvalid || rready) && head != tail && $urandom_range(99) >= gap_percent) begin
+      // next beat, with an optional gap, the first of a burst no sooner than latency cycles after its AR
+      if ((!rvalid || rready) && head != tail && (beat != 0 || burst_due[head] <= cycle)
+          && $urandom_range(99) >= gap_percent) begin
         word = (longint'(burst_address[head]) - longint'(base)) / 64 + longint'(beat);
         rdata <= data[13'(word)];
         rresp <= (int'(word) == error_word) ? 2'b10 : 2'b00;

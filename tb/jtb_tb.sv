@@ -231,6 +231,8 @@ module jtb_tb;
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
+      "rate": run_rate('{"alternating", "burst4", "leftover_lag", "leftover_sparse"});
+      "burst": run_rate('{"burst8"});
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -563,18 +565,61 @@ module jtb_tb;
 
   // runs
 
+  // input rate of the last job, as the Throughput section measures it
+  function automatic real input_rate(input string figure);
+    real rate;
+
+    rate = u_read.bytes_per_cycle();
+    $display("R carried %0d beats in %0d cycles, idle in %0d with no read outstanding and %0d with one",
+             u_read.beats, u_read.last_cycle - u_read.first_cycle + 1, u_read.starved, u_read.idle - u_read.starved);
+    $display("FIGURE %s %.3f", figure, rate);
+    return rate;
+  endfunction
+
   task automatic run_workload();
     real rate;
 
     power_up();
     run_job("workload", 1'b1);
-    rate = u_read.bytes_per_cycle();
-    $display("R carried %0d beats in %0d cycles, idle in %0d with no read outstanding and %0d with one",
-             u_read.beats, u_read.last_cycle - u_read.first_cycle + 1, u_read.starved, u_read.idle - u_read.starved);
-    $display("FIGURE input_bytes_per_cycle %.3f", rate);
+    rate = input_rate("input_bytes_per_cycle");
     $display("FIGURE cycles %0d", u_read.last_cycle - u_read.first_cycle + 1);
     if (rate < 64.0) begin
       fail($sformatf("input rate %.3f bytes per cycle is below 64", rate));
+    end
+  endtask
+
+  // Documents within the sustained average whose entries or leftovers come unevenly, with
+  // the peers as the workload has them but four cycles from AR to the first R beat. Each
+  // document starts on a 4 KB page, so the reader's first burst is a whole one. Every case
+  // runs before the verdict, so that each prints its figure.
+  task automatic run_rate(input string names [$]);
+    string only = "";
+    string missed = "";
+    real rate;
+
+    power_up();
+    u_read.latency = 4;
+    void'($value$plusargs("case=%s", only));
+    if (only != "") begin
+      names = '{only};
+    end
+
+    foreach (names[i]) begin
+      prepare_job(names[i], 1'b1);
+      doc_address[11:0] = 12'd0;
+      u_read.load({"tests/cases/", names[i], "/doc.hex"}, doc_address, doc_length);
+      program_job();
+      start_job();
+      wait_done();
+      check_job();
+      rate = input_rate({names[i], "_bytes_per_cycle"});
+      if (rate < 64.0) begin
+        missed = {missed, $sformatf(" %s %.2f", names[i], rate)};
+      end
+    end
+
+    if (missed != "") begin
+      fail($sformatf("input rate below 64 bytes per cycle:%s", missed));
     end
   endtask
 
