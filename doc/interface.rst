@@ -252,8 +252,9 @@ Writing START as 1 raises the start request if none is pending, BUSY is clear an
 handshake has ended. Otherwise the write of START is ignored. The job registers and COUNTS are
 latched by the core at start, and a write to them during a job changes the register but not
 the running job. DONE and the error bits clear when the next job starts. ABORTED is set when a
-core reset is seen while a request is pending or BUSY is set, and clears when START is next
-written. The error bits are the specification's.
+core reset is seen while a request is pending or BUSY is set, and when START is written while
+the core is seen in reset. It clears when START is next written outside a core reset. The
+error bits are the specification's.
 
 Lane node registers
 ~~~~~~~~~~~~~~~~~~~

@@ -662,8 +662,10 @@ shows, because the writer's own copy releases two cycles after the first synchro
 BREADY has no response to take before the writer's first address.
 
 The ring domain keeps its registers. It sees the core in reset from the synchronizer's
-assertion until the job control's copy releases, through a synchronizer, drops a pending start request and sets ABORTED if a request was pending
-or the job was busy. After the reset the core ignores the start request until it has seen it
+assertion until the job control's copy releases, through a synchronizer, drops a pending start
+request and sets ABORTED if a request was pending or the job was busy. A START written while
+the ring domain sees the core in reset, its first cycle included, is dropped in the same way
+and sets ABORTED. After the reset the core ignores the start request until it has seen it
 low, so an abandoned request never starts a job. `rst_n` must stay low for at least 40 ns,
 which covers four edges of `ring_clk` (three to pass the ring's synchronizer) and every
 pipeline of the core. The reset tree only delays the release by two cycles and does not

@@ -130,8 +130,10 @@ module jtb_top_regs (
 
   assign start_write = reg_write && (reg_address == ADDRESS_CONTROL) && reg_write_data[0];
   assign start_accept = start_write && !start_request && !seen_busy && !seen_acknowledge;
-  assign abort_event = (core_reset_entry && (start_request || seen_busy))
-                    || (seen_core_reset && (start_request || start_accept));
+  // A START taken in the cycle that first sees the core reset is dropped with the request, so
+  // it aborts like a pending one.
+  assign abort_event = ((core_reset_entry || seen_core_reset) && (start_request || start_accept))
+                    || (core_reset_entry && seen_busy);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_sync_n) begin
