@@ -307,7 +307,10 @@ patches to a half finish before any drain read of that half.
 Patches from the merge go to a queue. A patch to a half is applied only after the lane has
 written every entry of the half's chunk and its own deferred patches, as a read-modify-write.
 A drain read of a half is served only after the half's end marker has arrived on the patch
-port and every patch to that half has been applied.
+port and every patch to that half has been applied. From then until the read marked
+`drain_last`, no patch, deferred patch or row write can start on the half, so once its first
+read is served every later read of the half is served in the cycle after it enters the drain
+queue.
 
 A chunk may start while its half still holds the lane's chunk before last, which waits for its
 drain. Its rows then wait in the line window, and its last group waits until the drain read
@@ -405,6 +408,13 @@ row at a chunk's end costs no cycle. It adds each chunk's base to bracket index 
 complete entries and the chunk's byte offset to scalar offsets, and packs the entries into
 512-bit beats so that the tape is contiguous across chunks.
 
+An empty chunk other than the document's last holds nothing to write, but its lane frees the
+half only on a drain read marked `drain_last`. The writer sends that read without a slot of the
+drain buffer and outside its lane pair's order, and drops the row when it lands. Each lane
+counts its rows in flight, so the dropped row is the one that follows the rows that were in
+flight when the read was sent. A lane has at most one such read outstanding, and the job is
+done only once every one has returned.
+
 A beat that holds a pending entry goes to a hold buffer of eight beats. A patch from the merge
 is applied wherever its entry is: in the packer, in the hold buffer, or in memory. A held beat
 whose last pending entry is patched is written as a one-beat burst. When a beat must be held
@@ -421,9 +431,14 @@ every tape write has its response. The last beat of the tape strobes only its en
 Drain buffer
 ~~~~~~~~~~~~
 
-Each lane pair (lanes 0 and 2, lanes 1 and 3) has drain requests outstanding to one lane at a
-time, so its rows return in request order and the lane that returns the next row is known
-before it arrives. A row is requested only while a slot of the drain buffer is free for it.
+Each lane pair (lanes 0 and 2, lanes 1 and 3) shares one landing path, so its rows must return
+in request order and the lane that returns each row must be known before it arrives. A pair
+moves on to its other lane once none of its rows is outstanding, or once the first row of its
+present chunk has returned in the seventh cycle after its request. A lane that has served the
+first read of a half serves each later read of that half as soon as it reaches the drain queue
+(see Tape bank), so every row still outstanding then returns before the other lane's first
+row can. A chunk with fewer rows than the round trip between two chunks of the other pair thus
+costs no cycle, except when its own first row came back late. A row is requested only while a slot of the drain buffer is free for it.
 The number of slots is the drain round trip, counted from the cycle c in which the request is
 decided:
 
@@ -458,11 +473,12 @@ held in registers, so a landing row passes the lane select, the base add and the
 select, and meets no slot decode. The next choice is made from registers alone, as the oldest
 slot of the pair that still waits for its row, other than the one expected now. The drain valid
 only enables the load of this choice. While a pair expects no row, the choice is loaded in every
-cycle, so a slot allocated in cycle c is expected from c + 2. The lane select of each pair is
-taken from registers that follow the pair's lane two cycles late, a copy for each entry of the
-row and then a copy for each byte and lane, so that the select ahead of the base add drives
-only eight bits. That is safe because a pair changes lanes only while none of its rows is in
-flight, and a row returns seven cycles after its request at the earliest.
+cycle, so a slot allocated in cycle c is expected from c + 2. The lane select of each pair
+names the lane of the pair's latest request decided seven or more cycles earlier, which is the
+lane of any row that lands in that cycle. The writer delays the pair's lane by five cycles, and
+the drain buffer takes the select from registers that follow it two cycles late, a copy for
+each entry of the row and then a copy for each byte and lane, so that the select ahead of the
+base add drives only eight bits.
 
 The even slots and the odd slots each have a head register, which holds the finished row,
 pending flags and rotation of the oldest slot of its parity. A slot pointer for each parity
@@ -547,8 +563,10 @@ after the response that it waits for.
 Hold buffer and patches
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A patch is applied once its entry has entered the packer. The test is registered, so a patch
-waits at least one cycle after it is taken. A patch to the partial beat is applied before the
+Patches from the merge enter a queue of four. The oldest is held and applied once its entry
+has entered the packer, and the next one is held from the following cycle, so patches are
+applied at one per cycle. The queue takes new patches while the held one waits for its entry,
+and patches are applied in the order in which they arrive. A patch to the partial beat is applied before the
 beat is merged, so a beat that leaves in the same cycle carries it. Otherwise the patch's beat
 index is compared with the eight tags of the hold buffer, and the entry is selected by the
 index's low three bits. Only bits 55 to 0 of an entry are written by a patch. Inserted beats
@@ -557,11 +575,13 @@ inserted. The hold buffer reads one slot per cycle, for a release, an eviction o
 patch that finds its beat in neither place becomes an 8-byte write, in a cycle in which the
 packer offers no beat.
 
-Both beat tests are registered. The packer compares the patch that it will hold in the next
-cycle with both values that its beat number can take then, and the number's step selects one.
-The hold buffer compares the held patch with each slot's tag, or with the inserted beat's number
-for a slot that is being written. A new patch is not applied in its first cycle, so the one
-stale compare after it is never used.
+The drained test and both beat tests are registered, and each is formed twice, for the held
+patch and for the queue's head, which is the patch held in the next cycle if the held one is
+applied. A register that follows the load of the held patch selects the pair's result. The
+drained test compares the entry's index with the packer's fill position. The packer compares
+both patches with both values that its beat number can take in the next cycle, and the number's
+step selects one. The hold buffer compares them with each slot's tag, or with the inserted
+beat's number for a slot that is being written.
 
 ================== ============ =========================================== ===================
 Register           Unit         Formed from                                 Decides
@@ -570,10 +590,11 @@ room               write queue  occupancy and the cycle's take              pack
                                                                             hold release,
                                                                             8-byte write
 evictions written  write queue  counts of evictions, issues and responses   8-byte write
-patch beat test    packer       next patch, beat number and its increment   patch to the
-                                                                            partial beat
-tag match (8)      hold buffer  held patch, slot tags, inserted beat        patch to a held
-                                                                            beat, 8-byte write
+drained (2)        writer       held and queued patch, packer position      patch applied
+patch beat test    packer       held and queued patch, beat number and its  patch to the
+(4)                             increment                                   partial beat
+tag match (2 x 8)  hold buffer  held and queued patch, slot tags, inserted  patch to a held
+                                beat                                        beat, 8-byte write
 within (meta bit)  drain buffer rotation and entry count at the request     second row taken
 room copy (4)      each window  the window's room                           word sent by a
                                                                             lane FIFO
@@ -668,7 +689,9 @@ first synchronizer and BREADY has no response to take before the writer's first 
 The ring domain keeps its registers, but DONE, the error bits and TAPE_ENTRIES show the
 core's levels, so a core reset clears them. The ring side sees the core in reset, through a
 synchronizer, from the synchronizer's assertion until the job control's copy releases. It then
-drops a pending start request and sets ABORTED if a request was pending or the job was busy. After the reset the core ignores the start request until it has seen it
+drops a pending start request and sets ABORTED if a request was pending or the job was busy. A
+START written while the ring side sees the core in reset, its first cycle included, is dropped
+in the same way and sets ABORTED. After the reset the core ignores the start request until it has seen it
 low, so an abandoned request never starts a job. `rst_n` must stay low for at least 40 ns,
 which covers four edges of `ring_clk` (three to pass the ring's synchronizer) and every
 pipeline of the core. The reset tree only delays the release by two cycles and does not

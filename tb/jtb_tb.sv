@@ -222,17 +222,17 @@ module jtb_tb;
 
     case (test)
       "workload": run_workload();
-      "patchrace": run_patchrace();
-      "holdbuf": run_holdbuf();
+      "patches": run_patches();
       "strings": run_strings();
-      "depth": run_depth();
+      "errors": run_errors();
       "dense": run_dense();
       "axi": run_axi();
       "ring": run_ring();
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "truncated": run_truncated();
+      "rate": run_rate('{"alternating", "burst4", "leftover_lag", "leftover_sparse"});
+      "burst": run_rate('{"burst8"});
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -565,22 +565,65 @@ module jtb_tb;
 
   // runs
 
+  // input rate of the last job, as the Throughput section measures it
+  function automatic real input_rate(input string figure);
+    real rate;
+
+    rate = u_read.bytes_per_cycle();
+    $display("R carried %0d beats in %0d cycles, idle in %0d with no read outstanding and %0d with one",
+             u_read.beats, u_read.last_cycle - u_read.first_cycle + 1, u_read.starved, u_read.idle - u_read.starved);
+    $display("FIGURE %s %.3f", figure, rate);
+    return rate;
+  endfunction
+
   task automatic run_workload();
     real rate;
 
     power_up();
     run_job("workload", 1'b1);
-    rate = u_read.bytes_per_cycle();
-    $display("R carried %0d beats in %0d cycles, idle in %0d with no read outstanding and %0d with one",
-             u_read.beats, u_read.last_cycle - u_read.first_cycle + 1, u_read.starved, u_read.idle - u_read.starved);
-    $display("FIGURE input_bytes_per_cycle %.3f", rate);
+    rate = input_rate("input_bytes_per_cycle");
     $display("FIGURE cycles %0d", u_read.last_cycle - u_read.first_cycle + 1);
     if (rate < 64.0) begin
       fail($sformatf("input rate %.3f bytes per cycle is below 64", rate));
     end
   endtask
 
-  task automatic run_patchrace();
+  // Documents within the sustained average whose entries or leftovers come unevenly, with
+  // the peers as the workload has them but four cycles from AR to the first R beat. Each
+  // document starts on a 4 KB page, so the reader's first burst is a whole one. Every case
+  // runs before the verdict, so that each prints its figure.
+  task automatic run_rate(input string names [$]);
+    string only = "";
+    string missed = "";
+    real rate;
+
+    power_up();
+    u_read.latency = 4;
+    void'($value$plusargs("case=%s", only));
+    if (only != "") begin
+      names = '{only};
+    end
+
+    foreach (names[i]) begin
+      prepare_job(names[i], 1'b1);
+      doc_address[11:0] = 12'd0;
+      u_read.load({"tests/cases/", names[i], "/doc.hex"}, doc_address, doc_length);
+      program_job();
+      start_job();
+      wait_done();
+      check_job();
+      rate = input_rate({names[i], "_bytes_per_cycle"});
+      if (rate < 64.0) begin
+        missed = {missed, $sformatf(" %s %.2f", names[i], rate)};
+      end
+    end
+
+    if (missed != "") begin
+      fail($sformatf("input rate below 64 bytes per cycle:%s", missed));
+    end
+  endtask
+
+  task automatic run_patches();
     power_up();
     run_job("small", 1'b1);
     run_job("patchrace", 1'b1);
@@ -588,10 +631,10 @@ module jtb_tb;
     u_write.response_delay_max = 24;
     u_write.data_stall_percent = 20;
     run_job("patchrace", 1'b0);
-  endtask
 
-  task automatic run_holdbuf();
-    power_up();
+    // patches to held beats
+    u_write.response_delay_max = 0;
+    u_write.data_stall_percent = 0;
     run_job("heldpatch", 1'b1);
     run_job("holdbuf", 1'b1);
     u_write.response_delay_max = 64;
@@ -606,10 +649,20 @@ module jtb_tb;
     run_job("strings", 1'b0);
   endtask
 
-  task automatic run_depth();
+  task automatic run_errors();
     power_up();
     run_job("depth", 1'b1);
     run_job("depth", 1'b0);
+
+    // documents cut off inside a token or a container
+    run_job("truncated_string", 1'b1);
+    run_job("truncated_scalar", 1'b1);
+    run_job("truncated_open", 1'b1);
+    run_job("truncated_open", 1'b0);
+
+    // the errors of the last job clear when an empty document starts
+    run_empty_job(1'b1);
+    run_job("small", 1'b0);
   endtask
 
   task automatic run_dense();
@@ -789,18 +842,6 @@ module jtb_tb;
     run_job("workload", 1'b0);
   endtask
 
-  task automatic run_truncated();
-    power_up();
-    run_job("truncated_string", 1'b1);
-    run_job("truncated_scalar", 1'b1);
-    run_job("truncated_open", 1'b1);
-    run_job("truncated_open", 1'b0);
-
-    // the errors of the last job clear when an empty document starts
-    run_empty_job(1'b1);
-    run_job("small", 1'b0);
-  endtask
-
   // resets in mid-traffic
 
   // the first frame after a ring reset, presented in the first cycle after the synchronizer releases
@@ -815,8 +856,10 @@ module jtb_tb;
     end
   endtask
 
-  // a start that meets a reset, judged once both sides have settled
-  task automatic settle_trial(input string what);
+  // A start that meets a reset, judged once both sides have settled. A start accepted before a
+  // core reset alone must end in a job or in ABORTED. A ring reset clears ABORTED whatever
+  // happened, so accepted is clear there.
+  task automatic settle_trial(input string what, input bit accepted);
     logic [31:0] value;
     logic [31:0] control;
     realtime limit;
@@ -854,6 +897,9 @@ module jtb_tb;
       u_write.allowed = 1'b0;
       if ((value & ABORTED) != 0) begin
         $display("%s: no job after the reset, aborted", what);
+      end else if (accepted) begin
+        fail($sformatf("%s: the start was accepted and no job ran, but ABORTED is clear, STATUS %s", what,
+                       status_text(value)));
       end else begin
         $display("%s: no job after the reset", what);
       end
@@ -915,7 +961,7 @@ module jtb_tb;
     rearm();
     #(100.0);
     u_ring.forget();
-    settle_trial(what);
+    settle_trial(what, 1'b1);
     repeat_job(1'b0);
   endtask
 
@@ -946,8 +992,42 @@ module jtb_tb;
     first_ring_access();
     u_ring.forget();
     expect_ring_reset(what);
-    settle_trial(what);
+    settle_trial(what, 1'b0);
     repeat_job(1'b1);
+  endtask
+
+  // The START frame is handed to the ring master lead ns before the core reset falls. Its write
+  // lands in the ring cycle that begins 79 ns after the hand-over, and the ring side first sees
+  // the reset in the cycle that begins at the third ring edge after the fall, so a lead of 49 to
+  // 59 ns puts the write in that cycle.
+  task automatic start_at_reset_trial(input real lead);
+    string what;
+    logic [31:0] value;
+
+    what = $sformatf("START handed over %.2f ns before a core reset", lead);
+    reset_both(RESET_NS);
+    first_ring_access();
+    rearm();
+    program_job();
+    expect_status(32'h0, what);
+
+    @(posedge ring_clk);
+    #(1.0);
+    u_ring.post(0, 1'b1, CONTROL, {30'd0, counts, 1'b1});
+    #(lead);
+    reset_core(150.0);
+    #(1500.0);
+    u_ring.forget();
+
+    read_top(STATUS, value);
+    if ((value & STATUS_FIELDS) != ABORTED) begin
+      fail($sformatf("%s: STATUS reads %s, expected aborted alone", what, status_text(value)));
+    end
+    expect_register(0, CONTROL, 32'h1, 32'h0, what);
+    if (u_read.bursts != 0 || u_write.bursts != 0) begin
+      fail($sformatf("%s: %0d AR and %0d AW bursts without a job", what, u_read.bursts, u_write.bursts));
+    end
+    $display("%s: aborted, no job", what);
   endtask
 
   task automatic run_reset_core();
@@ -987,6 +1067,12 @@ module jtb_tb;
     for (int step = 0; step < steps; step++) begin
       both_trial(7.37 * step);
     end
+
+    // a START landing as the ring first sees a core reset, and a ring cycle either side
+    for (int step = 0; step < 12; step++) begin
+      start_at_reset_trial(39.0 + 2.5 * step);
+    end
+    run_job("small", 1'b1);
   endtask
 
   task automatic run_reset_ring();
