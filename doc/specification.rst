@@ -306,7 +306,10 @@ patches to a half finish before any drain read of that half.
 Patches from the merge go to a queue. A patch to a half is applied only after the lane has
 written every entry of the half's chunk and its own deferred patches, as a read-modify-write.
 A drain read of a half is served only after the half's end marker has arrived on the patch
-port and every patch to that half has been applied.
+port and every patch to that half has been applied. From then until the read marked
+`drain_last`, no patch, deferred patch or row write can start on the half, so once its first
+read is served every later read of the half is served in the cycle after it enters the drain
+queue.
 
 A chunk may start while its half still holds the lane's chunk before last, which waits for its
 drain. Its rows then wait in the line window, and its last group waits until the drain read
@@ -404,6 +407,13 @@ row at a chunk's end costs no cycle. It adds each chunk's base to bracket index 
 complete entries and the chunk's byte offset to scalar offsets, and packs the entries into
 512-bit beats so that the tape is contiguous across chunks.
 
+An empty chunk other than the document's last holds nothing to write, but its lane frees the
+half only on a drain read marked `drain_last`. The writer sends that read without a slot of the
+drain buffer and outside its lane pair's order, and drops the row when it lands. Each lane
+counts its rows in flight, so the dropped row is the one that follows the rows that were in
+flight when the read was sent. A lane has at most one such read outstanding, and the job is
+done only once every one has returned.
+
 A beat that holds a pending entry goes to a hold buffer of eight beats. A patch from the merge
 is applied wherever its entry is: in the packer, in the hold buffer, or in memory. A held beat
 whose last pending entry is patched is written as a one-beat burst. When a beat must be held
@@ -420,9 +430,14 @@ every tape write has its response. The last beat of the tape strobes only its en
 Drain buffer
 ~~~~~~~~~~~~
 
-Each lane pair (lanes 0 and 2, lanes 1 and 3) has drain requests outstanding to one lane at a
-time, so its rows return in request order and the lane that returns the next row is known
-before it arrives. A row is requested only while a slot of the drain buffer is free for it.
+Each lane pair (lanes 0 and 2, lanes 1 and 3) shares one landing path, so its rows must return
+in request order and the lane that returns each row must be known before it arrives. A pair
+moves on to its other lane once none of its rows is outstanding, or once the first row of its
+present chunk has returned in the seventh cycle after its request. A lane that has served the
+first read of a half serves each later read of that half as soon as it reaches the drain queue
+(see Tape bank), so every row still outstanding then returns before the other lane's first
+row can. A chunk with fewer rows than the round trip between two chunks of the other pair thus
+costs no cycle, except when its own first row came back late. A row is requested only while a slot of the drain buffer is free for it.
 The number of slots is the drain round trip, counted from the cycle c in which the request is
 decided:
 
@@ -457,11 +472,12 @@ held in registers, so a landing row passes the lane select, the base add and the
 select, and meets no slot decode. The next choice is made from registers alone, as the oldest
 slot of the pair that still waits for its row, other than the one expected now. The drain valid
 only enables the load of this choice. While a pair expects no row, the choice is loaded in every
-cycle, so a slot allocated in cycle c is expected from c + 2. The lane select of each pair is
-taken from registers that follow the pair's lane two cycles late, a copy for each entry of the
-row and then a copy for each byte and lane, so that the select ahead of the base add drives
-only eight bits. That is safe because a pair changes lanes only while none of its rows is in
-flight, and a row returns seven cycles after its request at the earliest.
+cycle, so a slot allocated in cycle c is expected from c + 2. The lane select of each pair
+names the lane of the pair's latest request decided seven or more cycles earlier, which is the
+lane of any row that lands in that cycle. The writer delays the pair's lane by five cycles, and
+the drain buffer takes the select from registers that follow it two cycles late, a copy for
+each entry of the row and then a copy for each byte and lane, so that the select ahead of the
+base add drives only eight bits.
 
 The even slots and the odd slots each have a head register, which holds the finished row,
 pending flags and rotation of the oldest slot of its parity. A slot pointer for each parity

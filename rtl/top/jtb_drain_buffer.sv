@@ -13,8 +13,8 @@ module jtb_drain_buffer #(
   input  logic [1:0]                allocate_odd,
   output logic [$clog2(ROWS):0]     free,
 
-  // row data returned by the lanes, at most one even and one odd lane at a time; each lane pair
-  // has requests outstanding to one lane only, the upper one when stream_upper is set
+  // row data returned by the lanes, at most one even and one odd lane at a time; stream_upper
+  // names the lane of each pair whose row can land two cycles later
   input  logic [3:0][511:0]         drain_data,
   input  logic [3:0]                drain_data_valid,
   input  logic [1:0]                stream_upper,
@@ -82,10 +82,9 @@ module jtb_drain_buffer #(
   logic [1:0]               stream_valid;
   logic [1:0][511:0]        stream_data;
 
-  // A pair changes lanes only while none of its rows is in flight, and a row returns at the
-  // earliest seven cycles after its request, so the lane select may lag stream_upper by two
-  // cycles. It is copied once for each entry and again for each byte and lane, which keeps
-  // every fan-out short, and above all the one ahead of the base add.
+  // The lane select follows stream_upper two cycles late. It is copied once for each entry and
+  // again for each byte and lane, which keeps every fan-out short, and above all the one ahead
+  // of the base add.
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
     assign stream_valid[stream] = drain_data_valid[stream] || drain_data_valid[stream + 2];
 
@@ -113,7 +112,7 @@ module jtb_drain_buffer #(
                                              | (drain_data[stream + 2][LOW +: 8] & {8{upper}});
 
         select_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-          !stream_valid[stream] || (upper == stream_upper[stream] && lower == !stream_upper[stream]));
+          (!drain_data_valid[stream] || (lower && !upper)) && (!drain_data_valid[stream + 2] || (upper && !lower)));
       end
     end
   end
@@ -569,9 +568,6 @@ module jtb_drain_buffer #(
     !(stream_valid[0]) || ($onehot(expected[0]) && (expected[0] & outstanding) != '0));
   odd_expected_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
     !(stream_valid[1]) || ($onehot(expected[1]) && (expected[1] & outstanding) != '0));
-  lane_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-    (!drain_data_valid[0] || !stream_upper[0]) && (!drain_data_valid[2] || stream_upper[0])
-    && (!drain_data_valid[1] || !stream_upper[1]) && (!drain_data_valid[3] || stream_upper[1]));
   slot_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
     (target[0] & ~slot_even) == '0 && (target[1] & ~slot_odd) == '0);
   head_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)

@@ -75,9 +75,17 @@ module jtb_tape_writer (
   logic [3:0]        drain_ready_seen;
   logic [1:0][7:0]   stream_outstanding;
   logic [1:0][1:0]   stream_lane;
+  logic [1:0]        stream_started;
   logic [1:0]        stream_ok;
   logic [1:0][1:0]   request_lane;
   logic [1:0]        request;
+  logic [1:0]        request_empty;
+  logic [1:0]        request_real;
+  logic [3:0]        lane_dropping;
+  logic [3:0][3:0]   lane_rows;
+  logic [3:0][3:0]   lane_ahead;
+  logic [3:0]        row_dropped;
+  logic [3:0]        row_valid;
   logic              first_ends_chunk;
   logic              second_ends_chunk;
   logic [1:0][3:0]   request_count;
@@ -94,16 +102,22 @@ module jtb_tape_writer (
       chunk = chunk_number[position];
       lane = chunk[1:0];
       request_lane[position] = lane;
-      stream_ok[position] = stream_outstanding[lane[0]] == 8'd0 || stream_lane[lane[0]] == lane;
+      request_empty[position] = chunk_entries[position] == 10'd0 && !chunk_final[position];
+      stream_ok[position] = stream_outstanding[lane[0]] == 8'd0 || stream_lane[lane[0]] == lane || stream_started[lane[0]];
     end
   end
 
   assign first_ends_chunk = {1'b0, chunk_next_row} == chunk_rows[0] - 7'd1;
   assign second_ends_chunk = chunk_rows[1] == 7'd1;
 
-  assign request[0] = chunk_valid[0] && buffer_room != '0 && drain_ready_seen[request_lane[0]] && stream_ok[0];
-  assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && buffer_room >= 4'd2
-    && drain_ready_seen[request_lane[1]] && stream_ok[1];
+  // An empty chunk other than the tape's last has nothing to pack, but only a drain read frees
+  // its half. That read takes no slot and no place in its pair's order, and its row is dropped.
+  assign request[0] = chunk_valid[0] && drain_ready_seen[request_lane[0]]
+    && (request_empty[0] ? !lane_dropping[request_lane[0]] : buffer_room != '0 && stream_ok[0]);
+  assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && drain_ready_seen[request_lane[1]]
+    && (request_empty[1] ? !lane_dropping[request_lane[1]]
+                         : stream_ok[1] && (buffer_room >= 4'd2 || (request_empty[0] && buffer_room != '0)));
+  assign request_real = request & ~request_empty;
 
   // entries in the requested row: the last row of a chunk may be partial or empty
   always_comb begin
@@ -196,23 +210,81 @@ module jtb_tape_writer (
     end
   end
 
-  // a lane pair serves one lane at a time, so rows of one pair come back in request order
+  // Rows of one lane pair come back in request order. A pair moves to its other lane once
+  // nothing is outstanding, or once the first row of its present chunk has come back seven
+  // cycles after its request. A lane serves the later reads of a half as soon as it has served
+  // the first, so every row still outstanding then lands before the new lane's first row can.
+  logic [1:0]        stream_opened;
+  logic [1:0][6:0]   stream_opening;
+  logic [1:0][3:0]   stream_upper_delay;
+
+  always_comb begin
+    for (int stream = 0; stream < 2; stream++) begin
+      stream_opened[stream] = (request_real[0] && chunk_next_row == 6'd0 && chunk_number[0][0] == stream[0])
+                           || (request_real[1] && chunk_number[1][0] == stream[0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n || job_start) begin
       stream_outstanding <= '0;
       stream_lane <= '0;
+      stream_started <= '0;
+      stream_opening <= '0;
+      stream_upper_delay <= '0;
     end else begin
       for (int stream = 0; stream < 2; stream++) begin
         logic issued;
         logic returned;
-        issued = (request[0] && chunk_number[0][0] == stream[0]) || (request[1] && chunk_number[1][0] == stream[0]);
-        returned = drain_data_valid[stream] || drain_data_valid[stream + 2];
+        issued = (request_real[0] && chunk_number[0][0] == stream[0]) || (request_real[1] && chunk_number[1][0] == stream[0]);
+        returned = row_valid[stream] || row_valid[stream + 2];
         stream_outstanding[stream] <= stream_outstanding[stream] + 8'(issued) - 8'(returned);
-        if (request[0] && chunk_number[0][0] == stream[0]) begin
+        if (request_real[0] && chunk_number[0][0] == stream[0]) begin
           stream_lane[stream] <= request_lane[0];
         end
-        if (request[1] && chunk_number[1][0] == stream[0]) begin
+        if (request_real[1] && chunk_number[1][0] == stream[0]) begin
           stream_lane[stream] <= request_lane[1];
+        end
+        stream_opening[stream] <= {stream_opening[stream][5:0], stream_opened[stream]};
+        if (stream_opened[stream]) begin
+          stream_started[stream] <= 1'b0;
+        end else if (returned && stream_opening[stream][6]) begin
+          stream_started[stream] <= 1'b1;
+        end
+        stream_upper_delay[stream] <= {stream_upper_delay[stream][2:0], stream_lane[stream][1]};
+      end
+    end
+  end
+
+  // Each lane counts its rows in flight, so the dropped row is the one that follows the rows
+  // in flight when its read was sent.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      row_dropped[lane] = drain_data_valid[lane] && lane_dropping[lane] && lane_ahead[lane] == 4'd0;
+      row_valid[lane] = drain_data_valid[lane] && !row_dropped[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      lane_rows <= '0;
+      lane_dropping <= '0;
+      lane_ahead <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic sent_real;
+        logic sent_empty;
+        sent_real = (request_real[0] && request_lane[0] == 2'(lane)) || (request_real[1] && request_lane[1] == 2'(lane));
+        sent_empty = (request[0] && request_empty[0] && request_lane[0] == 2'(lane))
+                  || (request[1] && request_empty[1] && request_lane[1] == 2'(lane));
+        lane_rows[lane] <= lane_rows[lane] + 4'(sent_real) - 4'(row_valid[lane]);
+        if (sent_empty) begin
+          lane_dropping[lane] <= 1'b1;
+          lane_ahead[lane] <= lane_rows[lane] - 4'(row_valid[lane]);
+        end else if (row_dropped[lane]) begin
+          lane_dropping[lane] <= 1'b0;
+        end else if (row_valid[lane] && lane_dropping[lane]) begin
+          lane_ahead[lane] <= lane_ahead[lane] - 4'd1;
         end
       end
     end
@@ -277,9 +349,11 @@ module jtb_tape_writer (
   logic [1:0]              release_count;
   logic [1:0]              allocate_count;
   logic [1:0]              allocate_odd;
+  logic [1:0][META-1:0]    allocate_meta;
 
-  assign allocate_count = {1'b0, request[0]} + {1'b0, request[1]};
-  assign allocate_odd = {chunk_number[1][0], chunk_number[0][0]};
+  assign allocate_count = {1'b0, request_real[0]} + {1'b0, request_real[1]};
+  assign allocate_meta = {request_meta[1], request_empty[0] ? request_meta[1] : request_meta[0]};
+  assign allocate_odd = {chunk_number[1][0], request_empty[0] ? chunk_number[1][0] : chunk_number[0][0]};
 
   jtb_drain_buffer #(
     .ROWS (ROWS),
@@ -290,12 +364,12 @@ module jtb_tape_writer (
     .scan_en          (scan_en),
     .clear            (job_start),
     .allocate_count   (allocate_count),
-    .allocate_meta    (request_meta),
+    .allocate_meta    (allocate_meta),
     .allocate_odd     (allocate_odd),
     .free             (buffer_free),
     .drain_data       (drain_data),
-    .drain_data_valid (drain_data_valid & {4{rst_sync_n}}),
-    .stream_upper     ({stream_lane[1][1], stream_lane[0][1]}),
+    .drain_data_valid (row_valid & {4{rst_sync_n}}),
+    .stream_upper     ({stream_upper_delay[1][3], stream_upper_delay[0][3]}),
     .head_ready       (head_ready),
     .head_odd         (head_odd),
     .even_row         (even_row),
@@ -595,7 +669,7 @@ module jtb_tape_writer (
       if (grant_take && grant_last) begin
         job_entries <= grant_base + {22'd0, grant_entries};
       end
-      if (flush && hold_empty && write_idle && !done_sent && !job_done) begin
+      if (flush && hold_empty && write_idle && lane_dropping == 4'd0 && !done_sent && !job_done) begin
         job_done <= 1'b1;
         done_sent <= 1'b1;
       end
