@@ -562,8 +562,10 @@ after the response that it waits for.
 Hold buffer and patches
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A patch is applied once its entry has entered the packer. The test is registered, so a patch
-waits at least one cycle after it is taken. A patch to the partial beat is applied before the
+Patches from the merge enter a queue of four. The oldest is held and applied once its entry
+has entered the packer, and the next one is held from the following cycle, so patches are
+applied at one per cycle. The queue takes new patches while the held one waits for its entry,
+and patches are applied in the order in which they arrive. A patch to the partial beat is applied before the
 beat is merged, so a beat that leaves in the same cycle carries it. Otherwise the patch's beat
 index is compared with the eight tags of the hold buffer, and the entry is selected by the
 index's low three bits. Only bits 55 to 0 of an entry are written by a patch. Inserted beats
@@ -572,11 +574,13 @@ inserted. The hold buffer reads one slot per cycle, for a release, an eviction o
 patch that finds its beat in neither place becomes an 8-byte write, in a cycle in which the
 packer offers no beat.
 
-Both beat tests are registered. The packer compares the patch that it will hold in the next
-cycle with both values that its beat number can take then, and the number's step selects one.
-The hold buffer compares the held patch with each slot's tag, or with the inserted beat's number
-for a slot that is being written. A new patch is not applied in its first cycle, so the one
-stale compare after it is never used.
+The drained test and both beat tests are registered, and each is formed twice, for the held
+patch and for the queue's head, which is the patch held in the next cycle if the held one is
+applied. A register that follows the load of the held patch selects the pair's result. The
+drained test compares the entry's index with the packer's fill position. The packer compares
+both patches with both values that its beat number can take in the next cycle, and the number's
+step selects one. The hold buffer compares them with each slot's tag, or with the inserted
+beat's number for a slot that is being written.
 
 ================== ============ =========================================== ===================
 Register           Unit         Formed from                                 Decides
@@ -585,10 +589,11 @@ room               write queue  occupancy and the cycle's take              pack
                                                                             hold release,
                                                                             8-byte write
 evictions written  write queue  counts of evictions, issues and responses   8-byte write
-patch beat test    packer       next patch, beat number and its increment   patch to the
-                                                                            partial beat
-tag match (8)      hold buffer  held patch, slot tags, inserted beat        patch to a held
-                                                                            beat, 8-byte write
+drained (2)        writer       held and queued patch, packer position      patch applied
+patch beat test    packer       held and queued patch, beat number and its  patch to the
+(4)                             increment                                   partial beat
+tag match (2 x 8)  hold buffer  held and queued patch, slot tags, inserted  patch to a held
+                                beat                                        beat, 8-byte write
 within (meta bit)  drain buffer rotation and entry count at the request     second row taken
 room copy (4)      each window  the window's room                           word sent by a
                                                                             lane FIFO

@@ -18,6 +18,8 @@ module jtb_hold_buffer #(
   input  logic          patch_valid,
   input  logic [28:0]   patch_beat,
   input  logic [2:0]    patch_position,
+  input  logic [28:0]   patch_queued,
+  input  logic          patch_advanced,
   input  logic [1:0]    patch_mask,
   input  logic [55:0]   patch_value,
   output logic          patch_hit,
@@ -140,17 +142,24 @@ module jtb_hold_buffer #(
     end
   end
 
-  // The tag compare is registered against the patch held now. A new patch is not applied in
-  // its first cycle, which covers the one cycle in which its compare is stale.
-  logic insert_match;
+  // The tag compare is registered, against the held patch and against the queue's head, which
+  // is held in the next cycle when patch_advanced follows.
+  logic             insert_held;
+  logic             insert_queued;
+  logic [SLOTS-1:0] tag_held;
+  logic [SLOTS-1:0] tag_queued;
 
-  assign insert_match = insert_beat == patch_beat;
+  assign insert_held = insert_beat == patch_beat;
+  assign insert_queued = insert_beat == patch_queued;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      tag_match[slot] <= insert_here[slot] ? insert_match : beat[slot] == patch_beat;
+      tag_held[slot] <= insert_here[slot] ? insert_held : beat[slot] == patch_beat;
+      tag_queued[slot] <= insert_here[slot] ? insert_queued : beat[slot] == patch_queued;
     end
   end
+
+  assign tag_match = patch_advanced ? tag_queued : tag_held;
 
   always_ff @(posedge clk) begin
     older <= older_next;

@@ -24,7 +24,8 @@ module jtb_packer (
   input  logic          patch_valid,
   input  logic [28:0]   patch_beat,
   input  logic [2:0]    patch_position,
-  input  logic [28:0]   patch_next,
+  input  logic [28:0]   patch_queued,
+  input  logic          patch_advanced,
   input  logic [1:0]    patch_mask,
   input  logic [55:0]   patch_value,
   output logic          patch_accept,
@@ -79,13 +80,19 @@ module jtb_packer (
   // patch applied before the merge, so a beat that leaves this cycle carries it
   logic [7:0][64:0] partial_patched;
 
-  // The beat test is registered. It compares the patch that is held in the next cycle with
-  // both values that the beat number can take then, and the number's step picks one.
-  logic patch_on_number;
-  logic patch_on_next;
+  // The beat test is registered. It compares the held patch and the queue's head, either of
+  // which is held in the next cycle, with both values that the beat number can take then. The
+  // load of the held patch and the number's step pick one of the four.
+  logic held_on_number;
+  logic held_on_next;
+  logic queued_on_number;
+  logic queued_on_next;
   logic number_stepped;
+  logic patch_on_beat;
 
-  assign patch_accept = patch_valid && (number_stepped ? patch_on_next : patch_on_number) && patch_position < fill;
+  assign patch_on_beat = patch_advanced ? (number_stepped ? queued_on_next : queued_on_number)
+                                        : (number_stepped ? held_on_next : held_on_number);
+  assign patch_accept = patch_valid && patch_on_beat && patch_position < fill;
 
   always_comb begin
     for (int position = 0; position < 8; position++) begin
@@ -202,8 +209,10 @@ module jtb_packer (
   assign merged_valid = advance && (full_beat || last_beat);
 
   always_ff @(posedge clk) begin
-    patch_on_number <= patch_next == number;
-    patch_on_next <= patch_next == number + 29'd1;
+    held_on_number <= patch_beat == number;
+    held_on_next <= patch_beat == number + 29'd1;
+    queued_on_number <= patch_queued == number;
+    queued_on_next <= patch_queued == number + 29'd1;
     number_stepped <= merged_valid;
   end
 
@@ -291,7 +300,7 @@ module jtb_packer (
   assign idle = fill == 3'd0 && !flush_pending && !beat_valid;
 
   beat_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
-    !(patch_valid) || ((number_stepped ? patch_on_next : patch_on_number) == (patch_beat == number)));
+    !(patch_valid) || (patch_on_beat == (patch_beat == number)));
   total_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
     total <= 5'd15);
   flush_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)

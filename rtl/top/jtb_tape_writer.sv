@@ -425,12 +425,13 @@ module jtb_tape_writer (
 
   // packer
   logic          patch_held;
+  logic          patch_advanced;
   logic [31:0]   patch_index;
   logic [1:0]    patch_mask;
   logic [55:0]   patch_value;
   logic          patch_curly;
+  logic [31:0]   queued_index;
   logic          packer_patch_accept;
-  logic [28:0]   patch_next;
   logic [511:0]  beat_data;
   logic [7:0]    beat_pending;
   logic [7:0]    beat_strobe;
@@ -460,7 +461,8 @@ module jtb_tape_writer (
     .patch_valid    (patch_held),
     .patch_beat     (patch_index[31:3]),
     .patch_position (patch_index[2:0]),
-    .patch_next     (patch_next),
+    .patch_queued   (queued_index[31:3]),
+    .patch_advanced (patch_advanced),
     .patch_mask     (patch_mask),
     .patch_value    (patch_value),
     .patch_accept   (packer_patch_accept),
@@ -516,6 +518,8 @@ module jtb_tape_writer (
     .patch_valid    (patch_held && patch_drained),
     .patch_beat     (patch_index[31:3]),
     .patch_position (patch_index[2:0]),
+    .patch_queued   (queued_index[31:3]),
+    .patch_advanced (patch_advanced),
     .patch_mask     (patch_mask),
     .patch_value    (patch_value),
     .patch_hit      (hold_patch_hit),
@@ -530,28 +534,48 @@ module jtb_tape_writer (
     .empty          (hold_empty)
   );
 
-  // patches: wait until drained, then apply in the packer, the hold buffer or memory
-  logic         patch_done;
+  // Patches wait in a queue, so the merge goes on while the oldest one waits for its entry to
+  // be drained. The oldest is held and applied in the packer, the hold buffer or memory.
+  localparam int PATCH_DEPTH = 4;
+  localparam int PATCH_ITEM = 91;
 
-  assign wpatch_ready = rst_sync_n && !patch_held;
+  logic                         patch_done;
+  logic                         patch_load;
+  logic [PATCH_ITEM-1:0]        queued_patch;
+  logic                         queued_present;
+  logic [$clog2(PATCH_DEPTH):0] queued_count;
 
-  // the drained test is registered, so a new patch waits one cycle before it can be applied
-  logic patch_fresh;
-  logic patch_below;
+  assign wpatch_ready = rst_sync_n && queued_count != ($clog2(PATCH_DEPTH) + 1)'(PATCH_DEPTH);
+
+  jtb_register_fifo #(
+    .WIDTH (PATCH_ITEM),
+    .DEPTH (PATCH_DEPTH)
+  ) u_patch_queue (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .clear      (job_start),
+    .push       (wpatch_valid && wpatch_ready),
+    .push_data  ({wpatch_index, wpatch_mask, wpatch_curly, wpatch_value}),
+    .pop        (patch_load),
+    .head_data  (queued_patch),
+    .not_empty  (queued_present),
+    .count      (queued_count)
+  );
+
+  assign queued_index = queued_patch[90:59];
+  assign patch_load = queued_present && (!patch_held || patch_done);
+
+  // Every registered test of the held patch is also formed for the queue's head, and the cycle
+  // after a load takes the head's, so a patch can be applied in its first cycle.
+  logic below_held;
+  logic below_queued;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      patch_fresh <= 1'b0;
-    end else begin
-      patch_fresh <= wpatch_valid && wpatch_ready;
-    end
+    below_held <= patch_index < frontier;
+    below_queued <= queued_index < frontier;
   end
 
-  always_ff @(posedge clk) begin
-    patch_below <= patch_index < frontier;
-  end
-
-  assign patch_drained = patch_below && !patch_fresh;
+  assign patch_drained = patch_advanced ? below_queued : below_held;
   assign memory_patch = patch_held && patch_drained && !packer_patch_accept && !hold_patch_hit && evictions_written
     && write_room && !beat_valid;
   assign patch_done = packer_patch_accept || hold_patch_accept || memory_patch;
@@ -559,21 +583,20 @@ module jtb_tape_writer (
   always_ff @(posedge clk) begin
     if (!rst_sync_n || job_start) begin
       patch_held <= 1'b0;
-    end else if (wpatch_valid && wpatch_ready) begin
-      patch_held <= 1'b1;
-    end else if (patch_done) begin
-      patch_held <= 1'b0;
+      patch_advanced <= 1'b0;
+    end else begin
+      patch_advanced <= patch_load;
+      if (patch_load) begin
+        patch_held <= 1'b1;
+      end else if (patch_done) begin
+        patch_held <= 1'b0;
+      end
     end
   end
 
-  assign patch_next = (wpatch_valid && wpatch_ready) ? wpatch_index[31:3] : patch_index[31:3];
-
   always_ff @(posedge clk) begin
-    if (wpatch_valid && wpatch_ready) begin
-      patch_index <= wpatch_index;
-      patch_mask <= wpatch_mask;
-      patch_value <= wpatch_value;
-      patch_curly <= wpatch_curly;
+    if (patch_load) begin
+      {patch_index, patch_mask, patch_curly, patch_value} <= queued_patch;
     end
   end
 
@@ -589,7 +612,7 @@ module jtb_tape_writer (
 
   assign beat_complete = beat_valid && write_room && beat_pending == 8'd0;
   assign hold_release_enable = write_room && !beat_valid && !memory_patch;
-  assign flush = merge_done && tape_finished && packer_idle && !patch_held;
+  assign flush = merge_done && tape_finished && packer_idle && !patch_held && !queued_present;
 
   // only opens are patched in memory, and the type byte comes with the patch
   logic [511:0] patch_data;
