@@ -231,8 +231,8 @@ module jtb_tb;
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "rate": run_rate('{"alternating", "burst4", "leftover_lag", "leftover_sparse"});
-      "burst": run_rate('{"burst8"});
+      "rate": run_rate('{"alternating", "leftover_lag", "burst3"});
+      "burst": run_rate('{"burst2", "burst4", "burst8", "leftover_sparse"});
       default: fail($sformatf("unknown test %s", test));
     endcase
 
