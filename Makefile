@@ -119,6 +119,7 @@ ROUTE_END_ITERATION := $(if $(filter jtb_top,$(LEVEL)),30)
 inputs_final = $(STAMPS)/route.done
 settings_final = $(NUM_CORES) $(corners)
 inputs_eco = $(STAMPS)/final.done $(sdc) $(ROOT)/flow/lib/eco_routed.tcl $(ROOT)/flow/lib/eco_route.tcl \
+  $(ROOT)/flow/lib/eco_extract.tcl \
   $(ROOT)/flow/lib/eco_edits.tcl $(ROOT)/scripts/def_end_stubs.py $(ROOT)/flow/lib/setup_procs.tcl \
   $(ROOT)/flow/lib/hold_cells.tcl \
   $(ROOT)/flow/lib/sram_clocks.tcl $(ROOT)/flow/lib/fastroute.tcl $(ROOT)/flow/lib/global_connect.tcl
@@ -243,8 +244,11 @@ ifeq ($(LEVEL),jtb_top)
 else
 	input=$(RESULTS)/6_final.odb; \
 	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(ORFS_ECO) RUN_LOG_NAME_STEM=eco_extract_$$round RUN_SCRIPT=$(ROOT)/flow/lib/eco_extract.tcl \
+	    JTB_ECO_INPUT=$$input JTB_ECO_SPEF=$(BUILD)/eco/round_$$round.spef run || exit 1; \
 	  $(ORFS_ECO) RUN_LOG_NAME_STEM=eco_repair_$$round RUN_SCRIPT=$(ROOT)/flow/lib/eco_routed.tcl \
 	    JTB_ECO_INPUT=$$input JTB_ECO_OUTPUT=$(BUILD)/eco/round_$${round}_placed.odb JTB_ECO_ROUND=$$round \
+	    JTB_ECO_SPEF=$(BUILD)/eco/round_$$round.spef \
 	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) run || exit 1; \
 	  $(ORFS_ECO) RUN_LOG_NAME_STEM=eco_route_$$round RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl \
 	    JTB_ECO_INPUT=$(BUILD)/eco/round_$${round}_placed.odb JTB_ECO_OUTPUT=$(BUILD)/eco/round_$$round.odb \

@@ -110,7 +110,9 @@ foreach inst [$block getInsts] {
 # repair against the extracted wires; the moved SRAM clock pins keep the parasitics of the
 # leaf that they left until the round's routing
 set round $::env(JTB_ECO_ROUND)
-jtb_extract_parasitics $out/round_$round.spef
+foreach sta_corner $::jtb_corners {
+  read_spef -corner $sta_corner $::env(JTB_ECO_SPEF)
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
