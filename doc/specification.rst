@@ -603,14 +603,34 @@ room copy (4)      each window  the window's room                           word
 Throughput
 ----------
 
-The block sustains 64 bytes per cycle while, over every window of 16 chunks, documents average
-at most one entry per 8 bytes and eight leftover brackets per chunk, and while the AXI read
-data arrives without gaps, each burst's first beat at most 64 cycles after its address, and the
-write channels do not stall. The figure is the bytes accepted on R divided by the cycles from
-the first to the last accepted beat, both included, printed by the workload run as `FIGURE
-input_bytes_per_cycle`. The reader issues at most one burst every four cycles, so a document
-that starts n < 4 beats before a 1 KB line leaves R idle for 4 - n cycles after its first
-burst.
+The block sustains 64 bytes per cycle while documents average at most one entry per 8 bytes
+over every window of 6 chunks and eight leftover brackets per chunk over every window of 16
+chunks, with no more than eight leftover closes in any chunk, and while the AXI read data
+arrives without gaps, each burst's first beat at most 64 cycles after its address, and the
+write channels do not stall. A chunk at one entry per slot per cycle holds 128 entries, and the
+lanes absorb three such chunks in a row. The figure is the bytes accepted on R divided by the
+cycles from the first to the last accepted beat, both included, printed by the workload run as
+`FIGURE input_bytes_per_cycle`. The reader issues at most one burst every four cycles, so a
+document that starts n < 4 beats before a 1 KB line leaves R idle for 4 - n cycles after its
+first burst.
+
+Denser stretches stall the input. Each lane's bank holds one finished chunk while the lane
+fills the next, so four or more chunks of 128 entries in a row fill the banks before the drain
+has caught up. The merge resolves one close per cycle and grants the drain of a chunk only
+after the next chunk's closes, so more than eight closes in a chunk hold that grant for longer
+than a chunk's eight cycles. Closes two or more chunks after their opens cost more, because
+their patches go to the writer. The bench's `burst` run
+records such documents (seed 15, both revisions):
+
+=========================================================== ==================
+Document                                                    Bytes per cycle
+=========================================================== ==================
+2 chunks of 128 entries and 2 empty ones in turn            63.92
+4 chunks of 128 entries and 4 empty ones in turn            62.30
+8 chunks of 128 entries and 8 empty ones in turn            57.35
+12 opens closed two chunks later, in one chunk of every 4   48.91
+24 opens closed two chunks later, in one chunk of every 16  52.35
+=========================================================== ==================
 
 ============================ ========================================= ==================
 Resource                     Demand at the limit                       Capacity

@@ -213,10 +213,13 @@ Leftovers are a chunk's unmatched closes and opens after the matching inside the
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The sustained limit is checked over windows of 16 consecutive chunks, one window starting at
-every chunk up to the sixteenth from last. A window's entry rate is its entries over its bytes,
-and its leftover rate is its leftovers over its 16 chunks. In every window of the workload the
-entry rate must be at most one entry per 8 bytes and the leftover rate at most 8 per chunk.
+The sustained limits are checked over windows of consecutive chunks, one window starting at
+every chunk up to the last whole window. A window's entry rate is its entries over its bytes,
+and its leftover rate is its leftovers over its chunks. In every window of 6 chunks the entry
+rate must be at most one entry per 8 bytes, and in every window of 16 chunks the leftover rate
+at most 8 per chunk. The rate run's documents must also hold at most eight leftover closes in
+any chunk, which some of the workload's chunks exceed, and the burst run's documents must break
+one of the limits. The generator stops on a document that does not.
 
 The workload is one object whose ``records`` array holds nested objects and arrays of strings,
 numbers and literals, padded with line breaks and indents. It is 112 chunks long. Every full
@@ -341,15 +344,18 @@ Run          Jobs                                  Checks beyond the job checks
 ============ ===================================== ==============================================
 workload     workload, COUNTS set                  `FIGURE input_bytes_per_cycle` at least 64.0,
                                                    with no gap on R and no stall on AW, W or B
-patchrace    small, patchrace, lag, patchrace      patches racing the drain, with W held 20% of
-             (the last with COUNTS clear)          cycles and responses up to 24 cycles late,
-                                                   summaries waiting in every lane for the merge
-holdbuf      heldpatch, holdbuf twice (the second  patches to held beats, hold buffer overflow,
-             with COUNTS clear)                    the 8-byte patch order with responses up to
-                                                   64 cycles late
+patches      small, patchrace, lag, patchrace      patches racing the drain, with W held 20% of
+             (COUNTS clear), heldpatch, holdbuf    cycles and responses up to 24 cycles late,
+             twice (the second with COUNTS clear)  summaries waiting in every lane for the
+                                                   merge, then patches to held beats, hold
+                                                   buffer overflow and the 8-byte patch order
+                                                   with responses up to 64 cycles late
 strings      strings, escapes, strings (the last   scanner state across beats and chunks
              with 10% gaps on R and COUNTS clear)
-depth        depth twice, COUNTS set and clear     1,024 levels, overflow, mismatched brackets
+errors       depth twice (COUNTS set and clear),   1,024 levels, overflow, mismatched brackets,
+             truncated_string, truncated_scalar,   errors and held beats at the document's end,
+             truncated_open twice, an empty        the errors cleared by the start of an empty
+             document, small                       document, which is done with no AXI transfer
 dense        dense, pairs                          in-chunk pairs, lane counters after dense
                                                    chunks, printing LANE_STALLS of each lane
 axi          counts and patchrace under gaps and   read_error after SLVERR on one R beat,
@@ -365,12 +371,15 @@ ring         workload, depth, workload             reset values of every registe
                                                    not the job, DONE and errors cleared at start
 counts       counts with COUNTS set and clear,     element counts, and the final revision with
              workload with COUNTS clear            COUNTS clear writing the base tape
-reset_core   small, workload, counts, then 36      see below
+reset_core   small, workload, counts, then 48      see below
              trials
 reset_ring   small, workload, then 14 trials       see below
-truncated    truncated_string, truncated_scalar,   errors and held beats at the document's end,
-             truncated_open twice, an empty        the errors cleared by the start of an empty
-             document, small                       document, which is done with no AXI transfer
+rate         alternating, leftover_lag, burst3,    `FIGURE NAME_bytes_per_cycle` at least 64.0
+             4 cycles from AR to the first R beat  for each, documents within the Throughput
+                                                   section's limits
+burst        burst2, burst4, burst8,               `FIGURE NAME_bytes_per_cycle` printed, not
+             leftover_lag12, leftover_sparse, as   judged, documents beyond those limits
+             in rate
 ============ ===================================== ==============================================
 
 Reset runs
@@ -390,7 +399,11 @@ cycle of their window holds at least one trial, each at a different phase:
 * the core reset alone, from 59 ns before to 96 ns after the START frame is handed to the ring
   master (22 trials), which covers a start written after the reset, a start written while the
   ring still sees the reset, the start request, its acknowledge and the small job's completion;
-* both resets together, 0 to 96 ns (14 trials) after the START frame's last symbol.
+* both resets together, 0 to 96 ns (14 trials) after the START frame's last symbol;
+* a core reset of 150 ns whose start lies 39 to 66.5 ns after the START frame is handed over,
+  in steps of 2.5 ns (12 trials), so that the write lands in the first ring cycle in which the
+  ring side sees the reset and in the cycle either side. STATUS must read ABORTED alone 1.5 us
+  later, with START clear and no AR or AW.
 
 `reset_ring` resets the ring alone in the middle of a workload job, for about 100 ns with a write
 to DOC_LENGTH sent while it is held. The first frame after it is presented in the first cycle,
@@ -401,7 +414,8 @@ clear.
 
 After each trial the bench waits until BUSY is clear and START no longer reads pending. If DONE
 is set, the job must have run after the reset, ABORTED must be clear and the job must pass every
-job check. Otherwise no AXI transfer may follow the reset and STATUS must stay without BUSY and
+job check. A trial whose START was accepted and ran no job must end with ABORTED set. Otherwise
+no AXI transfer may follow the reset and STATUS must stay without BUSY and
 DONE for another 300 ns. After both resets STATUS must read zero. Every trial ends with the same
 job started again, which must run correctly.
 
@@ -411,7 +425,8 @@ Not checked
 * The lane's 10-cycle summary bound and its port ready latency, which assertions in the lane
   check, and any other internal port.
 * Input stalls at one entry per slot per cycle. The dense case holds one entry per byte, which
-  stalls by design, so LANE_STALLS is printed and not judged.
+  stalls by design, so LANE_STALLS is printed and not judged. The burst run's documents lie
+  beyond the Throughput section's limits, so their input rates are printed and not judged.
 * LANE_ENTRIES of each lane (only their sum), because the cases give no entry count per chunk,
   and LANE_STATUS while a job runs.
 * Throughput with gaps or backpressure, and the number of 8-byte patch writes, which depends on

@@ -231,8 +231,8 @@ module jtb_tb;
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "rate": run_rate('{"alternating", "leftover_lag", "burst3"});
-      "burst": run_rate('{"burst2", "burst4", "burst8", "leftover_sparse"});
+      "rate": run_rate('{"alternating", "leftover_lag", "burst3"}, 1'b1);
+      "burst": run_rate('{"burst2", "burst4", "burst8", "leftover_lag12", "leftover_sparse"}, 1'b0);
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -588,11 +588,12 @@ module jtb_tb;
     end
   endtask
 
-  // Documents within the sustained average whose entries or leftovers come unevenly, with
-  // the peers as the workload has them but four cycles from AR to the first R beat. Each
-  // document starts on a 4 KB page, so the reader's first burst is a whole one. Every case
-  // runs before the verdict, so that each prints its figure.
-  task automatic run_rate(input string names [$]);
+  // Documents whose entries or leftovers come unevenly, with the peers as the workload has
+  // them but four cycles from AR to the first R beat. Each document starts on a 4 KB page, so
+  // the reader's first burst is a whole one. Every case runs before the verdict, so that each
+  // prints its figure. Documents within the Throughput section's limits must give 64 bytes
+  // per cycle; those beyond them stall the input by design and must only give their tape.
+  task automatic run_rate(input string names [$], input bit sustained);
     string only = "";
     string missed = "";
     real rate;
@@ -613,7 +614,7 @@ module jtb_tb;
       wait_done();
       check_job();
       rate = input_rate({names[i], "_bytes_per_cycle"});
-      if (rate < 64.0) begin
+      if (sustained && rate < 64.0) begin
         missed = {missed, $sformatf(" %s %.2f", names[i], rate)};
       end
     end
