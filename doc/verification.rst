@@ -374,9 +374,9 @@ counts       counts with COUNTS set and clear,     element counts, and the final
 reset_core   small, workload, counts, then 48      see below
              trials
 reset_ring   small, workload, then 14 trials       see below
-rate         alternating, leftover_lag, burst3,    `FIGURE NAME_bytes_per_cycle` at least 64.0
-             4 cycles from AR to the first R beat  for each, documents within the Throughput
-                                                   section's limits
+rate         alternating, leftover_lag,            `FIGURE NAME_bytes_per_cycle` at least 64.0
+             leftover_next8, burst3, 4 cycles      for each, documents within the Throughput
+             from AR to the first R beat           section's limits
 burst        burst2, burst4, burst8,               `FIGURE NAME_bytes_per_cycle` printed, not
              leftover_lag12, leftover_sparse, as   judged, documents beyond those limits
              in rate

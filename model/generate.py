@@ -861,6 +861,13 @@ def leftover_lag_case():
     return (opening + middle + closing) * 30
 
 
+def leftover_next8_case():
+    """eight opens at the end of every other chunk, closed at the start of the next"""
+    opening = lane_beats(PAIR, 28) + lane_beats(b"", 2) + lane_beats(b"[[[[", 2)
+    closing = lane_beats(b"]]]]", 2) + lane_beats(PAIR, 28) + lane_beats(b"", 2)
+    return (opening + closing) * 48
+
+
 def leftover_lag12_case():
     """twelve opens in one chunk of every four, closed at the start of the chunk after next"""
     opening = lane_beats(PAIR, 26) + lane_beats(b"", 3) + lane_beats(b"[[[[", 3)
@@ -882,6 +889,7 @@ RATE_CASES = {
     "alternating": alternating_case,
     "burst3": lambda: burst_case(3),
     "leftover_lag": leftover_lag_case,
+    "leftover_next8": leftover_next8_case,
 }
 
 # beyond them, run by the bench's burst run, which records the figure

@@ -231,7 +231,7 @@ module jtb_tb;
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "rate": run_rate('{"alternating", "leftover_lag", "burst3"}, 1'b1);
+      "rate": run_rate('{"alternating", "leftover_lag", "leftover_next8", "burst3"}, 1'b1);
       "burst": run_rate('{"burst2", "burst4", "burst8", "leftover_lag12", "leftover_sparse"}, 1'b0);
       default: fail($sformatf("unknown test %s", test));
     endcase
