@@ -28,7 +28,7 @@ puts "eco: round $round, $unrouted nets to route"
 # touched. The nets of its instance lose their wires too and the router runs again. The
 # pin is named only in the router's output, not in the error.
 set attempt 1
-while 1 {
+while {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter 64 -verbose 1} message]
   set output [utl::teeStringEnd]
