@@ -97,3 +97,9 @@ lane-final-r4,jtb_lane,final,5_1_grt (repair's own figures),0.0,n/a,10.0,0,not r
 lane-final-r4,jtb_lane,final,5_route (flow extraction; FF hold),-36.9,-1231.0,4.0,0,0 router markers,n/a,n/a
 lane-final-r4,jtb_lane,final,eco round 1 (flow extraction; sign-off hold -4.8 at FF),0.0,0.0,-4.8,0,0 router markers,8416.9,60697
 top-r15,jtb_top,base,3_place (lane-r12 placed views; tree and route not run),-8.8,-75.3,11.6,n/a,not routed,21947.5,126950
+top-r16,jtb_top,base,3_place (placed lane views at ac7ba45),-0.7,-1.1,11.8,n/a,not routed,22095.4,128630
+top-r16,jtb_top,final,3_place (placed lane views at ac7ba45),-0.7,-3.2,11.5,n/a,not routed,23980.8,140800
+lane-r13,jtb_lane,base,5_1_grt (one-corner report; repair session -5.8 and +3.6),-23.0,-171.6,-18.9,n/a,not routed,n/a,55858
+lane-final-r5,jtb_lane,final,5_route (flow extraction; FF hold),-36.9,-1231.0,4.0,0,0 router markers,n/a,n/a
+lane-final-r5,jtb_lane,final,eco round 1 (flow extraction; FF hold; changed nets only),0.0,0.0,-3.4,0,0 router markers,n/a,n/a
+top-r16,jtb_top,final,4_cts (setup repair session; lane-final-r5 6_final views),-118.9,-40603.8,n/a,n/a,not routed,n/a,n/a

@@ -9,70 +9,53 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** The base lane was, at commit 25285aa: its sign-off run
-gave SIGNOFF PASS with 27 checks passed (run lane-r10, the ECO stage's second attempt,
-`runs/lane-r10-eco.rst`). The ECO stage (`make eco`) delays each tape SRAM's clock by one
-buffer, which the paths out of those SRAMs had the slack for, and repairs setup and slew by
-sizing on the extracted wires; setup is met with 0 ns to spare at a scan lockup latch and
-hold by 1.9 ps at FF. Figures come from the runs they name: lane-r10 was built by the flow
-of commit d8d788c and signed off at commit 25285aa, top-r11 by the flow of commit 6fd5f54,
-top-r13 by that of commit 4ee772b (placed as top-r12, by f213fee) with the lane of lane-r10,
-lane-final-r1 by that of commit cfb7938, lane-final-r3 by that of commit 5085edd and top-r14
-by that of commit 439ab30, lane-r12 by that of commit 078e791 and lane-final-r4 by that of
-commit 959728b. For each a second ECO round was started from its first round's database by
-the stage's own commands, as the Makefile's two rounds now do (commit afc1f53). Since
-lane-r10, the tape bank's early clock gates and hold mux have joined the base revision as
-well, because run lane-r11 stopped on the same gates as the final revision
-(`runs/lane-r11-route.rst`), so lane-r10's PASS stands for its own commit. The base lane at
-this commit is run lane-r12 (`runs/lane-r12-eco.rst`): global route -5.8 ps, routed clean in
-eight passes, and its first ECO round's repair reached 0 ns, but the round's route from
-guides sent one 2-pin net between the tape SRAMs' pin channels round the lane's south edge,
-so that sign-off read -232.8 ps and 132 slew pins. The ECO stage therefore runs a second
-round, but its route from guides detoured another net in the same channels (-128.5 ps, 712
-ps of slew), so the ECO route must keep the clean routes and route only the changed nets.
+**The design is not signed off.** The base lane was once, at commit 25285aa (run lane-r10,
+SIGNOFF PASS with 27 checks passed, `runs/lane-r10-eco.rst`), and that PASS stands for its
+own commit only. Every layout result of earlier runs was lost with the build folder of the
+machine that made them; the runs below were rebuilt from an empty build with `make` at the
+commits that they name.
 
-The top's latest routed run is top-r13 (`runs/top-r13-route.rst`). Setup is now repaired
-after the tree in a session of its own (-337.2 to -101.6 ps on placement estimates, TNS
--194.0 to -11.0 ns), the second clock balance leaves the SRAMs alone and aims at the 90th
-percentile of the gated branches, and the detailed route, at twelve threads, ended with two
-shorts beside staging SRAM 2, in the box where top-r12's route had stalled. Routed and
-extracted, setup is -348.3 ps at SS (TNS -383.8 ns) and hold -49.1 ps at SS and -76.6 ps at
-FF (top-r11: -383.7 ps, -625.6 ns, -71.3 ps, -78.7 ps). Its sign-off run, with
-lane-r10 merged in, passes DRC on the new grid, power, macros, crossings, gatesim and the
-bench, and reads setup -348.3 ps at SS, hold -76.6 ps at FF, 1,244 slew pins at SS (top-r11:
-3,325) and port skew up to 88 ps at FF. Static drop on the new grid is 1.54% on VDD and
-1.51% on VSS, within the 2.0% target, and the levels check passes with the signed-off lane
-inside. Its verdict is SIGNOFF FAIL with 19 checks passed: LVS and routing fail on the two
-shorts, and slack, electrical, clocks, equiv, rtl and size stay open (the drop and levels
-checks failed only on their now removed pending rows).
-Four ECO sessions on the routed top could not clear the two shorts: the channel at staging
-SRAM 2's pin edge holds 543 hold cells, and the router on a routed block found no clean path
-there (`runs/top-r13-eco.rst`). Run top-r14 aimed the SRAMs' clocks at the median of their
-writers and changed nothing that mattered, since the hold cells follow the earliest writers
-(`runs/top-r14-grt.rst`).
+Three RTL faults were found and mended at the top in both revisions: a START taking effect in
+the first ring cycle that sees a core reset was dropped without ABORTED (commit 8e04f95), a lane
+pair waited for its last rows before it moved to its other lane, so that alternating dense and
+sparse chunks left W idle (c8d2207), and the tape writer took at most one patch every third
+cycle, so that closes two chunks after their opens starved the drain (9253716). Each has a bench
+test that failed before and passes after (`runs/bench-rate-faults.rst`). The Throughput section
+of the specification now states the limits that the design sustains: entries averaged over
+every window of 6 chunks, leftover brackets over every window of 16, and no more than eight
+leftover closes in any chunk. Longer dense runs and larger leftover bursts stall the input,
+which the bench's `burst` run records (down to 48.9 bytes per cycle).
 
-The final revision of both levels is placed in the base's outlines and pins (lane 53.85%,
-top -37.5 ps). Run lane-final-r4 (`runs/lane-final-r4.rst`) routed the final lane clean in
-nine passes, where lane-final-r3 stalled at 543 violations in a corner of the west zone: the
-tree stage now spreads the tree buffers that it had stacked there beside the compactor's
-rank multiplexers. Its global route met setup and hold, and after the first ECO round
-sign-off gave SIGNOFF FAIL with 20 checks passed, setup met at every corner, hold -4.8 ps at
-FF on three write data pins of tape SRAM 2 and 23 slew pins up to 0.303 ns. The tape SRAM
-leaf, the gate-level simulations, equiv, rtl, power and drop checks that failed at
-lane-final-r1 all pass, and failed only on their stale pending rows, which are removed.
-Every miss stands in `signoff/pending`. The RTL is frozen at commit 9676c9c, with one later
-change, the tape bank's early clock gates (commits 5085edd and 0f4dfb4).
+The lanes were rebuilt with the flow of commit 8b5db0c, whose lane RTL and flow up to the
+route are those of lane-final-r4. The final lane's route repeated lane-final-r4 exactly (run
+lane-final-r5, `runs/lane-final-r5.rst`), and its ECO stage now routes only the nets that each
+round changes, with the wires of every other net kept. Its first round routed 1,297 nets to no
+router marker, with setup met at SS on the flow's extraction, hold -3.4 ps at FF and one slew
+pin at 289.5 ps. Its second round's repair met hold and put a repeater on that pin's net, and
+its route was running when these figures were written, so the final lane has no sign-off at
+this commit yet. The base lane reached global route, where its repair repeated lane-r12 (-5.8 ps,
+hold +3.6 ps) and the one-corner report read -23.0 ps at SS and -18.9 ps of hold at FF on a
+scan hop (run lane-r13, `runs/lane-r13.rst`); its route and ECO did not finish in this session.
+
+The top was placed at commit ac7ba45 with the mended RTL in both revisions (run top-r16,
+`runs/top-r16.rst`): -0.7 ps in the base (128,630 cells) and -0.7 ps in the final (140,800
+cells), against the placed lanes' views. The final top's tree stage, against the final lane's
+routed views before its ECO, left setup at -118.9 ps after its repair (TNS -40.6 ns), worst on
+the drain buffer's row gate enables, which the writer's mend lengthened by one gate. The top's
+latest routed run is still top-r13 (commit 4ee772b, `runs/top-r13-route.rst`, layout lost with
+the old machine): setup -348.3 ps at SS, hold -76.6 ps at FF, two shorts beside staging SRAM 2
+and SIGNOFF FAIL with 19 checks passed.
 
 ## Targets and measured results
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, commits 52522c7 and 8e6ca63 (top base) |
-| 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles) | bench `workload`, base and final |
+| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, commit 8f4e2e8 (top base and final, lane base) and CI at 8b5db0c |
+| 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles), and 64.00 on each document of the rate run at the Throughput section's limits; 48.9 to 63.9 on the burst run's documents beyond them | bench `workload`, `rate` and `burst`, commit 8f4e2e8 |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
-| Top's own logic about 21,000 cells (plan) | 112,402 synthesized (r5); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r5, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane: setup met with 0 ns to spare at a scan lockup latch, hold +1.9 ps at FF, no slew pin over (lane-r10 sign-off, commit 25285aa); at this commit -232.8 ps after one ECO round (lane-r12 sign-off); final lane: setup met at every corner, hold -4.8 ps at FF on 3 endpoints, 23 slew pins over (lane-final-r4 sign-off after one ECO round); top: -0.9 ps placed (r10 to r13) and -8.8 ps at this commit (top-r15), routed -348.3 ps setup at SS, hold -49.1 ps at SS and -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing); final top -37.5 ps placed | lane-r10, lane-r12, lane-final-r4, top-r13, top-r15 |
+| Top's own logic about 21,000 cells (plan) | 128,630 placed cells in the base and 140,800 in the final, buffers, ties and taps included (top-r16); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r16, top-r3 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane base: setup met with 0 ns to spare, hold +1.9 ps at FF at sign-off (lane-r10, commit 25285aa); at this commit -23.0 ps at global route (flow report, lane-r13); lane final: routed -36.9 ps, after the first ECO round 0.0 ps at SS and hold -3.4 ps at FF on the flow's extraction (lane-final-r5); top: -0.7 ps placed in both revisions (top-r16), -118.9 ps after the final top's tree (top-r16), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-r10, lane-r13, lane-final-r5, top-r16, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
@@ -85,8 +68,8 @@ change, the tape bank's early clock gates (commits 5085edd and 0f4dfb4).
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF PASS, 27 checks passed (lane-r10, at commit 25285aa); at this commit open on slack and electrical after one ECO round (lane-r12, run stopped before its last checks); lane final: SIGNOFF FAIL, 20 checks passed, open on hold and slew only, after one ECO round (lane-final-r4); top base: SIGNOFF FAIL, 19 checks passed (top-r11), and top-r13: SIGNOFF FAIL, 19 checks passed, DRC, drop and levels passing, LVS and routing failing on two shorts, open on slack, electrical, clocks, equiv, rtl and size; final top not routed | lane-r10, lane-r12, lane-final-r4, top-r11 and top-r13 sign-off |
-| Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base); final higher | `signoff run --only coverage`, commit 62ccf2e |
+| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF PASS, 27 checks passed, at commit 25285aa only (lane-r10); lane final at this commit: not signed off yet (lane-final-r5's ECO stage running); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); final top not routed | lane-r10, lane-final-r5, top-r13 |
+| Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base), 99.8% and 99.4% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | `signoff run --only bench,coverage,mutants`, commit 8f4e2e8 |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
@@ -98,63 +81,44 @@ timed on in-session extraction and are void (`runs/lane-r5-eco.rst`).
 Closed: the specification and interface manual, the reference model and its test documents,
 the full RTL of both levels and both revisions, the self-checking testbench and its mutant
 draws at both levels, the constraints of both modes, the four-state reset simulation, the flow
-through placement of both levels and both revisions, the scan chains, clock trees, routing
-and GDS of both base levels, the scan shift simulation of both levels, the flat timing
-across both levels, and the base lane's sign-off at commit 25285aa (SIGNOFF PASS, run
-lane-r10), which is to be repeated at this commit (see below).
+through placement of both levels and both revisions, the scan chains, the scan shift
+simulation, and the flat timing check, which fails on negative setup or hold slack in any mode
+or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- Size: the top's own logic is 96,591 cells (r3 count) against the ceiling of 54,000. The
-  next cut needs a change of the plan's buffering, which takes a design review.
-- Top setup: repair after the tree now runs in a session of its own and took -337.2 to
-  -101.6 ps on placement estimates (top-r13), where it stopped on the AXI writer's W gate
-  enable (held, and fed from the `wr_wready` port), but the routed and extracted top reads
-  -348.3 ps again, now inside lane 3's feed (head pointer to lane data, 1.13 ns of data path
-  between registers 166 and 80 ps below their taps). The loss from the tree to the routed
-  database is in the routed wires (`runs/top-r13-analysis.rst`): on placement estimates 530
-  of the 5,458 routed failures failed, on global-route wires 4,412. Threshold voltage swaps
-  on the global-route database took -228.7 to -136.3 ps there (TNS -247.4 to -92.4 ns),
-  but the pass needs a bound on its run time before the flow takes it. The drain select
-  from the lanes' east edge registers needs a cut in the RTL (report line in the same
-  record), which the frozen RTL allows.
-- Top clock balance: the branches are aligned after global route by adding delay only, so the
-  insertion is about 890 ps at SS on global-route wires, and one gated branch (lane 1's first
-  feed entry) stays 78 ps behind the rest (top-r13). Across both levels the registers span
-  405 ps at SS, since each lane's own registers spread over 155 ps behind its pin (lane-r10).
-- Under sustained chunks of four leftover opens or closes per beat a lane still stalls its
-  input (design-review finding R8), because the record port carries one word per cycle.
-- Top hold after routing: -49.1 ps at SS and -76.6 ps at FF on the top alone, -108.4 ps at FF
-  flat, worst from the lanes' tape bank drain registers into the top's east edge drain
-  registers, which setup wants late (top-r13). Of about 19,700 pins that need hold cells at
-  global route, three quarters are scan inputs, which chains stitched by location across
-  clock branches make short paths. The top's ECO stage places the delay cells on a routed
-  top with `TOP_ECO_HOLD=1`, but its detailed route on the whole routed top did not finish
-  (`runs/top-r11-eco.rst`).
-- Top routing and LVS: two shorts beside staging SRAM 2, one of them to VDD, on hold cells'
-  nets, where the write data, hold cells, feed entries and leaves meet at the SRAM's pin edge
-  (top-r13). Rerouting them on the routed top left 133 violations in that channel over 30
-  passes (`runs/top-r13-eco.rst`). The channel needs fewer hold cells. With the hold cells
-  taken out of top-r13's global route database, 362 staging SRAM pins are under +10 ps of FF
-  hold; hung on the taps that carry most of their writers, with delay ahead of each SRAM's
-  clock, 64 (`runs/top-r13-analysis.rst`). That hang has not been through the flow.
-- Base lane at this commit: run lane-r12 (`runs/lane-r12-eco.rst`) is not signed off.
-  After its first ECO round, sign-off read setup -232.8 ps at SS on 29 endpoints through
-  one detoured net, 132 slew pins, one capacitance pin and hold -0.3 ps at FF. The second
-  round's route detoured another net in the tape SRAMs' pin channels (-128.5 ps, hold
-  -12.8 ps on its own extraction; no sign-off). Each round routes the whole block again
-  from its guides; it must route only the nets that it changes.
-- Final lane: run lane-final-r4 (`runs/lane-final-r4.rst`) needs its second ECO round,
-  whose route was killed when the machine ran out of memory, and a sign-off. After the
-  first, hold -4.8 ps at FF on three write data pins of tape SRAM 2 and 23 slew pins up to
-  0.303 ns were open.
-- Top slew: 1,244 pins over at SS (top-r13; top-r11: 3,325), worst on the scan enable pins of
-  lane 2's feed, whose tree is constant under case analysis in both modes.
+- Base lane at this commit: routed and signed off only at commit 25285aa (lane-r10). At this
+  commit it reached global route (-23.0 ps at SS, hold -18.9 ps at FF on a scan hop); its
+  route, ECO and sign-off did not run in this session.
+- Final lane: its ECO stage's second round and its sign-off had not finished when these
+  figures were written (run lane-final-r5). After the first round, hold -3.4 ps at FF and one
+  slew pin at 289.5 ps were open on the flow's extraction.
+- Top setup and hold after the tree. On the final top's tree stage at this commit, setup
+  repair stopped at -118.9 ps (TNS -40.6 ns, run top-r16). Its latest routed run, top-r13, read -348.3 ps
+  at SS and hold -76.6 ps at FF alone and -108.4 ps flat. The loss from the tree to the routed
+  database is in the routed wires (`runs/top-r13-analysis.rst`), threshold voltage swaps on
+  global-route wires took -228.7 to -136.3 ps there but need a bound on their run time, and the
+  drain select from the lanes' east edge registers needs a cut in the RTL.
+- Top routing and LVS: top-r13 left two shorts beside staging SRAM 2, on hold cells' nets in the
+  channel at the SRAM's pin edge. Hung on the taps of their writers, with delay ahead of each
+  SRAM's clock, the staging SRAMs would need 64 pins of hold repair there instead of 362
+  (`runs/top-r13-analysis.rst`); that hang has not been through the flow.
+- Top clock balance: about 890 ps of insertion at SS on global-route wires, one gated branch
+  78 ps behind, and 405 ps of register skew across both levels (top-r13 with lane-r10).
+- Top slew (1,244 pins at SS), port skew (88 ps at FF) and size (96,591 cells at the r3
+  count against 54,000), as at top-r13 and top-r3.
 - Top equiv and rtl: the first lane's scan inputs, which each top chain reaches through the
   top's own flops, differ from the RTL, and the sign-off's list of inserted scan connections
-  takes ports only (a `tool:` row; the scan shift simulation stands in).
-- The top's crossings and structure allowances were listed after the recorded run; each
-  check passes alone with them.
+  takes ports only (a `tool:` row; the scan shift simulation stands in). Not tried again at
+  this commit, since no routed top exists.
+- The top's hand-off views (`make views LEVEL=jtb_top`, an abstract LEF and one Liberty view per
+  corner) are written by a target that has not yet run, since no routed top exists at this
+  commit.
+- Input rate beyond the Throughput section's limits: four or more chunks of 128 entries in a
+  row, or more than eight leftover closes in a chunk, stall the input (burst run,
+  `runs/bench-rate-faults.rst`). The 16-chunk average for leftovers that the specification
+  stated before holds only where no chunk exceeds eight closes. Under sustained chunks of four
+  leftover opens or closes per beat a lane also stalls its input (design-review finding R8).
 - A full `make signoff` run end to end (the target is written; its steps were run one by one).
 
 ## RTL freeze
@@ -163,12 +127,14 @@ The RTL of both levels and both revisions is frozen at commit 9676c9c (the drain
 base add ahead of the slots, called for by the placed paths of run top-r8 in
 `runs/top-r8-placed.rst`). Line and branch coverage is checked in CI at each level (`signoff
 run --only coverage`). A later RTL change needs a reason from a report, a review or a failing
-test, named in `runs/`. One has been made since: the tape bank's current and skid groups
+test, named in `runs/`. Two have been made since. The tape bank's current and skid groups
 open their clock gates on the shallow part of their loads and hold through a mux, first in
 the final revision (commits f26fe1d and 5085edd), since global route of run lane-final-r2
 left the gates' enables at -62.7 ps (`runs/lane-final-r3.rst`), then in the base revision too
 (commit 0f4dfb4), since run lane-r11 stopped on the same enables at -33.4 ps
-(`runs/lane-r11-route.rst`).
+(`runs/lane-r11-route.rst`). The top's register node and tape writer were mended for three
+faults that new bench tests caught (commits 8e04f95, c8d2207 and 9253716,
+`runs/bench-rate-faults.rst`); the lane's RTL is unchanged by them.
 
 ## Using the repository
 
@@ -178,14 +144,14 @@ project's sign-off. Nothing else is needed.
 
 | Command | Result |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, reset simulations, `signoff run --only lock,design,bench,coverage` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks and the scan shift simulation, the top's synthesis, `signoff run --early` on both levels |
+| `scripts/ci.sh` | the test command: model tests, reset simulations, the write queue simulation, the flat timing verdict on bad figures, `signoff run --only lock,design,bench,coverage` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks and the scan shift simulation, the top's synthesis, `signoff run --early` on both levels |
 | `make place LEVEL=jtb_lane VARIANT=base` | synthesis, floorplan, power grid, scan chains and placement of a level (`jtb_top` needs `make views LEVEL=jtb_lane` first) |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree (at the top followed by setup repair in a session of its own), global route, detailed route and fill, final database and GDS |
 | `make flat-timing VARIANT=base` | the routed top with each lane's own routed netlist and SPEF inside, in OpenSTA, both corners and modes, with the clock insertion and skew over both levels' registers; fails on a driver without parasitics, and, once all four sessions have written their reports, on negative setup or hold slack in any mode or corner or on a figure that is missing or not a number (`scripts/check_flat_timing.py`) |
 | `make flat-timing-bad` | the flat timing verdict on the figures in `tests/cases/flat_timing/`: one set passes, and sets with negative setup, negative hold, a missing file, a missing line and a value that is not a number each fail with their own message |
 | `make eco` | repair of the routed database against its extracted wires, then the block routed again from its guides, in `ECO_ROUNDS` rounds; the lane's final database. For `LEVEL=jtb_top`, the router's marker nets rerouted, with delay cells on the hold paths when `TOP_ECO_HOLD=1`, in one session (`flow/jtb_top/hold_eco.tcl`); on top-r13 neither gave a clean route (`runs/top-r13-eco.rst`) |
-| `make views LEVEL=jtb_lane [STAGE=3_place\|4_cts\|6_final\|eco]` | the lane's abstract LEF and one Liberty view per corner for the top, into `views-placed`, `views-cts` or `views`, in the functional mode, with no driving cell on the clock ports |
-| `make views LEVEL=jtb_top [STAGE=6_final\|eco]` | the top's abstract LEF and Liberty views at slow, fast and typical, one session a corner, on its extracted wires with the routed lane's views for the four lanes, into `build/jtb_top-VARIANT/views`; both clocks, in the functional mode only, with no driving cell on the clock ports; not yet run on a routed top |
+| `make views LEVEL=jtb_lane [STAGE=3_place\|4_cts\|6_final\|eco]` | the lane's abstract LEF and one Liberty view per corner for the top, into `views-placed`, `views-cts` or `views`, in the functional mode, with no driving cell on any port |
+| `make views LEVEL=jtb_top [STAGE=6_final\|eco]` | the top's abstract LEF and Liberty views at slow, fast and typical, one session a corner, on its extracted wires with the routed lane's views for the four lanes, into `build/jtb_top-VARIANT/views`; both clocks, in the functional mode only, with no driving cell on any port; not yet run on a routed top |
 | `make signoff VARIANT=base` | both levels from an empty folder to GDS, the project's scripts and `signoff run` at both levels |
 | `make grt-trial LEVEL=... STAGE=3_place` | a global-route trial of a stage's database (two congestion iterations) and its overflow map by `scripts/congestion_map.py` |
 | `make check-floorplan LEVEL=... VARIANT=...` | utilization, keep-outs, pin sides, macro orientation, routing layers and chains of a placed database |
@@ -197,7 +163,7 @@ project's sign-off. Nothing else is needed.
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
 `.ci/run` installs what the test command needs and runs it; in a clean clone with an empty
-HOME it passed at commit 5e667ae (22 passed, 18 minutes 19 seconds).
+HOME it passed at commit 8b5db0c (23 passed, 24 minutes 28 seconds, beside a lane route).
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage runs again
 when the checksum of its inputs changes.
