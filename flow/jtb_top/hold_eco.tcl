@@ -333,36 +333,8 @@ if {$hold_cells} {
 # placed database, with guides for the nets without wires
 write_db $out/placed.odb
 
-# A pin left without an access point (DRT-1231) stops the router, on nets that were not
-# touched. The nets of its instance lose their wires too and the router runs again. The
-# pin is named only in the router's output, not in the error.
 set_thread_count $::env(JTB_ECO_THREADS)
-set attempt 1
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1 \
-    -drc_report_iter_step 5} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
-  }
-  puts "eco: attempt $attempt, no access point at $pin_name, the nets of [$inst getName] routed again"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr attempt
-}
+jtb_route_retrying -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 set markers [$block findMarkerCategory DRC]
 puts "eco: [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}] router markers"
 jtb_elapsed "detailed route"

@@ -45,3 +45,33 @@ proc jtb_extract_parasitics {spef} {
     read_spef $spef
   }
 }
+
+# A pin left without an access point (DRT-1231) stops the router, on nets that were not
+# touched. The nets of its instance lose their wires too and the router runs again. The
+# pin is named only in the router's output, not in the error.
+proc jtb_route_retrying {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
+    }
+    puts "eco: attempt $attempt, no access point at $pin_name, the nets of [$inst getName] routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
