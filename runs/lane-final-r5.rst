@@ -38,14 +38,28 @@ setup at SS before the repair    -36.9 ps             0.0 ps
 hold at FF before the repair     +4.0 ps              -3.4 ps
 instances changed                546                  41
 nets routed again                1,297                119
-router passes to zero markers    7 (7,298 to 0)       running
-setup at SS after the route      0.0 ps               running
-hold at FF after the route       -3.4 ps              running
-slew pins over 250 ps            1 (_55848_/B, 289.5) running
+router passes to zero markers    7 (7,298 to 0)       6 (1,254 to 0)
+setup at SS after the route      0.0 ps               0.0 ps
+hold at FF after the route       -3.4 ps              +2.3 ps
+slew pins over 250 ps            1 (_55848_/B, 289.5) 0
 ================================ ==================== ====================
 
-The second round's route was running, and no sign-off had been run, when this record was
-written.
+Round 2 put a repeater on the net of ``_55848_/B``, whose driver no size could bring under the
+limit, and 14 delay cells on the hold paths into tape SRAM 2. The lane ended at 60,715 cells
+(60.75% of the core, 8.6% SLVT).
+
+The sign-off (``signoff run signoff/jtb_lane.toml -D variant=final --record``, at commit
+b746a10) read::
+
+  FAIL  electrical   19 of 20 items passed
+        fail pending/*: nothing fails under the pending row jtb_lane-final:electrical: remove the row
+  FAIL  slack        42 of 43 items passed
+        fail pending/*: nothing fails under the pending row jtb_lane-final:slack: remove the row
+  SIGNOFF FAIL jtb_lane-final (not signed off): 25 passed; failed: slack, electrical
+
+Setup was met with 0 ns to spare and hold by 2.3 ps, with no slew, capacitance or fanout pin
+over; bench, gatesim, equiv, rtl, LVS, DRC, routing, power and drop passed. The two rows,
+written for lane-final-r4's misses, were removed and the sign-off was started again.
 
 Not checked: the route time of an ECO round stays about 40 minutes at eight threads, because
 the router's passes still visit the whole lane, and its peak memory stays about 22 GB, so an

@@ -14,21 +14,30 @@ jtb_lane-base,setup_slack_ns,0
 jtb_lane-base,synth_cells,48195
 jtb_lane-base,timed_endpoints,35670
 jtb_lane-base,wire_length_um,549797
+jtb_lane-final,bench_alternating_bytes_per_cycle,64
+jtb_lane-final,bench_burst2_bytes_per_cycle,63.917
+jtb_lane-final,bench_burst3_bytes_per_cycle,64
+jtb_lane-final,bench_burst4_bytes_per_cycle,62.297
+jtb_lane-final,bench_burst8_bytes_per_cycle,57.354
 jtb_lane-final,bench_cycles,895
 jtb_lane-final,bench_input_bytes_per_cycle,64
-jtb_lane-final,cell_area_um2,8341.83
+jtb_lane-final,bench_leftover_lag12_bytes_per_cycle,48.907
+jtb_lane-final,bench_leftover_lag_bytes_per_cycle,64
+jtb_lane-final,bench_leftover_next8_bytes_per_cycle,64
+jtb_lane-final,bench_leftover_sparse_bytes_per_cycle,52.345
+jtb_lane-final,cell_area_um2,8344.76
 jtb_lane-final,core_area_um2,21488.6
 jtb_lane-final,die_area_um2,22870.8
 jtb_lane-final,excepted_endpoints,1761
 jtb_lane-final,exceptions,12
-jtb_lane-final,hold_slack_ns,-0.004763
+jtb_lane-final,hold_slack_ns,0.002346
 jtb_lane-final,max_delays_ns,11
 jtb_lane-final,period_ns,1
-jtb_lane-final,power_mw,46.4259
+jtb_lane-final,power_mw,46.4247
 jtb_lane-final,setup_slack_ns,0
 jtb_lane-final,synth_cells,52992
 jtb_lane-final,timed_endpoints,37842
-jtb_lane-final,wire_length_um,598167
+jtb_lane-final,wire_length_um,598151
 jtb_top-base,bench_cycles,895
 jtb_top-base,bench_input_bytes_per_cycle,64
 jtb_top-base,cell_area_um2,24938.7

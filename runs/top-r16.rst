@@ -39,6 +39,25 @@ setup at SS after the repair     -101.6 ps    -118.9 ps
 TNS after the repair             -11.0 ns     -40.6 ns
 ================================ ============ ============
 
+Its global route, with the flow's balance of the clock branches and its repair on global-route
+wires, then read on the stage's one-corner reports:
+
+================================ ============
+figure at global route           top-r16 final
+================================ ============
+setup at SS                      -271.7 ps
+TNS at SS                        -533.8 ns
+hold at SS                       -122.7 ps
+hold at FF                       -203.6 ps
+clk insertion at SS              528.9 to 1,174.6 ps (skew 645.7 ps)
+cells                            180,826
+================================ ============
+
+That is worse than top-r13's -228.7 ps on its global-route database, with a clock spread that
+the balance did not close. The lanes' views came from the final lane's routed database before
+its ECO stage, and the report of the stage was read but its paths were not traced in this
+session.
+
 The drain buffer's row gate enables now carry one more AND, the mask of an empty chunk's
 dropped row on the lanes' drain valid, which the writer's mend added.
 
