@@ -214,8 +214,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 	cp $< $@
 
 # repair of the routed database against its own extracted wires, then the final database
-# and layout once more. The lane repairs in rounds that each route the block again from
-# its guides in a second session, and every round's databases stay in the eco folder. The
+# and layout once more. The lane repairs in rounds, each extracted, repaired and routed in
+# sessions of their own, and every round's databases stay in the eco folder. The
 # top takes delay cells at its hold endpoints and routes only the changed nets, in one
 # session at the flow's thread count, since a full route of the top takes over an hour.
 ECO_VARIANT := $(VARIANT)_eco

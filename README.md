@@ -152,7 +152,7 @@ project's sign-off. Nothing else is needed.
 | `make cts`, `make grt`, `make route`, `make final` | clock tree (at the top followed by setup repair in a session of its own), global route, detailed route and fill, final database and GDS |
 | `make flat-timing VARIANT=base` | the routed top with each lane's own routed netlist and SPEF inside, in OpenSTA, both corners and modes, with the clock insertion and skew over both levels' registers; fails on a driver without parasitics, and, once all four sessions have written their reports, on negative setup or hold slack in any mode or corner or on a figure that is missing or not a number (`scripts/check_flat_timing.py`) |
 | `make flat-timing-bad` | the flat timing verdict on the figures in `tests/cases/flat_timing/`: one set passes, and sets with negative setup, negative hold, a missing file, a missing line and a value that is not a number each fail with their own message |
-| `make eco` | repair of the routed database against its extracted wires, then the block routed again from its guides, in `ECO_ROUNDS` rounds; the lane's final database. For `LEVEL=jtb_top`, the router's marker nets rerouted, with delay cells on the hold paths when `TOP_ECO_HOLD=1`, in one session (`flow/jtb_top/hold_eco.tcl`); on top-r13 neither gave a clean route (`runs/top-r13-eco.rst`) |
+| `make eco` | repair of the routed database against its wires extracted in a session of their own, then the nets that the repair changed routed again with every other wire kept, in `ECO_ROUNDS` rounds; the lane's final database. For `LEVEL=jtb_top`, the router's marker nets rerouted, with delay cells on the hold paths when `TOP_ECO_HOLD=1`, in one session (`flow/jtb_top/hold_eco.tcl`); on top-r13 neither gave a clean route (`runs/top-r13-eco.rst`) |
 | `make views LEVEL=jtb_lane [STAGE=3_place\|4_cts\|6_final\|eco]` | the lane's abstract LEF and one Liberty view per corner for the top, into `views-placed`, `views-cts` or `views`, in the functional mode, with no driving cell on any port |
 | `make views LEVEL=jtb_top [STAGE=6_final\|eco]` | the top's abstract LEF and Liberty views at slow, fast and typical, one session a corner, on its extracted wires with the routed lane's views for the four lanes, into `build/jtb_top-VARIANT/views`; both clocks, in the functional mode only, with no driving cell on any port; not yet run on a routed top |
 | `make signoff VARIANT=base` | both levels from an empty folder to GDS, the project's scripts and `signoff run` at both levels |
