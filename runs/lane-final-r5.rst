@@ -59,7 +59,13 @@ b746a10) read::
 
 Setup was met with 0 ns to spare and hold by 2.3 ps, with no slew, capacitance or fanout pin
 over; bench, gatesim, equiv, rtl, LVS, DRC, routing, power and drop passed. The two rows,
-written for lane-final-r4's misses, were removed and the sign-off was started again.
+written for lane-final-r4's misses, were removed and the sign-off was run again at commit
+dcae3c7 (``--record``)::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  SIGNOFF PASS jtb_lane-final: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+  goals, faults, record
 
 Not checked: the route time of an ECO round stays about 40 minutes at eight threads, because
 the router's passes still visit the whole lane, and its peak memory stays about 22 GB, so an

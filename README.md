@@ -9,9 +9,11 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** The base lane was once, at commit 25285aa (run lane-r10,
-SIGNOFF PASS with 27 checks passed, `runs/lane-r10-eco.rst`), and that PASS stands for its
-own commit only. Every layout result of earlier runs was lost with the build folder of the
+**The design is not signed off.** The final lane is: run lane-final-r5 gave SIGNOFF PASS
+with 27 checks passed at commit dcae3c7 (`runs/lane-final-r5.rst`). The base lane was signed
+off once, at commit 25285aa (run lane-r10, SIGNOFF PASS with 27 checks passed,
+`runs/lane-r10-eco.rst`), and that PASS stands for its own commit only. The top is not routed
+at this commit. Every layout result of earlier runs was lost with the build folder of the
 machine that made them; the runs below were rebuilt from an empty build with `make` at the
 commits that they name.
 
@@ -31,15 +33,16 @@ route are those of lane-final-r4. The final lane's route repeated lane-final-r4 
 lane-final-r5, `runs/lane-final-r5.rst`), and its ECO stage now routes only the nets that each
 round changes, with the wires of every other net kept. Its first round routed 1,297 nets to no
 router marker, with setup met at SS on the flow's extraction, hold -3.4 ps at FF and one slew
-pin at 289.5 ps. Its second round repaired that pin and the hold and routed 119 nets to no marker. The
-final lane's sign-off (--record) then passed every check that measures the design, 25 in all,
-with setup met at every corner (0 ns to spare), hold +2.3 ps, no slew pin over and the bench,
-gate-level simulations, equiv, rtl, LVS, DRC, power and drop passing; its verdict was SIGNOFF
-FAIL only because the pending rows of slack and electrical, written for lane-final-r4, no
-longer had anything to hold. Those rows are removed, and the sign-off was started again from
-this commit to read its verdict without them. The base lane reached global route, where its repair repeated lane-r12 (-5.8 ps,
-hold +3.6 ps) and the one-corner report read -23.0 ps at SS and -18.9 ps of hold at FF on a
-scan hop (run lane-r13, `runs/lane-r13.rst`); its route and ECO did not finish in this session.
+pin at 289.5 ps, and its second round repaired both and routed 119 nets to no marker. Sign-off
+then met setup at every corner with 0 ns to spare and hold by 2.3 ps, with no slew pin over,
+and the bench, gate-level simulations, equiv, rtl, LVS, DRC, power and drop passing. Its first
+run failed only on two pending rows written for lane-final-r4's misses, which had nothing left
+to hold; without them, the run at commit dcae3c7 gave SIGNOFF PASS with 27 checks passed.
+
+The base lane reached global route, where its repair repeated lane-r12 (-5.8 ps, hold
++3.6 ps) and the one-corner report read -23.0 ps at SS and -18.9 ps of hold at FF on a scan hop
+(run lane-r13, `runs/lane-r13.rst`). Its route was running when these figures were written,
+and its ECO and sign-off did not run in this session.
 
 The top was placed at commit ac7ba45 with the mended RTL in both revisions (run top-r16,
 `runs/top-r16.rst`): -0.7 ps in the base (128,630 cells) and -0.7 ps in the final (140,800
@@ -72,7 +75,7 @@ and SIGNOFF FAIL with 19 checks passed.
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane base: SIGNOFF PASS, 27 checks passed, at commit 25285aa only (lane-r10); lane final: 25 checks passed, SIGNOFF FAIL only on two stale pending rows, since removed (lane-final-r5, sign-off run again at this commit); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); final top not routed | lane-r10, lane-final-r5, top-r13 |
+| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF PASS, 27 checks passed (lane-final-r5, commit dcae3c7); lane base: SIGNOFF PASS, 27 checks passed, at commit 25285aa only (lane-r10), not routed at this commit (lane-r13); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); final top not routed | lane-final-r5, lane-r10, lane-r13, top-r13 |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base), 99.8% and 99.4% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | `signoff run --only bench,coverage,mutants`, commit 8f4e2e8 |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
@@ -86,16 +89,15 @@ Closed: the specification and interface manual, the reference model and its test
 the full RTL of both levels and both revisions, the self-checking testbench and its mutant
 draws at both levels, the constraints of both modes, the four-state reset simulation, the flow
 through placement of both levels and both revisions, the scan chains, the scan shift
-simulation, and the flat timing check, which fails on negative setup or hold slack in any mode
-or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
+simulation, the flat timing check, which fails on negative setup or hold slack in any mode
+or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`), and the final
+lane's sign-off at commit dcae3c7 (SIGNOFF PASS, run lane-final-r5).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
 - Base lane at this commit: routed and signed off only at commit 25285aa (lane-r10). At this
   commit it reached global route (-23.0 ps at SS, hold -18.9 ps at FF on a scan hop); its
   route, ECO and sign-off did not run in this session.
-- Final lane: its sign-off without the stale pending rows had not ended when these figures
-  were written (run lane-final-r5); the run before it failed only on those rows.
 - Top setup and hold after the tree. On the final top's tree stage at this commit, setup
   repair stopped at -118.9 ps (TNS -40.6 ns, run top-r16). Its latest routed run, top-r13, read -348.3 ps
   at SS and hold -76.6 ps at FF alone and -108.4 ps flat. The loss from the tree to the routed
