@@ -19,6 +19,9 @@ into the SI pin of ``u_compactor.ranked_index[1]``, whose capture clock arrives 
 launch clock. The repair session, with both corners loaded, did not list that endpoint. Why the
 two sessions differ was not traced; sign-off times one corner at a time, as the report does.
 
-The detailed route was started twice and stopped each time to give the machine to the final
-lane's ECO route, since two routes of 22 GB each do not fit beside each other. It did not finish
-in the session.
+The detailed route was stopped twice to give the machine to the final lane's ECO route, since
+two routes of 22 GB each do not fit beside each other, and then ran alone. It repeated
+lane-r12: clean in eight passes (23,983, 4,396, 3,791, 207, 52, 2, 2 and 0 violations) and
+-93.1 ps at SS and hold +0.9 ps at FF on the flow's extraction (TNS -967.8 ps at SS). Its ECO
+stage, now routing only the changed nets, was started at the end of the session and its result
+is not recorded here.

@@ -41,8 +41,9 @@ to hold; without them, the run at commit dcae3c7 gave SIGNOFF PASS with 27 check
 
 The base lane reached global route, where its repair repeated lane-r12 (-5.8 ps, hold
 +3.6 ps) and the one-corner report read -23.0 ps at SS and -18.9 ps of hold at FF on a scan hop
-(run lane-r13, `runs/lane-r13.rst`). Its route was running when these figures were written,
-and its ECO and sign-off did not run in this session.
+(run lane-r13, `runs/lane-r13.rst`). Its route repeated lane-r12 too, clean in eight passes at
+-93.1 ps, and its ECO stage was running when these figures were written, so the base lane has
+no sign-off at this commit.
 
 The top was placed at commit ac7ba45 with the mended RTL in both revisions (run top-r16,
 `runs/top-r16.rst`): -0.7 ps in the base (128,630 cells) and -0.7 ps in the final (140,800
@@ -62,7 +63,7 @@ and SIGNOFF FAIL with 19 checks passed.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 128,630 placed cells in the base and 140,800 in the final, buffers, ties and taps included (top-r16); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r16, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane base: setup met with 0 ns to spare, hold +1.9 ps at FF at sign-off (lane-r10, commit 25285aa); at this commit -5.8 ps at global route in the repair session and -23.0 ps on the one-corner report (lane-r13); lane final: setup met at every corner with 0 ns to spare, hold +2.3 ps, no slew pin over (lane-final-r5 sign-off after two ECO rounds); top: -0.7 ps placed in both revisions, -118.9 ps after the final top's tree repair and -271.7 ps at its global route (top-r16), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-r10, lane-r13, lane-final-r5, top-r16, top-r13 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane base: setup met with 0 ns to spare, hold +1.9 ps at FF at sign-off (lane-r10, commit 25285aa); at this commit -5.8 ps at global route in the repair session, -23.0 ps on the one-corner report and -93.1 ps routed before its ECO stage (lane-r13); lane final: setup met at every corner with 0 ns to spare, hold +2.3 ps, no slew pin over (lane-final-r5 sign-off after two ECO rounds); top: -0.7 ps placed in both revisions, -118.9 ps after the final top's tree repair and -271.7 ps at its global route (top-r16), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-r10, lane-r13, lane-final-r5, top-r16, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
@@ -75,7 +76,7 @@ and SIGNOFF FAIL with 19 checks passed.
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF PASS, 27 checks passed (lane-final-r5, commit dcae3c7); lane base: SIGNOFF PASS, 27 checks passed, at commit 25285aa only (lane-r10), not routed at this commit (lane-r13); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); final top not routed | lane-final-r5, lane-r10, lane-r13, top-r13 |
+| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF PASS, 27 checks passed (lane-final-r5, commit dcae3c7); lane base: SIGNOFF PASS, 27 checks passed, at commit 25285aa only (lane-r10), routed but not yet through its ECO stage at this commit (lane-r13); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); final top not routed | lane-final-r5, lane-r10, lane-r13, top-r13 |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base), 99.8% and 99.4% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | `signoff run --only bench,coverage,mutants`, commit 8f4e2e8 |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
@@ -95,9 +96,9 @@ lane's sign-off at commit dcae3c7 (SIGNOFF PASS, run lane-final-r5).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- Base lane at this commit: routed and signed off only at commit 25285aa (lane-r10). At this
-  commit it reached global route (-23.0 ps at SS, hold -18.9 ps at FF on a scan hop); its
-  route, ECO and sign-off did not run in this session.
+- Base lane at this commit: signed off only at commit 25285aa (lane-r10). At this commit it is
+  routed clean at -93.1 ps (lane-r13); its ECO stage and sign-off had not run to the end when
+  these figures were written.
 - Top setup and hold after the tree. On the final top's tree stage at this commit, setup
   repair stopped at -118.9 ps (TNS -40.6 ns, run top-r16). Its latest routed run, top-r13, read -348.3 ps
   at SS and hold -76.6 ps at FF alone and -108.4 ps flat. The loss from the tree to the routed
