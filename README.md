@@ -58,7 +58,7 @@ and SIGNOFF FAIL with 19 checks passed.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, commit 8f4e2e8 (top base and final, lane base) and CI at 8b5db0c |
+| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, commit 8f4e2e8 (top base and final, lane base), lane-final-r5 sign-off and CI at 780e11a |
 | 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles), and 64.00 on each document of the rate run at the Throughput section's limits; 48.9 to 63.9 on the burst run's documents beyond them | bench `workload`, `rate` and `burst`, commit 8f4e2e8 |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
@@ -169,7 +169,8 @@ project's sign-off. Nothing else is needed.
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
 `.ci/run` installs what the test command needs and runs it; in a clean clone with an empty
-HOME it passed at commit 8b5db0c (23 passed, 24 minutes 28 seconds, beside a lane route).
+HOME it passed at commit 780e11a (23 passed, 23 minutes 9 seconds, beside a lane ECO route);
+later commits change only the README, run records and pending rows of the base lane.
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage runs again
 when the checksum of its inputs changes.
