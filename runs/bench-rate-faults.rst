@@ -66,7 +66,7 @@ burst2 reads 64.00 at four of five ring phases; at seeds that are a multiple of 
 outstanding. Its cause was not traced. A sweep of the burst length D on the mended RTL read
 64.00, 64.00, 64.00, 62.46, 52.57 and 57.49 for D = 1, 2, 3, 4, 6 and 8 (seed 12).
 
-Not checked: the fault report's 24-open document reaches 52.35, not 64, and the design meets
+Not met: the document of 24 opens in one chunk of 16 reaches 52.35, not 64, and the design meets
 the 16-chunk average for leftovers only where no chunk holds more than eight closes. A trial
 outside the committed bench reported 61.2 on a document of eight opens closed in the next
 chunk, in every other chunk; the layouts of that kind tried in the bench (opens at the start
