@@ -10,9 +10,23 @@ proc jtb_lib_cell {name} {
   return [lindex [get_lib_cells */$name] 0]
 }
 
+# the skew buffer that an earlier round put before an SRAM's clock pin, or NULL
+proc jtb_skew_buffer {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match skew_* [[$driver getInst] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
 # A tape SRAM whose inputs miss the setup target is clocked later through buffers ahead of
 # its clock pin, one cell at a time from the list, while its outputs keep the target. Its
-# write data then needs no new wires. Hold at its inputs is left to hold repair.
+# write data then needs no new wires. Hold at its inputs is left to hold repair. An SRAM
+# that an earlier round skewed goes on from its buffer's cell down the list.
 proc jtb_sram_skew {ram cells target} {
   set block [ord::get_db_block]
   set inputs [get_pins "$ram/wd_in* $ram/addr_in* $ram/we_in $ram/ce_in"]
@@ -25,16 +39,24 @@ proc jtb_sram_skew {ram cells target} {
   set hold_in [jtb_slack -path_delay min -to $inputs]
   puts "skew: $ram inputs [format %.1f $setup_in], outputs [format %.1f $setup_out], hold [format %.1f $hold_in]"
 
-  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
-  set inst [[sta::sta_to_db_pin $clock_pin] getInst]
-  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {double($x) / $dbu + 1.5 * $side}] [expr {double($y) / $dbu}]]
-  set name skew_[regsub -all {[^0-9]} $ram {}]
-  set buffer [insert_buffer -buffer_cell [jtb_lib_cell [lindex $cells 0]] -load_pins $clock_pin \
-    -location $location -buffer_name $name -net_name ${name}_net]
+  set existing [jtb_skew_buffer [[sta::sta_to_db_pin $clock_pin] getInst]]
+  if {$existing ne "NULL"} {
+    set buffer [get_cells [$existing getName]]
+    set previous [[$existing getMaster] getName]
+    set cells [lrange $cells [expr {[lsearch -exact $cells $previous] + 1}] end]
+    puts "skew: $ram already behind $previous"
+  } else {
+    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+    set inst [[sta::sta_to_db_pin $clock_pin] getInst]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $dbu + 1.5 * $side}] [expr {double($y) / $dbu}]]
+    set name skew_[regsub -all {[^0-9]} $ram {}]
+    set buffer [insert_buffer -buffer_cell [jtb_lib_cell [lindex $cells 0]] -load_pins $clock_pin \
+      -location $location -buffer_name $name -net_name ${name}_net]
+    set previous [lindex $cells 0]
+  }
 
-  set previous [lindex $cells 0]
   foreach cell $cells {
     replace_cell $buffer [jtb_lib_cell $cell]
     set setup_in [jtb_slack -path_delay max -to $inputs]
@@ -139,17 +161,30 @@ proc jtb_worst_slew {pins} {
 }
 
 # A net whose loads stay over the limit with its largest driver gets a repeater halfway
-# between the driver and its worst load; legalization moves it off any macro.
+# between the driver and its worst load; legalization moves it off any macro. A driver pin
+# over the limit counts as well, since an SRAM's input pins carry no slew of their own: at
+# lane-r14, a delay cell before tape SRAM 2's write data read 273 ps at its output, and no
+# load of its net was over.
 proc jtb_slew_repeaters {limit cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set worst [dict create]
   foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit || [get_property $pin direction] ne "input"} {
+    if {$slew eq "" || $slew <= $limit} {
       continue
     }
-    set net_name [get_full_name [get_nets -of_objects $pin]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set net_name [get_full_name $net]
+    if {[get_property $pin direction] ne "input"} {
+      set pin [jtb_farthest_load $net]
+      if {$pin eq ""} {
+        continue
+      }
+    }
     if {![dict exists $worst $net_name] || [lindex [dict get $worst $net_name] 1] < $slew} {
       dict set worst $net_name [list $pin $slew]
     }
@@ -171,4 +206,24 @@ proc jtb_slew_repeaters {limit cell} {
     puts "slew: repeater on $net_name at $location, [format %.1f $slew] ps at [get_full_name $load]"
     incr index
   }
+}
+
+# the input pin of a net farthest from its driver, or nothing for a net without one driver
+proc jtb_farthest_load {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+  set farthest ""
+  set distance -1
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x1 y1
+    set here [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$here > $distance} {
+      set farthest $load
+      set distance $here
+    }
+  }
+  return $farthest
 }

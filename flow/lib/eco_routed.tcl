@@ -91,7 +91,11 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 remove_fillers
 set ::jtb_touched_nets {}
 
-# SRAM clock pins that hang on a clock gate's leaf move to the nearest register leaf
+# SRAM clock pins that hang on a clock gate's leaf move to the nearest register leaf.
+# A tape SRAM behind an earlier round's skew buffer keeps it, with its routed wires: taken
+# off and inserted again, each round's new buffer was timed without wires and left the old
+# one without a load, and lane-r14's third round then read hold +10.0 ps in its session and
+# -2.1 ps routed at the SRAM's inputs.
 set ::jtb_sram_clocks {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm clk]
@@ -100,6 +104,10 @@ foreach inst [$block getInsts] {
   }
   set net [$clock_pin getNet]
   if {[jtb_register_leaf $net]} {
+    continue
+  }
+  set skew [jtb_skew_buffer $inst]
+  if {$skew ne "NULL" && [jtb_register_leaf [[$skew findITerm A] getNet]]} {
     continue
   }
   set root [lindex [jtb_clock_root $net] 0]
