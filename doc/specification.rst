@@ -364,7 +364,10 @@ that the decision then selects, and the next depth is likewise one of the candid
 lower and up to three higher. A patch queue's room comes from a count of its entries that no
 item decided earlier has claimed. The close and open patches of a resolved pair are formed in
 the next stage from registered copies of the close record and the stack's top, and registered
-once more before they enter the lane patch queues, which stand beside the lanes.
+once more before they enter the lane patch queues, which stand beside the lanes. Each lane
+patch queue holds four items. An item claims its entry when it is decided and frees it when it
+pops, three cycles later at the earliest, so three entries keep one item per cycle moving and
+the fourth covers a cycle in which the lane holds `patch_ready` low.
 
 A tape index is a chunk's base plus a 9-bit entry index, so only nine bits are added and the
 upper 23 come from the base or from its increment. Counters that the decision steps are kept in

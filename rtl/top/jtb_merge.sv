@@ -60,8 +60,14 @@ module jtb_merge (
   localparam bit COUNTS = jtb_pkg::COUNTS;
 
   localparam int RECEIVE_DEPTH = 8;
-  localparam int QUEUE_DEPTH = 2;
+  localparam int GRANT_DEPTH = 2;
   localparam int WINDOW_DEPTH = 4;
+
+  // An item claims its lane queue when it is decided and frees it when it pops, three cycles
+  // later at the earliest, so three entries keep one item per cycle moving. The fourth keeps the
+  // closes going while the previous chunk's lane holds patch_ready low.
+  localparam int LANE_DEPTH = 4;
+  localparam int LANE_COUNT = $clog2(LANE_DEPTH) + 1;
 
   // Patches to drained chunks wait in the writer until their rows have been read. One item can
   // be in stage A when a push is decided, so three entries keep a patch per cycle moving and the
@@ -343,7 +349,7 @@ module jtb_merge (
   logic [3:0]                  lane_pop;
   logic [3:0][LANE_ITEM-1:0]   lane_head;
   logic [3:0]                  lane_present;
-  logic [3:0][1:0]             lane_used;
+  logic [3:0][LANE_COUNT-1:0]  lane_used;
   logic [3:0]                  lane_room;
 
   logic                        writer_push;
@@ -386,9 +392,9 @@ module jtb_merge (
   // Each queue keeps a count of its entries not yet claimed by an item decided earlier. A queue
   // has room for an item decided now when one is unclaimed or its head leaves in this cycle,
   // and that test is formed a cycle ahead into a register.
-  logic [3:0][1:0] lane_free;
-  logic [3:0][1:0] lane_free_next;
-  logic [3:0][1:0] lane_used_next;
+  logic [3:0][LANE_COUNT-1:0] lane_free;
+  logic [3:0][LANE_COUNT-1:0] lane_free_next;
+  logic [3:0][LANE_COUNT-1:0] lane_used_next;
   logic [3:0]      lane_claim;
   logic [1:0]      grant_free;
   logic            grant_claim;
@@ -826,19 +832,19 @@ module jtb_merge (
   assign grant_claim = item_grant_valid;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_free
-    assign lane_free_next[lane] = lane_free[lane] - {1'b0, lane_claim[lane]} + {1'b0, lane_pop[lane]};
-    assign lane_used_next[lane] = lane_used[lane] + {1'b0, lane_push[lane]} - {1'b0, lane_pop[lane]};
+    assign lane_free_next[lane] = lane_free[lane] - LANE_COUNT'(lane_claim[lane]) + LANE_COUNT'(lane_pop[lane]);
+    assign lane_used_next[lane] = lane_used[lane] + LANE_COUNT'(lane_push[lane]) - LANE_COUNT'(lane_pop[lane]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_local_n || job_start) begin
-      lane_free <= {4{2'(QUEUE_DEPTH)}};
+      lane_free <= {4{LANE_COUNT'(LANE_DEPTH)}};
       lane_room <= 4'b1111;
-      grant_free <= 2'(QUEUE_DEPTH);
+      grant_free <= 2'(GRANT_DEPTH);
     end else begin
       lane_free <= lane_free_next;
       for (int lane = 0; lane < 4; lane++) begin
-        lane_room[lane] <= lane_free_next[lane] != 2'd0 || (lane_used_next[lane] != 2'd0 && patch_ready_seen[lane]);
+        lane_room[lane] <= lane_free_next[lane] != '0 || (lane_used_next[lane] != '0 && patch_ready_seen[lane]);
       end
       grant_free <= grant_free - {1'b0, grant_claim} + {1'b0, grant_valid && grant_ready};
     end
@@ -858,7 +864,7 @@ module jtb_merge (
   for (genvar lane = 0; lane < 4; lane++) begin : g_patch
     jtb_register_fifo #(
       .WIDTH (LANE_ITEM),
-      .DEPTH (QUEUE_DEPTH)
+      .DEPTH (LANE_DEPTH)
     ) u_queue (
       .clk        (clk),
       .rst_sync_n (rst_local_n),
@@ -906,7 +912,7 @@ module jtb_merge (
 
   jtb_register_fifo #(
     .WIDTH (GRANT_ITEM),
-    .DEPTH (QUEUE_DEPTH)
+    .DEPTH (GRANT_DEPTH)
   ) u_grant_queue (
     .clk        (clk),
     .rst_sync_n (rst_local_n),
