@@ -418,6 +418,12 @@ counts its rows in flight, so the dropped row is the one that follows the rows t
 flight when the read was sent. A lane has at most one such read outstanding, and the job is
 done only once every one has returned.
 
+The writer's chunk queue holds two granted chunks that hold entries, and the document's last
+chunk even when it is empty. Any other empty chunk waits beside the queue in a register of its
+own, and no further grant is taken while it waits, so every queued chunk is older. Its read is
+sent once no queued chunk lies in its lane, while the rows of the chunks ahead of it are still
+being requested, so an empty chunk costs no request cycle.
+
 A beat that holds a pending entry goes to a hold buffer of eight beats. A patch from the merge
 is applied wherever its entry is: in the packer, in the hold buffer, or in memory. A held beat
 whose last pending entry is patched is written as a one-beat burst. When a beat must be held

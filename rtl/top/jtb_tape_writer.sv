@@ -64,11 +64,23 @@ module jtb_tape_writer (
   logic [5:0]        chunk_next_row;
 
   logic              grant_take;
+  logic              grant_empty;
+  logic              grant_queued;
   logic [6:0]        grant_rows;
   logic              granted_any;
 
-  assign grant_ready = rst_sync_n && !chunk_valid[1];
+  // An empty chunk other than the tape's last has nothing to pack, but only a drain read frees
+  // its half. It waits beside the chunk queue rather than in it, and its read goes out with the
+  // rows of earlier chunks, so that it costs no request cycle. Grants wait while it is held,
+  // so every chunk in the queue is older than it.
+  logic              empty_valid;
+  logic [1:0]        empty_lane;
+  logic              empty_send;
+
+  assign grant_ready = rst_sync_n && !chunk_valid[1] && !empty_valid;
   assign grant_take = grant_valid && grant_ready;
+  assign grant_empty = grant_entries == 10'd0 && !grant_last;
+  assign grant_queued = grant_take && !grant_empty;
   assign grant_rows = (grant_entries == 10'd0) ? 7'd1 : 7'({1'b0, grant_entries} + 11'd7 >> 3);
 
   // drain requests
@@ -79,8 +91,6 @@ module jtb_tape_writer (
   logic [1:0]        stream_ok;
   logic [1:0][1:0]   request_lane;
   logic [1:0]        request;
-  logic [1:0]        request_empty;
-  logic [1:0]        request_real;
   logic [3:0]        lane_dropping;
   logic [3:0][3:0]   lane_rows;
   logic [3:0][3:0]   lane_ahead;
@@ -102,7 +112,6 @@ module jtb_tape_writer (
       chunk = chunk_number[position];
       lane = chunk[1:0];
       request_lane[position] = lane;
-      request_empty[position] = chunk_entries[position] == 10'd0 && !chunk_final[position];
       stream_ok[position] = stream_outstanding[lane[0]] == 8'd0 || stream_lane[lane[0]] == lane || stream_started[lane[0]];
     end
   end
@@ -110,14 +119,30 @@ module jtb_tape_writer (
   assign first_ends_chunk = {1'b0, chunk_next_row} == chunk_rows[0] - 7'd1;
   assign second_ends_chunk = chunk_rows[1] == 7'd1;
 
-  // An empty chunk other than the tape's last has nothing to pack, but only a drain read frees
-  // its half. That read takes no slot and no place in its pair's order, and its row is dropped.
-  assign request[0] = chunk_valid[0] && drain_ready_seen[request_lane[0]]
-    && (request_empty[0] ? !lane_dropping[request_lane[0]] : buffer_room != '0 && stream_ok[0]);
+  assign request[0] = chunk_valid[0] && drain_ready_seen[request_lane[0]] && buffer_room != '0 && stream_ok[0];
   assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && drain_ready_seen[request_lane[1]]
-    && (request_empty[1] ? !lane_dropping[request_lane[1]]
-                         : stream_ok[1] && (buffer_room >= 4'd2 || (request_empty[0] && buffer_room != '0)));
-  assign request_real = request & ~request_empty;
+    && stream_ok[1] && buffer_room >= 4'd2;
+
+  // The empty chunk's read takes no slot and no place in its pair's order, and its row is
+  // dropped. It waits for every queued chunk of its lane, which is older.
+  assign empty_send = empty_valid && drain_ready_seen[empty_lane] && !lane_dropping[empty_lane]
+    && !(chunk_valid[0] && request_lane[0] == empty_lane) && !(chunk_valid[1] && request_lane[1] == empty_lane);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || job_start) begin
+      empty_valid <= 1'b0;
+    end else if (grant_take && grant_empty) begin
+      empty_valid <= 1'b1;
+    end else if (empty_send) begin
+      empty_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_take) begin
+      empty_lane <= grant_chunk[1:0];
+    end
+  end
 
   // entries in the requested row: the last row of a chunk may be partial or empty
   always_comb begin
@@ -151,12 +176,12 @@ module jtb_tape_writer (
       if (request[0] && first_ends_chunk) begin
         if (chunk_valid[1] && !(request[1] && second_ends_chunk)) begin
           chunk_valid[0] <= 1'b1;
-          chunk_valid[1] <= grant_take;
+          chunk_valid[1] <= grant_queued;
         end else begin
-          chunk_valid[0] <= grant_take;
+          chunk_valid[0] <= grant_queued;
           chunk_valid[1] <= 1'b0;
         end
-      end else if (grant_take) begin
+      end else if (grant_queued) begin
         if (chunk_valid[0]) begin
           chunk_valid[1] <= 1'b1;
         end else begin
@@ -192,7 +217,7 @@ module jtb_tape_writer (
       if (request[0]) begin
         chunk_next_row <= chunk_next_row + 6'd1;
       end
-      if (grant_take && !chunk_valid[0]) begin
+      if (grant_queued && !chunk_valid[0]) begin
         chunk_number[0] <= grant_chunk;
         chunk_entries[0] <= grant_entries;
         chunk_base[0] <= grant_base;
@@ -200,7 +225,7 @@ module jtb_tape_writer (
         chunk_rows[0] <= grant_rows;
         chunk_next_row <= 6'd0;
       end
-      if (grant_take && chunk_valid[0]) begin
+      if (grant_queued && chunk_valid[0]) begin
         chunk_number[1] <= grant_chunk;
         chunk_entries[1] <= grant_entries;
         chunk_base[1] <= grant_base;
@@ -220,8 +245,8 @@ module jtb_tape_writer (
 
   always_comb begin
     for (int stream = 0; stream < 2; stream++) begin
-      stream_opened[stream] = (request_real[0] && chunk_next_row == 6'd0 && chunk_number[0][0] == stream[0])
-                           || (request_real[1] && chunk_number[1][0] == stream[0]);
+      stream_opened[stream] = (request[0] && chunk_next_row == 6'd0 && chunk_number[0][0] == stream[0])
+                           || (request[1] && chunk_number[1][0] == stream[0]);
     end
   end
 
@@ -229,7 +254,7 @@ module jtb_tape_writer (
     logic issued;
     logic returned;
 
-    assign issued = (request_real[0] && chunk_number[0][0] == 1'(stream)) || (request_real[1] && chunk_number[1][0] == 1'(stream));
+    assign issued = (request[0] && chunk_number[0][0] == 1'(stream)) || (request[1] && chunk_number[1][0] == 1'(stream));
     assign returned = row_valid[stream] || row_valid[stream + 2];
 
     always_ff @(posedge clk) begin
@@ -241,10 +266,10 @@ module jtb_tape_writer (
         stream_upper_delay[stream] <= 4'd0;
       end else begin
         stream_outstanding[stream] <= stream_outstanding[stream] + 8'(issued) - 8'(returned);
-        if (request_real[0] && chunk_number[0][0] == 1'(stream)) begin
+        if (request[0] && chunk_number[0][0] == 1'(stream)) begin
           stream_lane[stream] <= request_lane[0];
         end
-        if (request_real[1] && chunk_number[1][0] == 1'(stream)) begin
+        if (request[1] && chunk_number[1][0] == 1'(stream)) begin
           stream_lane[stream] <= request_lane[1];
         end
         stream_opening[stream] <= {stream_opening[stream][5:0], stream_opened[stream]};
@@ -276,9 +301,8 @@ module jtb_tape_writer (
       for (int lane = 0; lane < 4; lane++) begin
         logic sent_real;
         logic sent_empty;
-        sent_real = (request_real[0] && request_lane[0] == 2'(lane)) || (request_real[1] && request_lane[1] == 2'(lane));
-        sent_empty = (request[0] && request_empty[0] && request_lane[0] == 2'(lane))
-                  || (request[1] && request_empty[1] && request_lane[1] == 2'(lane));
+        sent_real = (request[0] && request_lane[0] == 2'(lane)) || (request[1] && request_lane[1] == 2'(lane));
+        sent_empty = empty_send && empty_lane == 2'(lane);
         lane_rows[lane] <= lane_rows[lane] + 4'(sent_real) - 4'(row_valid[lane]);
         if (sent_empty) begin
           lane_dropping[lane] <= 1'b1;
@@ -303,7 +327,8 @@ module jtb_tape_writer (
       lane_half <= 4'd0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if ((request[0] && first_ends_chunk && request_lane[0] == 2'(lane)) || (request[1] && second_ends_chunk && request_lane[1] == 2'(lane))) begin
+        if ((request[0] && first_ends_chunk && request_lane[0] == 2'(lane)) || (request[1] && second_ends_chunk && request_lane[1] == 2'(lane))
+            || (empty_send && empty_lane == 2'(lane))) begin
           lane_half[lane] <= !lane_half[lane];
         end
       end
@@ -317,7 +342,8 @@ module jtb_tape_writer (
     end else begin
       drain_ready_seen <= drain_ready;
       for (int lane = 0; lane < 4; lane++) begin
-        drain_out_valid[lane] <= (request[0] && request_lane[0] == 2'(lane)) || (request[1] && request_lane[1] == 2'(lane));
+        drain_out_valid[lane] <= (request[0] && request_lane[0] == 2'(lane)) || (request[1] && request_lane[1] == 2'(lane))
+          || (empty_send && empty_lane == 2'(lane));
       end
     end
   end
@@ -332,6 +358,10 @@ module jtb_tape_writer (
         drain_half[lane] <= lane_half[lane];
         drain_row[lane] <= chunk_next_row;
         drain_last[lane] <= first_ends_chunk;
+      end else if (empty_send && empty_lane == 2'(lane)) begin
+        drain_half[lane] <= lane_half[lane];
+        drain_row[lane] <= 6'd0;
+        drain_last[lane] <= 1'b1;
       end
     end
   end
@@ -353,9 +383,9 @@ module jtb_tape_writer (
   logic [1:0]              allocate_odd;
   logic [1:0][META-1:0]    allocate_meta;
 
-  assign allocate_count = {1'b0, request_real[0]} + {1'b0, request_real[1]};
-  assign allocate_meta = {request_meta[1], request_empty[0] ? request_meta[1] : request_meta[0]};
-  assign allocate_odd = {chunk_number[1][0], request_empty[0] ? chunk_number[1][0] : chunk_number[0][0]};
+  assign allocate_count = {1'b0, request[0]} + {1'b0, request[1]};
+  assign allocate_meta = request_meta;
+  assign allocate_odd = {chunk_number[1][0], chunk_number[0][0]};
 
   jtb_drain_buffer #(
     .ROWS (ROWS),
