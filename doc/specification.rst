@@ -354,12 +354,17 @@ For chunk k the merge:
 4. pushes the leftover opens, up to a record word (three) per cycle;
 5. sends the end marker to the half of chunk k - 1 and lets the writer drain chunk k - 1.
 
+Step 5 does not wait for the end of step 2. From the cycle after the summary is taken, it is
+done in the first cycle in which the stack holds no open of chunk k - 1, because no later close
+of chunk k can then patch that chunk's bank, and the closes go on beside it. Otherwise it is
+done with the first word of opens or the end word.
+
 Its stack pointer and running depth update in a single cycle. That cycle's decision reads
 only registers: the head words of the two windows, which are shift registers, the stack's
 occupancy, flags for the depth (empty, full, and room for one, two or three pushes), the
 depth's distance above the previous chunk's transition, which tells whether the open on top
 belongs to that chunk, the room of each patch queue, and flags for the last two chunks of the
-job. Each of these flags is formed a cycle ahead, from candidates for every stack operation
+job and for the grant of the previous chunk. Each of these flags is formed a cycle ahead, from candidates for every stack operation
 that the decision then selects, and the next depth is likewise one of the candidates one
 lower and up to three higher. A patch queue's room comes from a count of its entries that no
 item decided earlier has claimed. The close and open patches of a resolved pair are formed in
@@ -404,11 +409,11 @@ halved for a curly bracket and saturated at 2^24 - 1. Running counts saturate at
 Tape writer
 -----------
 
-The writer drains chunks in order. Chunk j is drained once the merge has resolved the closes
-of chunk j + 1, or the document has ended. It reads up to two rows per cycle, the last row of
-one chunk and the first of the next, which always lie in different lanes, so that a partial
-row at a chunk's end costs no cycle. It adds each chunk's base to bracket index fields of
-complete entries and the chunk's byte offset to scalar offsets, and packs the entries into
+The writer drains chunks in order. Chunk j is drained once no leftover close of chunk j + 1 can
+still reach one of its opens, or the document has ended. It reads up to two rows per cycle, the
+last row of one chunk and the first of the next, which always lie in different lanes, so that a
+partial row at a chunk's end costs no cycle. It adds each chunk's base to bracket index fields
+of complete entries and the chunk's byte offset to scalar offsets, and packs the entries into
 512-bit beats so that the tape is contiguous across chunks.
 
 An empty chunk other than the document's last holds nothing to write, but its lane frees the
@@ -624,21 +629,22 @@ document that starts n < 4 beats before a 1 KB line leaves R idle for 4 - n cycl
 first burst.
 
 Denser stretches stall the input. Each lane's bank holds one finished chunk while the lane
-fills the next, so four or more chunks of 128 entries in a row fill the banks before the drain
-has caught up. The merge resolves one close per cycle and grants the drain of a chunk only
-after the next chunk's closes, so more than eight closes in a chunk hold that grant for longer
-than a chunk's eight cycles. Closes two or more chunks after their opens cost more, because
-their patches go to the writer. The bench's `burst` run
+fills the next, so a long run of chunks of 128 entries fills the banks before the drain has
+caught up. The merge resolves one close per cycle, and a chunk's drain waits for the
+patches of its own leftover closes, which its lane applies at one read-modify-write per two
+cycles on an SRAM, so more than eight closes in a chunk hold that drain for longer than a
+chunk's eight cycles. Closes two or more chunks after their opens cost more, because their
+patches go to the writer. The bench's `burst` run
 records such documents (seed 15, both revisions):
 
 =========================================================== ==================
 Document                                                    Bytes per cycle
 =========================================================== ==================
-2 chunks of 128 entries and 2 empty ones in turn            63.92
-4 chunks of 128 entries and 4 empty ones in turn            62.30
-8 chunks of 128 entries and 8 empty ones in turn            57.35
-12 opens closed two chunks later, in one chunk of every 4   48.91
-24 opens closed two chunks later, in one chunk of every 16  52.35
+2 chunks of 128 entries and 2 empty ones in turn            64.00
+4 chunks of 128 entries and 4 empty ones in turn            64.00
+8 chunks of 128 entries and 8 empty ones in turn            61.67
+12 opens closed two chunks later, in one chunk of every 4   50.52
+24 opens closed two chunks later, in one chunk of every 16  51.82
 =========================================================== ==================
 
 ============================ ========================================= ==================

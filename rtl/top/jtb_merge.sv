@@ -179,6 +179,7 @@ module jtb_merge (
   logic close_pops;
   logic do_transition;
   logic transition_adds;
+  logic grant_early;
   logic do_opens_fast;
   logic do_open_slow;
   logic open_slow_pushes;
@@ -224,6 +225,7 @@ module jtb_merge (
   logic [9:0]   low_count_current;
   logic         low_count_nonzero;
   logic         transition_done;
+  logic         previous_granted;
   logic [1:0]   word_position;
   logic [7:0]   excess_low;
   logic [11:0]  excess_middle;
@@ -513,7 +515,13 @@ module jtb_merge (
   assign room_grant = grant_free != 2'd0;
   assign summary_room = !pending_closes || (pending_previous ? lane_room[pending_place[1:0]] : room_writer);
   assign close_room = room_current && (!close_pops || (above_floor ? room_previous : room_writer));
-  assign transition_room = transition_done || (room_previous && room_grant);
+  assign transition_room = transition_done || previous_granted || (room_previous && room_grant);
+
+  // Once the stack holds no open of the previous chunk, no close of this chunk can patch that
+  // chunk's bank, so its end marker and grant go out while the closes continue. They are held
+  // in a cycle that takes the opens or the end word, whose transition sends them instead.
+  assign grant_early = state == STATE_RECORDS && !transition_done && !previous_granted && !above_floor
+    && (!word_present || word_kind == jtb_pkg::RECORD_CLOSES) && room_previous && room_grant;
 
   always_comb begin
     take_summary = 1'b0;
@@ -671,7 +679,7 @@ module jtb_merge (
     end
 
     // end marker and grant of the previous chunk
-    if (do_transition && chunk != 23'd0) begin
+    if (((do_transition && !previous_granted) || grant_early) && chunk != 23'd0) begin
       item1_valid = 1'b1;
       item1_lane = lane_previous;
       item1 = lane_item(half_previous, 1'b1, 9'd0, 2'b00, 56'd0);
@@ -984,6 +992,7 @@ module jtb_merge (
       chunks_one <= 1'b0;
       chunks_two <= 1'b0;
       transition_done <= 1'b0;
+      previous_granted <= 1'b0;
       word_position <= 2'd0;
       excess_nonzero <= 1'b0;
       excess_one <= 1'b0;
@@ -994,6 +1003,7 @@ module jtb_merge (
       chunks_one <= job_length != 32'd0 && job_length <= 32'd512;
       chunks_two <= job_length > 32'd512 && job_length <= 32'd1024;
       transition_done <= 1'b0;
+      previous_granted <= 1'b0;
       word_position <= 2'd0;
       excess_nonzero <= 1'b0;
       excess_one <= 1'b0;
@@ -1043,6 +1053,9 @@ module jtb_merge (
       if (do_transition) begin
         transition_done <= 1'b1;
       end
+      if (grant_early) begin
+        previous_granted <= 1'b1;
+      end
 
       // leftover opens beyond the fast path
       if (do_open_slow) begin
@@ -1061,6 +1074,7 @@ module jtb_merge (
       // chunk end
       if (do_end) begin
         transition_done <= 1'b0;
+        previous_granted <= 1'b0;
         word_position <= 2'd0;
         if (end_error) begin
           errors[0] <= 1'b1;
