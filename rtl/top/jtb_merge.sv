@@ -60,8 +60,14 @@ module jtb_merge (
   localparam bit COUNTS = jtb_pkg::COUNTS;
 
   localparam int RECEIVE_DEPTH = 8;
-  localparam int QUEUE_DEPTH = 2;
+  localparam int GRANT_DEPTH = 2;
   localparam int WINDOW_DEPTH = 4;
+
+  // An item claims its lane queue when it is decided and frees it when it pops, three cycles
+  // later at the earliest, so three entries keep one item per cycle moving. The fourth keeps the
+  // closes going while the previous chunk's lane holds patch_ready low.
+  localparam int LANE_DEPTH = 4;
+  localparam int LANE_COUNT = $clog2(LANE_DEPTH) + 1;
 
   // Patches to drained chunks wait in the writer until their rows have been read. One item can
   // be in stage A when a push is decided, so three entries keep a patch per cycle moving and the
@@ -173,6 +179,7 @@ module jtb_merge (
   logic close_pops;
   logic do_transition;
   logic transition_adds;
+  logic grant_early;
   logic do_opens_fast;
   logic do_open_slow;
   logic open_slow_pushes;
@@ -218,6 +225,7 @@ module jtb_merge (
   logic [9:0]   low_count_current;
   logic         low_count_nonzero;
   logic         transition_done;
+  logic         previous_granted;
   logic [1:0]   word_position;
   logic [7:0]   excess_low;
   logic [11:0]  excess_middle;
@@ -343,7 +351,7 @@ module jtb_merge (
   logic [3:0]                  lane_pop;
   logic [3:0][LANE_ITEM-1:0]   lane_head;
   logic [3:0]                  lane_present;
-  logic [3:0][1:0]             lane_used;
+  logic [3:0][LANE_COUNT-1:0]  lane_used;
   logic [3:0]                  lane_room;
 
   logic                        writer_push;
@@ -386,9 +394,9 @@ module jtb_merge (
   // Each queue keeps a count of its entries not yet claimed by an item decided earlier. A queue
   // has room for an item decided now when one is unclaimed or its head leaves in this cycle,
   // and that test is formed a cycle ahead into a register.
-  logic [3:0][1:0] lane_free;
-  logic [3:0][1:0] lane_free_next;
-  logic [3:0][1:0] lane_used_next;
+  logic [3:0][LANE_COUNT-1:0] lane_free;
+  logic [3:0][LANE_COUNT-1:0] lane_free_next;
+  logic [3:0][LANE_COUNT-1:0] lane_used_next;
   logic [3:0]      lane_claim;
   logic [1:0]      grant_free;
   logic            grant_claim;
@@ -507,7 +515,13 @@ module jtb_merge (
   assign room_grant = grant_free != 2'd0;
   assign summary_room = !pending_closes || (pending_previous ? lane_room[pending_place[1:0]] : room_writer);
   assign close_room = room_current && (!close_pops || (above_floor ? room_previous : room_writer));
-  assign transition_room = transition_done || (room_previous && room_grant);
+  assign transition_room = transition_done || previous_granted || (room_previous && room_grant);
+
+  // Once the stack holds no open of the previous chunk, no close of this chunk can patch that
+  // chunk's bank, so its end marker and grant go out while the closes continue. They are held
+  // in a cycle that takes the opens or the end word, whose transition sends them instead.
+  assign grant_early = state == STATE_RECORDS && !transition_done && !previous_granted && !above_floor
+    && (!word_present || word_kind == jtb_pkg::RECORD_CLOSES) && room_previous && room_grant;
 
   always_comb begin
     take_summary = 1'b0;
@@ -665,7 +679,7 @@ module jtb_merge (
     end
 
     // end marker and grant of the previous chunk
-    if (do_transition && chunk != 23'd0) begin
+    if (((do_transition && !previous_granted) || grant_early) && chunk != 23'd0) begin
       item1_valid = 1'b1;
       item1_lane = lane_previous;
       item1 = lane_item(half_previous, 1'b1, 9'd0, 2'b00, 56'd0);
@@ -826,19 +840,19 @@ module jtb_merge (
   assign grant_claim = item_grant_valid;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_free
-    assign lane_free_next[lane] = lane_free[lane] - {1'b0, lane_claim[lane]} + {1'b0, lane_pop[lane]};
-    assign lane_used_next[lane] = lane_used[lane] + {1'b0, lane_push[lane]} - {1'b0, lane_pop[lane]};
+    assign lane_free_next[lane] = lane_free[lane] - LANE_COUNT'(lane_claim[lane]) + LANE_COUNT'(lane_pop[lane]);
+    assign lane_used_next[lane] = lane_used[lane] + LANE_COUNT'(lane_push[lane]) - LANE_COUNT'(lane_pop[lane]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_local_n || job_start) begin
-      lane_free <= {4{2'(QUEUE_DEPTH)}};
+      lane_free <= {4{LANE_COUNT'(LANE_DEPTH)}};
       lane_room <= 4'b1111;
-      grant_free <= 2'(QUEUE_DEPTH);
+      grant_free <= 2'(GRANT_DEPTH);
     end else begin
       lane_free <= lane_free_next;
       for (int lane = 0; lane < 4; lane++) begin
-        lane_room[lane] <= lane_free_next[lane] != 2'd0 || (lane_used_next[lane] != 2'd0 && patch_ready_seen[lane]);
+        lane_room[lane] <= lane_free_next[lane] != '0 || (lane_used_next[lane] != '0 && patch_ready_seen[lane]);
       end
       grant_free <= grant_free - {1'b0, grant_claim} + {1'b0, grant_valid && grant_ready};
     end
@@ -858,7 +872,7 @@ module jtb_merge (
   for (genvar lane = 0; lane < 4; lane++) begin : g_patch
     jtb_register_fifo #(
       .WIDTH (LANE_ITEM),
-      .DEPTH (QUEUE_DEPTH)
+      .DEPTH (LANE_DEPTH)
     ) u_queue (
       .clk        (clk),
       .rst_sync_n (rst_local_n),
@@ -906,7 +920,7 @@ module jtb_merge (
 
   jtb_register_fifo #(
     .WIDTH (GRANT_ITEM),
-    .DEPTH (QUEUE_DEPTH)
+    .DEPTH (GRANT_DEPTH)
   ) u_grant_queue (
     .clk        (clk),
     .rst_sync_n (rst_local_n),
@@ -978,6 +992,7 @@ module jtb_merge (
       chunks_one <= 1'b0;
       chunks_two <= 1'b0;
       transition_done <= 1'b0;
+      previous_granted <= 1'b0;
       word_position <= 2'd0;
       excess_nonzero <= 1'b0;
       excess_one <= 1'b0;
@@ -988,6 +1003,7 @@ module jtb_merge (
       chunks_one <= job_length != 32'd0 && job_length <= 32'd512;
       chunks_two <= job_length > 32'd512 && job_length <= 32'd1024;
       transition_done <= 1'b0;
+      previous_granted <= 1'b0;
       word_position <= 2'd0;
       excess_nonzero <= 1'b0;
       excess_one <= 1'b0;
@@ -1037,6 +1053,9 @@ module jtb_merge (
       if (do_transition) begin
         transition_done <= 1'b1;
       end
+      if (grant_early) begin
+        previous_granted <= 1'b1;
+      end
 
       // leftover opens beyond the fast path
       if (do_open_slow) begin
@@ -1055,6 +1074,7 @@ module jtb_merge (
       // chunk end
       if (do_end) begin
         transition_done <= 1'b0;
+        previous_granted <= 1'b0;
         word_position <= 2'd0;
         if (end_error) begin
           errors[0] <= 1'b1;
