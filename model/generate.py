@@ -152,7 +152,7 @@ SECOND_HALVES = [
     [(1, 3), (3, 1), (2, 2), (2, 2)],
     [(2, 2), (1, 3), (3, 1), (2, 2)],
 ]
-WORKLOAD_CHUNKS = 112
+WORKLOAD_CHUNKS = 400
 WORKLOAD_LAST_BYTES = 405
 
 
@@ -297,8 +297,8 @@ def sustained(document, closes=True):
     return within, figures
 
 
-def check_rate_case(name, document, expect_within):
-    within, figures = sustained(document)
+def check_rate_case(name, document, expect_within, closes=True):
+    within, figures = sustained(document, closes)
     if within != expect_within:
         side = "exceeds" if expect_within else "is within"
         raise SystemExit(f"{name} {side} the sustained limit: {figures}")
@@ -844,10 +844,10 @@ def alternating_case():
     return (full + sparse) * 80
 
 
-def burst_case(dense):
-    """dense chunks of four entries a lane beat, then as many empty ones, to at least 96 chunks"""
+def burst_case(dense, chunks=96):
+    """dense chunks of four entries a lane beat, then as many empty ones, to at least this many chunks"""
     period = lane_beats(b"1,2,3,4,", 32) * dense + lane_beats(b"", 32) * dense
-    return period * -(-96 // (2 * dense))
+    return period * -(-chunks // (2 * dense))
 
 
 PAIR = b'"abcdef",123456,'
@@ -884,30 +884,94 @@ def leftover_sparse_case():
     return (opening + plain + closing + plain * 13) * 10
 
 
-# within the sustained limits, run by the bench's rate run, which requires 64 bytes per cycle
+def leftover_chain_case(chunks):
+    """the sustained workload's layout: every chunk closes the four opens that end the one before"""
+    first = lane_beats(PAIR, 30) + lane_beats(b"[[", 2)
+    later = lane_beats(b"]]", 2) + lane_beats(PAIR, 28) + lane_beats(b"[[", 2)
+    return first + later * (chunks - 1)
+
+
+def leftover_alternate_case():
+    """eight opens at the end of every even chunk, closed at the start of the odd chunk after it"""
+    opening = lane_beats(PAIR, 28) + lane_beats(b"", 2) + lane_beats(b"[[[[", 2)
+    closing = lane_beats(b"]]]]", 2) + lane_beats(b"", 2) + lane_beats(PAIR, 28)
+    return (opening + closing) * 80
+
+
+def leftover_burst_case(beats, lag, periods):
+    """in every 16 chunks, 4 x beats opens at the start of chunk 0, closed at the start of chunk lag"""
+    opening = lane_beats(b"[[[[", beats) + lane_beats(b"", beats) + lane_beats(PAIR, 32 - 2 * beats)
+    closing = lane_beats(b"]]]]", beats) + lane_beats(b"", beats) + lane_beats(PAIR, 32 - 2 * beats)
+    plain = lane_beats(PAIR, 32)
+    period = opening + plain * (lag - 1) + closing + plain * (15 - lag)
+    return period * periods
+
+
+# entries, closes and opens that each chunk of a rate document is built to hold, by chunk number
+def chain_layout(number):
+    return (64, 0, 4) if number == 0 else (64, 4, 4)
+
+
+def alternate_layout(number):
+    return (64, 8, 0) if number % 2 else (64, 0, 8)
+
+
+def burst_layout(dense):
+    return lambda number: (0, 0, 0) if number // dense % 2 else (128, 0, 0)
+
+
+def leftover_burst_layout(count, lag):
+    return lambda number: {0: (64, 0, count), lag: (64, count, 0)}.get(number % 16, (64, 0, 0))
+
+
+LAYOUTS = {
+    "leftover_chain": (400, chain_layout),
+    "leftover_chain48": (48, chain_layout),
+    "leftover_alternate": (160, alternate_layout),
+    "burst1": (400, burst_layout(1)),
+    "burst3_long": (402, burst_layout(3)),
+    "leftover_burst24": (64, leftover_burst_layout(24, 2)),
+    "leftover_burst48": (80, leftover_burst_layout(48, 8)),
+}
+
+
+def check_layout(name, document):
+    count, layout = LAYOUTS[name]
+    result = build_tape(document, True)
+    if len(result.chunks) != count:
+        raise SystemExit(f"{name} has {len(result.chunks)} chunks, not {count}")
+    for number, chunk in enumerate(result.chunks):
+        found = (chunk.entries, chunk.closes, chunk.opens)
+        if found != layout(number):
+            raise SystemExit(f"{name} chunk {number} holds {found} entries, closes and opens, "
+                             f"not {layout(number)}")
+
+
+# within the sustained limits
 RATE_CASES = {
     "alternating": alternating_case,
     "burst3": lambda: burst_case(3),
     "leftover_lag": leftover_lag_case,
     "leftover_next8": leftover_next8_case,
+    "leftover_chain": lambda: leftover_chain_case(400),
+    "leftover_chain48": lambda: leftover_chain_case(48),
+    "leftover_alternate": leftover_alternate_case,
+    "burst1": lambda: burst_case(1, 400),
+    "burst3_long": lambda: burst_case(3, 402),
+    "leftover_burst24": lambda: leftover_burst_case(6, 2, 4),
+    "leftover_burst48": lambda: leftover_burst_case(12, 8, 5),
 }
 
-# beyond them, run by the bench's burst run, which records the figure
+# These keep the averages but close more than eight leftovers in one chunk, which the
+# Throughput section excludes.
+CLOSE_BURST_CASES = {"leftover_burst24", "leftover_burst48"}
+
+# beyond them
 BEYOND_CASES = {
     "burst2": lambda: burst_case(2),
     "burst4": lambda: burst_case(4),
     "burst8": lambda: burst_case(8),
     "leftover_lag12": leftover_lag12_case,
-    "leftover_sparse": leftover_sparse_case,
-}
-
-CASES = {
-    "alternating": alternating_case,
-    "burst2": lambda: burst_case(2),
-    "burst3": lambda: burst_case(3),
-    "burst4": lambda: burst_case(4),
-    "burst8": lambda: burst_case(8),
-    "leftover_lag": leftover_lag_case,
     "leftover_sparse": leftover_sparse_case,
 }
 
@@ -977,7 +1041,9 @@ def write_cases(output, quiet=False):
 
     report_workload(documents["workload"], quiet)
     for name in RATE_CASES:
-        check_rate_case(name, documents[name], True)
+        check_rate_case(name, documents[name], True, name not in CLOSE_BURST_CASES)
+    for name in LAYOUTS:
+        check_layout(name, documents[name])
     for name in BEYOND_CASES:
         check_rate_case(name, documents[name], False)
 
