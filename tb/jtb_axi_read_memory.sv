@@ -30,6 +30,7 @@ module jtb_axi_read_memory (
   int           stall_percent = 0;
   int           error_word = -1;
   int           latency = 1;
+  int           latency_max = 0;
 
   // measurement
   longint       cycle = 0;
@@ -118,6 +119,7 @@ module jtb_axi_read_memory (
   task automatic take_burst(input logic [47:0] address, input logic [7:0] length);
     longint offset;
     int first;
+    int due;
 
     if (address[5:0] != 6'd0) begin
       fail($sformatf("AR address %h is not 64-byte aligned", address));
@@ -145,7 +147,12 @@ module jtb_axi_read_memory (
     end
     burst_address[tail] = address;
     burst_length[tail] = int'(length);
-    burst_due[tail] = cycle + longint'(latency) - 1;
+    // a latency range is drawn per burst only when one is set, so other runs keep their draws
+    due = latency;
+    if (latency_max > latency) begin
+      due = $urandom_range(latency_max, latency);
+    end
+    burst_due[tail] = cycle + longint'(due) - 1;
     tail = (tail + 1) % BURSTS;
     bursts++;
   endtask

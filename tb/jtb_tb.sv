@@ -231,8 +231,8 @@ module jtb_tb;
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "rate": run_rate('{"alternating", "leftover_lag", "leftover_next8", "burst3"}, 1'b1);
-      "burst": run_rate('{"burst2", "burst4", "burst8", "leftover_lag12", "leftover_sparse"}, 1'b0);
+      "rate": run_rate("rate", 1'b1);
+      "burst": run_rate("burst", 1'b0);
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -588,34 +588,68 @@ module jtb_tb;
     end
   endtask
 
-  // Documents whose entries or leftovers come unevenly, with the peers as the workload has
-  // them but four cycles from AR to the first R beat. Each document starts on a 4 KB page, so
-  // the reader's first burst is a whole one. Every case runs before the verdict, so that each
-  // prints its figure. Documents within the Throughput section's limits must give 64 bytes
-  // per cycle; those beyond them stall the input by design and must only give their tape.
-  task automatic run_rate(input string names [$], input bit sustained);
+  // Documents whose entries or leftovers come unevenly, each on one line with the run that
+  // holds it and its read peers: the cycles from AR to the first R beat, drawn per burst from
+  // the range, and whether the document starts on a 4 KB page, so that the reader's first
+  // burst is a whole one. The rate run requires 64 bytes per cycle of its documents, the burst
+  // run prints the figure and judges only the tape.
+  typedef struct {
+    string run;
+    string name;
+    int latency;
+    int latency_max;
+    bit page;
+  } rate_document;
+
+  rate_document rate_documents [] = '{
+    '{"rate", "alternating", 4, 4, 1'b1},
+    '{"rate", "leftover_lag", 4, 4, 1'b1},
+    '{"rate", "leftover_next8", 4, 4, 1'b1},
+    '{"rate", "burst3", 4, 4, 1'b1},
+    '{"rate", "leftover_chain", 4, 4, 1'b1},
+    '{"rate", "leftover_alternate", 4, 4, 1'b1},
+    '{"rate", "burst1", 4, 4, 1'b1},
+    '{"rate", "burst3_long", 4, 4, 1'b1},
+    '{"rate", "leftover_burst24", 4, 4, 1'b1},
+    '{"rate", "leftover_burst48", 8, 16, 1'b0},
+    '{"burst", "burst2", 4, 4, 1'b1},
+    '{"burst", "burst4", 4, 4, 1'b1},
+    '{"burst", "burst8", 4, 4, 1'b1},
+    '{"burst", "leftover_lag12", 4, 4, 1'b1},
+    '{"burst", "leftover_sparse", 4, 4, 1'b1}
+  };
+
+  // every document of the run runs before the verdict, so that each prints its figure
+  task automatic run_rate(input string run, input bit sustained);
     string only = "";
     string missed = "";
     real rate;
+    rate_document document;
 
     power_up();
-    u_read.latency = 4;
     void'($value$plusargs("case=%s", only));
-    if (only != "") begin
-      names = '{only};
-    end
 
-    foreach (names[i]) begin
-      prepare_job(names[i], 1'b1);
-      doc_address[11:0] = 12'd0;
-      u_read.load({"tests/cases/", names[i], "/doc.hex"}, doc_address, doc_length);
+    foreach (rate_documents[i]) begin
+      document = rate_documents[i];
+      if (only == "" ? document.run != run : document.name != only) begin
+        continue;
+      end
+      u_read.latency = document.latency;
+      u_read.latency_max = document.latency_max;
+      prepare_job(document.name, 1'b1);
+      if (document.page) begin
+        doc_address[11:0] = 12'd0;
+      end else if (doc_address[11:0] == 12'd0) begin
+        doc_address[11:6] = 6'd1;
+      end
+      u_read.load({"tests/cases/", document.name, "/doc.hex"}, doc_address, doc_length);
       program_job();
       start_job();
       wait_done();
       check_job();
-      rate = input_rate({names[i], "_bytes_per_cycle"});
+      rate = input_rate({document.name, "_bytes_per_cycle"});
       if (sustained && rate < 64.0) begin
-        missed = {missed, $sformatf(" %s %.2f", names[i], rate)};
+        missed = {missed, $sformatf(" %s %.2f", document.name, rate)};
       end
     end
 
