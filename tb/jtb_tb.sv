@@ -233,6 +233,7 @@ module jtb_tb;
       "reset_ring": run_reset_ring();
       "rate": run_rate("rate", 1'b1);
       "burst": run_rate("burst", 1'b0);
+      "latency": run_latency();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -655,6 +656,47 @@ module jtb_tb;
 
     if (missed != "") begin
       fail($sformatf("input rate below 64 bytes per cycle:%s", missed));
+    end
+  endtask
+
+  // The sustained layout at a fixed read latency, from every start 1 to 16 beats before a 1 KB
+  // line. R may idle only after the first burst of a start n < 4 beats before the line, for
+  // 4 - n cycles.
+  task automatic run_latency();
+    int latency = 64;
+    int lost;
+    int allowed;
+    int excess = 0;
+    string missed = "";
+
+    power_up();
+    void'($value$plusargs("latency=%d", latency));
+    u_read.latency = latency;
+    $display("read latency %0d cycles", latency);
+
+    for (int lead = 1; lead <= 16; lead++) begin
+      prepare_job("leftover_chain48", 1'b1);
+      doc_address[9:0] = 10'(1024 - 64 * lead);
+      u_read.load("tests/cases/leftover_chain48/doc.hex", doc_address, doc_length);
+      program_job();
+      start_job();
+      wait_done();
+      check_job();
+      lost = int'(u_read.last_cycle - u_read.first_cycle + 1 - u_read.beats);
+      allowed = lead < 4 ? 4 - lead : 0;
+      $display("start %0d beats before a 1 KB line: %0d cycles lost, %0d allowed", lead, lost, allowed);
+      if (lost - allowed > excess) begin
+        excess = lost - allowed;
+      end
+      if (lost > allowed) begin
+        missed = {missed, $sformatf(" %0d (%0d lost)", lead, lost)};
+      end
+    end
+
+    $display("FIGURE latency_excess_cycles %0d", excess);
+    if (missed != "") begin
+      fail($sformatf("at %0d cycles of read latency R idles beyond the first burst's gap for starts%s beats before a 1 KB line",
+                     latency, missed));
     end
   endtask
 
