@@ -23,7 +23,8 @@ For inspection, the model prints the tape of a file with its entry numbers:
 ``model/generate.py`` writes every test document and its expected results under
 ``tests/cases/<name>/``. Each case is built from a fixed seed, so a rerun writes identical files.
 The generator prints the statistics of each case and the windows of the sustained workload, and
-fails if the workload breaks its limit. ``tests/test_model.py`` checks the model against
+fails on a document that breaks the limits or the layout that it is built to keep (see Sustained
+workload and Input rate documents). ``tests/test_model.py`` checks the model against
 hand-worked documents for each rule of the Tape section, and checks that ``tests/cases/`` holds
 exactly what the generator writes now, so the cases must be regenerated after any change to the
 model or the generator.
@@ -87,8 +88,8 @@ Leftovers are a chunk's unmatched closes and opens after the matching inside the
      - none
      - every token kind in one short document, for a smoke run
    * - workload
-     - 57,237
-     - 6,823
+     - 204,693
+     - 24,349
      - 0.119
      - 8.00
      - none
@@ -217,25 +218,77 @@ The sustained limits are checked over windows of consecutive chunks, one window 
 every chunk up to the last whole window. A window's entry rate is its entries over its bytes,
 and its leftover rate is its leftovers over its chunks. In every window of 6 chunks the entry
 rate must be at most one entry per 8 bytes, and in every window of 16 chunks the leftover rate
-at most 8 per chunk. The rate run's documents must also hold at most eight leftover closes in
-any chunk, which some of the workload's chunks exceed, and the burst run's documents must break
-one of the limits. The generator stops on a document that does not.
+at most 8 per chunk. The generator stops on a workload or input rate document that breaks these
+limits, on an input rate document that closes more than eight leftovers in a chunk unless it is
+built to, and on a document meant to lie beyond the limits that keeps every one of them.
 
 The workload is one object whose ``records`` array holds nested objects and arrays of strings,
-numbers and literals, padded with line breaks and indents. It is 112 chunks long. Every full
-chunk holds 59 to 63 entries, never a multiple of 8, and the last chunk holds 405 bytes and 47
-entries. Leftovers come in periods of eight chunks, four chunks of 12 followed by four of 4, so
-that most containers that leave their chunk span two or four chunks (361 and 71 of them). 25
-tokens cross a chunk boundary.
+numbers and literals, padded with line breaks and indents. It is 400 chunks long, so that a
+steady loss shows after the lane banks and staging slots have filled. Every full chunk holds 59
+to 63 entries, never a multiple of 8, and the last chunk holds 405 bytes and 46 entries.
+Leftovers come in periods of eight chunks, four chunks of 12 followed by four of 4, so that
+most containers that leave their chunk span two or four chunks (1,297 and 251 of them). Some
+chunks close up to 11 leftovers. 135 tokens cross a chunk boundary.
 
 ==================== ================ ===================
 Workload             Entries per byte Leftovers per chunk
 ==================== ================ ===================
-whole document       0.1192           8.00
-highest window       0.1212           8.00
-lowest window        0.1176           8.00
+whole document       0.1190           8.00
+highest window       0.1206           8.00
+lowest window        0.1174           8.00
 limit                0.1250           8.00
 ==================== ================ ===================
+
+Input rate documents
+~~~~~~~~~~~~~~~~~~~~
+
+The input rate documents are built of 16-byte lane beats. A lane beat of ``x`` is ``x`` padded
+with spaces, and a scalar pair is the lane beat ``"abcdef",123456,``, two entries. Every document
+averages one entry per 8 bytes over every 6 chunks. For those of the list below the generator
+also checks every chunk's entries, leftover closes and opens, and the chunk count.
+
+==================== ======= ==================================================================
+Document             Chunks  Layout
+==================== ======= ==================================================================
+alternating          160     chunks of 112 and 16 entries in turn
+burst1               400     32 lane beats of ``1,2,3,4,`` (128 entries) and 32 blank lane
+                             beats in turn
+burst3               96      three chunks of 128 entries, then three blank chunks, repeated
+burst3_long          402     as burst3
+leftover_lag         90      28 scalar pairs, two blank lane beats and two of ``[[[[`` (eight
+                             opens), a chunk of 32 scalar pairs, then a chunk that starts with
+                             the eight closes, repeated
+leftover_next8       96      chunks of 28 scalar pairs, two blank lane beats and two of
+                             ``[[[[``, each followed by a chunk of two lane beats of ``]]]]``,
+                             28 scalar pairs and two blank lane beats
+leftover_alternate   160     as leftover_next8, with the closing chunk's blank lane beats
+                             before its scalar pairs
+leftover_chain       400     chunk 0 of 30 scalar pairs and two lane beats of ``[[``, then
+                             chunks of two lane beats of ``]]``, 28 scalar pairs and two of
+                             ``[[``, so that every later chunk closes the four opens that end
+                             the one before and every chunk holds 64 entries. The last four
+                             opens stay open (open_at_end)
+leftover_chain48     48      as leftover_chain
+leftover_burst24     64      in every 16 chunks, chunk 0 of six lane beats of ``[[[[``, six
+                             blank lane beats and 20 scalar pairs, chunk 2 the same with
+                             ``]]]]``, the others of 32 scalar pairs, so 24 opens are closed two
+                             chunks later (three leftovers a chunk on average)
+leftover_burst48     80      as leftover_burst24 with 12 lane beats of brackets, 12 blank lane
+                             beats and 8 scalar pairs, closed in chunk 8 (six leftovers a chunk
+                             on average)
+burst2               96      two chunks of 128 entries and two blank chunks in turn
+burst4               96      as burst2, four and four
+burst8               96      as burst2, eight and eight
+leftover_lag12       96      twelve opens in one chunk of every four, closed at the start of
+                             the chunk after next
+leftover_sparse      160     24 opens ending one chunk of every 16, closed at the start of the
+                             chunk after next
+==================== ======= ==================================================================
+
+The generator's list within the limits runs from alternating to leftover_burst48.
+leftover_burst24 and leftover_burst48 close 24 and 48 leftovers in one chunk, so they keep the
+requirement's average of eight leftovers a chunk but not the Throughput section's limit of
+eight leftover closes in any chunk. The documents from burst2 on are beyond the limits.
 
 Testbench
 ---------
@@ -326,6 +379,8 @@ Ring master            returned hop count h - 5, acknowledge bit set exactly for
 ====================== =========================================================================
 
 The read subordinate returns beats in order and can leave random gaps on R and hold ARREADY low.
+A burst's first beat comes no sooner than a set number of cycles after its AR handshake, or,
+where a run gives a range, a number drawn for each burst from the seed.
 The write subordinate accepts W ahead of AW, can hold AWREADY and WREADY low, and returns each
 response after a random delay, in order. Either can answer SLVERR on a chosen beat or burst.
 Reads measure the bytes accepted on R (64 per beat) over the cycles from the first to the last
@@ -375,12 +430,34 @@ reset_core   small, workload, counts, then 48      see below
              trials
 reset_ring   small, workload, then 14 trials       see below
 rate         alternating, leftover_lag,            `FIGURE NAME_bytes_per_cycle` at least 64.0
-             leftover_next8, burst3, 4 cycles      for each, documents within the Throughput
-             from AR to the first R beat           section's limits
+             leftover_next8, burst3,               for each
+             leftover_chain, leftover_alternate,
+             burst1, burst3_long,
+             leftover_burst24, leftover_burst48
 burst        burst2, burst4, burst8,               `FIGURE NAME_bytes_per_cycle` printed, not
-             leftover_lag12, leftover_sparse, as   judged, documents beyond those limits
-             in rate
+             leftover_lag12, leftover_sparse       judged
+latency      leftover_chain48 16 times             see below
 ============ ===================================== ==============================================
+
+Input rate runs
+~~~~~~~~~~~~~~~
+
+The documents of the `rate` and `burst` runs stand in one table of ``tb/jtb_tb.sv``
+(``rate_documents``), one line each with the run that holds it and its read peers, so a
+document moves between the two runs by a change of one line. R is never gapped, AWREADY and
+WREADY stay high and write responses come with no added delay. A burst's first R beat comes
+4 cycles after its AR, and the document starts on a 4 KB page, so the reader's first burst is
+a whole one. For leftover_burst48 the first beats come 8 to 16 cycles after their AR, drawn for
+each burst, and the document starts at a random 64-byte address off a 4 KB page. Every document of the run runs before the verdict, so that each
+prints its figure. ``+case=NAME`` runs one document of the table with its own peers.
+
+The `latency` run holds leftover_chain48 to the Throughput section's read latency. Each burst's
+first beat comes exactly ``+latency`` cycles after its AR (64 unless given), R is never gapped,
+and AWREADY and WREADY stay high. The document runs 16 times, starting 1 to 16 beats before a
+1 KB line (the 16th on the line). A start n beats before the line may leave R idle for
+4 - n cycles after the first burst when n < 4, and for none otherwise. The run prints the
+cycles lost at each start (cycles without a beat between the first and the last) and fails if
+any start loses more than its allowance. `FIGURE latency_excess_cycles` is the largest excess.
 
 Reset runs
 ~~~~~~~~~~
@@ -425,8 +502,8 @@ Not checked
 * The lane's 10-cycle summary bound and its port ready latency, which assertions in the lane
   check, and any other internal port.
 * Input stalls at one entry per slot per cycle. The dense case holds one entry per byte, which
-  stalls by design, so LANE_STALLS is printed and not judged. The burst run's documents lie
-  beyond the Throughput section's limits, so their input rates are printed and not judged.
+  stalls by design, so LANE_STALLS is printed and not judged. The input rates of the burst
+  run's documents are printed and not judged.
 * LANE_ENTRIES of each lane (only their sum), because the cases give no entry count per chunk,
   and LANE_STATUS while a job runs.
 * Throughput with gaps or backpressure, and the number of 8-byte patch writes, which depends on
@@ -562,7 +639,7 @@ are left to the top's testbench.
 Coverage
 --------
 
-`signoff run --only coverage` measures line and branch coverage over all twelve runs, and CI
+`signoff run --only coverage` measures line and branch coverage over every run of the bench, and CI
 runs it at both levels in both revisions. The figures below come from the bench of commit
 62ccf2e (lane and top RTL as at commit cfa6fd6):
 
