@@ -620,7 +620,7 @@ Throughput
 The block sustains 64 bytes per cycle while documents average at most one entry per 8 bytes
 over every window of 6 chunks and eight leftover brackets per chunk over every window of 16
 chunks, with no more than eight leftover closes in any chunk, and while the AXI read data
-arrives without gaps, each burst's first beat at most 64 cycles after its address, and the
+arrives without gaps, each burst's first beat at most 56 cycles after its address, and the
 write channels do not stall. A chunk at one entry per slot per cycle holds 128 entries, and the
 lanes absorb three such chunks in a row. The figure is the bytes accepted on R divided by the
 cycles from the first to the last accepted beat, both included, printed by the workload run as

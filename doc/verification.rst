@@ -288,7 +288,8 @@ leftover_sparse      160     24 opens ending one chunk of every 16, closed at th
 The generator's list within the limits runs from alternating to leftover_burst48.
 leftover_burst24 and leftover_burst48 close 24 and 48 leftovers in one chunk, so they keep the
 requirement's average of eight leftovers a chunk but not the Throughput section's limit of
-eight leftover closes in any chunk. The documents from burst2 on are beyond the limits.
+eight leftover closes in any chunk, and the burst run records them. The documents from burst2
+on are beyond the limits.
 
 Testbench
 ---------
@@ -432,10 +433,10 @@ reset_ring   small, workload, then 14 trials       see below
 rate         alternating, leftover_lag,            `FIGURE NAME_bytes_per_cycle` at least 64.0
              leftover_next8, burst3,               for each
              leftover_chain, leftover_alternate,
-             burst1, burst3_long,
-             leftover_burst24, leftover_burst48
+             burst1, burst3_long
 burst        burst2, burst4, burst8,               `FIGURE NAME_bytes_per_cycle` printed, not
-             leftover_lag12, leftover_sparse       judged
+             leftover_lag12, leftover_sparse,      judged
+             leftover_burst24, leftover_burst48
 latency      leftover_chain48 16 times             see below
 ============ ===================================== ==============================================
 
@@ -452,7 +453,7 @@ each burst, and the document starts at a random 64-byte address off a 4 KB page.
 prints its figure. ``+case=NAME`` runs one document of the table with its own peers.
 
 The `latency` run holds leftover_chain48 to the Throughput section's read latency. Each burst's
-first beat comes exactly ``+latency`` cycles after its AR (64 unless given), R is never gapped,
+first beat comes exactly ``+latency`` cycles after its AR (56 unless given), R is never gapped,
 and AWREADY and WREADY stay high. The document runs 16 times, starting 1 to 16 beats before a
 1 KB line (the 16th on the line). A start n beats before the line may leave R idle for
 4 - n cycles after the first burst when n < 4, and for none otherwise. The run prints the

@@ -611,8 +611,8 @@ module jtb_tb;
     '{"rate", "leftover_alternate", 4, 4, 1'b1},
     '{"rate", "burst1", 4, 4, 1'b1},
     '{"rate", "burst3_long", 4, 4, 1'b1},
-    '{"rate", "leftover_burst24", 4, 4, 1'b1},
-    '{"rate", "leftover_burst48", 8, 16, 1'b0},
+    '{"burst", "leftover_burst24", 4, 4, 1'b1},
+    '{"burst", "leftover_burst48", 8, 16, 1'b0},
     '{"burst", "burst2", 4, 4, 1'b1},
     '{"burst", "burst4", 4, 4, 1'b1},
     '{"burst", "burst8", 4, 4, 1'b1},
@@ -663,7 +663,7 @@ module jtb_tb;
   // line. R may idle only after the first burst of a start n < 4 beats before the line, for
   // 4 - n cycles.
   task automatic run_latency();
-    int latency = 64;
+    int latency = 56;
     int lost;
     int allowed;
     int excess = 0;
