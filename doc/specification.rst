@@ -628,6 +628,12 @@ cycles from the first to the last accepted beat, both included, printed by the w
 document that starts n < 4 beats before a 1 KB line leaves R idle for 4 - n cycles after its
 first burst.
 
+On the present RTL the bench measures less than 64 on two documents within these limits: the
+sustained workload of 400 chunks gives 61.84 bytes per cycle and leftover_alternate 63.26, in
+both revisions. On leftover_alternate a chunk's drain waits until its lane has applied the
+patches of the eight opens at its end, four to each SRAM of the half, at one read-modify-write
+per two cycles on an SRAM.
+
 Denser stretches stall the input. Each lane's bank holds one finished chunk while the lane
 fills the next, so a long run of chunks of 128 entries fills the banks before the drain has
 caught up. The merge resolves one close per cycle, and a chunk's drain waits for the
@@ -642,9 +648,11 @@ Document                                                    Bytes per cycle
 =========================================================== ==================
 2 chunks of 128 entries and 2 empty ones in turn            64.00
 4 chunks of 128 entries and 4 empty ones in turn            64.00
-8 chunks of 128 entries and 8 empty ones in turn            61.67
-12 opens closed two chunks later, in one chunk of every 4   50.52
-24 opens closed two chunks later, in one chunk of every 16  51.82
+8 chunks of 128 entries and 8 empty ones in turn            61.98
+12 opens closed two chunks later, in one chunk of every 4   50.72
+24 opens closed two chunks later, in one chunk of every 16  51.69
+24 opens closed two chunks later, 64 entries in every chunk 60.57
+48 opens closed eight chunks later, read latency 8 to 16    48.25
 =========================================================== ==================
 
 ============================ ========================================= ==================
