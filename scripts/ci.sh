@@ -42,9 +42,9 @@ signoff_step() {
 function_group() {
   local level=$1
   step "$level" "function $level base" signoff_step "build/ci/$level-base-function" \
-    "signoff/$level.toml" -D variant=base --only lock,design,bench,coverage,mutants
+    "signoff/$level.toml" -D variant=base --only lock,design,bench,coverage,mutants,goals
   step "$level" "function $level final" signoff_step "build/ci/$level-final-function" \
-    "signoff/$level.toml" -D variant=final --only lock,design,bench,coverage
+    "signoff/$level.toml" -D variant=final --only lock,design,bench,coverage,goals
 }
 
 flow_group() {

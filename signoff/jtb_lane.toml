@@ -86,3 +86,13 @@ reason = "test_mode is high only in scan test and must be low in functional oper
 module = "jtb_ring_node"
 text = ["end else if (position != 3'd7) begin"]
 reason = "a frame is exactly seven symbols followed by a low frame bit, so the symbol position saturates at 7 only on an over-long frame that the ring protocol does not allow"
+
+# the lane runs inside the top's testbench, so its sign-off holds the same rate goals as the
+# top's: the workload's figure, and the rate documents that the bench prints without a verdict
+[[goal]]
+figure = "bench_input_bytes_per_cycle"
+min = 64.0
+
+[[goal]]
+figure = "bench_leftover_alternate_bytes_per_cycle"
+min = 64.0

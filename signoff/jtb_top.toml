@@ -151,3 +151,9 @@ reason = "start_request is a ring_clk register, so once it is seen high it stays
 module = "jtb_job_control"
 text = ["default: begin"]
 reason = "the state register resets to IDLE and is written only with the five named states, so the three other codes never occur"
+
+# documents within the Throughput section's limits whose rate the bench prints without a
+# verdict, since they miss 64 bytes per cycle; the locked goal judges the workload
+[[goal]]
+figure = "bench_leftover_alternate_bytes_per_cycle"
+min = 64.0

@@ -166,7 +166,7 @@ project's sign-off. Nothing else is needed.
 
 | Command | Result |
 |---|---|
-| `scripts/ci.sh` | the test command: model tests, reset simulations, the write queue simulation, the flat timing verdict on bad figures, `signoff run --only lock,design,bench,coverage` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks and the scan shift simulation, the top's synthesis, `signoff run --early` on both levels |
+| `scripts/ci.sh` | the test command: model tests, reset simulations, the write queue simulation, the flat timing verdict on bad figures, `signoff run --only lock,design,bench,coverage,goals` on both levels and revisions with mutants on the base, the lane through placement with the constraint and floorplan checks and the scan shift simulation, the top's synthesis, `signoff run --early` on both levels |
 | `make place LEVEL=jtb_lane VARIANT=base` | synthesis, floorplan, power grid, scan chains and placement of a level (`jtb_top` needs `make views LEVEL=jtb_lane` first) |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree (at the top followed by setup repair in a session of its own), global route (at the top followed by the clock branches' balance and slew, setup and hold repair on its global routes), detailed route and fill, final database and GDS |
 | `make flat-timing VARIANT=base` | the routed top with each lane's own routed netlist and SPEF inside, in OpenSTA, both corners and modes, with the clock insertion and skew over both levels' registers; fails on a driver without parasitics, and, once all four sessions have written their reports, on negative setup or hold slack in any mode or corner or on a figure that is missing or not a number (`scripts/check_flat_timing.py`) |
