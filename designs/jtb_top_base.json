@@ -90,8 +90,7 @@
       "+test=reset_core +seed=10 +verilator+rand+reset+2",
       "+test=reset_ring +seed=11 +verilator+rand+reset+2",
       "+test=rate +seed=12",
-      "+test=burst +seed=15",
-      "+test=latency +seed=16"
+      "+test=burst +seed=15"
     ],
     "defines": []
   },

@@ -433,12 +433,12 @@ reset_core   small, workload, counts, then 48      see below
 reset_ring   small, workload, then 14 trials       see below
 rate         alternating, leftover_lag,            `FIGURE NAME_bytes_per_cycle` at least 64.0
              leftover_next8, burst3,               for each, leftover_alternate by a sign-off
-             leftover_chain, leftover_alternate,   goal
-             burst1, burst3_long
+             leftover_chain, leftover_alternate,   goal, then the read latency (see below)
+             burst1, burst3_long, then
+             leftover_chain48 16 times
 burst        burst2, burst4, burst8,               `FIGURE NAME_bytes_per_cycle` printed, not
              leftover_lag12, leftover_sparse,      judged
              leftover_burst24, leftover_burst48
-latency      leftover_chain48 16 times             see below
 ============ ===================================== ==============================================
 
 Input rate runs
@@ -457,7 +457,8 @@ a whole one. For leftover_burst48 the first beats come 8 to 16 cycles after thei
 each burst, and the document starts at a random 64-byte address off a 4 KB page. Every document of the run runs before the verdict, so that each
 prints its figure. ``+case=NAME`` runs one document of the table with its own peers.
 
-The `latency` run holds leftover_chain48 to the Throughput section's read latency. Each burst's
+After its documents the `rate` run holds leftover_chain48 to the Throughput section's read
+latency (``+test=latency`` runs this part alone). Each burst's
 first beat comes exactly ``+latency`` cycles after its AR (56 unless given), R is never gapped,
 and AWREADY and WREADY stay high. The document runs 16 times, starting 1 to 16 beats before a
 1 KB line (the 16th on the line). A start n beats before the line may leave R idle for

@@ -75,7 +75,7 @@ listed in ``signoff/pending``; the bench at the top reads OPEN with 15 of 17 ite
 Read latency
 ------------
 
-The `latency` run starts leftover_chain48 at 1 to 16 beats before a 1 KB line at a fixed read
+The read latency check (``+test=latency``, and the end of the `rate` run) starts leftover_chain48 at 1 to 16 beats before a 1 KB line at a fixed read
 latency and counts the cycles lost beyond the first burst's allowed gap. On the RTL before the
 mends (seeds 16 to 35, both revisions), the largest loss at each start:
 
@@ -90,4 +90,6 @@ Latency   Starts 1, 2, 3, 4 ... 9, 10 beats before   Seeds failing
 
 The first three starts are allowed 3, 2 and 1 cycles. On the mended RTL 64 and 66 cycles held at
 every start and 68 failed on 4 of 10 seeds. The Throughput section now states 56 cycles, and
-the run holds that latency by default (``latency_excess_cycles`` 0 in both revisions).
+the check holds that latency by default (``latency_excess_cycles`` 0 in both revisions). It
+ran first as a thirteenth bench run, over the sign-off's limit of twelve (the design check
+failed with "13 runs (at most 12)"), and is now the last part of the `rate` run.

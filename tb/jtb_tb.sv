@@ -231,7 +231,12 @@ module jtb_tb;
       "counts": run_counts();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
-      "rate": run_rate("rate", 1'b1);
+      "rate": begin
+        run_rate("rate", 1'b1);
+        if (!$test$plusargs("case=")) begin
+          run_latency();
+        end
+      end
       "burst": run_rate("burst", 1'b0);
       "latency": run_latency();
       default: fail($sformatf("unknown test %s", test));
