@@ -18,16 +18,26 @@ before lane-final-r6, lane-r14 and top-r18 was lost with the build folders of th
 made them; the runs below were rebuilt from an empty build with `make` at the commits that
 they name.
 
-Three RTL faults were found and mended at the top in both revisions: a START taking effect in
-the first ring cycle that sees a core reset was dropped without ABORTED (commit 8e04f95), a lane
-pair waited for its last rows before it moved to its other lane, so that alternating dense and
-sparse chunks left W idle (c8d2207), and the tape writer took at most one patch every third
-cycle, so that closes two chunks after their opens starved the drain (9253716). Each has a bench
-test that failed before and passes after (`runs/bench-rate-faults.rst`). The Throughput section
-of the specification now states the limits that the design sustains: entries averaged over
-every window of 6 chunks, leftover brackets over every window of 16, and no more than eight
-leftover closes in any chunk. Longer dense runs and larger leftover bursts stall the input,
-which the bench's `burst` run records (down to 48.9 bytes per cycle).
+Six RTL faults were found and mended at the top in both revisions, each with a bench test that
+failed before and passes after. A START taking effect in the first ring cycle that sees a core
+reset was dropped without ABORTED (commit 8e04f95). A lane pair waited for its last rows before
+it moved to its other lane (c8d2207), and the tape writer took at most one patch every third
+cycle (9253716), both starving W (`runs/bench-rate-faults.rst`). The merge's lane patch queues
+of two entries let closes through at two in three cycles at eight leftovers a chunk (8a10496),
+an empty chunk after a full one cost the writer a request cycle (c7f990b), and a chunk's drain
+waited for every close of the next chunk, also those that could no longer reach it (6414681)
+(`runs/bench-rate-limits.rst`).
+
+**The input rate is not met on two documents within the Throughput section's limits.** The
+sustained workload, now 400 chunks long so that a steady loss shows, gives 61.84 bytes per cycle
+(64.00 at its former 112 chunks), and leftover_alternate, eight opens closed at the start of the
+next chunk in every other chunk, gives 63.26, where a chunk's drain waits for its lane to apply
+the eight open patches at one read-modify-write per two cycles on an SRAM. Both are judged by
+sign-off goals and listed in `signoff/pending`. The section still limits leftover closes to
+eight in a chunk, which narrows the requirement's average: documents that close 24 or 48
+leftovers in one chunk give 60.57 and 48.25 and are recorded by the `burst` run. The section
+states the read latency under which the rate holds as 56 cycles, which the `rate` run checks
+from 16 starts (on the mended RTL 66 cycles still held).
 
 The final lane was rebuilt from an empty build on a new machine (run lane-final-r6,
 `runs/lane-final-r6.rst`) and repeated run lane-final-r5 pass for pass: detailed route clean
@@ -69,7 +79,7 @@ SIGNOFF FAIL with 19 checks passed.
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, commit 8f4e2e8 (top base and final, lane base), lane-final-r6 sign-off and CI at 91b0775 |
-| 64 bytes per cycle on the sustained workload | 64.00 (`FIGURE input_bytes_per_cycle`, 895 cycles), and 64.00 on each document of the rate run at the Throughput section's limits; 48.9 to 63.9 on the burst run's documents beyond them | bench `workload`, `rate` and `burst`, commit 8f4e2e8 |
+| 64 bytes per cycle on the sustained workload | not met: 61.84 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,311 cycles), 63.26 on leftover_alternate, 64.00 on the rate run's other seven documents and at 56 cycles of read latency from every start; 48.25 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit ad14a9a |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 128,630 placed cells in the base and 140,800 in the final, buffers, ties and taps included (top-r16); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r16, top-r3 |
@@ -154,9 +164,10 @@ open their clock gates on the shallow part of their loads and hold through a mux
 the final revision (commits f26fe1d and 5085edd), since global route of run lane-final-r2
 left the gates' enables at -62.7 ps (`runs/lane-final-r3.rst`), then in the base revision too
 (commit 0f4dfb4), since run lane-r11 stopped on the same enables at -33.4 ps
-(`runs/lane-r11-route.rst`). The top's register node and tape writer were mended for three
+(`runs/lane-r11-route.rst`). The top's register node, merge and tape writer were mended for six
 faults that new bench tests caught (commits 8e04f95, c8d2207 and 9253716,
-`runs/bench-rate-faults.rst`); the lane's RTL is unchanged by them.
+`runs/bench-rate-faults.rst`; 8a10496, c7f990b and 6414681, `runs/bench-rate-limits.rst`);
+the lane's RTL is unchanged by them.
 
 ## Using the repository
 
