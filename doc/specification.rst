@@ -304,10 +304,21 @@ in-chunk pair needs a read-modify-write of the open's SRAM word, two accesses of
 which a deferred patch queue schedules in cycles that the row writes leave free. The queue's
 patches to a half finish before any drain read of that half.
 
-Patches from the merge go to a queue. A patch to a half is applied only after the lane has
-written every entry of the half's chunk and its own deferred patches, as a read-modify-write.
+Patches from the merge go to a queue and leave it in order, at most one per cycle. A patch to
+a half is applied only after the lane has written every entry of the half's chunk and its own
+deferred patches, as a read-modify-write of its SRAM word. Consecutive patches to one word
+share one read-modify-write. The first is taken into a gather register, which holds the word's
+address and the fields to be written, and the word is read as soon as its SRAM is free. Every
+later patch to the same word that leaves the queue before that read, or in its cycle, joins the
+gather, and where two patches write one field the later one wins. The write follows in the next
+cycle, and in that cycle the next patch can already be taken into the gather, and its read
+issued at once if it lies in the half's other SRAM. Patches that the merge sends one per cycle
+are therefore applied one per cycle on average, whether they fall on one word or alternate
+between the two SRAMs. Patches to different words of one SRAM still take two cycles each.
+
 A drain read of a half is served only after the half's end marker has arrived on the patch
-port and every patch to that half has been applied. From then until the read marked
+port and every patch to that half has been applied. An end marker leaves the queue once the
+gather is empty or in its write cycle. From then until the read marked
 `drain_last`, no patch, deferred patch or row write can start on the half, so once its first
 read is served every later read of the half is served in the cycle after it enters the drain
 queue.
@@ -630,9 +641,9 @@ first burst.
 
 Denser stretches stall the input. Each lane's bank holds one finished chunk while the lane
 fills the next, so a long run of chunks of 128 entries fills the banks before the drain has
-caught up. The merge resolves one close per cycle, and a chunk's drain waits for the
-patches of its own leftover closes, which its lane applies at one read-modify-write per two
-cycles on an SRAM, so more than eight closes in a chunk hold that drain for longer than a
+caught up. The merge resolves one close per cycle, and the drain of chunk k - 1 waits until
+the patches that chunk k's closes send to its opens have been applied, which its lane does at
+the same rate, so more than eight such closes in a chunk hold that drain for longer than a
 chunk's eight cycles. Closes two or more chunks after their opens cost more, because their
 patches go to the writer. The bench's `burst` run
 records such documents (seed 15, both revisions):
@@ -643,8 +654,8 @@ Document                                                    Bytes per cycle
 2 chunks of 128 entries and 2 empty ones in turn            64.00
 4 chunks of 128 entries and 4 empty ones in turn            64.00
 8 chunks of 128 entries and 8 empty ones in turn            61.67
-12 opens closed two chunks later, in one chunk of every 4   50.52
-24 opens closed two chunks later, in one chunk of every 16  51.82
+12 opens closed two chunks later, in one chunk of every 4   56.56
+24 opens closed two chunks later, in one chunk of every 16  55.31
 =========================================================== ==================
 
 ============================ ========================================= ==================
@@ -657,6 +668,7 @@ lane slots                   2 entries per cycle per lane on average   SLOTS
 merge                        4 closes and 4 opens per chunk, a chunk   1 close or 3 opens
                              every 8 cycles, so 6 of 8 cycles          per cycle
 record store                 1.67 word accesses per cycle              2
+lane patch queue             1 patch per cycle per lane during closes  1 per cycle
 drain                        8 entries per cycle                       2 rows
 W channel                    1 beat per cycle                          1
 ============================ ========================================= ==================

@@ -752,8 +752,9 @@ Some survivors change nothing that the ports can show:
   drain's half starts, and the check that the half's second SRAM is not busy. A drain read
   needs a settled half that has had its end marker. A deferred patch queued for the half keeps
   it unsettled, also in its second phase. A merge patch starts only on a half without its end
-  marker, and the marker cannot pop while a merge patch is in its second phase. Rows of the next
-  chunk in the half wait in the line window until the drain's last read.
+  marker, and the marker pops at the latest in the second phase of the patches before it, which
+  has ended by the half's first read. Rows of the next chunk in the half wait in the line window
+  until the drain's last read.
 * Bit 59 of a close queue word in the record store, which is bit 9 of the third record's
   partial count. The base revision's merge keeps bits 9 to 0 of a record, so the bit reaches no
   port. The final revision reads it.

@@ -432,36 +432,97 @@ module jtb_tape_bank (
     half_settled = half_written & ~half_deferred;
   end
 
-  // merge patches, one read-modify-write in flight at a time per SRAM
+  // merge patches gathered by SRAM word
+  // Consecutive patches to one word share a read-modify-write. The word's fields are gathered in
+  // registers until its write, so a run of patches to one word costs one cycle each.
+  patch_t      patch_head_entry;
+  logic        patch_head_ready;
+  logic        gather_valid;
+  logic        gather_half;
+  logic [8:2]  gather_word;
+  logic [3:0]  gather_low_mask;
+  logic [3:0]  gather_high_mask;
+  logic [3:0][31:0] gather_low_value;
+  logic [3:0][23:0] gather_high_value;
+  logic        gather_join;
+  logic        gather_load;
+  logic        gather_read;
   logic        merge_active;
   logic [1:0]  merge_active_sram;
+  logic [5:0]  merge_active_row;
   logic        merge_start;
   logic [1:0]  merge_start_sram;
-  logic [2:0]  merge_slot;
-  logic        merge_candidate_half;
-  logic        merge_candidate_end;
-  logic [8:2]  merge_candidate_entry;
+  logic [5:0]  merge_start_row;
   logic        end_pop;
 
+  assign patch_head_entry = patch_queue[patch_head];
+  assign merge_active_sram = {gather_half, gather_word[2]};
+  assign merge_active_row = gather_word[8:3];
+
   always_comb begin
-    merge_slot = merge_active ? patch_head + 3'd1 : patch_head;
-    merge_candidate_half = patch_queue[merge_slot].half;
-    merge_candidate_end = patch_queue[merge_slot].end_marker;
-    merge_candidate_entry = patch_queue[merge_slot].entry[8:2];
-    merge_start_sram = {merge_candidate_half, merge_candidate_entry[2]};
-    merge_start = 4'(merge_active) < patch_count
-               && !merge_candidate_end
-               && half_settled[merge_candidate_half]
-               && !half_ended[merge_candidate_half]
-               && !busy[merge_start_sram];
+    patch_head_ready = patch_count != '0
+                    && !patch_head_entry.end_marker
+                    && half_settled[patch_head_entry.half]
+                    && !half_ended[patch_head_entry.half];
+    gather_join = patch_head_ready && gather_valid && !merge_active
+               && {patch_head_entry.half, patch_head_entry.entry[8:2]} == {gather_half, gather_word};
+    gather_load = patch_head_ready && (!gather_valid || merge_active);
+    gather_read = gather_valid && !merge_active;
+    merge_start_sram = gather_read ? merge_active_sram : {patch_head_entry.half, patch_head_entry.entry[2]};
+    merge_start_row = gather_read ? merge_active_row : patch_head_entry.entry[8:3];
+    merge_start = (gather_read || gather_load) && !busy[merge_start_sram];
     for (int x = 0; x < 2; x++) begin
       if (deferred_start[x] && {deferred_queue[x][deferred_head[x]].half, 1'(x)} == merge_start_sram) begin
         merge_start = 1'b0;
       end
     end
-    end_pop = !merge_active && patch_count != '0 && patch_queue[patch_head].end_marker
-           && !half_ended[patch_queue[patch_head].half];
-    patch_pop = merge_active || end_pop;
+    end_pop = patch_count != '0 && patch_head_entry.end_marker
+           && (!gather_valid || merge_active)
+           && !half_ended[patch_head_entry.half];
+    patch_pop = gather_join || gather_load || end_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      gather_valid <= 1'b0;
+    end else if (gather_load) begin
+      gather_valid <= 1'b1;
+    end else if (merge_active) begin
+      gather_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_load) begin
+      gather_half <= patch_head_entry.half;
+      gather_word <= patch_head_entry.entry[8:2];
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_gather
+    logic here;
+    logic low_take;
+    logic high_take;
+
+    assign here = patch_head_entry.entry[1:0] == 2'(k);
+    assign low_take = (gather_load || gather_join) && here && patch_head_entry.mask[0];
+    assign high_take = (gather_load || gather_join) && here && patch_head_entry.mask[1];
+
+    always_ff @(posedge clk) begin
+      if (gather_load) begin
+        gather_low_mask[k] <= low_take;
+        gather_high_mask[k] <= high_take;
+      end else if (gather_join) begin
+        gather_low_mask[k] <= gather_low_mask[k] || low_take;
+        gather_high_mask[k] <= gather_high_mask[k] || high_take;
+      end
+      if (low_take) begin
+        gather_low_value[k] <= patch_head_entry.value[31:0];
+      end
+      if (high_take) begin
+        gather_high_value[k] <= patch_head_entry.value[55:32];
+      end
+    end
   end
 
   // drain requests
@@ -539,14 +600,6 @@ module jtb_tape_bank (
   logic [3:0][255:0]  sram_write_data;
   logic [3:0][255:0]  sram_read_data;
   logic [1:0][5:0]    deferred_active_row;
-  logic [5:0]         merge_active_row;
-  logic [1:0]         merge_patch_position;
-  logic [1:0]         merge_patch_mask;
-  logic [55:0]        merge_patch_value;
-
-  assign merge_patch_position = patch_queue[patch_head].entry[1:0];
-  assign merge_patch_mask = patch_queue[patch_head].mask;
-  assign merge_patch_value = patch_queue[patch_head].value;
 
   // row data of each side, and the queue heads in their second phase
   logic [1:0][255:0]  row_data;
@@ -592,15 +645,13 @@ module jtb_tape_bank (
       logic        high_replace;
       logic [31:0] low_value;
       logic [23:0] high_value;
-      logic        merge_entry;
 
-      assign merge_entry = merge_here && merge_patch_position == 2'(k);
-      assign low_replace = (deferred_here && head.mask[k]) || (merge_entry && merge_patch_mask[0]);
-      assign high_replace = (deferred_here && head.mask[k]) || (merge_entry && merge_patch_mask[1]);
+      assign low_replace = (deferred_here && head.mask[k]) || (merge_here && gather_low_mask[k]);
+      assign high_replace = (deferred_here && head.mask[k]) || (merge_here && gather_high_mask[k]);
       assign low_value = ({32{deferred_here}} & {23'd0, head.close_index[k]})
-                       | ({32{merge_here}} & merge_patch_value[31:0]);
+                       | ({32{merge_here}} & gather_low_value[k]);
       assign high_value = ({24{deferred_here}} & {14'd0, head.count_value[k]})
-                        | ({24{merge_here}} & merge_patch_value[55:32]);
+                        | ({24{merge_here}} & gather_high_value[k]);
       assign patched_word[64*k +: 64] = {
         read_word[64*k + 56 +: 8],
         high_replace ? high_value : read_word[64*k + 32 +: 24],
@@ -631,7 +682,7 @@ module jtb_tape_bank (
         sram_address[m] = head.row;
       end else if (merge_start && merge_start_sram == 2'(m)) begin
         sram_enable[m] = 1'b1;
-        sram_address[m] = merge_candidate_entry[8:3];
+        sram_address[m] = merge_start_row;
       end else if (drain_issue && drain_issue_half == 1'(HALF)) begin
         sram_enable[m] = 1'b1;
         sram_address[m] = drain_issue_row;
@@ -678,10 +729,6 @@ module jtb_tape_bank (
       if (deferred_start[x]) begin
         deferred_active_row[x] <= deferred_queue[x][deferred_head[x]].row;
       end
-    end
-    if (merge_start) begin
-      merge_active_sram <= merge_start_sram;
-      merge_active_row <= merge_candidate_entry[8:3];
     end
   end
 
@@ -794,7 +841,7 @@ module jtb_tape_bank (
       end
 
       if (end_pop) begin
-        half_ended[patch_queue[patch_head].half] <= 1'b1;
+        half_ended[patch_head_entry.half] <= 1'b1;
       end
       if (drain_issue && drain_issue_last) begin
         half_ended[drain_issue_half] <= 1'b0;
