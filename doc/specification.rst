@@ -655,7 +655,7 @@ Document                                                    Bytes per cycle
 4 chunks of 128 entries and 4 empty ones in turn            64.00
 8 chunks of 128 entries and 8 empty ones in turn            61.67
 12 opens closed two chunks later, in one chunk of every 4   56.56
-24 opens closed two chunks later, in one chunk of every 16  55.31
+24 opens closed two chunks later, in one chunk of every 16  56.85
 =========================================================== ==================
 
 ============================ ========================================= ==================

@@ -46,6 +46,10 @@ module jtb_tape_bank (
   localparam int DEFERRED_DEPTH = 4;
   localparam int PORT_DEPTH = 8;
   localparam int PORT_ROOM_LIMIT = PORT_DEPTH - 6;
+  // A half's first read can leave a cycle after its request arrives, when the end marker pops in
+  // the last patch's write. Four more entries keep drain_ready high through that lag.
+  localparam int DRAIN_DEPTH = 12;
+  localparam int DRAIN_ROOM_LIMIT = DRAIN_DEPTH - 6;
 
   typedef struct packed {
     logic                        first;
@@ -528,10 +532,11 @@ module jtb_tape_bank (
   // drain requests
   logic        drain_taken;
   logic [7:0]  drain_pin;
-  logic [PORT_DEPTH-1:0][7:0] drain_queue;
-  logic [2:0]  drain_head;
-  logic [2:0]  drain_tail;
+  logic [DRAIN_DEPTH-1:0][7:0] drain_queue;
+  logic [3:0]  drain_head;
+  logic [3:0]  drain_tail;
   logic [3:0]  drain_count;
+  logic [3:0]  drain_after;
   logic        drain_room;
   logic        drain_issue;
   logic        drain_issue_half;
@@ -570,6 +575,9 @@ module jtb_tape_bank (
     end
   end
 
+  // drain_valid comes straight from the pin, so it only selects between two tests
+  assign drain_after = drain_count + 4'(drain_taken) - 4'(drain_issue);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       drain_head <= '0;
@@ -577,10 +585,14 @@ module jtb_tape_bank (
       drain_count <= '0;
       drain_room <= 1'b0;
     end else begin
-      drain_tail <= drain_tail + 3'(drain_taken);
-      drain_head <= drain_head + 3'(drain_issue);
-      drain_count <= drain_count + 4'(drain_taken) - 4'(drain_issue);
-      drain_room <= drain_count + 4'(drain_taken) - 4'(drain_issue) + 4'(drain_valid) <= 4'(PORT_ROOM_LIMIT);
+      if (drain_taken) begin
+        drain_tail <= drain_tail == 4'(DRAIN_DEPTH - 1) ? 4'd0 : drain_tail + 4'd1;
+      end
+      if (drain_issue) begin
+        drain_head <= drain_head == 4'(DRAIN_DEPTH - 1) ? 4'd0 : drain_head + 4'd1;
+      end
+      drain_count <= drain_after;
+      drain_room <= drain_valid ? drain_after < 4'(DRAIN_ROOM_LIMIT) : drain_after <= 4'(DRAIN_ROOM_LIMIT);
     end
   end
 
@@ -984,7 +996,7 @@ module jtb_tape_bank (
 
   // port queues never overflow, and the skid is empty whenever a group is taken
   assert property (@(posedge clk) disable iff (!rst_sync_n) !patch_taken || patch_count < 4'(PORT_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_sync_n) !drain_taken || drain_count < 4'(PORT_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !drain_taken || drain_count < 4'(DRAIN_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_sync_n) !accept || !skid_valid);
 
 endmodule
