@@ -644,8 +644,9 @@ fills the next, so a long run of chunks of 128 entries fills the banks before th
 caught up. The merge resolves one close per cycle, and the drain of chunk k - 1 waits until
 the patches that chunk k's closes send to its opens have been applied, which its lane does at
 the same rate, so more than eight such closes in a chunk hold that drain for longer than a
-chunk's eight cycles. Closes two or more chunks after their opens cost more, because their
-patches go to the writer. The bench's `burst` run
+chunk's eight cycles. A chunk's drain also waits for the next chunk's summary, which the merge
+takes only after the chunk's own closes, so 48 closes in one chunk hold its drain about 40
+cycles past the chunk's eight, whatever chunk their opens are in. The bench's `burst` run
 records such documents (seed 15, both revisions):
 
 =========================================================== ==================
@@ -653,11 +654,11 @@ Document                                                    Bytes per cycle
 =========================================================== ==================
 2 chunks of 128 entries and 2 empty ones in turn            64.00
 4 chunks of 128 entries and 4 empty ones in turn            64.00
-8 chunks of 128 entries and 8 empty ones in turn            61.98
-12 opens closed two chunks later, in one chunk of every 4   50.72
-24 opens closed two chunks later, in one chunk of every 16  51.69
-24 opens closed two chunks later, 64 entries in every chunk 60.57
-48 opens closed eight chunks later, read latency 8 to 16    48.25
+8 chunks of 128 entries and 8 empty ones in turn            61.67
+12 opens closed two chunks later, in one chunk of every 4   56.56
+24 opens closed two chunks later, in one chunk of every 16  56.85
+24 opens closed two chunks later, 64 entries in every chunk 64.00
+48 opens closed eight chunks later, read latency 8 to 16    54.91
 =========================================================== ==================
 
 ============================ ========================================= ==================

@@ -2,11 +2,11 @@ Bench: the input rate at the stated limits, and the read latency
 ================================================================
 
 New bench documents at the Throughput section's limits showed three losses in the top's merge
-and tape writer, mended at commits 8a10496, c7f990b and 6414681. The 400-chunk workload and one
-of the new documents still miss 64 bytes per cycle after the mends, and two documents that
-close more leftovers in one chunk than the section allows are recorded without a verdict.
-Figures come from the bench (``tb/jtb_tb.sv``), seed 12 for the rate run, seed 1 for the
-workload and seed 15 for the burst run; the base and the final revision gave the same figures.
+and tape writer, mended at commits 8a10496, c7f990b and 6414681. After them the 400-chunk
+workload and leftover_alternate still missed 64 bytes per cycle, from the rate at which a lane
+applied its patches, mended in the tape bank at commits ced601a and b9fcf90. Figures come from
+the bench (``tb/jtb_tb.sv``), seed 12 for the rate run, seed 1 for the workload and seed 15 for
+the burst run; the base and the final revision gave the same figures.
 
 Causes and mends
 ----------------
@@ -26,51 +26,70 @@ Causes and mends
   closes. It is now granted in the first cycle in which the global stack holds none of chunk
   k - 1's opens, since no later close can patch that chunk's bank.
 
-Top synthesis (``make synth LEVEL=jtb_top VARIANT=base``): 115,386 cells before, 118,829 after
-(+3.0%), 30,713 and 31,285 flops.
+- Tape bank (commit ced601a). The lane applied each patch as one read-modify-write, so
+  patches to one SRAM took two cycles each. The eight open patches of a leftover_alternate
+  chunk all fall on row 7 of one half: lane 0 took 17 cycles for chunk 12's, holding
+  ``patch_ready`` low, its drain queue filled and the writer requested nothing for 8 cycles.
+  On the workload the drain has no cycle in hand, since each chunk of 59 to 63 entries needs
+  eight rows over an eight-cycle round trip, so every such wait was lost: 1,631 lane cycles
+  with ``patch_ready`` low, 372 to 383 rows requested per 400 cycles against 400, and R idle
+  for 112 cycles once the banks and staging slots had filled (first at cycle 2,302). A gather
+  register now holds one SRAM word's address and fields, later patches to the same word join
+  it until its read, and the write carries every gathered field; the next patch's read goes
+  out in the write cycle when it is on the half's other SRAM.
+- Tape bank (commit b9fcf90). When a half's last patch write and its end marker came
+  together, the half's first read left a cycle late, and the drain queue of eight dropped
+  ``drain_ready`` at three reads in flight, stalling the writer for five cycles. The queue now
+  holds twelve reads and drops ``drain_ready`` above six.
+
+Top synthesis (``make synth LEVEL=jtb_top VARIANT=base``): 115,386 cells before the merge and
+writer mends, 118,829 after (+3.0%), 30,713 and 31,285 flops. Lane synthesis (``make synth
+LEVEL=jtb_lane VARIANT=base``): 48,974 cells before the tape bank mends, 50,438 after (+3.0%),
+cell area 13,688.9 and 13,864.4 um2 (+1.3%). On the synthesized lane without wires at SS the
+paths that got longer keep over 200 ps of slack (the patch queue head into its pointers, the
+drain issue into the SRAMs' ``ce_in`` and the half state); the lane has not been laid out with
+them.
 
 Figures
 -------
 
-======================= ================================================== ======== ========
-Document                Layout                                             a2f8710  8acd09f
-======================= ================================================== ======== ========
-leftover_chain          400 chunks, four closes then four opens in each    61.85    64.00
-leftover_alternate      160 chunks, eight opens then their eight closes    61.18    63.26
-burst1                  400 chunks of 128 entries and none in turn         61.95    64.00
-burst3_long             402 chunks, three of 128 entries, three empty      60.84    64.00
-workload                400 chunks, the sustained workload                 60.88    61.84
-leftover_burst24        24 opens closed two chunks later, one chunk in 16  60.79    60.57
-leftover_burst48        48 opens closed eight chunks later                 50.32    48.25
-======================= ================================================== ======== ========
+======================= ================================================== ======== ======== ========
+Document                Layout                                             a2f8710  8acd09f  60b58e6
+======================= ================================================== ======== ======== ========
+leftover_chain          400 chunks, four closes then four opens in each    61.85    64.00    64.00
+leftover_alternate      160 chunks, eight opens then their eight closes    61.18    63.26    64.00
+burst1                  400 chunks of 128 entries and none in turn         61.95    64.00    64.00
+burst3_long             402 chunks, three of 128 entries, three empty      60.84    64.00    64.00
+workload                400 chunks, the sustained workload                 60.88    61.84    64.00
+leftover_burst24        24 opens closed two chunks later, one chunk in 16  60.79    60.57    64.00
+leftover_burst48        48 opens closed eight chunks later                 50.32    48.25    54.91
+======================= ================================================== ======== ======== ========
 
-The last two were measured at seed 12 before and at seed 15 in the burst run after (seed 12
-after: 59.90 and 48.08). The burst run's other documents read 63.92, 62.30, 57.35, 48.91 and
-52.35 before (burst2, burst4, burst8, leftover_lag12, leftover_sparse) and 64.00, 64.00, 61.98,
-50.72 and 51.69 after.
+Commit a2f8710 is the RTL before these mends, 8acd09f has the merge and writer mends, 60b58e6
+the tape bank's as well. The last two documents were measured at seed 12 before and at seed
+15 in the burst run after (seed 12 at 8acd09f: 59.90 and 48.08). The burst run's other
+documents (burst2, burst4, burst8, leftover_lag12, leftover_sparse) read 63.92, 62.30, 57.35,
+48.91 and 52.35 before, 64.00, 64.00, 61.98, 50.72 and 51.69 at 8acd09f, and 64.00, 64.00,
+61.67, 56.56 and 56.85 at 60b58e6. At 60b58e6 the bench passes all 16 items in both revisions
+at the top (``signoff run --only design,bench,goals``, goals 1 of 1).
 
 Not met
 -------
 
-- The workload of 400 chunks gives 61.84 bytes per cycle. At its former 112 chunks (895 cycles)
-  it gave 64.00, because the lane banks and staging slots absorb the loss for about 120 chunks.
-  Its cause was not traced in this run.
-- leftover_alternate gives 63.26. The merge now resolves the eight closes in eight cycles with
-  no stall, but the even chunk's drain waits until its lane has applied the eight open
-  patches, entries 60 to 63 on one SRAM of the half and 56 to 59 on the other, at one
-  read-modify-write per two cycles in queue order, about 16 cycles. A mend is in the lane's
-  tape bank.
-- leftover_burst24 and leftover_burst48 close 24 and 48 leftovers in one chunk. The early grant
-  moves the wait from chunk k - 1 to the closing chunk, whose drain waits for the patches of its
-  own closes: one close a cycle is 24 or 48 cycles against a chunk's 8, and W, full at one entry
-  per 8 bytes, has no spare cycle. With deeper lane queues the merge grants the closing chunk
-  sooner while its lane still applies patches, and both read slightly lower than before. The
-  Throughput section keeps its limit of eight closes in a chunk, and the burst run records
-  both. Meeting them needs a faster patch path in the lane and, for 48 closes, more than one
-  close resolved a cycle or more buffering between the drain and the input.
-
-Both misses within the limits stay in their judged runs (``workload`` and ``rate``) and are
-listed in ``signoff/pending``; the bench at the top reads OPEN with 15 of 17 items passed.
+- leftover_burst48 closes 48 leftovers in one chunk and gives 54.91. The merge resolves them at
+  one a cycle, and the chunk's drain waits for the next chunk's summary, which the merge takes
+  only after them, so the writer goes about 40 cycles without a grant in every 16 chunks. The
+  Throughput section keeps its limit of eight closes in a chunk, and the burst run records the
+  document. Meeting it needs more than one close resolved a cycle, against the requirement that
+  the merge resolve one leftover bracket a cycle, or more buffering between the drain and the
+  input.
+- After the tape bank mends the writer still requests 392 to 399 rows per 400 cycles on the
+  workload against 400: each idle request cycle has every drain slot taken when a first read
+  leaves a cycle late. Over 400 chunks the banks and staging slots absorb it and R never idles,
+  but a workload of this layout several times longer (about 1,500 chunks, estimated from those
+  rates and not run) would likely show a loss; spare drain slots would remove it.
+- The lane has not been laid out with the tape bank mends: the layouts of this session's lane
+  runs are of the lane RTL before them.
 
 Read latency
 ------------

@@ -18,26 +18,28 @@ before lane-final-r6, lane-r14 and top-r18 was lost with the build folders of th
 made them; the runs below were rebuilt from an empty build with `make` at the commits that
 they name.
 
-Six RTL faults were found and mended at the top in both revisions, each with a bench test that
-failed before and passes after. A START taking effect in the first ring cycle that sees a core
-reset was dropped without ABORTED (commit 8e04f95). A lane pair waited for its last rows before
-it moved to its other lane (c8d2207), and the tape writer took at most one patch every third
-cycle (9253716), both starving W (`runs/bench-rate-faults.rst`). The merge's lane patch queues
-of two entries let closes through at two in three cycles at eight leftovers a chunk (8a10496),
-an empty chunk after a full one cost the writer a request cycle (c7f990b), and a chunk's drain
-waited for every close of the next chunk, also those that could no longer reach it (6414681)
+Eight RTL faults were found and mended in both revisions, each with a bench test that failed
+before and passes after. At the top, a START taking effect in the first ring cycle that sees a
+core reset was dropped without ABORTED (commit 8e04f95). A lane pair waited for its last rows
+before it moved to its other lane (c8d2207), and the tape writer took at most one patch every
+third cycle (9253716), both starving W (`runs/bench-rate-faults.rst`). The merge's lane patch
+queues of two entries let closes through at two in three cycles at eight leftovers a chunk
+(8a10496), an empty chunk after a full one cost the writer a request cycle (c7f990b), and a
+chunk's drain waited for every close of the next chunk, also those that could no longer reach
+it (6414681). In the lane, the tape bank applied each patch as one read-modify-write, two
+cycles on an SRAM, so a chunk's drain waited for its open patches and the 400-chunk workload
+lost 112 R cycles once the banks had filled; patches to one SRAM word now share one
+read-modify-write (ced601a), and the drain queue holds twelve reads (b9fcf90)
 (`runs/bench-rate-limits.rst`).
 
-**The input rate is not met on two documents within the Throughput section's limits.** The
-sustained workload, now 400 chunks long so that a steady loss shows, gives 61.84 bytes per cycle
-(64.00 at its former 112 chunks), and leftover_alternate, eight opens closed at the start of the
-next chunk in every other chunk, gives 63.26, where a chunk's drain waits for its lane to apply
-the eight open patches at one read-modify-write per two cycles on an SRAM. Both are judged by
-sign-off goals and listed in `signoff/pending`. The section still limits leftover closes to
-eight in a chunk, which narrows the requirement's average: documents that close 24 or 48
-leftovers in one chunk give 60.57 and 48.25 and are recorded by the `burst` run. The section
-states the read latency under which the rate holds as 56 cycles, which the `rate` run checks
-from 16 starts (on the mended RTL 66 cycles still held).
+The bench now gives 64.00 bytes per cycle on the sustained workload, lengthened to 400 chunks
+so that a steady loss would show, and on every document of the rate run, in both revisions.
+The Throughput section still limits leftover closes to eight in a chunk, which narrows the
+requirement's average: a document that closes 48 leftovers in one chunk gives 54.91 and is
+recorded by the `burst` run (one that closes 24 gives 64.00). The section states the read
+latency under which the rate holds as 56 cycles, which the `rate` run checks from 16 starts.
+**The lane has not been laid out with the tape bank mends**: the lane runs below (lane-r15,
+lane-final-r7) and the top's runs on them are of the lane RTL before them (commit d7ac68b).
 
 The final lane was rebuilt from an empty build on a new machine (run lane-final-r6,
 `runs/lane-final-r6.rst`) and repeated run lane-final-r5 pass for pass: detailed route clean
@@ -79,7 +81,7 @@ SIGNOFF FAIL with 19 checks passed.
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, commit 8f4e2e8 (top base and final, lane base), lane-final-r6 sign-off and CI at 91b0775 |
-| 64 bytes per cycle on the sustained workload | not met: 61.84 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,311 cycles), 63.26 on leftover_alternate, 64.00 on the rate run's other seven documents and at 56 cycles of read latency from every start; 48.25 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit ad14a9a |
+| 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, and no cycle lost at 56 cycles of read latency from every start; 54.91 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit 60b58e6, both revisions |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 128,630 placed cells in the base and 140,800 in the final, buffers, ties and taps included (top-r16); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r16, top-r3 |
@@ -166,8 +168,9 @@ left the gates' enables at -62.7 ps (`runs/lane-final-r3.rst`), then in the base
 (commit 0f4dfb4), since run lane-r11 stopped on the same enables at -33.4 ps
 (`runs/lane-r11-route.rst`). The top's register node, merge and tape writer were mended for six
 faults that new bench tests caught (commits 8e04f95, c8d2207 and 9253716,
-`runs/bench-rate-faults.rst`; 8a10496, c7f990b and 6414681, `runs/bench-rate-limits.rst`);
-the lane's RTL is unchanged by them.
+`runs/bench-rate-faults.rst`; 8a10496, c7f990b and 6414681, `runs/bench-rate-limits.rst`),
+and the lane's tape bank for two (ced601a and b9fcf90, `runs/bench-rate-limits.rst`), which
+no layout has taken yet.
 
 ## Using the repository
 
