@@ -119,3 +119,6 @@ lane-r14,jtb_lane,base,eco round 3 (sign-off at 6807db5; setup at SS; hold at FF
 top-r18,jtb_top,final,4_cts (setup repair session; lane-final-r6 eco views; W gate 100 ps late),-67.3,-13676.7,-176.7,n/a,not routed,25258.2,147809
 top-r18,jtb_top,base,4_cts (setup repair session; lane-r14 eco views; W gate 100 ps late),-64.4,-8140.4,n/a,n/a,not routed,n/a,n/a
 top-r18,jtb_top,final,5_1_grt with bounded setup repair (report on global routes; FF hold),-85.1,-50679.9,-53.7,n/a,not routed,27555.9,181884
+lane-final-r7,jtb_lane,final,eco (2 rounds; skew buffers kept; sign-off at d7ac68b; FF hold),0.0,0.0,3.9,0,0,8359.5,60859
+top-r19,jtb_top,final,3_place (merge and writer mends; lane-final views-placed),-46.6,-5300.1,11.7,n/a,not routed,24558.6,145314
+top-r19,jtb_top,base,3_place (merge and writer mends; lane views-placed),-2.9,-11.2,11.8,n/a,not routed,22803.8,133414

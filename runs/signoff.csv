@@ -24,29 +24,36 @@ jtb_lane-base,synth_cells,48968
 jtb_lane-base,timed_endpoints,35670
 jtb_lane-base,wire_length_um,522728
 jtb_lane-final,bench_alternating_bytes_per_cycle,64
-jtb_lane-final,bench_burst2_bytes_per_cycle,63.917
+jtb_lane-final,bench_burst1_bytes_per_cycle,64
+jtb_lane-final,bench_burst2_bytes_per_cycle,64
 jtb_lane-final,bench_burst3_bytes_per_cycle,64
-jtb_lane-final,bench_burst4_bytes_per_cycle,62.297
-jtb_lane-final,bench_burst8_bytes_per_cycle,57.354
-jtb_lane-final,bench_cycles,895
-jtb_lane-final,bench_input_bytes_per_cycle,64
-jtb_lane-final,bench_leftover_lag12_bytes_per_cycle,48.907
+jtb_lane-final,bench_burst3_long_bytes_per_cycle,64
+jtb_lane-final,bench_burst4_bytes_per_cycle,64
+jtb_lane-final,bench_burst8_bytes_per_cycle,61.982
+jtb_lane-final,bench_cycles,3311
+jtb_lane-final,bench_input_bytes_per_cycle,61.835
+jtb_lane-final,bench_latency_excess_cycles,0
+jtb_lane-final,bench_leftover_alternate_bytes_per_cycle,63.259
+jtb_lane-final,bench_leftover_burst24_bytes_per_cycle,60.569
+jtb_lane-final,bench_leftover_burst48_bytes_per_cycle,48.245
+jtb_lane-final,bench_leftover_chain_bytes_per_cycle,64
+jtb_lane-final,bench_leftover_lag12_bytes_per_cycle,50.724
 jtb_lane-final,bench_leftover_lag_bytes_per_cycle,64
 jtb_lane-final,bench_leftover_next8_bytes_per_cycle,64
-jtb_lane-final,bench_leftover_sparse_bytes_per_cycle,52.345
-jtb_lane-final,cell_area_um2,8344.76
+jtb_lane-final,bench_leftover_sparse_bytes_per_cycle,51.685
+jtb_lane-final,cell_area_um2,8359.52
 jtb_lane-final,core_area_um2,21488.6
 jtb_lane-final,die_area_um2,22870.8
 jtb_lane-final,excepted_endpoints,1761
 jtb_lane-final,exceptions,12
-jtb_lane-final,hold_slack_ns,0.002346
+jtb_lane-final,hold_slack_ns,0.003908
 jtb_lane-final,max_delays_ns,11
 jtb_lane-final,period_ns,1
-jtb_lane-final,power_mw,46.4247
+jtb_lane-final,power_mw,49.8782
 jtb_lane-final,setup_slack_ns,0
 jtb_lane-final,synth_cells,52992
 jtb_lane-final,timed_endpoints,37842
-jtb_lane-final,wire_length_um,598151
+jtb_lane-final,wire_length_um,598574
 jtb_top-base,bench_cycles,895
 jtb_top-base,bench_input_bytes_per_cycle,64
 jtb_top-base,cell_area_um2,24938.7
