@@ -9,11 +9,12 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** The final lane is: run lane-final-r6 gave SIGNOFF PASS
-with 28 checks passed at commit 6807db5 (`runs/lane-final-r6.rst`). The base lane gave SIGNOFF
-OPEN with 26 checks passed at the same commit after three ECO rounds (run lane-r14,
-`runs/lane-r14.rst`): setup met at every corner, hold -2.1 ps at FF on 9 tape SRAM write data
-pins, and one pin over the slew limit. Neither top is routed at this commit. Every layout result of runs
+**The design is not signed off.** Neither top is routed at this commit. The lanes were
+laid out and signed off at commit d7ac68b, before the tape bank mends below, which no layout
+has taken yet: there the final lane (run lane-final-r7, `runs/lane-final-r7.rst`) passed every
+design check, 27 in all, with setup met at every corner and hold +3.9 ps at FF, and the base
+lane (run lane-r15, `runs/lane-r15.rst`) BASE_VERDICT. Both sign-offs read SIGNOFF OPEN on the
+two input rate goals that the lane RTL of that commit misses. Every layout result of runs
 before lane-final-r6, lane-r14 and top-r18 was lost with the build folders of the machines that
 made them; the runs below were rebuilt from an empty build with `make` at the commits that
 they name.
@@ -41,51 +42,38 @@ latency under which the rate holds as 56 cycles, which the `rate` run checks fro
 **The lane has not been laid out with the tape bank mends**: the lane runs below (lane-r15,
 lane-final-r7) and the top's runs on them are of the lane RTL before them (commit d7ac68b).
 
-The final lane was rebuilt from an empty build on a new machine (run lane-final-r6,
-`runs/lane-final-r6.rst`) and repeated run lane-final-r5 pass for pass: detailed route clean
-in nine passes, ECO rounds of 546 and 41 changed instances each routed to no router marker,
-setup met at SS with 0 ns to spare and hold +2.3 ps at FF. Its sign-off at commit 6807db5 passed
-every check, the record check within 2% of the figures in `runs/signoff.csv`.
+Both lanes took their ECO rounds again with the scripts of commit ab4020b. Every round had taken
+each skewed tape SRAM's clock pin off its skew buffer and inserted a new one, which the round's
+repair timed without wires and which left the old buffer without a load; lane-r14's third round
+read hold +10.0 ps in its session and -2.1 ps routed at tape SRAM 3's inputs. A round now keeps
+the earlier buffer with its routed wires. The slew repeater pass also takes a driver pin over
+the limit, since an SRAM's input pins carry no slew of their own (lane-r14's last slew pin, a
+delay cell before tape SRAM 2, 273 ps). The final lane's two rounds routed to no marker
+(lane-final-r7). The base lane took four rounds (lane-r15): the routes of rounds 1 to 3 each
+sent one changed net round the tape SRAMs' pin channels (round 3's: -299.2 ps at SS, 832 ps of
+slew), which the next round repaired on those wires, and after round 4 the flow's extraction
+read setup 0.0 ps at SS and hold +10.0 ps at FF.
 
-The base lane (run lane-r14, the flow of lane-r13 with `ECO_ROUNDS` 3 in its revision's
-settings) repeated lane-r13 through its route and its first two ECO rounds: route clean in
-eight passes, round 1 with 406 changed instances ending at 1,562 router markers, round 2
-routing to no marker. Lane-r13's sign-off after two rounds read setup -2.1 ps, hold -8.8 ps at
-FF and 24 slew pins, 23 of them on one net of round 2's route. The third round repaired on
-round 2's routed wires, changed 19 instances and routed 48 nets to no marker, with a repeater
-on that net. Sign-off then met setup at every corner and missed hold at FF by 2.1 ps on 9
-endpoints into tape SRAM 3's write data; the one slew pin left, at 273 ps, is the output of a
-delay cell that round 2's hold repair put before tape SRAM 2, which no round repairs, since the
-delay cells are barred while slew is repaired and the repeater pass looks at load pins only.
-
-Run top-r18 (`runs/top-r18.rst`) placed both tops exactly as top-r16 (-0.7 ps in the base with
-128,630 cells and in the final with 140,800) and takes the final top through the tree and
-global route with two changes: the AXI writer's W gate and its clones are clocked 100 ps after
-the balance target, since their enable, from the `wr_wready` port within its budget, was the
-worst setup endpoint after every stage of top-r17; and the setup repair on global routes has a
-pass bound that this OpenROAD's legacy phase keeps. The final top's tree stage then ended its
-setup repair at -67.3 ps (TNS -13.7 ns) in 2,309 s, against -113.8 ps (TNS -16.6 ns) in 3,496 s
-at top-r17, worst on the hold buffer's entry gate enables, which the repair holds; the base
-top's ended at -64.4 ps (TNS -8.1 ns; top-r17: -123.4 ps). On the final top's global routes,
-after the stage's balance, slew, setup and hold repairs, the stage reports read -85.1 ps at SS
-(TNS -50.7 ns), worst on the AXI writer's entry gate enables, with hold -35.2 ps at SS and
--53.7 ps at FF; top-r17 read -98.9 ps (TNS -23.4 ns) and -73.0 ps at FF. The stage took 1 hour
-54 minutes (top-r17: 2 hours 14 minutes), and its hold repair put 30,261 delay cells on hold
-paths. Neither top was routed: the timing on global routes is not near enough to start
-detailed routing. The top's latest routed run is still top-r13 (commit 4ee772b, `runs/top-r13-route.rst`,
-layout lost): setup -348.3 ps at SS, hold -76.6 ps at FF, two shorts beside staging SRAM 2 and
-SIGNOFF FAIL with 19 checks passed.
+Run top-r19 (`runs/top-r19.rst`) placed both tops with the merge and writer mends against the
+lanes' placed views: -2.9 ps in the base (133,414 cells) and -46.6 ps in the final (145,314),
+from lane 3's drain data to the drain buffer's head select (top-r16: -0.7 ps in both). The
+final top's tree stage, against lane-final-r7's views, ended its setup repair at -103.3 ps (TNS
+-33.1 ns; top-r18: -67.3 ps), stuck on the AXI writer's entry gate enables, with hold -136.1 ps
+at SS before the global route's hold repair; its global-route stage TOP_GRT. The top's latest
+routed run is still top-r13 (commit 4ee772b, `runs/top-r13-route.rst`, layout lost): setup
+-348.3 ps at SS, hold -76.6 ps at FF, two shorts beside staging SRAM 2 and SIGNOFF FAIL with 19
+checks passed.
 
 ## Targets and measured results
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, commit 8f4e2e8 (top base and final, lane base), lane-final-r6 sign-off and CI at 91b0775 |
+| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, CI at commit 08bb9f3 |
 | 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, and no cycle lost at 56 cycles of read latency from every start; 54.91 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit 60b58e6, both revisions |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
-| Top's own logic about 21,000 cells (plan) | 128,630 placed cells in the base and 140,800 in the final, buffers, ties and taps included (top-r16); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r16, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane base: setup met at every corner, hold -2.1 ps at FF on 9 endpoints at sign-off (lane-r14 after three ECO rounds, commit 6807db5; signed off at 25285aa, lane-r10); lane final: setup met at every corner with 0 ns to spare, hold +2.3 ps, no slew pin over (lane-final-r6 sign-off after two ECO rounds, commit 6807db5); top: -0.7 ps placed in both revisions (top-r16, top-r18), -67.3 ps after the final top's tree repair (top-r18; -113.8 ps at top-r17), -85.1 ps on global routes after their repair with hold -53.7 ps at FF (top-r18; top-r17: -98.9 ps and -73.0 ps), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-r14, lane-r10, lane-final-r6, top-r16, top-r17, top-r18, top-r13 |
+| Top's own logic about 21,000 cells (plan) | 133,414 placed cells in the base and 145,314 in the final, buffers, ties and taps included (top-r19); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r19, top-r3 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: LANE_BASE_TIMING; top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair (top-r19; -67.3 ps at top-r18), -85.1 ps on global routes after their repair with hold -53.7 ps at FF (top-r18), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
@@ -98,8 +86,8 @@ SIGNOFF FAIL with 19 checks passed.
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF PASS, 28 checks passed (lane-final-r6, commit 6807db5); lane base: SIGNOFF OPEN, 26 checks passed, slack and electrical open (lane-r14, commit 6807db5), SIGNOFF PASS at commit 25285aa only (lane-r10); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-final-r6, lane-r14, lane-r10, top-r13 |
-| Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), top 99.7% and 99.4% (base), 99.8% and 99.4% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | `signoff run --only bench,coverage,mutants`, commit 8f4e2e8 |
+| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF OPEN, 27 checks passed, every design check, open on the two input rate goals of the lane RTL before the tape bank mends (lane-final-r7, commit d7ac68b); lane base: LANE_BASE_SIGNOFF; top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-final-r7, lane-r15, top-r13 |
+| Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), 100% and 100% (final); top 99.7% and 99.3% (base), 99.8% and 99.3% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | CI at commit 08bb9f3 (`signoff run --only lock,design,bench,coverage,mutants,goals`) |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
@@ -110,35 +98,44 @@ timed on in-session extraction and are void (`runs/lane-r5-eco.rst`).
 
 Closed: the specification and interface manual, the reference model and its test documents,
 the full RTL of both levels and both revisions, the self-checking testbench and its mutant
-draws at both levels, the constraints of both modes, the four-state reset simulation, the flow
-through placement of both levels and both revisions, the scan chains, the scan shift
-simulation, the flat timing check, which fails on negative setup or hold slack in any mode
-or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`), and the final
-lane's sign-off at commit 6807db5 (SIGNOFF PASS, run lane-final-r6).
+draws at both levels, the input rate at the Throughput section's limits and its read latency
+in RTL (bench, both revisions), the constraints of both modes, the four-state reset simulation,
+the flow through placement of both levels and both revisions, the scan chains, the scan shift
+simulation, and the flat timing check, which fails on negative setup or hold slack in any mode
+or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- Base lane: SIGNOFF OPEN after three ECO rounds (lane-r14, commit 6807db5): hold -2.1 ps at FF
-  on 9 tape SRAM 3 write data pins, and `hold16759/Y` at 273 ps of slew, a delay cell on the net
-  to tape SRAM 2's `wd_in[200]` that the ECO round's slew repair cannot reach (delay cells
-  barred, repeaters placed on load pins only). A change to the ECO scripts runs every round
-  again, about 3 hours 45 minutes on this run's machine.
-- Top setup and hold. At this commit (run top-r18) the final top's tree stage ended its setup
-  repair at -67.3 ps (TNS -13.7 ns) and its global-route stage at -85.1 ps (TNS -50.7 ns), with
-  hold -35.2 ps at SS and -53.7 ps at FF after 30,261 hold delay cells; the base top's tree stage
-  ended at -64.4 ps. The worst endpoints are enables of clock gates (the AXI writer's entry
-  gates, the hold buffer's entry gates, the drain buffer's row gates), which every repair holds
-  because their nets are shared by the gates' clones across the die. The W gate, clocked
-  100 ps after the balance target since top-r18, is no longer among them. The latest routed run, top-r13, read -348.3 ps at SS and hold -76.6 ps at FF
-  alone and -108.4 ps flat.
+- Lane layouts with the tape bank mends (commits ced601a and b9fcf90): both lanes and then both
+  tops must be laid out again. The lanes' sign-offs at commit d7ac68b read SIGNOFF OPEN only on
+  the two input rate goals of the earlier tape bank (lane-final-r7: every design check passed;
+  lane-r15: LANE_BASE_OPEN). The mends add 1,464 cells to the base lane's synthesis (+3.0%,
+  +1.3% of cell area), so the final lane's 54% utilization will rise by about one point.
+- Input rate beyond the Throughput section's limits, which still allow no more than eight
+  leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
+  54.91 bytes per cycle, because the merge resolves one close a cycle and a chunk's drain waits
+  for the next chunk's summary behind them; long runs of chunks of 128 entries stall the input
+  (burst run, `runs/bench-rate-limits.rst`). On the workload the drain still loses a request
+  cycle now and then (392 to 399 rows per 400 cycles), which 400 chunks absorb and a workload
+  several times longer would likely not (estimated, not run). Under sustained chunks of four
+  leftover opens or closes per beat a lane also stalls its input (design-review finding R8).
+- Top setup and hold. The final top's tree stage on the mended merge and writer ended its setup
+  repair at -103.3 ps (TNS -33.1 ns, top-r19; top-r18: -67.3 ps), and top-r18's global-route
+  stage read -85.1 ps with hold -53.7 ps at FF after 30,261 hold delay cells. The worst
+  endpoints are enables of clock gates (the AXI writer's entry gates, the hold buffer's entry
+  gates, the drain buffer's row gates), which every repair holds because their nets are shared
+  by the gates' clones across the die. At the tree stage of top-r18, 6,097 endpoints missed
+  hold at FF before repair, most on wide data registers on branches clocked apart: the AXI read
+  data registers clocked 60 ps after the mean arrival that the read port budget counts from,
+  and the top's east drain registers of a lane, 26.9 ps short against the lane's drain data. The latest
+  routed run, top-r13, read -348.3 ps at SS and hold -76.6 ps at FF alone and -108.4 ps flat.
 - Top routing and LVS: top-r13 left two shorts beside staging SRAM 2, on hold cells' nets in the
   channel at the SRAM's pin edge. Hung on the taps of their writers, with delay ahead of each
   SRAM's clock, the staging SRAMs would need 64 pins of hold repair there instead of 362
   (`runs/top-r13-analysis.rst`); that hang has not been through the flow.
-- Top clock balance: on global routes the final top's taps spread over 197 ps that the tree
-  stage's estimates had balanced, and after the two balances there its registers lie at 531.4
-  to 1,047.8 ps at SS and ring_clk's skew is 677.6 ps (top-r18); 405 ps of register skew across
-  both levels at top-r13 with lane-r10.
+- Top clock balance: after the tree stage the final top's registers lie at 353.4 to 832.9 ps at
+  SS and ring_clk's skew is 417.3 ps (top-r19); 405 ps of register skew across both levels at
+  top-r13 with lane-r10.
 - Top slew (1,244 pins at SS), port skew (88 ps at FF) and size (96,591 cells at the r3
   count against 54,000), as at top-r13 and top-r3.
 - Top equiv and rtl: the first lane's scan inputs, which each top chain reaches through the
@@ -148,11 +145,6 @@ Open, each listed in `signoff/pending` where a check measures it:
 - The top's hand-off views (`make views LEVEL=jtb_top`, an abstract LEF and one Liberty view per
   corner) are written by a target that has not yet run, since no routed top exists at this
   commit.
-- Input rate beyond the Throughput section's limits: four or more chunks of 128 entries in a
-  row, or more than eight leftover closes in a chunk, stall the input (burst run,
-  `runs/bench-rate-faults.rst`). The 16-chunk average for leftovers that the specification
-  stated before holds only where no chunk exceeds eight closes. Under sustained chunks of four
-  leftover opens or closes per beat a lane also stalls its input (design-review finding R8).
 - A full `make signoff` run end to end (the target is written; its steps were run one by one).
 
 ## RTL freeze
