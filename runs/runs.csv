@@ -122,3 +122,4 @@ top-r18,jtb_top,final,5_1_grt with bounded setup repair (report on global routes
 lane-final-r7,jtb_lane,final,eco (2 rounds; skew buffers kept; sign-off at d7ac68b; FF hold),0.0,0.0,3.9,0,0,8359.5,60859
 top-r19,jtb_top,final,3_place (merge and writer mends; lane-final views-placed),-46.6,-5300.1,11.7,n/a,not routed,24558.6,145314
 top-r19,jtb_top,base,3_place (merge and writer mends; lane views-placed),-2.9,-11.2,11.8,n/a,not routed,22803.8,133414
+lane-r15,jtb_lane,base,eco (4 rounds; skew buffers kept; sign-off at a85c94f; FF hold),0.0,0.0,8.7,0,0,7739.5,56288

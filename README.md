@@ -9,15 +9,16 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** Neither top is routed at this commit. The lanes were
-laid out and signed off at commit d7ac68b, before the tape bank mends below, which no layout
-has taken yet: there the final lane (run lane-final-r7, `runs/lane-final-r7.rst`) passed every
-design check, 27 in all, with setup met at every corner and hold +3.9 ps at FF, and the base
-lane (run lane-r15, `runs/lane-r15.rst`) BASE_VERDICT. Both sign-offs read SIGNOFF OPEN on the
-two input rate goals that the lane RTL of that commit misses. Every layout result of runs
-before lane-final-r6, lane-r14 and top-r18 was lost with the build folders of the machines that
-made them; the runs below were rebuilt from an empty build with `make` at the commits that
-they name.
+**The design is not signed off.** Neither top is routed at this commit. Both lanes were laid
+out with the lane RTL from before the tape bank mends below, which no layout has taken yet, and
+both pass every design check of their sign-off: the final lane (run lane-final-r7,
+`runs/lane-final-r7.rst`, signed off at commit d7ac68b) with setup met at every corner and hold
++3.9 ps at FF, the base lane (run lane-r15, `runs/lane-r15.rst`, four ECO rounds, signed off at
+commit a85c94f, whose lane RTL is the same) with setup met and hold +8.7 ps at FF. Both
+sign-offs read SIGNOFF OPEN, 27 checks passed, open only on the two input rate goals that the
+lane RTL of those commits misses. Every layout result of runs before lane-final-r6, lane-r14
+and top-r18 was lost with the build folders of the machines that made them; the runs below
+were rebuilt from an empty build with `make` at the commits that they name.
 
 Eight RTL faults were found and mended in both revisions, each with a bench test that failed
 before and passes after. At the top, a START taking effect in the first ring cycle that sees a
@@ -73,7 +74,7 @@ checks passed.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 133,414 placed cells in the base and 145,314 in the final, buffers, ties and taps included (top-r19); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r19, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: LANE_BASE_TIMING; top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair (top-r19; -67.3 ps at top-r18), -85.1 ps on global routes after their repair with hold -53.7 ps at FF (top-r18), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: setup met at every corner, hold +8.7 ps at FF, no slew pin over (lane-r15 sign-off after four ECO rounds, commit a85c94f); top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair (top-r19; -67.3 ps at top-r18), -85.1 ps on global routes after their repair with hold -53.7 ps at FF (top-r18), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
@@ -86,7 +87,7 @@ checks passed.
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF OPEN, 27 checks passed, every design check, open on the two input rate goals of the lane RTL before the tape bank mends (lane-final-r7, commit d7ac68b); lane base: LANE_BASE_SIGNOFF; top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-final-r7, lane-r15, top-r13 |
+| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF OPEN, 27 checks passed, every design check, open on the two input rate goals of the lane RTL before the tape bank mends (lane-final-r7, commit d7ac68b); lane base: SIGNOFF OPEN, 27 checks passed, every design check, open on the same two goals (lane-r15, commit a85c94f); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-final-r7, lane-r15, top-r13 |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), 100% and 100% (final); top 99.7% and 99.3% (base), 99.8% and 99.3% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | CI at commit 08bb9f3 (`signoff run --only lock,design,bench,coverage,mutants,goals`) |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
@@ -109,7 +110,7 @@ Open, each listed in `signoff/pending` where a check measures it:
 - Lane layouts with the tape bank mends (commits ced601a and b9fcf90): both lanes and then both
   tops must be laid out again. The lanes' sign-offs at commit d7ac68b read SIGNOFF OPEN only on
   the two input rate goals of the earlier tape bank (lane-final-r7: every design check passed;
-  lane-r15: LANE_BASE_OPEN). The mends add 1,464 cells to the base lane's synthesis (+3.0%,
+  lane-r15: every design check passed). The mends add 1,464 cells to the base lane's synthesis (+3.0%,
   +1.3% of cell area), so the final lane's 54% utilization will rise by about one point.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
@@ -191,8 +192,8 @@ project's sign-off. Nothing else is needed.
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
 `.ci/run` installs what the test command needs and runs it; in a clean clone with an empty
-HOME it passed at commit 16fbee7 (23 passed, at the lowest priority beside two top runs); later
-commits change only run records, pictures and this file.
+HOME it passed at commit 08bb9f3 (23 passed, 32 minutes at the lowest priority beside layout
+runs); later commits change only run records, pictures, pending rows and this file.
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage runs again
 when the checksum of its inputs changes.
