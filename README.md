@@ -40,8 +40,6 @@ The Throughput section still limits leftover closes to eight in a chunk, which n
 requirement's average: a document that closes 48 leftovers in one chunk gives 54.91 and is
 recorded by the `burst` run (one that closes 24 gives 64.00). The section states the read
 latency under which the rate holds as 56 cycles, which the `rate` run checks from 16 starts.
-**The lane has not been laid out with the tape bank mends**: the lane runs below (lane-r15,
-lane-final-r7) and the top's runs on them are of the lane RTL before them (commit d7ac68b).
 
 Both lanes took their ECO rounds again with the scripts of commit ab4020b. Every round had taken
 each skewed tape SRAM's clock pin off its skew buffer and inserted a new one, which the round's
