@@ -123,3 +123,6 @@ lane-final-r7,jtb_lane,final,eco (2 rounds; skew buffers kept; sign-off at d7ac6
 top-r19,jtb_top,final,3_place (merge and writer mends; lane-final views-placed),-46.6,-5300.1,11.7,n/a,not routed,24558.6,145314
 top-r19,jtb_top,base,3_place (merge and writer mends; lane views-placed),-2.9,-11.2,11.8,n/a,not routed,22803.8,133414
 lane-r15,jtb_lane,base,eco (4 rounds; skew buffers kept; sign-off at a85c94f; FF hold),0.0,0.0,8.7,0,0,7739.5,56288
+top-r19,jtb_top,final,4_cts (setup repair session; lane-final-r7 eco views),-103.3,-33095.2,-136.1,n/a,not routed,25884.8,152527
+top-r19,jtb_top,base,4_cts (setup repair session; lane-r15 eco views),-84.8,-22872.9,-144.0,n/a,not routed,24056.3,140196
+top-r19,jtb_top,final,5_1_grt with bounded setup repair (report on global routes; FF hold),-142.7,-125436.0,-54.0,n/a,not routed,28306.7,188182

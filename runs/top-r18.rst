@@ -102,7 +102,5 @@ that was not traced in this run.
 Picture
 -------
 
-``runs/img/jtb_top-final-5_1_grt.png`` (``make image LEVEL=jtb_top VARIANT=final
-STAGE=5_1_grt``) now shows this run's final top after its global-route stage: the four lanes
-in the middle column, the four staging SRAMs in the west column, the four stack SRAMs at the
-east edge, and the top's cells, the hold delay cells among them, densest in the east column.
+This run's picture of the final top after its global-route stage was replaced by top-r19's at
+the same path (``runs/img/jtb_top-final-5_1_grt.png``).

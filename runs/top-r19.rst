@@ -36,6 +36,42 @@ minutes. Its reports: setup -103.3 ps at SS (TNS -33.1 ns; top-r18: -67.3 ps, -1
 -136.1 ps at SS and -81.6 ps at FF before the global route's hold repair, clk registers at 353.4
 to 832.9 ps at SS, ring_clk skew 417.3 ps, 152,527 cells.
 
+Tree stage, base top
+--------------------
+
+Against lane-r15's ECO views the base top's tree stage ended its setup repair at -84.8 ps (TNS
+-22.9 ns; top-r18: -64.4 ps), with hold -144.0 ps at SS before repair, clk registers at 332.6 to
+815.1 ps at SS, ring_clk skew 573.1 ps and 140,196 cells, in 44 minutes. Its global route was
+not run in this session.
+
+Global route, final top
+-----------------------
+
+The stage took 64 minutes (top-r18: 1 hour 54 minutes). Slew repair found 1,712 violations and
+inserted 2,825 buffers. The setup repair began at 6,118 failing endpoints, took on a tenth of
+them and ended at -94.8 ps (3,104 failing) on the AXI writer's entry gates. Hold repair then put
+32,017 delay cells on hold paths in three passes (20,296, 9,174 and 2,547), and left 601 pins
+for want of setup slack, so that the session read -142.7 ps of setup after it. The stage's
+reports on the stored global routes:
+
+================================ ============== ==============
+figure at global route           top-r18 final  top-r19 final
+================================ ============== ==============
+setup at SS                      -85.1 ps       -142.7 ps
+TNS at SS                        -50.7 ns       -125.4 ns
+hold at SS                       -35.2 ps       -31.1 ps
+hold at FF                       -53.7 ps       -54.0 ps
+clk insertion at SS              531.4-1,047.8  514.5-1,012.7
+ring_clk skew at SS              677.6 ps       426.7 ps
+cells                            181,884        188,182
+================================ ============== ==============
+
+The worst setup paths now run from lane 3's feed head pointer to its lane data register
+(-142.7 ps) and from lane 3's east drain data registers into the drain buffer's rows through the
+base add (-140.5 ps), both on the south lane's long wires to the west and the east column, where
+top-r18's were the AXI writer's entry gates. With -143 ps of setup and -54 ps of hold at FF on
+global routes the final top is not near enough to start detailed routing.
+
 Hold at the tree stage
 ----------------------
 
@@ -55,8 +91,15 @@ AXI writer's entries. Two paths read in full:
 So the hold repair of the global-route stage pays for skew between gated branches and the
 reference of the port budgets, not for short paths. This run made no change for it.
 
+Picture
+-------
+
+``runs/img/jtb_top-final-5_1_grt.png`` (``make image LEVEL=jtb_top VARIANT=final
+STAGE=5_1_grt``) shows the final top after its global-route stage: the four lanes in the middle
+column, the four staging SRAMs in the west column, the four stack SRAMs at the east edge, and
+the top's cells, the hold delay cells among them, densest in the east column.
+
 Not run
 -------
 
-The base top's tree stage waits for the base lane's ECO views (run lane-r15). Neither top was
-routed.
+The base top's global route, and detailed routing of either top.

@@ -58,7 +58,10 @@ lanes' placed views: -2.9 ps in the base (133,414 cells) and -46.6 ps in the fin
 from lane 3's drain data to the drain buffer's head select (top-r16: -0.7 ps in both). The
 final top's tree stage, against lane-final-r7's views, ended its setup repair at -103.3 ps (TNS
 -33.1 ns; top-r18: -67.3 ps), stuck on the AXI writer's entry gate enables, with hold -136.1 ps
-at SS before the global route's hold repair; its global-route stage TOP_GRT. The top's latest
+at SS before the global route's hold repair. On global routes, after 32,017 hold delay cells,
+the final top read -142.7 ps at SS (TNS -125.4 ns; top-r18: -85.1 ps) and hold -54.0 ps at FF,
+worst from lane 3 to the feed's lane data and to the drain buffer's rows, too far from closed to
+start detailed routing; the base top's tree stage ended at -84.8 ps. The top's latest
 routed run is still top-r13 (commit 4ee772b, `runs/top-r13-route.rst`, layout lost): setup
 -348.3 ps at SS, hold -76.6 ps at FF, two shorts beside staging SRAM 2 and SIGNOFF FAIL with 19
 checks passed.
@@ -72,7 +75,7 @@ checks passed.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
 | Top's own logic about 21,000 cells (plan) | 133,414 placed cells in the base and 145,314 in the final, buffers, ties and taps included (top-r19); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r19, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: setup met at every corner, hold +8.7 ps at FF, no slew pin over (lane-r15 sign-off after four ECO rounds, commit a85c94f); top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair (top-r19; -67.3 ps at top-r18), -85.1 ps on global routes after their repair with hold -53.7 ps at FF (top-r18), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: setup met at every corner, hold +8.7 ps at FF, no slew pin over (lane-r15 sign-off after four ECO rounds, commit a85c94f); top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair and -84.8 ps after the base top's (top-r19; -67.3 and -64.4 ps at top-r18), -142.7 ps on the final top's global routes after their repair with hold -54.0 ps at FF (top-r19; top-r18: -85.1 and -53.7 ps), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
 | Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
