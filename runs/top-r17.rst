@@ -179,8 +179,5 @@ were in it.
 Picture
 -------
 
-``runs/img/jtb_top-final-5_1_grt.png`` (``make image LEVEL=jtb_top VARIANT=final
-STAGE=5_1_grt``) shows the final top's database of the global route without setup repair:
-the four lanes in the middle column, the staging SRAMs and the distributor in the west column,
-the merge, drain buffer and tape writer in the east column with the stack SRAMs at its east
-edge, and the clock trunk's buffers in the strips and columns around the lanes.
+This run's picture of the final top's global route without setup repair was replaced by later
+runs' at the same path (``runs/img/jtb_top-final-5_1_grt.png``, top-r19's now).
