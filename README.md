@@ -11,12 +11,12 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 **The design is not signed off.** Neither top is routed at this commit. Both lanes were laid
 out with the lane RTL from before the tape bank mends below, which no layout has taken yet, and
-both pass every design check of their sign-off: the final lane (run lane-final-r7,
+both pass every check of their sign-off but the input rate goals: the final lane (run lane-final-r7,
 `runs/lane-final-r7.rst`, signed off at commit d7ac68b) with setup met at every corner and hold
 +3.9 ps at FF, the base lane (run lane-r15, `runs/lane-r15.rst`, four ECO rounds, signed off at
 commit a85c94f, whose lane RTL is the same) with setup met and hold +8.7 ps at FF. Both
-sign-offs read SIGNOFF OPEN, 27 checks passed, open only on the two input rate goals that the
-lane RTL of those commits misses. Every layout result of runs before lane-final-r6, lane-r14
+sign-offs read SIGNOFF OPEN, 27 checks passed, open only on the two input rate goals, which
+the lane RTL of those commits misses and the mended RTL meets in the bench. Every layout result of runs before lane-final-r6, lane-r14
 and top-r18 was lost with the build folders of the machines that made them; the runs below
 were rebuilt from an empty build with `make` at the commits that they name.
 
@@ -109,10 +109,10 @@ or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
 Open, each listed in `signoff/pending` where a check measures it:
 
 - Lane layouts with the tape bank mends (commits ced601a and b9fcf90): both lanes and then both
-  tops must be laid out again. The lanes' sign-offs at commit d7ac68b read SIGNOFF OPEN only on
-  the two input rate goals of the earlier tape bank (lane-final-r7: every design check passed;
-  lane-r15: every design check passed). The mends add 1,464 cells to the base lane's synthesis (+3.0%,
-  +1.3% of cell area), so the final lane's 54% utilization will rise by about one point.
+  tops must be laid out again. The lanes' sign-offs at commits d7ac68b and a85c94f read SIGNOFF
+  OPEN only on the two input rate goals of the earlier tape bank (lane-final-r7, lane-r15). The
+  mends add 1,464 cells to the base lane's synthesis (+3.0%, +1.3% of cell area), so the final
+  lane's 54% utilization will rise by about one point.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
   54.91 bytes per cycle, because the merge resolves one close a cycle and a chunk's drain waits
@@ -121,16 +121,19 @@ Open, each listed in `signoff/pending` where a check measures it:
   cycle now and then (392 to 399 rows per 400 cycles), which 400 chunks absorb and a workload
   several times longer would likely not (estimated, not run). Under sustained chunks of four
   leftover opens or closes per beat a lane also stalls its input (design-review finding R8).
-- Top setup and hold. The final top's tree stage on the mended merge and writer ended its setup
-  repair at -103.3 ps (TNS -33.1 ns, top-r19; top-r18: -67.3 ps), and top-r18's global-route
-  stage read -85.1 ps with hold -53.7 ps at FF after 30,261 hold delay cells. The worst
+- Top setup and hold. On the mended merge and writer the final top's tree stage ended its setup
+  repair at -103.3 ps (TNS -33.1 ns; top-r18: -67.3 ps) and its global-route stage read
+  -142.7 ps with hold -54.0 ps at FF after 32,017 hold delay cells (top-r19; top-r18: -85.1 ps
+  and -53.7 ps after 30,261). The worst
   endpoints are enables of clock gates (the AXI writer's entry gates, the hold buffer's entry
   gates, the drain buffer's row gates), which every repair holds because their nets are shared
-  by the gates' clones across the die. At the tree stage of top-r18, 6,097 endpoints missed
+  by the gates' clones across the die, and on top-r19's global routes the south lane's long
+  wires to the feed and the drain buffer. At the tree stage of top-r18, 6,097 endpoints missed
   hold at FF before repair, most on wide data registers on branches clocked apart: the AXI read
   data registers clocked 60 ps after the mean arrival that the read port budget counts from,
-  and the top's east drain registers of a lane, 26.9 ps short against the lane's drain data. The latest
-  routed run, top-r13, read -348.3 ps at SS and hold -76.6 ps at FF alone and -108.4 ps flat.
+  and the top's east drain registers of a lane, 26.9 ps short against the lane's drain data
+  (`runs/top-r19.rst`). The latest routed run, top-r13, read -348.3 ps at SS and hold -76.6 ps
+  at FF alone and -108.4 ps flat.
 - Top routing and LVS: top-r13 left two shorts beside staging SRAM 2, on hold cells' nets in the
   channel at the SRAM's pin edge. Hung on the taps of their writers, with delay ahead of each
   SRAM's clock, the staging SRAMs would need 64 pins of hold repair there instead of 362
@@ -155,7 +158,7 @@ The RTL of both levels and both revisions is frozen at commit 9676c9c (the drain
 base add ahead of the slots, called for by the placed paths of run top-r8 in
 `runs/top-r8-placed.rst`). Line and branch coverage is checked in CI at each level (`signoff
 run --only coverage`). A later RTL change needs a reason from a report, a review or a failing
-test, named in `runs/`. Two have been made since. The tape bank's current and skid groups
+test, named in `runs/`. The changes made since are these. The tape bank's current and skid groups
 open their clock gates on the shallow part of their loads and hold through a mux, first in
 the final revision (commits f26fe1d and 5085edd), since global route of run lane-final-r2
 left the gates' enables at -62.7 ps (`runs/lane-final-r3.rst`), then in the base revision too
