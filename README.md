@@ -78,7 +78,7 @@ checks passed.
 | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: setup met at every corner, hold +8.7 ps at FF, no slew pin over (lane-r15 sign-off after four ECO rounds, commit a85c94f); top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair and -84.8 ps after the base top's (top-r19; -67.3 and -64.4 ps at top-r18), -142.7 ps on the final top's global routes after their repair with hold -54.0 ps at FF (top-r19; top-r18: -85.1 and -53.7 ps), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
-| Lane utilization 54% final, near 50% base | 53.9% and 49.9% placed, 54.9% after the base's tree and global route | lane-r5 final, lane-r5, lane-r6 |
+| Lane utilization 54% final, near 50% base | not met with the tape bank mends: 56.42% (final) and 52.36% (base) placed, the final over the floorplan check's 52 to 56%; 54.7% (final) before them | lane-r16, lane-final-r6 |
 | Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r9 |
 | Channels between lanes at most 12 um | 8.64 um | top-r5 |
 | SLVT at most 32% of cells | 6.8% (base lane), 7.1% (final lane), 5.3% (top) | lane-r6, lane-r5 final, top-r5 |
@@ -111,8 +111,10 @@ Open, each listed in `signoff/pending` where a check measures it:
 - Lane layouts with the tape bank mends (commits ced601a and b9fcf90): both lanes and then both
   tops must be laid out again. The lanes' sign-offs at commits d7ac68b and a85c94f read SIGNOFF
   OPEN only on the two input rate goals of the earlier tape bank (lane-final-r7, lane-r15). The
-  mends add 1,464 cells to the base lane's synthesis (+3.0%, +1.3% of cell area), so the final
-  lane's 54% utilization will rise by about one point.
+  mends add 1,464 cells to the base lane's synthesis (+3.0%, +1.3% of cell area), and placed
+  (run lane-r16, `runs/lane-r16-placed.rst`) the final lane reaches 56.42% utilization against
+  the floorplan check's 52 to 56% for the requirement's 54% (54.7% before them); the base lane
+  places at 52.36%.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
   54.91 bytes per cycle, because the merge resolves one close a cycle and a chunk's drain waits
