@@ -31,5 +31,24 @@ requirement's 54% for the final lane is not met by this netlist. Neither the are
 gather register and the longer drain queue add nor the placement's own repair buffers were
 broken down in this run.
 
-Both lanes' tree, global route and detailed route were started after the placement and had not
-ended when this record was written.
+Tree stage
+----------
+
+Both lanes' tree stage (``make final`` from the placement) then failed in its last
+legalization, after the hold repair::
+
+  [INFO RSZ-0032] Inserted 4131 hold buffers.
+  [INFO DPL-0035]  u_tape_bank.drain_queue\[59\]$_DFFE_PP_
+  [INFO DPL-0035]  u_input.g_entry\[7\].entry_data\[8\]$_DFF_P_
+  ...
+  [ERROR DPL-0036] Detailed placement failed.
+
+The base lane left 9 instances unplaced, 8 of them registers of the lane's input entries at the
+west edge and one of the new drain queue entries; the final lane, after 4,149 hold buffers,
+left 92: 37 delay cells of the hold repair, 23 input entry registers, 4 compactor registers
+and 28 other cells. The tree stage's padding is that of lane-final-r6 and lane-r14, whose
+placements passed it with 4,380 hold cells; with about 3% more cells, the west zone, where the
+chunk inputs' hold cells gather beside the input entries, has no room left for them. Neither
+lane went on to its global route. The stage's density or padding at the west zone, or the hold
+cells' place at the chunk inputs, must change before the lanes are laid out again; none of
+these was tried.

@@ -126,5 +126,5 @@ lane-r15,jtb_lane,base,eco (4 rounds; skew buffers kept; sign-off at a85c94f; FF
 top-r19,jtb_top,final,4_cts (setup repair session; lane-final-r7 eco views),-103.3,-33095.2,-136.1,n/a,not routed,25884.8,152527
 top-r19,jtb_top,base,4_cts (setup repair session; lane-r15 eco views),-84.8,-22872.9,-144.0,n/a,not routed,24056.3,140196
 top-r19,jtb_top,final,5_1_grt with bounded setup repair (report on global routes; FF hold),-142.7,-125436.0,-54.0,n/a,not routed,28306.7,188182
-lane-r16,jtb_lane,base,3_place (tape bank mends),-4.1,-24.5,11.4,n/a,not routed,7256.8,51782
-lane-r16,jtb_lane,final,3_place (tape bank mends),-1.4,-3.1,11.7,n/a,not routed,7819.0,55308
+lane-r16,jtb_lane,base,3_place (tape bank mends; tree stage failed DPL-0036),-4.1,-24.5,11.4,n/a,not routed,7256.8,51782
+lane-r16,jtb_lane,final,3_place (tape bank mends; tree stage failed DPL-0036),-1.4,-3.1,11.7,n/a,not routed,7819.0,55308

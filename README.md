@@ -114,7 +114,9 @@ Open, each listed in `signoff/pending` where a check measures it:
   mends add 1,464 cells to the base lane's synthesis (+3.0%, +1.3% of cell area), and placed
   (run lane-r16, `runs/lane-r16-placed.rst`) the final lane reaches 56.42% utilization against
   the floorplan check's 52 to 56% for the requirement's 54% (54.7% before them); the base lane
-  places at 52.36%.
+  places at 52.36%. Both lanes' tree stages then failed to legalize after about 4,100 hold
+  cells (DPL-0036: 9 instances unplaced in the base, 92 in the final, most at the chunk inputs'
+  entries in the west zone), so the tree stage's density or padding there must change first.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
   54.91 bytes per cycle, because the merge resolves one close a cycle and a chunk's drain waits
