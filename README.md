@@ -73,7 +73,7 @@ checks passed.
 | Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, CI at commit 08bb9f3 |
 | 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, and no cycle lost at 56 cycles of read latency from every start; 54.91 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit 60b58e6, both revisions |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
-| Lane about 26,000 cells (base) and 28,000 (final) | 48,916 and 52,683 placed | lane-r5, lane-r5 final |
+| Lane about 26,000 cells (base) and 28,000 (final) | 51,782 and 55,308 placed with the tape bank mends (lane-r16); 53,836 in the final before them (lane-final-r6) | lane-r16, lane-final-r6 |
 | Top's own logic about 21,000 cells (plan) | 133,414 placed cells in the base and 145,314 in the final, buffers, ties and taps included (top-r19); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r19, top-r3 |
 | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: setup met at every corner, hold +8.7 ps at FF, no slew pin over (lane-r15 sign-off after four ECO rounds, commit a85c94f); top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair and -84.8 ps after the base top's (top-r19; -67.3 and -64.4 ps at top-r18), -142.7 ps on the final top's global routes after their repair with hold -54.0 ps at FF (top-r19; top-r18: -85.1 and -53.7 ps), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
