@@ -11,7 +11,44 @@ detailed_placement
 # wider pad, 4,380 hold cells left two registers unplaced (DPL-0036)
 set_placement_padding -masters $::env(CTS_BUF_LIST) -left 1 -right 0
 
+# The west zone, between the core's west edge and the record column, holds the chunk
+# inputs' entries and the compactor. At lane-r16 (tape bank mends) its bins stood at 83 to
+# 88% of their area before the pad, and after the repairs one input entry register found no
+# padded site within the legalizer's reach (DPL-0036). Should the padded legalization fail,
+# the zone's cells lose their pad and the stage legalizes again; the rest keep theirs, and
+# global route legalizes every cell without a pad in any case.
+proc jtb_west_zone_unpadded {} {
+  set block [ord::get_db_block]
+  set west_x {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set x [[$inst getBBox] xMin]
+      if {$west_x eq "" || $x < $west_x} { set west_x $x }
+    }
+  }
+  if {$west_x eq ""} { error "final_tree: no record SRAM found" }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    if {[[$inst getBBox] xMax] <= $west_x} {
+      dpl::set_padding_inst $inst 0 0
+      incr count
+    }
+  }
+  puts "final_tree: $count cells west of x [format %.2f [expr {$west_x / double([$block getDbUnitsPerMicron])}]] um unpadded"
+}
+
 if {[catch {source $::env(JTB_ROOT)/flow/jtb_lane/eco.tcl} message]} {
-  orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
-  error $message
+  if {![string match *DPL-0036* $message]} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+    error $message
+  }
+  puts "final_tree: padded legalization failed ($message)"
+  jtb_west_zone_unpadded
+  if {[catch {detailed_placement} message]} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+    error $message
+  }
+  global_connect
+  check_placement
 }

@@ -1,11 +1,11 @@
-# Hold repair leaves a few endpoints short of its 10 ps margin (RSZ-0064), the lockup
-# latches at the scan inputs among them; each such pin takes delay cells of its own, one a
-# pass, while its setup slack can afford them.
-proc jtb_hold_delay_cells {prefix} {
+# Hold repair leaves a few endpoints short of its margin (RSZ-0064), the lockup latches at
+# the scan inputs among them; each such pin takes delay cells of its own, one a pass, while
+# its setup slack can afford them. The margin is the repair's, in ps.
+proc jtb_hold_delay_cells {prefix {margin 10}} {
   set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
   for {set pass 1} {$pass <= 6} {incr pass} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
       lappend ends [get_full_name [get_property $path_end endpoint]]
     }
     set pins {}
