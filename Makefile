@@ -201,7 +201,7 @@ endif
 
 # global route; overflow stops the stage
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
-	$(ORFS_CORNERS) do-5_1_grt
+	$(ORFS_CORNERS) $(grt_args) do-5_1_grt
 	cp $< $@
 
 # detailed route and filler cells
