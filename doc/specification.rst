@@ -796,11 +796,14 @@ Lane
 ~~~~
 
 The lane's outline is set from the final revision's placed cell area at 54% and kept for both
-revisions. The first placement gave 7,472 um2 of cells, so the core needs 7,472 / 0.54 =
-13,837 um2 besides the six SRAMs' 7,629 um2, 21,466 um2 in all. The core is 216.27 x 99.36 um
-(die 220.59 x 103.68 um, 2.13 to 1). The six SRAMs stand 166 um wide side by side, which is
-why the lane is somewhat longer than 2 to 1. Its height is a multiple of 8.64 um, so the
-lane's rows and tracks stay on the top's grid when the lanes are stacked.
+revisions. Placed with the tape bank's patch gather and twelve drain reads (run lane-r16), the
+final lane has 7,819 um2 of cells, so the core needs 7,819 / 0.54 = 14,480 um2 besides the six
+SRAMs' 7,629 um2, 22,109 um2 in all. The core is 222.75 x 99.36 um (die 227.07 x 103.68 um,
+2.19 to 1). The six SRAMs stand 166 um wide side by side, which is why the lane is somewhat
+longer than 2 to 1. The tape banks and the record column are placed from the east edge, so
+the width beyond them goes to the west part, which holds the classifier and compactor. The
+lane's height is a multiple of 8.64 um, so its rows and tracks stay on the top's grid when
+the lanes are stacked.
 
 A tape SRAM is 46.8 um high, more than half the core's height, so the four tape SRAMs stand in
 one row along the south edge as two mirrored pairs. Each pair faces one 12.96 um pin channel
@@ -828,7 +831,8 @@ Top
 
 The four lanes are stacked north to south in one orientation, lane 0 north, with channels of
 8.64 um, so each lane's south edge faces the next lane's north edge and the ring and scan
-chains run straight down. The outline is 368.93 x 496.8 um. The west column holds the AXI read
+chains run straight down. The outline is 401.33 x 496.8 um, with a west column of 65.2 um and
+an east column of 104.7 um beside the lanes. The west column holds the AXI read
 pins, the distributor and the four staging SRAMs with their pins facing east. The east column
 holds the merge with the four global-stack SRAMs, pins facing west, the tape writer and the
 AXI write pins. Top signals route on M7 over the lanes. M8 and M9 carry only supply straps,

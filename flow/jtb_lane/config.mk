@@ -4,10 +4,10 @@ include $(JTB_ROOT)/flow/common.mk
 export SDC_FILE = $(JTB_ROOT)/constraints/jtb_lane.sdc
 
 # outline, from the final netlist at 54% and kept for both revisions
-export JTB_WIDTH = 220.59
+export JTB_WIDTH = 227.07
 export JTB_HEIGHT = 103.68
 export DIE_AREA = 0 0 $(JTB_WIDTH) $(JTB_HEIGHT)
-export CORE_AREA = 2.16 2.16 218.43 101.52
+export CORE_AREA = 2.16 2.16 224.91 101.52
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

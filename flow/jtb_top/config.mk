@@ -10,13 +10,14 @@ export ADDITIONAL_LIBS += $(JTB_LANE_VIEWS)/jtb_lane_slow.lib
 # outline: four lanes and three channels between a west and an east column. The east
 # column is 25.92 um wider than at top-r7: at 78.8 um its vertical layers could not carry
 # the lanes' drain buses and the write datapath (231,913 overflow at global route), and at
-# 104.7 um global route left a third of that, all of it over the lanes
+# 104.7 um global route left a third of that, all of it over the lanes. The die grew by
+# 6.48 um with the lane's outline, so the east column keeps its width.
 export JTB_WEST = 64.8
 export JTB_CHANNEL = 8.64
-export JTB_WIDTH = 394.848
+export JTB_WIDTH = 401.328
 export JTB_HEIGHT = 496.8
 export DIE_AREA = 0 0 $(JTB_WIDTH) $(JTB_HEIGHT)
-export CORE_AREA = 2.16 2.16 392.688 494.64
+export CORE_AREA = 2.16 2.16 399.168 494.64
 
 # no rows in the channels between the lanes: repair buffers placed there strung long nets
 # across the lanes, where only M7 is free, and global route ran 541 of them through the
