@@ -128,3 +128,5 @@ top-r19,jtb_top,base,4_cts (setup repair session; lane-r15 eco views),-84.8,-228
 top-r19,jtb_top,final,5_1_grt with bounded setup repair (report on global routes; FF hold),-142.7,-125436.0,-54.0,n/a,not routed,28306.7,188182
 lane-r16,jtb_lane,base,3_place (tape bank mends; tree stage failed DPL-0036),-4.1,-24.5,11.4,n/a,not routed,7256.8,51782
 lane-r16,jtb_lane,final,3_place (tape bank mends; tree stage failed DPL-0036),-1.4,-3.1,11.7,n/a,not routed,7819.0,55308
+lane-r17,jtb_lane,base,5_1_grt (tape bank mends; 60 congestion passes; legalization with the pad failed DPL-0036),n/a,n/a,n/a,0,not routed,n/a,n/a
+lane-r17,jtb_lane,final,5_1_grt (tape bank mends; stopped in its second set of 30 congestion passes),n/a,n/a,n/a,12851,not routed,n/a,n/a
