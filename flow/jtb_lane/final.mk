@@ -9,3 +9,9 @@
 jtb_lane_final_tree := $(ROOT)/flow/jtb_lane/final_tree.tcl
 ORFS_CORNERS += POST_CTS_TCL=$(jtb_lane_final_tree) CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0
 inputs_cts += $(ROOT)/flow/jtb_lane/final.mk $(jtb_lane_final_tree)
+
+# global route over the tape pairs' pin channels (flow/jtb_lane/final_grt.tcl)
+jtb_lane_final_grt := $(ROOT)/flow/jtb_lane/final_grt.tcl
+grt_args := PRE_GLOBAL_ROUTE_TCL=$(jtb_lane_final_grt)
+settings_grt += $(grt_args)
+inputs_grt += $(jtb_lane_final_grt)
