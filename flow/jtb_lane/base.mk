@@ -1,9 +1,9 @@
-# Four ECO rounds in the base. After two, run lane-r13 signed off with setup -2.1 ps, hold
-# -8.8 ps at FF on the tape SRAMs' write data and 23 loads of one net at 0.57 ns of slew
-# from the second round's route, which a third round repairs on the second's routed wires.
-# At lane-r15 the third round's route sent another net round the tape SRAMs' pin channels
-# (-299.2 ps at SS, 832 ps of slew), which a fourth round repairs in the same way.
-ECO_ROUNDS := 4
+# ECO rounds in the base. Lane-r13 and lane-r15 needed a third and a fourth, since each
+# round's route sent a changed net round the tape SRAMs' pin channels (lane-r15's third: -299.2
+# ps at SS, 832 ps of slew) or left hold at the SRAMs' write data (lane-r13's second: -8.8 ps),
+# which the next round repaired on those wires. Lane-r18 is a new layout and starts with the
+# final revision's two; every round's database is kept, so a further round continues from it.
+ECO_ROUNDS := 2
 
 # Global route legalizes without a pad, as the final revision does. With the tape bank mends
 # the stage's symmetric one-site pad left 4 cells unplaced after the hold repair of 1,468
