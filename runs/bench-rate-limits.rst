@@ -76,13 +76,26 @@ at the top (``signoff run --only design,bench,goals``, goals 1 of 1).
 Not met
 -------
 
-- leftover_burst48 closes 48 leftovers in one chunk and gives 54.91. The merge resolves them at
-  one a cycle, and the chunk's drain waits for the next chunk's summary, which the merge takes
-  only after them, so the writer goes about 40 cycles without a grant in every 16 chunks. The
-  Throughput section keeps its limit of eight closes in a chunk, and the burst run records the
-  document. Meeting it needs more than one close resolved a cycle, against the requirement that
-  the merge resolve one leftover bracket a cycle, or more buffering between the drain and the
-  input.
+- leftover_burst48 closes 48 leftovers in one chunk and gives 54.91. A probe of the first
+  period (base, seed 15, probes in a copy of the testbench outside the repository) reads it
+  cycle by cycle. The merge takes chunk 8's summary at cycle 3065 and grants chunk 7's drain
+  in the next cycle, since the stack's top is chunk 0's open. The 48 closes take 65 cycles
+  (3070 to 3134), in runs of 15, 12, 12 and 9 with three pauses of 5 to 6 cycles, and chunk 8
+  is granted at 3136, 71 cycles after its summary, once chunk 9's summary has given its end
+  word. W is idle in 48 of the 71 cycles from 3090 to 3160. Every pause is lane 0's patch queue
+  without room while the stack and the writer are ready: the lane's patch port drops its ready
+  with three patches queued, and it applies a run of patches to one SRAM word at about four in
+  five cycles, where the Specification's Tape bank section gives one a cycle. A variant of the
+  testbench that sends lane 0 no close patches at all (its tape is wrong) resolves the 48
+  closes in 48 cycles and gives 60.06, which bounds any pacing or queueing at the top. With
+  fewer closes in chunk 8 the figure falls from 64.00 at 24 and 28 closes to 62.82, 60.59,
+  59.80 and 58.35 at 32, 36, 40 and 44. Reaching 64.00 needs chunk 8 drained before its own
+  closes are resolved, with their payloads sent to the writer. The writer cannot tell such a
+  close from one matched to entry 0, takes one patch a cycle (each close already sends it the
+  open's), and its hold buffer would need 12 slots instead of 8; the estimate for that top
+  design is about 3,400 flops, against a top that is already over its size. In the lane, a
+  third tape bank half would remove the need. None of these was built. The Throughput section
+  keeps its limit of eight closes in a chunk, and the burst run records the document.
 - After the tape bank mends the writer still requests 392 to 399 rows per 400 cycles on the
   workload against 400: each idle request cycle has every drain slot taken when a first read
   leaves a cycle late. Over 400 chunks the banks and staging slots absorb it and R never idles,
