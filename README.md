@@ -119,12 +119,23 @@ Open, each listed in `signoff/pending` where a check measures it:
   entries in the west zone), so the tree stage's density or padding there must change first.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
-  54.91 bytes per cycle, because the merge resolves one close a cycle and a chunk's drain waits
-  for the next chunk's summary behind them; long runs of chunks of 128 entries stall the input
-  (burst run, `runs/bench-rate-limits.rst`). On the workload the drain still loses a request
-  cycle now and then (392 to 399 rows per 400 cycles), which 400 chunks absorb and a workload
-  several times longer would likely not (estimated, not run). Under sustained chunks of four
-  leftover opens or closes per beat a lane also stalls its input (design-review finding R8).
+  54.91 bytes per cycle (burst run, `runs/bench-rate-limits.rst`). Traced cycle by cycle, the
+  chunk's closes take 65 cycles, paused by the lane's patch port, which drops its ready with
+  three patches queued and applies a run of patches to one SRAM word at about four in five
+  cycles against the Tape bank section's one a cycle, and its drain is granted 71 cycles after
+  its summary. Even with no close patch sent to the lane (a testbench variant with a wrong tape)
+  the document gives 60.06, so no change at the top alone reaches 64.00; draining the chunk
+  before its closes are resolved needs about 3,400 more flops at the top (estimated, not
+  built) or a third tape bank half in each lane. Long runs of chunks of 128 entries also stall
+  the input. On the workload the drain still loses a request cycle now and then (392 to 399
+  rows per 400 cycles), which 400 chunks absorb and a workload several times longer would
+  likely not (estimated, not run). Under sustained chunks of four leftover opens or closes per
+  beat a lane also stalls its input (design-review finding R8).
+- The two reset runs of the bench pass under the sign-off, which gives every run
+  `+verilator+seed+1`, and fail at 1 ns in both revisions when run without a seed argument,
+  on the AXI reader's `credit_check`
+  assertion: its `disable iff` reads the reset synchronizer's output, which starts random under
+  `+verilator+rand+reset+2`, and so does the credit count. Not mended at this commit.
 - Top setup and hold. On the mended merge and writer the final top's tree stage ended its setup
   repair at -103.3 ps (TNS -33.1 ns; top-r18: -67.3 ps) and its global-route stage read
   -142.7 ps with hold -54.0 ps at FF after 32,017 hold delay cells (top-r19; top-r18: -85.1 ps
