@@ -130,3 +130,8 @@ lane-r16,jtb_lane,base,3_place (tape bank mends; tree stage failed DPL-0036),-4.
 lane-r16,jtb_lane,final,3_place (tape bank mends; tree stage failed DPL-0036),-1.4,-3.1,11.7,n/a,not routed,7819.0,55308
 lane-r17,jtb_lane,base,5_1_grt (tape bank mends; 60 congestion passes; legalization with the pad failed DPL-0036),n/a,n/a,n/a,0,not routed,n/a,n/a
 lane-r17,jtb_lane,final,5_1_grt (tape bank mends; stopped in its second set of 30 congestion passes),n/a,n/a,n/a,12851,not routed,n/a,n/a
+lane-r18,jtb_lane,base,3_place (outline 227.07 x 103.68 um),-2.6,-4.7,11.4,n/a,not routed,7279.6,51915
+lane-r18,jtb_lane,final,3_place (outline 227.07 x 103.68 um),-3.2,-6.4,11.4,n/a,not routed,7778.7,55092
+lane-r18,jtb_lane,base,6_final (before ECO; FF hold),-50.9,-254.8,-5.4,0,0 router markers,8017.3,57872
+top-r20,jtb_top,base,3_place (outline 401.328 x 496.8 um; lane-r18 placed views),-0.9,-2.3,11.7,n/a,not routed,22845.1,133842
+top-r20,jtb_top,final,3_place (outline 401.328 x 496.8 um; lane-r18 placed views),-1.3,-2.2,11.7,n/a,not routed,24558.6,145704

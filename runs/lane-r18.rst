@@ -1,0 +1,57 @@
+Lane r18: both revisions at the outline of the tape bank mends
+==============================================================
+
+Run lane-r18 laid out both lanes from the floorplan at the outline that the final netlist with
+the tape bank mends gives at 54% (227.07 x 103.68 um, run lane-r17), with the flow of commits
+4c24d28 to 68cc018: the tree stage repairs hold to 5 ps, global route takes 60 congestion
+passes, the base lane's global route legalizes without a pad, and the final lane's global
+route derates M3 by 20% and M5 not at all. Figures at SS are the slow corner, at FF the fast
+one, in func mode.
+
+Placement and tree stage
+------------------------
+
+========================= ================ ================ ================ ================
+figure                    lane-r16 base    lane-r18 base    lane-r16 final   lane-r18 final
+========================= ================ ================ ================ ================
+core area less macros     13,860 um2       14,504 um2       13,860 um2       14,504 um2
+cells placed              51,782           51,915           55,308           55,092
+cell area placed          7,256.8 um2      7,279.6 um2      7,819.0 um2      7,778.7 um2
+utilization               52.36%           50.19%           56.42%           53.63%
+setup at SS, placed       -4.1 ps          -2.6 ps          -1.4 ps          -3.2 ps
+tree stage hold cells     4,131 (failed)   2,347            4,149 (failed)   2,674
+========================= ================ ================ ================ ================
+
+The floorplan check passes in both revisions (53.6% and 50.2% of 14,504 um2, targets 52 to 56%
+and 48 to 56%). The west zone's bins (10 x 10 um, x under 40 um) stand at 44 to 70% after the
+final lane's placement, against 52 to 88% at lane-r16. Both tree stages legalized with their
+pads, and their setup repair ended at 0 ps on placement estimates.
+
+Global route
+------------
+
+With the stock layer derating the final lane's global route oscillated at 100 to 150 gcells
+over capacity from pass 10 to pass 35, all vertical, in and beside the east pair's pin channel
+at y 30 to 40 um, where both SRAMs' data pins climb north::
+
+   y    x=170  180  190  200
+  40       0     3    0    0
+  30      11    57   21    0
+  20       1     0    0    0
+
+Region adjustments of M3 in the channels and of M5 beside them made it worse (384 gcells at
+pass 25, the west pair's channel among them). With M3 derated by 20% instead of 25% and M5 not
+at all, the counts were 36, 3, 2 and 3 at passes 5 to 20, and the route converged. The base
+lane's route converged by pass 15 with the stock derating.
+
+========================= ================ ================
+figure at global route    lane-r18 base    lane-r18 final
+========================= ================ ================
+setup endpoints repaired  752              1,273
+setup at SS after repair  -20.3 ps         0.0 ps
+hold endpoints repaired   1,521            1,525
+========================= ================ ================
+
+The base lane's setup repair stopped at -20.3 ps (227 endpoints, TNS -1.7 ns) on the tape
+bank's current group (``u_tape_bank.u_current.data_out``) and its gather registers, after
+moves on those paths were taken back again and again (1,359 seconds for setup and hold repair).
