@@ -55,3 +55,21 @@ hold endpoints repaired   1,521            1,525
 The base lane's setup repair stopped at -20.3 ps (227 endpoints, TNS -1.7 ns) on the tape
 bank's current group (``u_tape_bank.u_current.data_out``) and its gather registers, after
 moves on those paths were taken back again and again (1,359 seconds for setup and hold repair).
+
+Detailed route
+--------------
+
+Both lanes routed to no router marker, the base in 47 minutes and the final in 53 (peaks of
+21.9 and 22.4 GB), at eight threads each.
+
+========================= ================ ================
+figure, routed            lane-r18 base    lane-r18 final
+========================= ================ ================
+cells                     57,872           61,246
+cell area                 8,017.3 um2      8,540.2 um2
+setup at SS               -50.9 ps         -29.9 ps
+TNS at SS                 -254.8 ps        -994.2 ps
+hold at FF                -5.4 ps          +0.7 ps
+clk insertion at SS       245.8-366.7 ps   242.1-345.1 ps
+clk skew at SS            120.8 ps         102.9 ps
+========================= ================ ================
