@@ -73,3 +73,30 @@ hold at FF                -5.4 ps          +0.7 ps
 clk insertion at SS       245.8-366.7 ps   242.1-345.1 ps
 clk skew at SS            120.8 ps         102.9 ps
 ========================= ================ ================
+
+ECO rounds
+----------
+
+Each round extracts the routed database in a session of its own, repairs against those wires
+and routes the nets that it changed (``make eco``).
+
+========================= ======================================= =======================================
+round                     lane-r18 base                           lane-r18 final
+========================= ======================================= =======================================
+1                         588 cells changed, 1,362 nets routed;   711 cells changed, 1,981 nets routed;
+                          532 router markers left after 64        no marker, after a worker that ran for
+                          passes, 412 of them at clock nets       19 minutes in one pass; extracted
+                          against the rails on M1 and M2          setup -55.2 ps at SS, hold +2.2 ps
+2                         406 cells changed, 914 nets routed;     108 cells changed, 214 nets routed
+                          no marker; the flow's extraction read
+                          setup -5.4 ps at SS, hold -1.0 ps at FF
+3                         82 cells changed, 258 nets routed       not run
+========================= ======================================= =======================================
+
+The base lane's first route stopped twice on a scan input without an access point (DRT-1231,
+``u_tape_bank.ring_entry[205]`` and then ``u_classifier.stage1_prefix[57]``), whose instance's
+nets were then routed again, and its third attempt ran its 64 passes. Its 532 markers (439
+metal spacing, 48 shorts, 30 end-of-line keep-outs), most of them at clock gate outputs and
+clock nets that the round had routed again beside the supply rails, stood unchanged from the
+10th pass to the 64th; the second round's route cleared them. The final lane's first route spent 19
+minutes in the last tenth of one pass with a single marker left, and ended with none.
