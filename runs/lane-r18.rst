@@ -100,3 +100,35 @@ metal spacing, 48 shorts, 30 end-of-line keep-outs), most of them at clock gate 
 clock nets that the round had routed again beside the supply rails, stood unchanged from the
 10th pass to the 64th; the second round's route cleared them. The final lane's first route spent 19
 minutes in the last tenth of one pass with a single marker left, and ended with none.
+
+Base lane sign-off
+------------------
+
+After round 3 the flow's extraction read setup -7.0 ps at SS (TNS -169.8 ps) and hold +7.7 ps
+at FF. ``signoff run signoff/jtb_lane.toml -D variant=base --record -j 4`` at commit d080286
+(about 22 minutes)::
+
+  SIGNOFF FAIL jtb_lane-base (not signed off): 24 passed; failed: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  fail setup/func/SS: -0.00704 ns (at least 0), u_tape_bank.tail_slot[1]$_SDFFE_PN0P_/QN to
+    u_tape_bank.u_current.data_out[201]$_DFFE_PP_/D; 49 of 17745 endpoints miss, by 0.1698 ns in all
+  fail slew/func/SS: 19 pins over; worst place13637/A 0.4979 ns (at most 0.25), hold19432/A
+    0.4546 ns (at most 0.25)
+  fail slew/func/TT: 102.99 ps (at most 60), u_record_store.g_close_queue[5].u_entry.data_out[41]$_DFF_P_/CLK;
+    22 of 8258 pins over
+
+Hold, DRC, LVS, equivalence, the RTL check, IR drop, crossings, the bench (16 items),
+gate-level simulation, coverage and mutants passed. The worst setup path runs from the tape
+bank's tail slot through about twenty gates (OR4 and OA211 chains, two rebuffer cells and two
+placement buffers) to the current row register's data input, whose gated clock arrives at
+1,252.6 ps in the report's second cycle. The slew pins and the clock pins over 60 ps at TT are
+on nets that the rounds routed again. The rows ``jtb_lane-base:slack``, ``:electrical`` and
+``:clocks`` stand in ``signoff/pending``. ``runs/img/jtb_lane-base-6_final.png`` (``make image
+LEVEL=jtb_lane VARIANT=base STAGE=eco``) shows the lane after round 3.
+
+Not run
+-------
+
+The final lane's second ECO round was still routing when this record was written, so the final
+lane has neither an ECO result nor a sign-off with the tape bank mends. Neither lane's views
+have been read by a top beyond placement.

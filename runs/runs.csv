@@ -136,3 +136,4 @@ lane-r18,jtb_lane,base,6_final (before ECO; FF hold),-50.9,-254.8,-5.4,0,0 route
 top-r20,jtb_top,base,3_place (outline 401.328 x 496.8 um; lane-r18 placed views),-0.9,-2.3,11.7,n/a,not routed,22845.1,133842
 top-r20,jtb_top,final,3_place (outline 401.328 x 496.8 um; lane-r18 placed views),-1.3,-2.2,11.7,n/a,not routed,24558.6,145704
 lane-r18,jtb_lane,final,6_final (before ECO; FF hold),-29.9,-994.2,0.7,0,0 router markers,8540.2,61246
+lane-r18,jtb_lane,base,eco (three rounds; sign-off FAIL on slack, clocks and electrical),-7.0,-169.8,7.7,0,0 router markers,8100.4,58560

@@ -5,31 +5,31 @@ jtb_lane-base,bench_burst2_bytes_per_cycle,64
 jtb_lane-base,bench_burst3_bytes_per_cycle,64
 jtb_lane-base,bench_burst3_long_bytes_per_cycle,64
 jtb_lane-base,bench_burst4_bytes_per_cycle,64
-jtb_lane-base,bench_burst8_bytes_per_cycle,61.982
-jtb_lane-base,bench_cycles,3311
-jtb_lane-base,bench_input_bytes_per_cycle,61.835
+jtb_lane-base,bench_burst8_bytes_per_cycle,61.671
+jtb_lane-base,bench_cycles,3199
+jtb_lane-base,bench_input_bytes_per_cycle,64
 jtb_lane-base,bench_latency_excess_cycles,0
-jtb_lane-base,bench_leftover_alternate_bytes_per_cycle,63.259
-jtb_lane-base,bench_leftover_burst24_bytes_per_cycle,60.569
-jtb_lane-base,bench_leftover_burst48_bytes_per_cycle,48.245
+jtb_lane-base,bench_leftover_alternate_bytes_per_cycle,64
+jtb_lane-base,bench_leftover_burst24_bytes_per_cycle,64
+jtb_lane-base,bench_leftover_burst48_bytes_per_cycle,54.906
 jtb_lane-base,bench_leftover_chain_bytes_per_cycle,64
-jtb_lane-base,bench_leftover_lag12_bytes_per_cycle,50.724
+jtb_lane-base,bench_leftover_lag12_bytes_per_cycle,56.562
 jtb_lane-base,bench_leftover_lag_bytes_per_cycle,64
 jtb_lane-base,bench_leftover_next8_bytes_per_cycle,64
-jtb_lane-base,bench_leftover_sparse_bytes_per_cycle,51.685
-jtb_lane-base,cell_area_um2,7739.53
-jtb_lane-base,core_area_um2,21488.6
-jtb_lane-base,die_area_um2,22870.8
-jtb_lane-base,excepted_endpoints,1755
+jtb_lane-base,bench_leftover_sparse_bytes_per_cycle,56.849
+jtb_lane-base,cell_area_um2,8025.34
+jtb_lane-base,core_area_um2,22132.4
+jtb_lane-base,die_area_um2,23542.6
+jtb_lane-base,excepted_endpoints,1761
 jtb_lane-base,exceptions,12
-jtb_lane-base,hold_slack_ns,0.008675
+jtb_lane-base,hold_slack_ns,0.009
 jtb_lane-base,max_delays_ns,11
 jtb_lane-base,period_ns,1
-jtb_lane-base,power_mw,49.1613
-jtb_lane-base,setup_slack_ns,0
-jtb_lane-base,synth_cells,48968
-jtb_lane-base,timed_endpoints,35670
-jtb_lane-base,wire_length_um,522894
+jtb_lane-base,power_mw,50.0755
+jtb_lane-base,setup_slack_ns,-0.00704
+jtb_lane-base,synth_cells,50432
+jtb_lane-base,timed_endpoints,36738
+jtb_lane-base,wire_length_um,559073
 jtb_lane-final,bench_alternating_bytes_per_cycle,64
 jtb_lane-final,bench_burst1_bytes_per_cycle,64
 jtb_lane-final,bench_burst2_bytes_per_cycle,64

@@ -9,16 +9,23 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** Neither top is routed at this commit. Both lanes were laid
-out with the lane RTL from before the tape bank mends below, which no layout has taken yet, and
-both pass every check of their sign-off but the input rate goals: the final lane (run lane-final-r7,
-`runs/lane-final-r7.rst`, signed off at commit d7ac68b) with setup met at every corner and hold
-+3.9 ps at FF, the base lane (run lane-r15, `runs/lane-r15.rst`, four ECO rounds, signed off at
-commit a85c94f, whose lane RTL is the same) with setup met and hold +8.7 ps at FF. Both
-sign-offs read SIGNOFF OPEN, 27 checks passed, open only on the two input rate goals, which
-the lane RTL of those commits misses and the mended RTL meets in the bench. Every layout result of runs before lane-final-r6, lane-r14
-and top-r18 was lost with the build folders of the machines that made them; the runs below
-were rebuilt from an empty build with `make` at the commits that they name.
+**The design is not signed off.** Neither top is routed at this commit. Both lanes were laid out
+again with the tape bank mends as run lane-r18 (`runs/lane-r18.rst`), at an outline of 227.07 x
+103.68 um that the final netlist with the mends gives at 54% (the Specification's Floorplan
+section), 6.48 um wider than before, since at the old outline the final lane's west zone could
+not be legalized and then not globally routed (run lane-r17, `runs/lane-r17.rst`). Both lanes
+routed to no router marker. The base lane took three ECO rounds, and its sign-off at commit
+d080286 reads SIGNOFF FAIL with 24 checks passed: setup -7.0 ps at SS on 49 endpoints (TNS -0.17
+ns), from the tape bank's tail slot to its current row register through about twenty gates, 19
+pins over the slew limit at SS (worst 0.498 ns at a placement buffer's input) and 22 register
+clock pins over 60 ps of slew at TT (worst 103 ps), while hold, DRC, LVS, equivalence, IR drop,
+the bench, gate-level simulation, coverage and mutants pass. The final lane's first ECO round
+read -55.2 ps at SS on its own extraction, and its second round was still routing at this
+commit, so the final lane has no sign-off with the tape bank mends.
+
+Every layout result of runs before lane-final-r6, lane-r14 and top-r18 was lost with the build
+folders of the machines that made them; the runs below were rebuilt from an empty build with
+`make` at the commits that they name.
 
 Eight RTL faults were found and mended in both revisions, each with a bench test that failed
 before and passes after. At the top, a START taking effect in the first ring cycle that sees a
@@ -38,30 +45,27 @@ The bench now gives 64.00 bytes per cycle on the sustained workload, lengthened 
 so that a steady loss would show, and on every document of the rate run, in both revisions.
 The Throughput section still limits leftover closes to eight in a chunk, which narrows the
 requirement's average: a document that closes 48 leftovers in one chunk gives 54.91 and is
-recorded by the `burst` run (one that closes 24 gives 64.00). The section states the read
+recorded by the `burst` run (one that closes 24 gives 64.00). Traced cycle by cycle, that
+document cannot reach 64.00 by a change at the top alone (60.06 even with no close patch sent to
+the lane), so the limit stays (`runs/bench-rate-limits.rst`). The section states the read
 latency under which the rate holds as 56 cycles, which the `rate` run checks from 16 starts.
 
-Both lanes took their ECO rounds again with the scripts of commit ab4020b. Every round had taken
-each skewed tape SRAM's clock pin off its skew buffer and inserted a new one, which the round's
-repair timed without wires and which left the old buffer without a load; lane-r14's third round
-read hold +10.0 ps in its session and -2.1 ps routed at tape SRAM 3's inputs. A round now keeps
-the earlier buffer with its routed wires. The slew repeater pass also takes a driver pin over
-the limit, since an SRAM's input pins carry no slew of their own (lane-r14's last slew pin, a
-delay cell before tape SRAM 2, 273 ps). The final lane's two rounds routed to no marker
-(lane-final-r7). The base lane took four rounds (lane-r15): the routes of rounds 1 to 3 each
-sent one changed net round the tape SRAMs' pin channels (round 3's: -299.2 ps at SS, 832 ps of
-slew), which the next round repaired on those wires, and after round 4 the flow's extraction
-read setup 0.0 ps at SS and hold +10.0 ps at FF.
+The lanes' ECO rounds keep an earlier round's skew buffer for each skewed tape SRAM with its
+routed wires, and the slew repeater pass takes driver pins (commit ab4020b); before that,
+lane-r14's third round had read hold +10.0 ps in its session and -2.1 ps routed at tape SRAM 3's
+inputs. The last lane layouts before the tape bank mends passed every design check of their
+sign-off: the final lane (run lane-final-r7, `runs/lane-final-r7.rst`, commit d7ac68b) with
+setup met and hold +3.9 ps at FF, the base lane (run lane-r15, `runs/lane-r15.rst`, four ECO
+rounds, commit a85c94f) with setup met and hold +8.7 ps at FF, both SIGNOFF OPEN on the two
+input rate goals that their lane RTL missed.
 
-Run top-r19 (`runs/top-r19.rst`) placed both tops with the merge and writer mends against the
-lanes' placed views: -2.9 ps in the base (133,414 cells) and -46.6 ps in the final (145,314),
-from lane 3's drain data to the drain buffer's head select (top-r16: -0.7 ps in both). The
-final top's tree stage, against lane-final-r7's views, ended its setup repair at -103.3 ps (TNS
--33.1 ns; top-r18: -67.3 ps), stuck on the AXI writer's entry gate enables, with hold -136.1 ps
-at SS before the global route's hold repair. On global routes, after 32,017 hold delay cells,
-the final top read -142.7 ps at SS (TNS -125.4 ns; top-r18: -85.1 ps) and hold -54.0 ps at FF,
-worst from lane 3 to the feed's lane data and to the drain buffer's rows, too far from closed to
-start detailed routing; the base top's tree stage ended at -84.8 ps. The top's latest
+Run top-r20 (`runs/top-r20-placed.rst`) placed both tops at the wider outline of 401.328 x
+496.8 um against lane-r18's placed views: -0.9 ps in the base (133,842 cells) and -1.3 ps in the
+final (145,704). The tops' later stages were last run as top-r19 (`runs/top-r19.rst`), at the
+old outline against lane-final-r7's views: the final top's tree stage ended its setup repair at
+-103.3 ps (TNS -33.1 ns), stuck on the AXI writer's entry gate enables, and its global-route
+stage read -142.7 ps at SS and hold -54.0 ps at FF after 32,017 hold delay cells, too far from
+closed to start detailed routing; the base top's tree stage ended at -84.8 ps. The top's latest
 routed run is still top-r13 (commit 4ee772b, `runs/top-r13-route.rst`, layout lost): setup
 -348.3 ps at SS, hold -76.6 ps at FF, two shorts beside staging SRAM 2 and SIGNOFF FAIL with 19
 checks passed.
@@ -70,26 +74,26 @@ checks passed.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, CI at commit 08bb9f3 |
+| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, CI at commits 08bb9f3 and bc220c2 |
 | 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, and no cycle lost at 56 cycles of read latency from every start; 54.91 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit 60b58e6, both revisions |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
-| Lane about 26,000 cells (base) and 28,000 (final) | 51,782 and 55,308 placed with the tape bank mends (lane-r16); 53,836 in the final before them (lane-final-r6) | lane-r16, lane-final-r6 |
-| Top's own logic about 21,000 cells (plan) | 133,414 placed cells in the base and 145,314 in the final, buffers, ties and taps included (top-r19); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r19, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane final: setup met at every corner with 0 ns to spare, hold +3.9 ps at FF, no slew pin over (lane-final-r7 sign-off after two ECO rounds, commit d7ac68b); lane base: setup met at every corner, hold +8.7 ps at FF, no slew pin over (lane-r15 sign-off after four ECO rounds, commit a85c94f); top: -2.9 ps (base) and -46.6 ps (final) placed with the mended merge and writer (top-r19), -103.3 ps after the final top's tree repair and -84.8 ps after the base top's (top-r19; -67.3 and -64.4 ps at top-r18), -142.7 ps on the final top's global routes after their repair with hold -54.0 ps at FF (top-r19; top-r18: -85.1 and -53.7 ps), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-final-r7, lane-r15, top-r19, top-r18, top-r13 |
+| Lane about 26,000 cells (base) and 28,000 (final) | 51,915 and 55,092 placed, 57,872 and 61,246 routed, with the tape bank mends (lane-r18) | lane-r18 |
+| Top's own logic about 21,000 cells (plan) | 133,842 placed cells in the base and 145,704 in the final, buffers, ties and taps included (top-r20); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r20, top-r3 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lane base with the tape bank mends: setup -7.0 ps at SS (49 endpoints), hold met, 19 slew pins over after three ECO rounds (lane-r18 sign-off); lane final with the mends: -55.2 ps at SS after its first ECO round, second round not finished (lane-r18); lanes before the mends: setup met, hold +3.9 ps (final, lane-final-r7) and +8.7 ps (base, lane-r15) at FF; top: -0.9 ps (base) and -1.3 ps (final) placed (top-r20), -103.3 ps after the final top's tree repair and -142.7 ps on its global routes with hold -54.0 ps at FF (top-r19), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-r18, lane-final-r7, lane-r15, top-r20, top-r19, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
-| Lane about 2:1, long axis east-west | 220.59 x 103.68 um (2.13:1) | lane-r5 |
-| Lane utilization 54% final, near 50% base | not met with the tape bank mends: 56.42% (final) and 52.36% (base) placed, the final over the floorplan check's 52 to 56%; 54.7% (final) before them | lane-r16, lane-final-r6 |
-| Die areas that follow from 54% in the final | lane 220.59 x 103.68 um (22,871 um2), top 394.848 x 496.8 um (196,160 um2, east column widened at run top-r7) | lane-r5 final, top-r9 |
+| Lane about 2:1, long axis east-west | 227.07 x 103.68 um (2.19:1) | lane-r18 |
+| Lane utilization 54% final, near 50% base | 53.63% (final) and 50.19% (base) placed, floorplan check passed in both | lane-r18 |
+| Die areas that follow from 54% in the final | lane 227.07 x 103.68 um (23,543 um2), top 401.328 x 496.8 um (199,380 um2, the east column 104.7 um beside the lanes) | lane-r18, top-r20 |
 | Channels between lanes at most 12 um | 8.64 um | top-r5 |
 | SLVT at most 32% of cells | 6.8% (base lane), 7.1% (final lane), 5.3% (top) | lane-r6, lane-r5 final, top-r5 |
 | Lane M1 to M6, top M7, M8 and M9 for power | lane routed on M2 to M6, no router marker, sign-off routing passes (lane-r10, and both revisions at lane-r12 and lane-final-r4); top routed on M2 to M7 (M7 over the lanes), 2 router markers (shorts beside staging SRAM 2), DRC passes on the grid with M8 and M9 straps | lane-r10, lane-final-r4, top-r13 |
 | Static IR drop 1.0% in a lane, 2.0% in the top | lane 0.50% VDD, 0.49% VSS (lane-r10 sign-off); top 1.54% VDD, 1.51% VSS on the grid with 2 um M8 and M9 straps every 10.8 um a rail and 16 um bump pads (top-r13 sign-off; top-r11 read 8.55% and 8.54%) | lane-r10 and top-r13 sign-off |
 | Full scan, eight chains per level | lane: eight chains of 997 to 1,002 cells, flushed by the scan shift simulation; top: eight chains through the top's cells and the four lanes, 62,192 flops, flushed by the scan shift simulation | lane-r4, top-r10 |
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
-| Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions`) | lane-r5 final, top-r10 final |
+| Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions STAGE=3_place`) | lane-r18, top-r20 |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lane final: SIGNOFF OPEN, 27 checks passed, every design check, open on the two input rate goals of the lane RTL before the tape bank mends (lane-final-r7, commit d7ac68b); lane base: SIGNOFF OPEN, 27 checks passed, every design check, open on the same two goals (lane-r15, commit a85c94f); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-final-r7, lane-r15, top-r13 |
-| Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), 100% and 100% (final); top 99.7% and 99.3% (base), 99.8% and 99.3% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | CI at commit 08bb9f3 (`signoff run --only lock,design,bench,coverage,mutants,goals`) |
+| SIGNOFF PASS at every level, both revisions | lane base with the tape bank mends: SIGNOFF FAIL, 24 checks passed, failed on slack (-7.0 ps), electrical (19 slew pins) and clocks (22 clock pins over 60 ps at TT) (lane-r18, commit d080286); lane final: not signed off with the tape bank mends (lane-r18's second ECO round unfinished; lane-final-r7 before the mends: SIGNOFF OPEN, 27 passed, open on the two input rate goals); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-r18, lane-final-r7, top-r13 |
+| Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), 100% and 100% (final); top 99.7% and 99.3% (base), 99.8% and 99.3% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | CI at commit 08bb9f3 (`signoff run --only lock,design,bench,coverage,mutants,goals`; coverage and mutants passed again at bc220c2) |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
 SRAM, so timing and power near the SRAMs are estimates. The runs are described in `runs/`,
@@ -108,15 +112,16 @@ or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- Lane layouts with the tape bank mends (commits ced601a and b9fcf90): both lanes and then both
-  tops must be laid out again. The lanes' sign-offs at commits d7ac68b and a85c94f read SIGNOFF
-  OPEN only on the two input rate goals of the earlier tape bank (lane-final-r7, lane-r15). The
-  mends add 1,464 cells to the base lane's synthesis (+3.0%, +1.3% of cell area), and placed
-  (run lane-r16, `runs/lane-r16-placed.rst`) the final lane reaches 56.42% utilization against
-  the floorplan check's 52 to 56% for the requirement's 54% (54.7% before them); the base lane
-  places at 52.36%. Both lanes' tree stages then failed to legalize after about 4,100 hold
-  cells (DPL-0036: 9 instances unplaced in the base, 92 in the final, most at the chunk inputs'
-  entries in the west zone), so the tree stage's density or padding there must change first.
+- Lane sign-off with the tape bank mends (commits ced601a and b9fcf90). Run lane-r18
+  (`runs/lane-r18.rst`) routed both lanes at the outline of 227.07 x 103.68 um. The base lane,
+  after three ECO rounds, misses setup by 7.0 ps at SS (49 endpoints, TNS -0.17 ns) on the
+  tape bank's current row registers behind about twenty gates from its tail slot, and 19 pins
+  are over the 250 ps slew limit at SS, worst 0.498 ns at a placement buffer's input (listed
+  as `jtb_lane-base:slack` and `jtb_lane-base:electrical`), and 22 register clock pins exceed
+  60 ps of slew at TT (`jtb_lane-base:clocks`); sign-off at commit d080286, SIGNOFF FAIL with
+  24 checks passed. A further round, or a shorter path to that register, is the next step. The
+  final lane's second ECO round had not finished at this commit (its first read -55.2 ps at
+  SS). Both tops must then be laid out against the lanes' routed views.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
   54.91 bytes per cycle (burst run, `runs/bench-rate-limits.rst`). Traced cycle by cycle, the
@@ -182,7 +187,7 @@ left the gates' enables at -62.7 ps (`runs/lane-final-r3.rst`), then in the base
 faults that new bench tests caught (commits 8e04f95, c8d2207 and 9253716,
 `runs/bench-rate-faults.rst`; 8a10496, c7f990b and 6414681, `runs/bench-rate-limits.rst`),
 and the lane's tape bank for two (ced601a and b9fcf90, `runs/bench-rate-limits.rst`), which
-no layout has taken yet.
+run lane-r18 is the first layout to take.
 
 ## Using the repository
 
@@ -211,8 +216,9 @@ project's sign-off. Nothing else is needed.
 | `signoff run signoff/jtb_top.toml -D variant=final` | the sign-off of a level and revision |
 
 `.ci/run` installs what the test command needs and runs it; in a clean clone with an empty
-HOME it passed at commit 08bb9f3 (23 passed, 32 minutes at the lowest priority beside layout
-runs); later commits change only run records, pictures, pending rows and this file.
+HOME it passed at commit bc220c2 (23 passed, about 20 minutes at the lowest priority beside
+layout runs). Later commits change the global route and ECO settings, which the test command
+does not run, run records, pictures, pending rows and this file.
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage runs again
 when the checksum of its inputs changes.
