@@ -87,9 +87,9 @@ round                     lane-r18 base                           lane-r18 final
                           532 router markers left after 64        no marker, after a worker that ran for
                           passes, 412 of them at clock nets       19 minutes in one pass; extracted
                           against the rails on M1 and M2          setup -55.2 ps at SS, hold +2.2 ps
-2                         406 cells changed, 914 nets routed;     108 cells changed, 214 nets routed
-                          no marker; the flow's extraction read
-                          setup -5.4 ps at SS, hold -1.0 ps at FF
+2                         406 cells changed, 914 nets routed;     108 cells changed, 214 nets routed;
+                          no marker; the flow's extraction read   no marker; the flow's extraction read
+                          setup -5.4 ps at SS, hold -1.0 ps at FF setup -16.9 ps at SS, hold +9.8 ps at FF
 3                         82 cells changed, 258 nets routed       not run
 ========================= ======================================= =======================================
 
@@ -126,9 +126,28 @@ on nets that the rounds routed again. The rows ``jtb_lane-base:slack``, ``:elect
 ``:clocks`` stand in ``signoff/pending``. ``runs/img/jtb_lane-base-6_final.png`` (``make image
 LEVEL=jtb_lane VARIANT=base STAGE=eco``) shows the lane after round 3.
 
+Final lane sign-off
+-------------------
+
+``signoff run signoff/jtb_lane.toml -D variant=final --record -j 4`` at commit 2b88d1d, after
+the final lane's two rounds (about 25 minutes)::
+
+  SIGNOFF FAIL jtb_lane-final (not signed off): 24 passed; failed: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  fail setup/func/SS: -0.016939 ns (at least 0), u_bracket_matcher.u_local_stack.resident[1]$_SDFF_PN0_/QN
+    to u_record_store.g_sram[1].u_sram.u_macro/wd_in[43]; 2 of 18791 endpoints miss, by 0.02482 ns in all
+  fail slew/func/SS: 2 pins over; worst u_tape_bank.g_sram[2].u_sram.u_macro/wd_in[134] 0.3012 ns
+  fail slew/func/TT: 96.473 ps (at most 60), u_record_store.g_close_queue[0].u_entry.data_out[27]$_DFF_P_/CLK;
+    18 of 8781 pins over
+
+The same checks pass as in the base lane. Setup misses on two endpoints only, the record
+store's write data from the local stack, and the two slew pins are on tape SRAM 2's write data
+and the buffer before it. The rows ``jtb_lane-final:slack``, ``:electrical`` and ``:clocks``
+stand in ``signoff/pending``. ``runs/img/jtb_lane-final-6_final.png`` (``make image
+LEVEL=jtb_lane VARIANT=final STAGE=eco``) shows the lane after round 2.
+
 Not run
 -------
 
-The final lane's second ECO round was still routing when this record was written, so the final
-lane has neither an ECO result nor a sign-off with the tape bank mends. Neither lane's views
-have been read by a top beyond placement.
+A third ECO round of the final lane and a fourth of the base, which the sign-offs call for.
+Neither lane's views have been read by a top beyond placement.

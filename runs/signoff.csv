@@ -36,31 +36,31 @@ jtb_lane-final,bench_burst2_bytes_per_cycle,64
 jtb_lane-final,bench_burst3_bytes_per_cycle,64
 jtb_lane-final,bench_burst3_long_bytes_per_cycle,64
 jtb_lane-final,bench_burst4_bytes_per_cycle,64
-jtb_lane-final,bench_burst8_bytes_per_cycle,61.982
-jtb_lane-final,bench_cycles,3311
-jtb_lane-final,bench_input_bytes_per_cycle,61.835
+jtb_lane-final,bench_burst8_bytes_per_cycle,61.671
+jtb_lane-final,bench_cycles,3199
+jtb_lane-final,bench_input_bytes_per_cycle,64
 jtb_lane-final,bench_latency_excess_cycles,0
-jtb_lane-final,bench_leftover_alternate_bytes_per_cycle,63.259
-jtb_lane-final,bench_leftover_burst24_bytes_per_cycle,60.569
-jtb_lane-final,bench_leftover_burst48_bytes_per_cycle,48.245
+jtb_lane-final,bench_leftover_alternate_bytes_per_cycle,64
+jtb_lane-final,bench_leftover_burst24_bytes_per_cycle,64
+jtb_lane-final,bench_leftover_burst48_bytes_per_cycle,54.906
 jtb_lane-final,bench_leftover_chain_bytes_per_cycle,64
-jtb_lane-final,bench_leftover_lag12_bytes_per_cycle,50.724
+jtb_lane-final,bench_leftover_lag12_bytes_per_cycle,56.562
 jtb_lane-final,bench_leftover_lag_bytes_per_cycle,64
 jtb_lane-final,bench_leftover_next8_bytes_per_cycle,64
-jtb_lane-final,bench_leftover_sparse_bytes_per_cycle,51.685
-jtb_lane-final,cell_area_um2,8359.52
-jtb_lane-final,core_area_um2,21488.6
-jtb_lane-final,die_area_um2,22870.8
-jtb_lane-final,excepted_endpoints,1761
+jtb_lane-final,bench_leftover_sparse_bytes_per_cycle,56.849
+jtb_lane-final,cell_area_um2,8515.73
+jtb_lane-final,core_area_um2,22132.4
+jtb_lane-final,die_area_um2,23542.6
+jtb_lane-final,excepted_endpoints,1767
 jtb_lane-final,exceptions,12
-jtb_lane-final,hold_slack_ns,0.003908
+jtb_lane-final,hold_slack_ns,0.004818
 jtb_lane-final,max_delays_ns,11
 jtb_lane-final,period_ns,1
-jtb_lane-final,power_mw,49.8782
-jtb_lane-final,setup_slack_ns,0
-jtb_lane-final,synth_cells,52992
-jtb_lane-final,timed_endpoints,37842
-jtb_lane-final,wire_length_um,598574
+jtb_lane-final,power_mw,50.3796
+jtb_lane-final,setup_slack_ns,-0.016939
+jtb_lane-final,synth_cells,54193
+jtb_lane-final,timed_endpoints,38910
+jtb_lane-final,wire_length_um,578089
 jtb_top-base,bench_cycles,895
 jtb_top-base,bench_input_bytes_per_cycle,64
 jtb_top-base,cell_area_um2,24938.7
