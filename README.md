@@ -141,23 +141,22 @@ Open, each listed in `signoff/pending` where a check measures it:
   likely not (estimated, not run). Under sustained chunks of four leftover opens or closes per
   beat a lane also stalls its input (design-review finding R8).
 - The two reset runs of the bench pass under the sign-off, which gives every run
-  `+verilator+seed+1`, and fail at 1 ns in both revisions when run without a seed argument,
-  on the AXI reader's `credit_check`
-  assertion: its `disable iff` reads the reset synchronizer's output, which starts random under
-  `+verilator+rand+reset+2`, and so does the credit count. Not mended at this commit.
-- Top setup and hold. On the mended merge and writer the final top's tree stage ended its setup
-  repair at -103.3 ps (TNS -33.1 ns; top-r18: -67.3 ps) and its global-route stage read
+  `+verilator+seed+1`, and fail at 1 ns in both revisions when run without a seed argument, on
+  the AXI reader's `credit_check` assertion: its `disable iff` reads the reset synchronizer's
+  output, which starts random under `+verilator+rand+reset+2`, and so does the credit count.
+  Not mended at this commit.
+- Top setup and hold. On the mended merge and writer the final top's tree stage ended its
+  setup repair at -103.3 ps (TNS -33.1 ns; top-r18: -67.3 ps) and its global-route stage read
   -142.7 ps with hold -54.0 ps at FF after 32,017 hold delay cells (top-r19; top-r18: -85.1 ps
-  and -53.7 ps after 30,261). The worst
-  endpoints are enables of clock gates (the AXI writer's entry gates, the hold buffer's entry
-  gates, the drain buffer's row gates), which every repair holds because their nets are shared
-  by the gates' clones across the die, and on top-r19's global routes the south lane's long
-  wires to the feed and the drain buffer. At the tree stage of top-r18, 6,097 endpoints missed
-  hold at FF before repair, most on wide data registers on branches clocked apart: the AXI read
-  data registers clocked 60 ps after the mean arrival that the read port budget counts from,
-  and the top's east drain registers of a lane, 26.9 ps short against the lane's drain data
-  (`runs/top-r19.rst`). The latest routed run, top-r13, read -348.3 ps at SS and hold -76.6 ps
-  at FF alone and -108.4 ps flat.
+  and -53.7 ps after 30,261). The worst endpoints are enables of clock gates (the AXI writer's
+  entry gates, the hold buffer's entry gates, the drain buffer's row gates), which every
+  repair holds because their nets are shared by the gates' clones across the die, and on
+  top-r19's global routes the south lane's long wires to the feed and the drain buffer. At the
+  tree stage of top-r18, 6,097 endpoints missed hold at FF before repair, most on wide data
+  registers on branches clocked apart: the AXI read data registers clocked 60 ps after the
+  mean arrival that the read port budget counts from, and the top's east drain registers of a
+  lane, 26.9 ps short against the lane's drain data (`runs/top-r19.rst`). The latest routed
+  run, top-r13, read -348.3 ps at SS and hold -76.6 ps at FF alone and -108.4 ps flat.
 - Top routing and LVS: top-r13 left two shorts beside staging SRAM 2, on hold cells' nets in the
   channel at the SRAM's pin edge. Hung on the taps of their writers, with delay ahead of each
   SRAM's clock, the staging SRAMs would need 64 pins of hold repair there instead of 362
