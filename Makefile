@@ -224,10 +224,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # session at the flow's thread count, since a full route of the top takes over an hour.
 ECO_VARIANT := $(VARIANT)_eco
 RESULTS_ECO := $(BUILD)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
-# Two rounds, each routing only the nets that it changed: lane-final-r4's first round left
-# 23 slew pins and -4.8 ps of hold, which the second repairs on the first's routed wires.
-# A revision's own settings may ask for more (flow/jtb_lane/base.mk).
-ECO_ROUNDS ?= 2
+# Three rounds, each routing only the nets that it changed: lane-final-r4's first round left
+# 23 slew pins and -4.8 ps of hold, which the second repaired on the first's routed wires, and
+# lane-r18's final lane signed off after two with setup -16.9 ps on two endpoints and two slew
+# pins, which the third repairs. A revision's own settings may ask for more
+# (flow/jtb_lane/base.mk).
+ECO_ROUNDS ?= 3
 # margins against sign-off's own extraction: lane-r8 missed setup by 35 ps and slew by
 # 41 ps on the tape SRAMs' write data, whose routes detour through the pin channels;
 # the setup margin is also the target of the SRAMs' clock skew
