@@ -48,19 +48,19 @@ jtb_lane-final,bench_leftover_lag12_bytes_per_cycle,56.562
 jtb_lane-final,bench_leftover_lag_bytes_per_cycle,64
 jtb_lane-final,bench_leftover_next8_bytes_per_cycle,64
 jtb_lane-final,bench_leftover_sparse_bytes_per_cycle,56.849
-jtb_lane-final,cell_area_um2,8515.73
+jtb_lane-final,cell_area_um2,8518.15
 jtb_lane-final,core_area_um2,22132.4
 jtb_lane-final,die_area_um2,23542.6
 jtb_lane-final,excepted_endpoints,1767
 jtb_lane-final,exceptions,12
-jtb_lane-final,hold_slack_ns,0.004818
+jtb_lane-final,hold_slack_ns,0.004649
 jtb_lane-final,max_delays_ns,11
 jtb_lane-final,period_ns,1
-jtb_lane-final,power_mw,50.3796
-jtb_lane-final,setup_slack_ns,-0.016939
+jtb_lane-final,power_mw,50.3799
+jtb_lane-final,setup_slack_ns,0
 jtb_lane-final,synth_cells,54193
 jtb_lane-final,timed_endpoints,38910
-jtb_lane-final,wire_length_um,578089
+jtb_lane-final,wire_length_um,578115
 jtb_top-base,bench_cycles,895
 jtb_top-base,bench_input_bytes_per_cycle,64
 jtb_top-base,cell_area_um2,24938.7
