@@ -143,11 +143,41 @@ the final lane's two rounds (about 25 minutes)::
 The same checks pass as in the base lane. Setup misses on two endpoints only, the record
 store's write data from the local stack, and the two slew pins are on tape SRAM 2's write data
 and the buffer before it. The rows ``jtb_lane-final:slack``, ``:electrical`` and ``:clocks``
-stand in ``signoff/pending``. ``runs/img/jtb_lane-final-6_final.png`` (``make image
-LEVEL=jtb_lane VARIANT=final STAGE=eco``) shows the lane after round 2.
+stand in ``signoff/pending``. The picture of the lane is
+that after round 3, below.
+
+Third round of the final lane
+-----------------------------
+
+The final lane's third round changed 27 cells and routed 76 nets to no marker, and the flow's
+extraction then read setup 0.0 ps at SS and hold +9.9 ps at FF. Its first sign-off after it,
+at commit 0fffbf3, passed slack and electrical but failed both, since their pending rows stood
+with nothing failing under them, and kept clocks open on the same 18 clock pins at TT (96.4
+ps). With those two rows removed, ``signoff run signoff/jtb_lane.toml -D variant=final --record
+-j 8`` at commit e897ad8::
+
+  SIGNOFF OPEN jtb_lane-final (not signed off): 26 passed; open: clocks; not applicable: frozen,
+    antenna, rebuilt, levels, goals, faults, record
+  slew/func/TT: 96.421 ps (at most 60), u_record_store.g_close_queue[0].u_entry.data_out[27]$_DFF_P_/CLK;
+    18 of 8781 pins over
+
+Setup and hold are met at every corner and no pin is over the slew limit. The one open item
+is the clock-pin slew at TT on 18 registers of the record store's close queue, behind their
+entries' clock gates, which no ECO round resizes.
+
+``runs/img/jtb_lane-final-6_final.png`` shows the lane after round 3.
+
+Fourth round of the base lane
+-----------------------------
+
+A fourth base round, run with ``ECO_ROUNDS=4`` on the command line and not committed as a
+setting, changed 60 cells and routed 202 nets to no marker, and the flow's extraction read
+setup -6.7 ps at SS (TNS -153.3 ps) and hold +8.2 ps at FF, so the tape bank's current row
+path does not close by further rounds. The base lane's sign-off above stands for its three
+committed rounds.
 
 Not run
 -------
 
-A third ECO round of the final lane and a fourth of the base, which the sign-offs call for.
-Neither lane's views have been read by a top beyond placement.
+A sign-off of the base lane's fourth round. Neither lane's views have been read by a top
+beyond placement.

@@ -19,12 +19,14 @@ d080286 reads SIGNOFF FAIL with 24 checks passed: setup -7.0 ps at SS on 49 endp
 ns), from the tape bank's tail slot to its current row register through about twenty gates, 19
 pins over the slew limit at SS (worst 0.498 ns at a placement buffer's input) and 22 register
 clock pins over 60 ps of slew at TT (worst 103 ps), while hold, DRC, LVS, equivalence, IR drop,
-the bench, gate-level simulation, coverage and mutants pass. The final lane took two ECO rounds,
-and its sign-off at commit 2b88d1d reads SIGNOFF FAIL with the same 24 checks passed: setup
--16.9 ps at SS on two endpoints (record store SRAM 1's write data from the local stack), two
-pins over the slew limit at SS (worst 0.301 ns at tape SRAM 2's write data) and 18 register
-clock pins over 60 ps at TT (worst 96.5 ps). Both lanes therefore need a further ECO round
-before the tops are laid out against their routed views.
+the bench, gate-level simulation, coverage and mutants pass. The final lane took three ECO
+rounds, and its sign-off at commit e897ad8 reads SIGNOFF OPEN with 26 checks passed, setup and
+hold met at every corner and no slew pin over, open only on clock-pin slew at TT on 18 registers
+of the record store's close queue (worst 96.4 ps against 60 ps). After two rounds it had read
+SIGNOFF FAIL (setup -16.9 ps on two endpoints, two slew pins, commit 2b88d1d). A fourth base
+round, run outside the committed settings, still read -6.7 ps, so the base lane's current row
+path needs a change other than further rounds before the tops are laid out against the lanes'
+routed views.
 
 Every layout result of runs before lane-final-r6, lane-r14 and top-r18 was lost with the build
 folders of the machines that made them; the runs below were rebuilt from an empty build with
@@ -82,7 +84,7 @@ checks passed.
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 51,915 and 55,092 placed, 57,872 and 61,246 routed, with the tape bank mends (lane-r18) | lane-r18 |
 | Top's own logic about 21,000 cells (plan) | 133,842 placed cells in the base and 145,704 in the final, buffers, ties and taps included (top-r20); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r20, top-r3 |
-| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lanes with the tape bank mends (lane-r18 sign-offs): base setup -7.0 ps at SS on 49 endpoints after three ECO rounds, final -16.9 ps on 2 endpoints after two, hold met in both, 19 and 2 slew pins over at SS; lanes before the mends: setup met, hold +3.9 ps (final, lane-final-r7) and +8.7 ps (base, lane-r15) at FF; top: -0.9 ps (base) and -1.3 ps (final) placed (top-r20), -103.3 ps after the final top's tree repair and -142.7 ps on its global routes with hold -54.0 ps at FF (top-r19), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-r18, lane-final-r7, lane-r15, top-r20, top-r19, top-r13 |
+| 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | lanes with the tape bank mends (lane-r18 sign-offs): base setup -7.0 ps at SS on 49 endpoints and 19 slew pins over after three ECO rounds; final setup and hold met at every corner and no slew pin over after three; lanes before the mends: setup met, hold +3.9 ps (final, lane-final-r7) and +8.7 ps (base, lane-r15) at FF; top: -0.9 ps (base) and -1.3 ps (final) placed (top-r20), -103.3 ps after the final top's tree repair and -142.7 ps on its global routes with hold -54.0 ps at FF (top-r19), routed -348.3 ps at SS and hold -76.6 ps at FF (top-r13 sign-off), -108.4 ps at FF with the lanes inside (flat timing, top-r13) | lane-r18, lane-final-r7, lane-r15, top-r20, top-r19, top-r13 |
 | Each lane's clock pin ahead of the top's registers by the lane's insertion delay | registers of both levels within 604.3 to 1,009.7 ps at SS (skew 405.4 ps) and 346.9 to 606.5 ps at FF (259.5 ps) | `make flat-timing`, top-r13 with lane-r10 |
 | Lane about 2:1, long axis east-west | 227.07 x 103.68 um (2.19:1) | lane-r18 |
 | Lane utilization 54% final, near 50% base | 53.63% (final) and 50.19% (base) placed, floorplan check passed in both | lane-r18 |
@@ -95,7 +97,7 @@ checks passed.
 | Final revision with counts off writes the base's tape | both compared with the same model tape in the bench | bench, both revisions |
 | Same outlines and pins in both revisions | lane: outline and 908 pins equal; top: outline and 1,258 pins equal (`make compare-revisions STAGE=3_place`) | lane-r18, top-r20 |
 | No control output unknown after each reset (four-state) | passes at both levels in both revisions | `make reset-sim`, commit cfa6fd6 |
-| SIGNOFF PASS at every level, both revisions | lanes with the tape bank mends: SIGNOFF FAIL, 24 checks passed, failed on slack, electrical and clocks, in both revisions (lane-r18, base at commit d080286, final at 2b88d1d); before the mends both lanes read SIGNOFF OPEN, 27 passed, open on the two input rate goals (lane-final-r7, lane-r15); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-r18, lane-final-r7, lane-r15, top-r13 |
+| SIGNOFF PASS at every level, both revisions | lanes with the tape bank mends (lane-r18): final SIGNOFF OPEN, 26 checks passed, open on clock-pin slew at TT (commit e897ad8); base SIGNOFF FAIL, 24 passed, failed on slack (-7.0 ps), electrical and clocks (commit d080286); before the mends both lanes read SIGNOFF OPEN, 27 passed, open on the two input rate goals (lane-final-r7, lane-r15); top base: SIGNOFF FAIL, 19 checks passed (top-r13, commit 4ee772b); neither top routed at this commit | lane-r18, lane-final-r7, lane-r15, top-r13 |
 | Line and branch coverage 90% at each level | lane 99.9% and 99.8% (base), 100% and 100% (final); top 99.7% and 99.3% (base), 99.8% and 99.3% (final); mutants 90% (control 95%) at the lane and 90% (control 80%) at the top | CI at commit 08bb9f3 (`signoff run --only lock,design,bench,coverage,mutants,goals`; coverage and mutants passed again at bc220c2) |
 
 Figures rest on the SRAMs' typical-only timing view (derated 10%) and on an assumed 3 mW per
@@ -116,16 +118,17 @@ or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
 Open, each listed in `signoff/pending` where a check measures it:
 
 - Lane sign-off with the tape bank mends (commits ced601a and b9fcf90). Run lane-r18
-  (`runs/lane-r18.rst`) routed both lanes at the outline of 227.07 x 103.68 um, and both sign-
-  offs read SIGNOFF FAIL with 24 checks passed, open on slack, electrical and clocks. The base
-  lane (three ECO rounds, sign-off at commit d080286) misses setup by 7.0 ps at SS on 49
-  endpoints (TNS -0.17 ns), on the tape bank's current row registers behind about twenty gates
-  from its tail slot, has 19 pins over the 250 ps slew limit at SS (worst 0.498 ns at a
-  placement buffer's input) and 22 register clock pins over 60 ps at TT. The final lane (two
-  rounds, sign-off at commit 2b88d1d) misses setup by 16.9 ps on two endpoints at record store
-  SRAM 1's write data, with 2 slew pins at SS and 18 clock pins over 60 ps at TT. Each is
-  listed in `signoff/pending`. A further round, or a shorter path into those registers, is the
-  next step; both tops must then be laid out against the lanes' routed views.
+  (`runs/lane-r18.rst`) routed both lanes at the outline of 227.07 x 103.68 um. The base lane
+  (three ECO rounds, sign-off at commit d080286, SIGNOFF FAIL with 24 checks passed) misses
+  setup by 7.0 ps at SS on 49 endpoints (TNS -0.17 ns), on the tape bank's current row
+  registers behind about twenty gates from its tail slot, has 19 pins over the 250 ps slew
+  limit at SS (worst 0.498 ns at a placement buffer's input) and 22 register clock pins over
+  60 ps at TT; a fourth round, outside the committed settings, still read -6.7 ps, so that
+  path needs a shorter cone or a better placement. The final lane (three rounds, sign-off at
+  commit e897ad8) reads SIGNOFF OPEN with 26 checks passed, open only on 18 register clock
+  pins of the record store's close queue over 60 ps at TT (worst 96.4 ps), which the ECO
+  rounds do not resize. Each item is listed in `signoff/pending`. Both tops must then be laid
+  out against the lanes' routed views.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
   54.91 bytes per cycle (burst run, `runs/bench-rate-limits.rst`). Traced cycle by cycle, the
