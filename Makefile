@@ -123,11 +123,12 @@ inputs_eco = $(STAMPS)/final.done $(sdc) $(ROOT)/flow/lib/eco_routed.tcl $(ROOT)
   $(ROOT)/flow/lib/eco_edits.tcl $(ROOT)/scripts/def_end_stubs.py $(ROOT)/flow/lib/setup_procs.tcl \
   $(ROOT)/flow/lib/hold_cells.tcl \
   $(ROOT)/flow/lib/sram_clocks.tcl $(ROOT)/flow/lib/fastroute.tcl $(ROOT)/flow/lib/global_connect.tcl
-settings_eco = $(ROUTE_CORES) $(corners) $(dont_use_tree) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) \
+settings_eco = $(ROUTE_CORES) $(corners) $(dont_use_tree) $(ECO_ROUNDS) $(ECO_TARGETED_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) \
   $(if $(filter jtb_top,$(LEVEL)),$(TOP_ECO_THREADS) $(TOP_ECO_HOLD))
 # a lane ECO round runs again only when its input database, scripts or settings change, so
 # that a further round starts from the last one's database
-inputs_eco_round = $(filter-out $(STAMPS)/final.done,$(inputs_eco))
+inputs_eco += $(ROOT)/flow/lib/eco_targeted.tcl
+inputs_eco_round = $(filter-out $(STAMPS)/final.done $(ROOT)/flow/lib/eco_targeted.tcl,$(inputs_eco))
 settings_eco_round = $(ROUTE_CORES) $(corners) $(dont_use_tree) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN)
 
 # the top reads the lane's ports at synthesis, and its views when the floorplan
@@ -224,12 +225,18 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # session at the flow's thread count, since a full route of the top takes over an hour.
 ECO_VARIANT := $(VARIANT)_eco
 RESULTS_ECO := $(BUILD)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
-# Three rounds, each routing only the nets that it changed: lane-final-r4's first round left
-# 23 slew pins and -4.8 ps of hold, which the second repaired on the first's routed wires, and
-# lane-r18's final lane signed off after two with setup -16.9 ps on two endpoints and two slew
-# pins, which the third repairs. A revision's own settings may ask for more
-# (flow/jtb_lane/base.mk).
-ECO_ROUNDS ?= 3
+# Three repair rounds, each routing only the nets that it changed: lane-final-r4's first
+# round left 23 slew pins and -4.8 ps of hold, which the second repaired on the first's routed
+# wires, and lane-r18's final lane signed off after two with setup -16.9 ps on two endpoints
+# and two slew pins, which the third repairs. The fourth round is a targeted one
+# (flow/lib/eco_targeted.tcl): it moves clock leaf buffers that lie far from their registers,
+# sizes up flops on slow nets and gives setup misses with hold to spare a later clock, which
+# the repair rounds do not do. After three rounds lane-r18 still read clock-pin slew of 96 and
+# 103 ps at TT on the record store's close queue, and the base lane -7.0 ps of setup at the
+# tape bank's current row and 498 ps of slew behind a scan flop. A fifth repair round follows
+# it on its routed wires.
+ECO_ROUNDS ?= 5
+ECO_TARGETED_ROUNDS := 4
 # margins against sign-off's own extraction: lane-r8 missed setup by 35 ps and slew by
 # 41 ps on the tape SRAMs' write data, whose routes detour through the pin channels;
 # the setup margin is also the target of the SRAMs' clock skew
@@ -251,7 +258,9 @@ ifeq ($(LEVEL),jtb_top)
 else
 	input=$(RESULTS)/6_final.odb; \
 	for round in $$(seq $(ECO_ROUNDS)); do \
-	  sum=$$( (sha256sum < $$input; cat $(inputs_eco_round); echo '$(settings_eco_round)' $$round) | sha256sum); \
+	  script=eco_routed.tcl; targeted=; \
+	  case " $(ECO_TARGETED_ROUNDS) " in *" $$round "*) script=eco_targeted.tcl; targeted=$(ROOT)/flow/lib/eco_targeted.tcl;; esac; \
+	  sum=$$( (sha256sum < $$input; cat $(inputs_eco_round) $$targeted; echo '$(settings_eco_round)' $$round) | sha256sum); \
 	  if [ -f $(BUILD)/eco/round_$$round.odb ] && [ "$$(cat $(BUILD)/eco/round_$$round.sum 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: round $$round's inputs unchanged, its database kept"; \
 	    input=$(BUILD)/eco/round_$$round.odb; \
@@ -260,7 +269,7 @@ else
 	  rm -f $(BUILD)/eco/round_$$round.sum; \
 	  $(ORFS_ECO) RUN_LOG_NAME_STEM=eco_extract_$$round RUN_SCRIPT=$(ROOT)/flow/lib/eco_extract.tcl \
 	    JTB_ECO_INPUT=$$input JTB_ECO_SPEF=$(BUILD)/eco/round_$$round.spef run || exit 1; \
-	  $(ORFS_ECO) RUN_LOG_NAME_STEM=eco_repair_$$round RUN_SCRIPT=$(ROOT)/flow/lib/eco_routed.tcl \
+	  $(ORFS_ECO) RUN_LOG_NAME_STEM=eco_repair_$$round RUN_SCRIPT=$(ROOT)/flow/lib/$$script \
 	    JTB_ECO_INPUT=$$input JTB_ECO_OUTPUT=$(BUILD)/eco/round_$${round}_placed.odb JTB_ECO_ROUND=$$round \
 	    JTB_ECO_SPEF=$(BUILD)/eco/round_$$round.spef \
 	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) run || exit 1; \
