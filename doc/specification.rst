@@ -422,10 +422,10 @@ Tape writer
 
 The writer drains chunks in order. Chunk j is drained once no leftover close of chunk j + 1 can
 still reach one of its opens, or the document has ended. It reads up to two rows per cycle, the
-last row of one chunk and the first of the next, which always lie in different lanes, so that a
-partial row at a chunk's end costs no cycle. It adds each chunk's base to bracket index fields
-of complete entries and the chunk's byte offset to scalar offsets, and packs the entries into
-512-bit beats so that the tape is contiguous across chunks.
+last row of one queued chunk and the first row of the next, so that a partial row at a chunk's
+end costs no cycle. The two rows of a cycle always lie in different lane pairs. It adds each
+chunk's base to bracket index fields of complete entries and the chunk's byte offset to scalar
+offsets, and packs the entries into 512-bit beats so that the tape is contiguous across chunks.
 
 An empty chunk other than the document's last holds nothing to write, but its lane frees the
 half only on a drain read marked `drain_last`. The writer sends that read without a slot of the
@@ -439,6 +439,11 @@ chunk even when it is empty. Any other empty chunk waits beside the queue in a r
 own, and no further grant is taken while it waits, so every queued chunk is older. Its read is
 sent once no queued chunk lies in its lane, while the rows of the chunks ahead of it are still
 being requested, so an empty chunk costs no request cycle.
+
+With empty chunks between them, the two queued chunks can lie in one lane pair (chunks k and
+k + 2) or in one lane (k and k + 4). The later chunk's first row is then requested in a later
+cycle than the earlier chunk's last row, as that cycle's first row, once the pair may move on to
+its lane (see Drain buffer).
 
 A beat that holds a pending entry goes to a hold buffer of eight beats. A patch from the merge
 is applied wherever its entry is: in the packer, in the hold buffer, or in memory. A held beat

@@ -7,7 +7,8 @@ module jtb_drain_buffer #(
   input  logic                      scan_en,
   input  logic                      clear,
 
-  // rows requested this cycle, in drain order; a request names its lane pair (even or odd lanes)
+  // rows requested this cycle, in drain order, never two of one lane pair; a request names its
+  // lane pair (even or odd lanes)
   input  logic [1:0]                allocate_count,
   input  logic [1:0][META-1:0]      allocate_meta,
   input  logic [1:0]                allocate_odd,
@@ -564,6 +565,8 @@ module jtb_drain_buffer #(
     (!head_ready[0] || head_meta[0] == meta_at_head) && (!head_ready[1] || head_meta[1] == meta_at_second));
   pair_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
     !(drain_data_valid[0] && drain_data_valid[2]) && !(drain_data_valid[1] && drain_data_valid[3]));
+  allocate_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    allocate_count != 2'd2 || allocate_odd[0] != allocate_odd[1]);
   even_expected_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
     !(stream_valid[0]) || ($onehot(expected[0]) && (expected[0] & outstanding) != '0));
   odd_expected_check: assert property (@(posedge clk) disable iff (!rst_sync_n || clear)

@@ -54,7 +54,7 @@ module jtb_tape_writer (
   localparam int ROWS = 8;
   localparam int META = 68;
 
-  // granted chunks: the one being requested and the next
+  // granted chunks: the one being requested and the one queued after it
   logic [1:0]        chunk_valid;
   logic [1:0][22:0]  chunk_number;
   logic [1:0][9:0]   chunk_entries;
@@ -119,9 +119,17 @@ module jtb_tape_writer (
   assign first_ends_chunk = {1'b0, chunk_next_row} == chunk_rows[0] - 7'd1;
   assign second_ends_chunk = chunk_rows[1] == 7'd1;
 
+  // With empty chunks between them, the two queued chunks can lie in one pair or one lane
+  // (k and k + 2, or k and k + 4). Two rows of one pair requested in one cycle would land in
+  // one cycle, so the second chunk's first row then waits to be the first request of a later
+  // cycle, which the pair's registered state allows only once the pair may move.
+  logic second_other_pair;
+
+  assign second_other_pair = chunk_number[1][0] != chunk_number[0][0];
+
   assign request[0] = chunk_valid[0] && drain_ready_seen[request_lane[0]] && buffer_room != '0 && stream_ok[0];
-  assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && drain_ready_seen[request_lane[1]]
-    && stream_ok[1] && buffer_room >= 4'd2;
+  assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && second_other_pair
+    && drain_ready_seen[request_lane[1]] && stream_ok[1] && buffer_room >= 4'd2;
 
   // The empty chunk's read takes no slot and no place in its pair's order, and its row is
   // dropped. It waits for every queued chunk of its lane, which is older.
@@ -744,7 +752,7 @@ module jtb_tape_writer (
   push_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
     $onehot0({beat_complete, hold_out_valid, memory_patch}));
   second_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
-    !(request[1]) || (request_lane[1] != request_lane[0]));
+    !(request[1]) || (request_lane[1][0] != request_lane[0][0]));
   within_check: assert property (@(posedge clk) disable iff (!rst_sync_n || job_start)
     !(take_first && head_chunk_end && head_ready[1])
     || ((head_meta[0][67] || head_meta[1][67])
