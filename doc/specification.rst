@@ -304,17 +304,38 @@ in-chunk pair needs a read-modify-write of the open's SRAM word, two accesses of
 which a deferred patch queue schedules in cycles that the row writes leave free. The queue's
 patches to a half finish before any drain read of that half.
 
-Patches from the merge go to a queue and leave it in order, at most one per cycle. A patch to
-a half is applied only after the lane has written every entry of the half's chunk and its own
-deferred patches, as a read-modify-write of its SRAM word. Consecutive patches to one word
-share one read-modify-write. The first is taken into a gather register, which holds the word's
-address and the fields to be written, and the word is read as soon as its SRAM is free. Every
-later patch to the same word that leaves the queue before that read, or in its cycle, joins the
-gather, and where two patches write one field the later one wins. The write follows in the next
-cycle, and in that cycle the next patch can already be taken into the gather, and its read
-issued at once if it lies in the half's other SRAM. Patches that the merge sends one per cycle
-are therefore applied one per cycle on average, whether they fall on one word or alternate
-between the two SRAMs. Patches to different words of one SRAM still take two cycles each.
+Patches from the merge go to a queue of eight and leave it in order, at most one per cycle. A
+patch to a half is applied only after the lane has written every entry of the half's chunk and
+its own deferred patches, as a read-modify-write of its SRAM word. Consecutive patches to one
+word share one read-modify-write. The first is taken into a gather register, which holds the
+word's address and the fields to be written, and the word is read as soon as its SRAM is free.
+Every later patch to the same word that leaves the queue before that read, or in its cycle,
+joins the gather, and where two patches write one field the later one wins. The write follows
+in the next cycle, and in that cycle the next patch can already be taken into the gather.
+
+While no other access holds the half's SRAMs, a patch taken into an empty gather, or in the
+write cycle of a gather on the half's other SRAM, is read in the same cycle and written alone.
+A patch taken in the write cycle of a gather on its own SRAM is read in the next cycle, and only
+a patch to its word that leaves the queue in that cycle can join it. A gather thus takes one
+cycle of the queue with one patch, or two cycles with one or two patches. A queue that never
+runs dry is emptied at these rates:
+
+================================================== ========================================
+Patches in queue order                             Cycles
+================================================== ========================================
+alternating between the two SRAMs                  1 per patch
+all to one word                                    1 per patch, two to a gather
+each to another word of one SRAM                   2 per patch
+runs of n to one word, the runs alternating SRAMs  n per run for odd n, n + 1 for even n
+================================================== ========================================
+
+`patch_ready` is high in a cycle only if the lane held at most two patches at the end of the
+previous cycle, counting the queue and the port register. That is what it holds while one
+patch arrives and one leaves in every cycle, so a single cycle in which none leaves drops
+`patch_ready`. Under the four-cycle ready latency of the lane's ports the merge's patches to
+the lane then stop for about six cycles and the queue runs dry. Runs of four patches to one
+word, which take five cycles each at the gather, are applied at two patches in three cycles
+when they are sent whenever the ready latency allows.
 
 A drain read of a half is served only after the half's end marker has arrived on the patch
 port and every patch to that half has been applied. An end marker leaves the queue once the

@@ -133,9 +133,8 @@ Open, each listed in `signoff/pending` where a check measures it:
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
   54.91 bytes per cycle (burst run, `runs/bench-rate-limits.rst`). Traced cycle by cycle, the
   chunk's closes take 65 cycles, paused by the lane's patch port, which drops its ready with
-  three patches queued and applies a run of patches to one SRAM word at about four in five
-  cycles against the Tape bank section's one a cycle, and its drain is granted 71 cycles after
-  its summary. Even with no close patch sent to the lane (a testbench variant with a wrong tape)
+  three patches held and applies a run of four patches to one SRAM word in five cycles
+  (Specification, Tape bank), and its drain is granted 71 cycles after its summary. Even with no close patch sent to the lane (a testbench variant with a wrong tape)
   the document gives 60.06, so no change at the top alone reaches 64.00; draining the chunk
   before its closes are resolved needs about 3,400 more flops at the top (estimated, not
   built) or a third tape bank half in each lane. Long runs of chunks of 128 entries also stall
