@@ -907,6 +907,85 @@ def leftover_burst_case(beats, lag, periods):
     return period * periods
 
 
+# empty chunks between chunks of one lane pair
+
+def empty_alternate_case():
+    """a row of four entries in every odd chunk, every even chunk empty"""
+    row = lane_beats(b"1,2,3,4,", 1) + lane_beats(b"", 31)
+    return (lane_beats(b"", 32) + row) * 24
+
+
+def row_chunk(rng):
+    """one to eight entries in one or two lane beats, at a random place in the chunk"""
+    count = rng.randint(1, 8)
+    first = rng.randint(1, min(4, count))
+    beats = [b"1," * first, b"2," * (count - first)] if count > first else [b"1," * first]
+    start = rng.randint(0, 32 - len(beats))
+    return lane_beats(b"", start) + b"".join(lane_beats(beat, 1) for beat in beats) + \
+        lane_beats(b"", 32 - start - len(beats))
+
+
+def fuller_chunk(rng):
+    """nine to 128 entries, numbers and short arrays of up to four in a lane beat"""
+    while True:
+        text = bytearray()
+        entries = 0
+        for _ in range(32):
+            choice = rng.random()
+            if choice < 0.2:
+                beat = b""
+            elif choice < 0.35:
+                beat = b"[%d,%d]," % (rng.randint(0, 9), rng.randint(0, 99))
+                entries += 4
+            else:
+                count = rng.randint(1, 4)
+                beat = b"".join(b"%d," % rng.randint(0, 999) for _ in range(count))
+                entries += count
+            text += lane_beats(beat, 1)
+        if entries > 8:
+            return bytes(text)
+
+
+def empty_runs_case(seed, chunks=80):
+    """one-row and fuller chunks, each followed by a run of up to three empty chunks"""
+    rng = random.Random(seed)
+    parts = []
+    while len(parts) < chunks - 1:
+        if rng.random() < 0.55:
+            parts.append(row_chunk(rng))
+            empty = rng.choice([0, 1, 1, 1, 1, 2, 3])
+        else:
+            parts.append(fuller_chunk(rng))
+            empty = rng.choice([0, 0, 1, 2])
+        parts += [lane_beats(b"", 32)] * empty
+    parts = parts[:chunks - 1] + [row_chunk(rng)]
+    return b"".join(parts)
+
+
+# Each random document must give the writer an empty chunk between two chunks of one lane
+# pair often enough: a chunk of one row, an empty chunk, then a chunk with entries.
+EMPTY_GAPS_MIN = 6
+
+
+def check_empty_gaps(name, document):
+    entries = [chunk.entries for chunk in build_tape(document, True).chunks]
+    gaps = sum(1 for k in range(len(entries) - 2)
+               if 0 < entries[k] <= 8 and entries[k + 1] == 0 and entries[k + 2] > 0)
+    runs = sum(1 for k in range(len(entries) - 2)
+               if entries[k] > 0 and entries[k + 1] == 0 and entries[k + 2] == 0)
+    if gaps < EMPTY_GAPS_MIN or runs == 0:
+        raise SystemExit(f"{name} holds {gaps} one-row chunks followed by one empty chunk and "
+                         f"{runs} runs of empty chunks")
+
+
+EMPTY_RUN_CASES = {
+    "empty_runs1": lambda: empty_runs_case(2901),
+    "empty_runs2": lambda: empty_runs_case(2902),
+    "empty_runs3": lambda: empty_runs_case(2903),
+    "empty_runs4": lambda: empty_runs_case(2904),
+}
+
+
 # entries, closes and opens that each chunk of a rate document is built to hold, by chunk number
 def chain_layout(number):
     return (64, 0, 4) if number == 0 else (64, 4, 4)
@@ -914,6 +993,10 @@ def chain_layout(number):
 
 def alternate_layout(number):
     return (64, 8, 0) if number % 2 else (64, 0, 8)
+
+
+def alternate_empty_layout(number):
+    return (4, 0, 0) if number % 2 else (0, 0, 0)
 
 
 def burst_layout(dense):
@@ -928,6 +1011,7 @@ LAYOUTS = {
     "leftover_chain": (400, chain_layout),
     "leftover_chain48": (48, chain_layout),
     "leftover_alternate": (160, alternate_layout),
+    "empty_alternate": (48, alternate_empty_layout),
     "burst1": (400, burst_layout(1)),
     "burst3_long": (402, burst_layout(3)),
     "leftover_burst24": (64, leftover_burst_layout(24, 2)),
@@ -993,6 +1077,8 @@ CASES = {
     "heldpatch": heldpatch_case,
     **RATE_CASES,
     **BEYOND_CASES,
+    "empty_alternate": empty_alternate_case,
+    **EMPTY_RUN_CASES,
 }
 
 
@@ -1046,6 +1132,8 @@ def write_cases(output, quiet=False):
         check_layout(name, documents[name])
     for name in BEYOND_CASES:
         check_rate_case(name, documents[name], False)
+    for name in EMPTY_RUN_CASES:
+        check_empty_gaps(name, documents[name])
 
 
 def main():
