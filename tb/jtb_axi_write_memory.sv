@@ -35,6 +35,9 @@ module jtb_axi_write_memory (
   int           data_stall_percent = 0;
   int           response_delay_max = 0;
   int           error_burst = -1;
+  longint       closed_until = 0;
+  int           long_stall_percent = 0;
+  int           long_stall_max = 0;
 
   // counters
   longint       cycle = 0;
@@ -346,8 +349,12 @@ module jtb_axi_write_memory (
         end
       end
 
-      awready <= ($urandom_range(99) >= address_stall_percent);
-      wready <= ($urandom_range(99) >= data_stall_percent);
+      // long stalls close AW and W together, without changing the draws of other runs
+      if (long_stall_percent != 0 && cycle >= closed_until && $urandom_range(99) < long_stall_percent) begin
+        closed_until = cycle + 1 + longint'($urandom_range(long_stall_max));
+      end
+      awready <= ($urandom_range(99) >= address_stall_percent) && cycle + 1 >= closed_until;
+      wready <= ($urandom_range(99) >= data_stall_percent) && cycle + 1 >= closed_until;
     end
 
     held_awvalid <= armed && !quiet && awvalid && !awready;

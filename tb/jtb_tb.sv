@@ -226,7 +226,10 @@ module jtb_tb;
       "strings": run_strings();
       "errors": run_errors();
       "dense": run_dense();
-      "axi": run_axi();
+      "axi": begin
+        run_axi();
+        run_empty_chunks();
+      end
       "ring": run_ring();
       "counts": run_counts();
       "reset_core": run_reset_core();
@@ -239,6 +242,10 @@ module jtb_tb;
       end
       "burst": run_rate("burst", 1'b0);
       "latency": run_latency();
+      "empty": begin
+        power_up();
+        run_empty_chunks();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -804,6 +811,54 @@ module jtb_tb;
 
     // error bits clear with the next start
     run_job("small", 1'b1);
+  endtask
+
+  // Empty chunks between chunks of one lane pair, drained after the write channels reopen. AW
+  // and W first stay closed from the start until a set number of cycles after R's first beat,
+  // stepped over the cycles around the one at which a pair's two rows would land together.
+  task automatic run_empty_chunks();
+    string only = "";
+
+    void'($value$plusargs("case=%s", only));
+    u_read.gap_percent = 0;
+    u_read.stall_percent = 0;
+    u_read.latency = 2;
+    u_read.latency_max = 0;
+    u_write.address_stall_percent = 0;
+    u_write.data_stall_percent = 0;
+    u_write.response_delay_max = 0;
+
+    for (int reopen = 620; reopen < 636; reopen++) begin
+      if (only != "" && only != "empty_alternate") begin
+        break;
+      end
+      prepare_job("empty_alternate", 1'(reopen % 2));
+      doc_address[11:0] = 12'd0;
+      u_read.load("tests/cases/empty_alternate/doc.hex", doc_address, doc_length);
+      program_job();
+      u_write.closed_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      fork
+        begin
+          wait (u_read.first_cycle >= 0);
+          u_write.closed_until = u_read.first_cycle + reopen;
+        end
+      join_none
+      start_job();
+      wait_done();
+      $display("W closed until %0d cycles after R's first beat", reopen);
+      check_job();
+    end
+
+    // random runs of empty chunks, with both write channels closed for long stretches
+    u_read.latency_max = 8;
+    u_write.long_stall_percent = 1;
+    u_write.long_stall_max = 800;
+    for (int number = 1; number <= 4; number++) begin
+      if (only == "" || only == $sformatf("empty_runs%0d", number)) begin
+        run_job($sformatf("empty_runs%0d", number), 1'(number % 2));
+      end
+    end
+    u_write.long_stall_percent = 0;
   endtask
 
   task automatic run_ring();
