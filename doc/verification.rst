@@ -210,6 +210,25 @@ Leftovers are a chunk's unmatched closes and opens after the matching inside the
        held beats is patched. Eight rounds follow of eight nested opens, each alone in its
        beat at position r + i (round r, open i) and closed two chunks later, after a chunk of
        whitespace, so that every slot and position holds the patch that completes a beat
+   * - empty_alternate
+     - 24,576
+     - 96
+     - 0.004
+     - 0
+     - none
+     - 48 chunks, every odd one a lane beat of ``1,2,3,4,`` and 31 blank lane beats, every
+       even one blank, so that the writer holds two chunks of one lane pair while the empty
+       chunk between them waits beside its queue
+   * - empty_runs1 to empty_runs4
+     - 40,960
+     - 1,028 to 1,889
+     - 0.025 to 0.046
+     - 0
+     - none
+     - 80 random chunks each (seeds 2901 to 2904) of one row (one to eight entries) or of 9 to
+       128 numbers and short arrays, each followed by up to three empty chunks. The generator
+       requires at least six one-row chunks followed by a single empty chunk and then a chunk
+       with entries, and one run of two or more empty chunks.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -383,7 +402,9 @@ The read subordinate returns beats in order and can leave random gaps on R and h
 A burst's first beat comes no sooner than a set number of cycles after its AR handshake, or,
 where a run gives a range, a number drawn for each burst from the seed.
 The write subordinate accepts W ahead of AW, can hold AWREADY and WREADY low, and returns each
-response after a random delay, in order. Either can answer SLVERR on a chosen beat or burst.
+response after a random delay, in order. It can also close AW and W together until a set cycle,
+or for stretches of random length up to a set maximum, each of which begins with a set chance in
+every cycle in which both are open. Either can answer SLVERR on a chosen beat or burst.
 Reads measure the bytes accepted on R (64 per beat) over the cycles from the first to the last
 accepted beat, both counted.
 
@@ -416,7 +437,9 @@ dense        dense, pairs                          in-chunk pairs, lane counters
                                                    chunks, printing LANE_STALLS of each lane
 axi          counts and patchrace under gaps and   read_error after SLVERR on one R beat,
              backpressure on every channel, then   write_error after SLVERR on one B, both
-             small three times                     cleared by the next start
+             small three times, empty_alternate    cleared by the next start, then the drain
+             16 times, empty_runs1 to empty_runs4  of empty chunks after long write stalls
+                                                   (see below)
 ring         workload, depth, workload             reset values of every register of the top and
                                                    the four lanes, read-write registers with
                                                    three patterns, read-only registers and
@@ -460,6 +483,25 @@ and AWREADY and WREADY stay high. The document runs 16 times, starting 1 to 16 b
 4 - n cycles after the first burst when n < 4, and for none otherwise. The run prints the
 cycles lost at each start (cycles without a beat between the first and the last) and fails if
 any start loses more than its allowance. `FIGURE latency_excess_cycles` is the largest excess.
+
+Empty chunk runs
+~~~~~~~~~~~~~~~~
+
+The `axi` run ends with the documents in which an empty chunk lies between two chunks of one
+lane pair, drained after the write channels have been closed for a long time. R is never
+gapped, and each write response comes in the cycle after its burst's last beat.
+empty_alternate starts on a 4 KB page and runs 16 times, with COUNTS set in every other job.
+Each burst's first R beat comes 2 cycles after its AR. AWREADY and WREADY are held low from the
+start until n cycles after R's first beat, for n from 620 to 635, so that the drain, backed up
+behind W, restarts at 16 successive alignments with the chunks that the lanes still deliver.
+empty_runs1 to empty_runs4 follow at random 64-byte aligned addresses. Their first R beats come
+2 to 8 cycles after the AR, drawn for each burst, and AW and W close together for stretches of
+up to 800 cycles, each of which begins with a chance of 1% in every open cycle.
+``+test=empty`` runs these jobs alone, and ``+case=NAME`` one of their documents.
+
+A tape writer whose two queued chunks can request rows of one lane pair in the same cycle fails
+the first empty_alternate job (n = 620) at the drain buffer's `pair_check` assertion, and
+empty_runs1 and empty_runs4 fail there too when each runs alone (``+case``, seed 7).
 
 Reset runs
 ~~~~~~~~~~
