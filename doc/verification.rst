@@ -343,7 +343,11 @@ The models judge a reset window for their own clock. It begins at the first edge
 reset input is low and ends with the second edge after it rises, which is when the
 specification's synchronizer releases. No handshake may complete at an edge inside the window,
 and at the next edge RREADY, BREADY and the ring's first frame must be served. The models start
-judging at the first reset of a run, so a random start state is not judged.
+judging at the first reset of a run, so a random start state is not judged. In the two reset
+runs the design's assertions are off until the first reset is released, because a
+synchronizer that starts low gives its reset copies no falling edge in simulation, so a copy
+can hold its start state up to the first clock edge, which a flop's level-sensitive clear
+would not.
 
 Job flow
 ~~~~~~~~

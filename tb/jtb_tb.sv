@@ -276,13 +276,18 @@ module jtb_tb;
   endtask
 
   // from the start state that the simulator gives, both resets at their minimum length
+  // Assertions wait for the release: a synchronizer that starts low gives its reset copies no
+  // falling edge, so a copy can hold its start state up to the first clock edge, which a
+  // flop's level-sensitive clear would not.
   task automatic power_on();
+    $assertoff;
     #(0.1);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(RESET_NS);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    $asserton;
   endtask
 
   // a reset is asserted at a random point of a clk cycle
