@@ -140,3 +140,5 @@ lane-r18,jtb_lane,base,eco (three rounds; sign-off FAIL on slack, clocks and ele
 lane-r18,jtb_lane,final,eco (two rounds; sign-off FAIL on slack, clocks and electrical),-16.9,-24.8,9.8,0,0 router markers,n/a,61629
 top-r21,jtb_top,base,3_place (RTL a114d3f; lane-r19 placed views),-2.1,-8.6,11.6,n/a,not routed,22754.1,133010
 top-r21,jtb_top,final,3_place (RTL a114d3f; lane-r19 placed views),-5.9,-119.4,11.7,n/a,not routed,24461.9,145108
+lane-r19,jtb_lane,base,6_final (before ECO; FF hold; same as lane-r18),-50.9,-254.8,-5.4,0,0 router markers,n/a,n/a
+lane-r19,jtb_lane,final,6_final (before ECO; FF hold; same as lane-r18),-29.9,-994.2,0.7,0,0 router markers,n/a,n/a

@@ -9,31 +9,35 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 ![The base top routed (run top-r13): four lanes under the M8 and M9 supply straps of the grid with 2 um straps every 10.8 um a rail, the scan outputs on the south edge under the last lane, the staging SRAMs and the distributor in the west column, the merge, the drain buffer and the tape writer in the east column, the global stack SRAMs at its east edge](runs/img/jtb_top-base-6_final.png)
 
-**The design is not signed off.** Neither top is routed at this commit. Both lanes were laid out
-again with the tape bank mends as run lane-r18 (`runs/lane-r18.rst`), at an outline of 227.07 x
-103.68 um that the final netlist with the mends gives at 54% (the Specification's Floorplan
-section), 6.48 um wider than before, since at the old outline the final lane's west zone could
-not be legalized and then not globally routed (run lane-r17, `runs/lane-r17.rst`). Both lanes
-routed to no router marker. The base lane took three ECO rounds, and its sign-off at commit
-d080286 reads SIGNOFF FAIL with 24 checks passed: setup -7.0 ps at SS on 49 endpoints (TNS -0.17
-ns), from the tape bank's tail slot to its current row register through about twenty gates, 19
-pins over the slew limit at SS (worst 0.498 ns at a placement buffer's input) and 22 register
-clock pins over 60 ps of slew at TT (worst 103 ps), while hold, DRC, LVS, equivalence, IR drop,
-the bench, gate-level simulation, coverage and mutants pass. The final lane took three ECO
-rounds, and its sign-off at commit e897ad8 reads SIGNOFF OPEN with 26 checks passed, setup and
-hold met at every corner and no slew pin over, open only on clock-pin slew at TT on 18 registers
-of the record store's close queue (worst 96.4 ps against 60 ps). After two rounds it had read
-SIGNOFF FAIL (setup -16.9 ps on two endpoints, two slew pins, commit 2b88d1d). A fourth base
-round, run outside the committed settings, still read -6.7 ps, so the base lane's current row
-path needs a change other than further rounds before the tops are laid out against the lanes'
-routed views.
+**The design is not signed off.** Neither top is routed at this commit, and neither lane has
+a sign-off of its present layout. The build folders of the earlier runs were lost with their
+machine, so both lanes are being laid out again from an empty build as run lane-r19
+(`runs/lane-r19.rst`, flow of commit 92ab2c5). Its stages through detailed route repeat
+lane-r18's figures exactly (both lanes routed to no marker; base -50.9 ps and final -29.9 ps at
+SS before the ECO rounds), and its ECO rounds add a fourth, targeted round that moves clock
+leaf buffers to their registers, sizes up slow scan flops and gives the base lane's tape bank
+current row registers a later clock, followed by a fifth repair round. At this commit the first
+round of both lanes was still routing, so the targeted round has no result yet. The last lane
+sign-offs, of lane-r18 before its machine was lost, read SIGNOFF FAIL for the base lane (24
+checks passed; setup -7.0 ps at SS on 49 endpoints, 19 slew pins, 22 register clock pins over
+60 ps at TT; commit d080286) and SIGNOFF OPEN for the final lane (26 passed; open only on 18
+register clock pins of the record store's close queue at up to 96.4 ps at TT; commit
+e897ad8), both after three ECO rounds (`runs/lane-r18.rst`).
+
+Both tops were placed with the present RTL as run top-r21 (`runs/top-r21-placed.rst`): -2.1 ps
+in the base and -5.9 ps in the final at SS on placement estimates. Their tree stage waits for
+lane-r19's routed views.
 
 Every layout result of runs before lane-final-r6, lane-r14 and top-r18 was lost with the build
 folders of the machines that made them; the runs below were rebuilt from an empty build with
 `make` at the commits that they name.
 
-Eight RTL faults were found and mended in both revisions, each with a bench test that failed
-before and passes after. At the top, a START taking effect in the first ring cycle that sees a
+Nine RTL faults were found and mended in both revisions, each with a bench test that failed
+before and passes after. The latest: with an empty chunk waiting beside the tape writer's chunk
+queue, the two queued chunks could lie in one lane pair, whose last and first rows were then
+requested in one cycle and landed together, so the job hung; the second row of a cycle now
+comes only from the other lane pair (commit d61f898, tested by the `axi` run's empty chunk
+documents under long write stalls). At the top, a START taking effect in the first ring cycle that sees a
 core reset was dropped without ABORTED (commit 8e04f95). A lane pair waited for its last rows
 before it moved to its other lane (c8d2207), and the tape writer took at most one patch every
 third cycle (9253716), both starving W (`runs/bench-rate-faults.rst`). The merge's lane patch
@@ -79,7 +83,7 @@ checks passed.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions | bench, CI at commits 08bb9f3 and bc220c2 |
+| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions at bc220c2; with the tape writer's lane pair mend the sign-off's bench passes 16 of 16 items in both revisions (commit d61f898, before the empty chunk jobs), and with those jobs the `axi`, `reset_core` and `reset_ring` runs pass in the base (own Verilator build, commit 8bd53cf); the sign-off's bench on this commit had not finished when it was written | bench, CI at commits 08bb9f3 and bc220c2; commits d61f898 and 8bd53cf |
 | 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, and no cycle lost at 56 cycles of read latency from every start; 54.91 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit 60b58e6, both revisions |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 51,915 and 55,092 placed, 57,872 and 61,246 routed, with the tape bank mends (lane-r18) | lane-r18 |
@@ -117,37 +121,39 @@ or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- Lane sign-off with the tape bank mends (commits ced601a and b9fcf90). Run lane-r18
-  (`runs/lane-r18.rst`) routed both lanes at the outline of 227.07 x 103.68 um. The base lane
-  (three ECO rounds, sign-off at commit d080286, SIGNOFF FAIL with 24 checks passed) misses
-  setup by 7.0 ps at SS on 49 endpoints (TNS -0.17 ns), on the tape bank's current row
-  registers behind about twenty gates from its tail slot, has 19 pins over the 250 ps slew
-  limit at SS (worst 0.498 ns at a placement buffer's input) and 22 register clock pins over
-  60 ps at TT; a fourth round, outside the committed settings, still read -6.7 ps, so that
-  path needs a shorter cone or a better placement. The final lane (three rounds, sign-off at
-  commit e897ad8) reads SIGNOFF OPEN with 26 checks passed, open only on 18 register clock
-  pins of the record store's close queue over 60 ps at TT (worst 96.4 ps), which the ECO
-  rounds do not resize. Each item is listed in `signoff/pending`. Both tops must then be laid
-  out against the lanes' routed views.
+- Lane sign-off with the tape bank mends (commits ced601a and b9fcf90). Run lane-r19
+  (`runs/lane-r19.rst`) is laying out both lanes again at the outline of 227.07 x 103.68 um,
+  with five ECO rounds of which the fourth is targeted (`flow/lib/eco_targeted.tcl`); it has
+  not reached sign-off at this commit. Its first three rounds repeat lane-r18's, whose sign-offs
+  read: base (commit d080286) SIGNOFF FAIL, setup -7.0 ps at SS on 49 endpoints (TNS -0.17 ns)
+  on the tape bank's current row registers behind about twenty gates from its tail slot, 19 pins
+  over the 250 ps slew limit at SS (worst 0.498 ns behind a scan flop of the smallest drive) and
+  22 register clock pins over 60 ps at TT; final (commit e897ad8) SIGNOFF OPEN, only on 18
+  register clock pins of the record store's close queue over 60 ps at TT (worst 96.4 ps), whose
+  leaf buffers the tree placed 25 to 38 um from their registers. The targeted round is aimed at
+  these three causes. Each item stays listed in `signoff/pending` until a sign-off of lane-r19
+  clears it. Both tops must then be laid out against the lanes' routed views.
 - Input rate beyond the Throughput section's limits, which still allow no more than eight
   leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
   54.91 bytes per cycle (burst run, `runs/bench-rate-limits.rst`). Traced cycle by cycle, the
-  chunk's closes take 65 cycles, paused by the lane's patch port, which drops its ready with
-  three patches held and applies a run of four patches to one SRAM word in five cycles
-  (Specification, Tape bank), and its drain is granted 71 cycles after its summary. Even with no close patch sent to the lane (a testbench variant with a wrong tape)
-  the document gives 60.06, so no change at the top alone reaches 64.00; draining the chunk
-  before its closes are resolved needs about 3,400 more flops at the top (estimated, not
-  built) or a third tape bank half in each lane. Long runs of chunks of 128 entries also stall
-  the input. On the workload the drain still loses a request cycle now and then (392 to 399
-  rows per 400 cycles), which 400 chunks absorb and a workload several times longer would
-  likely not (estimated, not run). Under sustained chunks of four leftover opens or closes per
-  beat a lane also stalls its input (design-review finding R8).
-- The two reset runs of the bench pass under the sign-off, which gives every run
-  `+verilator+seed+1`, and fail at 1 ns in both revisions when run without a seed argument, on
-  the AXI reader's `credit_check` assertion: its `disable iff` reads the reset synchronizer's
-  output, which starts random under `+verilator+rand+reset+2`, and so does the credit count.
-  Not mended at this commit.
-- Top setup and hold. On the mended merge and writer the final top's tree stage ended its
+  chunk's closes take 65 cycles, paused by the lane's patch port, whose rates the Tape bank
+  section states (one patch a cycle on one word or on alternating SRAMs, a run of four to one
+  word in five cycles, two cycles a patch to other words of one SRAM, and its ready dropped
+  with three patches held), and its drain is granted 71 cycles after its summary. Even with no
+  close patch sent to the lane (a testbench variant with a wrong tape) the document gives 60.06,
+  so no change at the top alone reaches 64.00. Every chunk's drain waits for the next chunk's
+  summary, which the merge takes only after the chunk's own closes, one a cycle, and at 64
+  entries a chunk W has no spare cycle, so a burst of closes loses its cycles for good once the
+  lanes' banks have filled, also when the bursts are rare enough to keep the average. Draining a
+  chunk before its closes are resolved needs about 3,400 more flops at the top (estimated, not
+  built) or a third tape bank half in each lane, a lane redesign that is not started. Periodic
+  close bursts over long documents (hundreds of chunks) are not yet in the bench. Long runs of
+  chunks of 128 entries also stall the input. On the workload the drain still loses a request
+  cycle now and then (392 to 399 rows per 400 cycles), which 400 chunks absorb and a workload
+  several times longer would likely not (estimated, not run). Under sustained chunks of four
+  leftover opens or closes per beat a lane also stalls its input (design-review finding R8).
+- Top setup and hold. Placed with the present RTL (top-r21) the tops read -2.1 ps (base) and
+  -5.9 ps (final) at SS on placement estimates. On the mended merge and writer the final top's tree stage ended its
   setup repair at -103.3 ps (TNS -33.1 ns; top-r18: -67.3 ps) and its global-route stage read
   -142.7 ps with hold -54.0 ps at FF after 32,017 hold delay cells (top-r19; top-r18: -85.1 ps
   and -53.7 ps after 30,261). The worst endpoints are enables of clock gates (the AXI writer's
@@ -192,7 +198,9 @@ left the gates' enables at -62.7 ps (`runs/lane-final-r3.rst`), then in the base
 faults that new bench tests caught (commits 8e04f95, c8d2207 and 9253716,
 `runs/bench-rate-faults.rst`; 8a10496, c7f990b and 6414681, `runs/bench-rate-limits.rst`),
 and the lane's tape bank for two (ced601a and b9fcf90, `runs/bench-rate-limits.rst`), which
-run lane-r18 is the first layout to take.
+run lane-r18 is the first layout to take. The tape writer was mended once more for a hang that
+the `axi` run's empty chunk documents catch (d61f898), which run top-r21 is the first layout to
+take.
 
 ## Using the repository
 
