@@ -83,7 +83,7 @@ checks passed.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all bench runs pass at both levels in both revisions at bc220c2; with the tape writer's lane pair mend the sign-off's bench passes 16 of 16 items in both revisions (commit d61f898, before the empty chunk jobs), and with those jobs the `axi`, `reset_core` and `reset_ring` runs pass in the base (own Verilator build, commit 8bd53cf); the sign-off's bench on this commit had not finished when it was written | bench, CI at commits 08bb9f3 and bc220c2; commits d61f898 and 8bd53cf |
+| Tape equal to the reference model, both revisions | all bench runs pass in both revisions: `signoff run signoff/jtb_top.toml --only lock,design,bench` passed 16 of 16 bench items in the base and in the final at commit c1ac02c, the empty chunk jobs and the reset runs included; its note reads that the runs took 43 to 44 s against 40 s, which slows gatesim and mutants | bench at commit c1ac02c; CI at commits 08bb9f3 and bc220c2 |
 | 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, and no cycle lost at 56 cycles of read latency from every start; 54.91 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit 60b58e6, both revisions |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 51,915 and 55,092 placed, 57,872 and 61,246 routed, with the tape bank mends (lane-r18) | lane-r18 |
