@@ -507,10 +507,17 @@ c + 7    top's east register, and the row lands in its slot at the end of the cy
 c + 8    the packer takes the row, and the slot is free for a request decided in this cycle
 ======== ==========================================================================
 
-A slot thus serves one row every eight cycles, and eight slots sustain one row per cycle. The
-same eight slots hold every requested row while the W channel stalls, so no second buffer of
-rows or beats is needed for backpressure. A lane that delays its reads holds its slots longer
-and slows the drain, but no row can arrive without a slot.
+A slot thus serves one row every eight cycles. At one request per cycle the rows of the
+previous eight requests hold eight slots, and the row that the packer takes in the cycle frees
+one for the cycle's first request. The second row of a two-row read needs a slot beyond these
+and holds it for eight cycles. The buffer has ten slots, so a two-row read can be made in any
+cycle in which at most one of the previous eight cycles made one. At the sustained rate a chunk
+is drained every eight cycles on average, and its boundary needs one two-row read, so the tenth
+slot leaves room for a second boundary within the same eight cycles. The count must be even,
+because consecutive rows take slots of alternating parity, also across the wrap from the last
+slot to slot 0. The same ten slots hold every requested row while the W channel stalls, so no
+second buffer of rows or beats is needed for backpressure. A lane that delays its reads holds
+its slots longer and slows the drain, but no row can arrive without a slot.
 
 A landing row is made absolute on its way into its slot, so slots and head registers hold
 finished rows. Bracket index fields take the chunk's tape base and scalar offsets the chunk's
@@ -557,9 +564,13 @@ its row lands in c + 7 at the earliest.
 ================== ================ ==================================================
 Register           Bits             Contents
 ================== ================ ==================================================
-slot row           8 x 520          finished row and pending flags, stored inverted
-slot request       8 x 70           request details, lane pair
-expected slot      2 x 8            one-hot slot of each lane pair's next row
+slot row           10 x 520         finished row and pending flags, stored inverted
+slot request       10 x 70          request details, lane pair
+slot state         4 x 10           one-hot allocation and head positions, outstanding
+                                    and arrived flags
+parity pointer     2 x 10 x 5       one-hot slot of each parity's oldest row, and its
+                                    nine copies
+expected slot      2 x 10           one-hot slot of each lane pair's next row
 expected details   2 x 69           entry mask, base, chunk and rotation of that row
 head register      2 x 526          finished row, pending flags and rotation per parity
 head details       2 x 68           request details of the two oldest rows
@@ -574,11 +585,11 @@ Packer
 Entry i of chunk j lies at position (b + i) mod 8 of its beat, where b is the chunk's tape
 base, so every row of a chunk is rotated by the same amount, b mod 8. The rotation comes with
 the request, and for the chunk's first row it equals the fill of the partial beat. The packer
-keeps one partial beat. In each cycle it takes the oldest row, and at a chunk boundary also
-the next one when the partial beat and both rows hold at most 15 entries, and it sends at most
-one finished beat to its output register. The first row starts at the fill, so the two rows
-fit exactly when either of them ends in the beat where it starts. Each row carries that as a
-flag, set at its request when its rotation plus its entry count is at most 8, and the packer
+keeps one partial beat. In each cycle it takes the oldest row, and at a chunk boundary also the
+next one when the partial beat and both rows hold at most 15 entries, and it sends at most one
+finished beat to its output register. The first row starts at the fill, so the two rows fit
+exactly when either of them leaves the beat where it starts unfilled. Each row carries that as
+a flag, set at its request when its rotation plus its entry count is at most 7, and the packer
 tests the two flags of the head rows. The positions that a load would fill are planned from the
 fill and the head rows' entry counts before the load is known, and the load, which follows the
 write queue's room, selects that plan or the partial beat's own. The two oldest rows always lie
@@ -680,9 +691,9 @@ Document                                                    Bytes per cycle
 =========================================================== ==================
 2 chunks of 128 entries and 2 empty ones in turn            64.00
 4 chunks of 128 entries and 4 empty ones in turn            64.00
-8 chunks of 128 entries and 8 empty ones in turn            61.67
-12 opens closed two chunks later, in one chunk of every 4   56.56
-24 opens closed two chunks later, in one chunk of every 16  56.85
+8 chunks of 128 entries and 8 empty ones in turn            61.98
+12 opens closed two chunks later, in one chunk of every 4   56.82
+24 opens closed two chunks later, in one chunk of every 16  56.69
 24 opens closed two chunks later, 64 entries in every chunk 64.00
 48 opens closed eight chunks later, read latency 8 to 16    54.91
 =========================================================== ==================

@@ -62,7 +62,7 @@ module jtb_drain_buffer #(
   logic [ROWS-1:0]           slot_odd;
   logic [ROWS-1:0]           arrived;
   logic [ROWS-1:0]           outstanding;
-  logic [INDEX-1:0]          tail;
+  logic [ROWS-1:0]           tail;
   logic [ROWS-1:0]           head;
   logic [ROWS-1:0]           second;
   logic [ROWS-1:0]           third;
@@ -141,7 +141,11 @@ module jtb_drain_buffer #(
       end
     end
     for (int slot = 0; slot < ROWS; slot++) begin
-      distance[slot] = INDEX'(slot) - head_index;
+      if (INDEX'(slot) >= head_index) begin
+        distance[slot] = INDEX'(slot) - head_index;
+      end else begin
+        distance[slot] = INDEX'(slot + ROWS - int'(head_index));
+      end
     end
   end
 
@@ -422,11 +426,13 @@ module jtb_drain_buffer #(
 
   // Allocations and releases are decided late in the cycle, so the counts only select among
   // steps formed from their own registers.
-  logic [INDEX-1:0]       tail_next;
+  logic [ROWS-1:0]        tail_second;
+  logic [ROWS-1:0]        tail_next;
   logic [INDEX:0]         free_next;
   logic [4:0][INDEX:0]    free_step;
 
-  assign tail_next = allocate_count[1] ? tail + INDEX'(2) : (allocate_count[0] ? tail + INDEX'(1) : tail);
+  assign tail_second = step(tail);
+  assign tail_next = allocate_count[1] ? step(tail_second) : (allocate_count[0] ? tail_second : tail);
 
   always_comb begin
     for (int offset = 0; offset < 5; offset++) begin
@@ -455,7 +461,7 @@ module jtb_drain_buffer #(
     if (!rst_sync_n || clear) begin
       arrived <= '0;
       outstanding <= '0;
-      tail <= '0;
+      tail <= ROWS'(1);
       head <= ROWS'(1);
       head_odd <= 1'b0;
       head_ready <= 2'b00;
@@ -485,8 +491,8 @@ module jtb_drain_buffer #(
     logic             meta_clock;
     logic [META-1:0]  stored;
 
-    assign first_here = allocate_count != 2'd0 && tail == INDEX'(slot);
-    assign second_here = allocate_count == 2'd2 && INDEX'(tail + 1'b1) == INDEX'(slot);
+    assign first_here = allocate_count != 2'd0 && tail[slot];
+    assign second_here = allocate_count == 2'd2 && tail_second[slot];
     assign allocate_here[slot] = first_here || second_here;
 
     jtb_clock_gate u_gate (

@@ -51,8 +51,9 @@ module jtb_tape_writer (
   output logic              write_error
 );
 
-  localparam int ROWS = 8;
+  localparam int ROWS = 10;
   localparam int META = 68;
+  localparam int FLIGHT = $clog2(ROWS + 1);
 
   // granted chunks: the one being requested and the one queued after it
   logic [1:0]        chunk_valid;
@@ -92,8 +93,8 @@ module jtb_tape_writer (
   logic [1:0][1:0]   request_lane;
   logic [1:0]        request;
   logic [3:0]        lane_dropping;
-  logic [3:0][3:0]   lane_rows;
-  logic [3:0][3:0]   lane_ahead;
+  logic [3:0][FLIGHT-1:0] lane_rows;
+  logic [3:0][FLIGHT-1:0] lane_ahead;
   logic [3:0]        row_dropped;
   logic [3:0]        row_valid;
   logic              first_ends_chunk;
@@ -129,7 +130,7 @@ module jtb_tape_writer (
 
   assign request[0] = chunk_valid[0] && drain_ready_seen[request_lane[0]] && buffer_room != '0 && stream_ok[0];
   assign request[1] = request[0] && first_ends_chunk && chunk_valid[1] && second_other_pair
-    && drain_ready_seen[request_lane[1]] && stream_ok[1] && buffer_room >= 4'd2;
+    && drain_ready_seen[request_lane[1]] && stream_ok[1] && buffer_room >= ($clog2(ROWS) + 1)'(2);
 
   // The empty chunk's read takes no slot and no place in its pair's order, and its row is
   // dropped. It waits for every queued chunk of its lane, which is older.
@@ -295,7 +296,7 @@ module jtb_tape_writer (
   // in flight when its read was sent.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      row_dropped[lane] = drain_data_valid[lane] && lane_dropping[lane] && lane_ahead[lane] == 4'd0;
+      row_dropped[lane] = drain_data_valid[lane] && lane_dropping[lane] && lane_ahead[lane] == '0;
       row_valid[lane] = drain_data_valid[lane] && !row_dropped[lane];
     end
   end
@@ -311,14 +312,14 @@ module jtb_tape_writer (
         logic sent_empty;
         sent_real = (request[0] && request_lane[0] == 2'(lane)) || (request[1] && request_lane[1] == 2'(lane));
         sent_empty = empty_send && empty_lane == 2'(lane);
-        lane_rows[lane] <= lane_rows[lane] + 4'(sent_real) - 4'(row_valid[lane]);
+        lane_rows[lane] <= lane_rows[lane] + FLIGHT'(sent_real) - FLIGHT'(row_valid[lane]);
         if (sent_empty) begin
           lane_dropping[lane] <= 1'b1;
-          lane_ahead[lane] <= lane_rows[lane] - 4'(row_valid[lane]);
+          lane_ahead[lane] <= lane_rows[lane] - FLIGHT'(row_valid[lane]);
         end else if (row_dropped[lane]) begin
           lane_dropping[lane] <= 1'b0;
         end else if (row_valid[lane] && lane_dropping[lane]) begin
-          lane_ahead[lane] <= lane_ahead[lane] - 4'd1;
+          lane_ahead[lane] <= lane_ahead[lane] - FLIGHT'(1);
         end
       end
     end
