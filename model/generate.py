@@ -898,6 +898,18 @@ def leftover_alternate_case():
     return (opening + closing) * 80
 
 
+def partial_chunk(entries):
+    """lane beats of four entries, one lane beat of the rest if any, then blank lane beats"""
+    full, rest = divmod(entries, 4)
+    partial = lane_beats(b"1,2,3,4,"[:2 * rest], 1) if rest else b""
+    return lane_beats(b"1,2,3,4,", full) + partial + lane_beats(b"", 32 - full - (1 if rest else 0))
+
+
+def partial_rows_case(sizes, chunks):
+    """chunks of these entry counts in turn, most of them ending in a partial tape row"""
+    return b"".join(partial_chunk(sizes[number % len(sizes)]) for number in range(chunks))
+
+
 def leftover_burst_case(beats, lag, periods):
     """in every 16 chunks, 4 x beats opens at the start of chunk 0, closed at the start of chunk lag"""
     opening = lane_beats(b"[[[[", beats) + lane_beats(b"", beats) + lane_beats(PAIR, 32 - 2 * beats)
@@ -1003,6 +1015,10 @@ def burst_layout(dense):
     return lambda number: (0, 0, 0) if number // dense % 2 else (128, 0, 0)
 
 
+def partial_layout(sizes):
+    return lambda number: (sizes[number % len(sizes)], 0, 0)
+
+
 def leftover_burst_layout(count, lag):
     return lambda number: {0: (64, 0, count), lag: (64, count, 0)}.get(number % 16, (64, 0, 0))
 
@@ -1016,6 +1032,12 @@ LAYOUTS = {
     "burst3_long": (402, burst_layout(3)),
     "leftover_burst24": (64, leftover_burst_layout(24, 2)),
     "leftover_burst48": (80, leftover_burst_layout(48, 8)),
+    "leftover_burst16": (512, leftover_burst_layout(16, 1)),
+    "leftover_burst24_long": (256, leftover_burst_layout(24, 2)),
+    "partial63_65": (400, partial_layout((63, 65))),
+    "partial127_65": (402, partial_layout((127, 65, 0))),
+    "partial57_71": (400, partial_layout((57, 71))),
+    "partial33_95": (400, partial_layout((33, 95))),
 }
 
 
@@ -1042,13 +1064,19 @@ RATE_CASES = {
     "leftover_alternate": leftover_alternate_case,
     "burst1": lambda: burst_case(1, 400),
     "burst3_long": lambda: burst_case(3, 402),
+    "partial63_65": lambda: partial_rows_case((63, 65), 400),
+    "partial127_65": lambda: partial_rows_case((127, 65, 0), 402),
+    "partial57_71": lambda: partial_rows_case((57, 71), 400),
+    "partial33_95": lambda: partial_rows_case((33, 95), 400),
     "leftover_burst24": lambda: leftover_burst_case(6, 2, 4),
     "leftover_burst48": lambda: leftover_burst_case(12, 8, 5),
+    "leftover_burst16": lambda: leftover_burst_case(4, 1, 32),
+    "leftover_burst24_long": lambda: leftover_burst_case(6, 2, 16),
 }
 
 # These keep the averages but close more than eight leftovers in one chunk, which the
 # Throughput section excludes.
-CLOSE_BURST_CASES = {"leftover_burst24", "leftover_burst48"}
+CLOSE_BURST_CASES = {"leftover_burst16", "leftover_burst24", "leftover_burst24_long", "leftover_burst48"}
 
 # beyond them
 BEYOND_CASES = {
@@ -1109,7 +1137,7 @@ def write_case(folder, document):
 def write_cases(output, quiet=False):
     output = Path(output)
     if not quiet:
-        print(f"{'case':18s} {'bytes':>6s} {'chunks':>6s} {'entries':>7s} "
+        print(f"{'case':21s} {'bytes':>6s} {'chunks':>6s} {'entries':>7s} "
               f"{'entries/byte':>12s} {'leftovers/chunk':>15s} {'depth':>5s}  errors")
 
     documents = {}
@@ -1121,7 +1149,7 @@ def write_cases(output, quiet=False):
             continue
         chunks = max(1, len(result.chunks))
         leftovers = sum(chunk.leftovers for chunk in result.chunks)
-        print(f"{name:18s} {len(document):6d} {len(result.chunks):6d} {len(result.entries):7d} "
+        print(f"{name:21s} {len(document):6d} {len(result.chunks):6d} {len(result.entries):7d} "
               f"{len(result.entries) / len(document):12.4f} {leftovers / chunks:15.2f} "
               f"{result.max_depth:5d}  {' '.join(error_names(result.errors)) or '-'}")
 
