@@ -266,49 +266,63 @@ with spaces, and a scalar pair is the lane beat ``"abcdef",123456,``, two entrie
 averages one entry per 8 bytes over every 6 chunks. For those of the list below the generator
 also checks every chunk's entries, leftover closes and opens, and the chunk count.
 
-==================== ======= ==================================================================
-Document             Chunks  Layout
-==================== ======= ==================================================================
-alternating          160     chunks of 112 and 16 entries in turn
-burst1               400     32 lane beats of ``1,2,3,4,`` (128 entries) and 32 blank lane
-                             beats in turn
-burst3               96      three chunks of 128 entries, then three blank chunks, repeated
-burst3_long          402     as burst3
-leftover_lag         90      28 scalar pairs, two blank lane beats and two of ``[[[[`` (eight
-                             opens), a chunk of 32 scalar pairs, then a chunk that starts with
-                             the eight closes, repeated
-leftover_next8       96      chunks of 28 scalar pairs, two blank lane beats and two of
-                             ``[[[[``, each followed by a chunk of two lane beats of ``]]]]``,
-                             28 scalar pairs and two blank lane beats
-leftover_alternate   160     as leftover_next8, with the closing chunk's blank lane beats
-                             before its scalar pairs
-leftover_chain       400     chunk 0 of 30 scalar pairs and two lane beats of ``[[``, then
-                             chunks of two lane beats of ``]]``, 28 scalar pairs and two of
-                             ``[[``, so that every later chunk closes the four opens that end
-                             the one before and every chunk holds 64 entries. The last four
-                             opens stay open (open_at_end)
-leftover_chain48     48      as leftover_chain
-leftover_burst24     64      in every 16 chunks, chunk 0 of six lane beats of ``[[[[``, six
-                             blank lane beats and 20 scalar pairs, chunk 2 the same with
-                             ``]]]]``, the others of 32 scalar pairs, so 24 opens are closed two
-                             chunks later (three leftovers a chunk on average)
-leftover_burst48     80      as leftover_burst24 with 12 lane beats of brackets, 12 blank lane
-                             beats and 8 scalar pairs, closed in chunk 8 (six leftovers a chunk
-                             on average)
-burst2               96      two chunks of 128 entries and two blank chunks in turn
-burst4               96      as burst2, four and four
-burst8               96      as burst2, eight and eight
-leftover_lag12       96      twelve opens in one chunk of every four, closed at the start of
-                             the chunk after next
-leftover_sparse      160     24 opens ending one chunk of every 16, closed at the start of the
-                             chunk after next
-==================== ======= ==================================================================
+====================== ======= ==================================================================
+Document               Chunks  Layout
+====================== ======= ==================================================================
+alternating            160     chunks of 112 and 16 entries in turn
+burst1                 400     32 lane beats of ``1,2,3,4,`` (128 entries) and 32 blank lane
+                               beats in turn
+burst3                 96      three chunks of 128 entries, then three blank chunks, repeated
+burst3_long            402     as burst3
+partial63_65           400     15 lane beats of ``1,2,3,4,`` and one of ``1,2,3,`` (63 entries),
+                               then 16 blank lane beats, and 16 lane beats of ``1,2,3,4,`` and
+                               one of ``1,`` (65 entries), then 15 blank ones, in turn, so that
+                               every chunk ends in a partial tape row
+partial127_65          402     chunks of 127, 65 and 0 entries in turn, the chunk of 127 of 31
+                               lane beats of ``1,2,3,4,`` and one of ``1,2,3,``
+partial57_71           400     chunks of 57 and 71 entries in turn, each of lane beats of
+                               ``1,2,3,4,``, one lane beat of the remaining entries and blank
+                               lane beats
+partial33_95           400     as partial57_71, 33 and 95 entries
+leftover_lag           90      28 scalar pairs, two blank lane beats and two of ``[[[[`` (eight
+                               opens), a chunk of 32 scalar pairs, then a chunk that starts with
+                               the eight closes, repeated
+leftover_next8         96      chunks of 28 scalar pairs, two blank lane beats and two of
+                               ``[[[[``, each followed by a chunk of two lane beats of ``]]]]``,
+                               28 scalar pairs and two blank lane beats
+leftover_alternate     160     as leftover_next8, with the closing chunk's blank lane beats
+                               before its scalar pairs
+leftover_chain         400     chunk 0 of 30 scalar pairs and two lane beats of ``[[``, then
+                               chunks of two lane beats of ``]]``, 28 scalar pairs and two of
+                               ``[[``, so that every later chunk closes the four opens that end
+                               the one before and every chunk holds 64 entries. The last four
+                               opens stay open (open_at_end)
+leftover_chain48       48      as leftover_chain
+leftover_burst24       64      in every 16 chunks, chunk 0 of six lane beats of ``[[[[``, six
+                               blank lane beats and 20 scalar pairs, chunk 2 the same with
+                               ``]]]]``, the others of 32 scalar pairs, so 24 opens are closed two
+                               chunks later (three leftovers a chunk on average)
+leftover_burst48       80      as leftover_burst24 with 12 lane beats of brackets, 12 blank lane
+                               beats and 8 scalar pairs, closed in chunk 8 (six leftovers a chunk
+                               on average)
+leftover_burst16       512     as leftover_burst24 with four lane beats of brackets, four blank
+                               lane beats and 24 scalar pairs, closed in chunk 1 (two leftovers
+                               a chunk on average)
+leftover_burst24_long  256     as leftover_burst24
+burst2                 96      two chunks of 128 entries and two blank chunks in turn
+burst4                 96      as burst2, four and four
+burst8                 96      as burst2, eight and eight
+leftover_lag12         96      twelve opens in one chunk of every four, closed at the start of
+                               the chunk after next
+leftover_sparse        160     24 opens ending one chunk of every 16, closed at the start of the
+                               chunk after next
+====================== ======= ==================================================================
 
-The generator's list within the limits runs from alternating to leftover_burst48.
-leftover_burst24 and leftover_burst48 close 24 and 48 leftovers in one chunk, so they keep the
-requirement's average of eight leftovers a chunk but not the Throughput section's limit of
-eight leftover closes in any chunk, and the burst run records them. The documents from burst2
-on are beyond the limits.
+The generator's list within the limits runs from alternating to leftover_burst24_long.
+leftover_burst16, leftover_burst24, leftover_burst24_long and leftover_burst48 close 16, 24 and
+48 leftovers in one chunk, so they keep the requirement's average of eight leftovers a chunk but
+not the Throughput section's limit of eight leftover closes in any chunk, and the burst run
+records them. The documents from burst2 on are beyond the limits.
 
 Testbench
 ---------
@@ -460,11 +474,16 @@ reset_ring   small, workload, then 14 trials       see below
 rate         alternating, leftover_lag,            `FIGURE NAME_bytes_per_cycle` at least 64.0
              leftover_next8, burst3,               for each, then the read latency (see below)
              leftover_chain, leftover_alternate,
-             burst1, burst3_long, then
-             leftover_chain48 16 times
-burst        burst2, burst4, burst8,               `FIGURE NAME_bytes_per_cycle` printed, not
-             leftover_lag12, leftover_sparse,      judged
-             leftover_burst24, leftover_burst48
+             burst1, burst3_long, partial63_65,
+             partial127_65, partial57_71,
+             partial33_95, then leftover_chain48
+             16 times
+burst        leftover_burst24, leftover_burst48,   `FIGURE NAME_bytes_per_cycle` printed, not
+             burst2, burst4, burst8,               judged
+             leftover_lag12, leftover_sparse,
+             leftover_burst16,
+             leftover_burst24_long,
+             leftover_burst48 again
 ============ ===================================== ==============================================
 
 Input rate runs
@@ -475,9 +494,12 @@ The documents of the `rate` and `burst` runs stand in one table of ``tb/jtb_tb.s
 document moves between the two runs by a change of one line. R is never gapped, AWREADY and
 WREADY stay high and write responses come with no added delay. A burst's first R beat comes
 4 cycles after its AR, and the document starts on a 4 KB page, so the reader's first burst is
-a whole one. For leftover_burst48 the first beats come 8 to 16 cycles after their AR, drawn for
-each burst, and the document starts at a random 64-byte address off a 4 KB page. Every document of the run runs before the verdict, so that each
-prints its figure. ``+case=NAME`` runs one document of the table with its own peers.
+a whole one. leftover_burst48 runs twice. The first time its first beats come 8 to 16 cycles
+after their AR, drawn for each burst, and the document starts at a random 64-byte address off a
+4 KB page. The second time it has the peers of the other documents, and its figure is
+`FIGURE leftover_burst48_page_bytes_per_cycle`. Every document of the run runs before the
+verdict, so that each prints its figure. ``+case=NAME`` runs the line of the table whose figure
+is named NAME, with its own peers.
 
 After its documents the `rate` run holds leftover_chain48 to the Throughput section's read
 latency (``+test=latency`` runs this part alone). Each burst's

@@ -607,34 +607,43 @@ module jtb_tb;
   endtask
 
   // Documents whose entries or leftovers come unevenly, each on one line with the run that
-  // holds it and its read peers: the cycles from AR to the first R beat, drawn per burst from
-  // the range, and whether the document starts on a 4 KB page, so that the reader's first
-  // burst is a whole one. The rate run requires 64 bytes per cycle of its documents, the burst
-  // run prints the figure and judges only the tape.
+  // holds it, the name of its figure and its read peers: the cycles from AR to the first R
+  // beat, drawn per burst from the range, and whether the document starts on a 4 KB page, so
+  // that the reader's first burst is a whole one. The rate run requires 64 bytes per cycle of
+  // its documents, the burst run prints the figure and judges only the tape. A document that
+  // runs with two sets of peers has a figure name of its own for each, which +case= selects.
   typedef struct {
     string run;
     string name;
+    string figure;
     int latency;
     int latency_max;
     bit page;
   } rate_document;
 
   rate_document rate_documents [] = '{
-    '{"rate", "alternating", 4, 4, 1'b1},
-    '{"rate", "leftover_lag", 4, 4, 1'b1},
-    '{"rate", "leftover_next8", 4, 4, 1'b1},
-    '{"rate", "burst3", 4, 4, 1'b1},
-    '{"rate", "leftover_chain", 4, 4, 1'b1},
-    '{"rate", "leftover_alternate", 4, 4, 1'b1},
-    '{"rate", "burst1", 4, 4, 1'b1},
-    '{"rate", "burst3_long", 4, 4, 1'b1},
-    '{"burst", "leftover_burst24", 4, 4, 1'b1},
-    '{"burst", "leftover_burst48", 8, 16, 1'b0},
-    '{"burst", "burst2", 4, 4, 1'b1},
-    '{"burst", "burst4", 4, 4, 1'b1},
-    '{"burst", "burst8", 4, 4, 1'b1},
-    '{"burst", "leftover_lag12", 4, 4, 1'b1},
-    '{"burst", "leftover_sparse", 4, 4, 1'b1}
+    '{"rate", "alternating", "alternating", 4, 4, 1'b1},
+    '{"rate", "leftover_lag", "leftover_lag", 4, 4, 1'b1},
+    '{"rate", "leftover_next8", "leftover_next8", 4, 4, 1'b1},
+    '{"rate", "burst3", "burst3", 4, 4, 1'b1},
+    '{"rate", "leftover_chain", "leftover_chain", 4, 4, 1'b1},
+    '{"rate", "leftover_alternate", "leftover_alternate", 4, 4, 1'b1},
+    '{"rate", "burst1", "burst1", 4, 4, 1'b1},
+    '{"rate", "burst3_long", "burst3_long", 4, 4, 1'b1},
+    '{"rate", "partial63_65", "partial63_65", 4, 4, 1'b1},
+    '{"rate", "partial127_65", "partial127_65", 4, 4, 1'b1},
+    '{"rate", "partial57_71", "partial57_71", 4, 4, 1'b1},
+    '{"rate", "partial33_95", "partial33_95", 4, 4, 1'b1},
+    '{"burst", "leftover_burst24", "leftover_burst24", 4, 4, 1'b1},
+    '{"burst", "leftover_burst48", "leftover_burst48", 8, 16, 1'b0},
+    '{"burst", "burst2", "burst2", 4, 4, 1'b1},
+    '{"burst", "burst4", "burst4", 4, 4, 1'b1},
+    '{"burst", "burst8", "burst8", 4, 4, 1'b1},
+    '{"burst", "leftover_lag12", "leftover_lag12", 4, 4, 1'b1},
+    '{"burst", "leftover_sparse", "leftover_sparse", 4, 4, 1'b1},
+    '{"burst", "leftover_burst16", "leftover_burst16", 4, 4, 1'b1},
+    '{"burst", "leftover_burst24_long", "leftover_burst24_long", 4, 4, 1'b1},
+    '{"burst", "leftover_burst48", "leftover_burst48_page", 4, 4, 1'b1}
   };
 
   // every document of the run runs before the verdict, so that each prints its figure
@@ -649,7 +658,7 @@ module jtb_tb;
 
     foreach (rate_documents[i]) begin
       document = rate_documents[i];
-      if (only == "" ? document.run != run : document.name != only) begin
+      if (only == "" ? document.run != run : document.figure != only) begin
         continue;
       end
       u_read.latency = document.latency;
@@ -665,9 +674,9 @@ module jtb_tb;
       start_job();
       wait_done();
       check_job();
-      rate = input_rate({document.name, "_bytes_per_cycle"});
+      rate = input_rate({document.figure, "_bytes_per_cycle"});
       if (sustained && rate < 64.0) begin
-        missed = {missed, $sformatf(" %s %.2f", document.name, rate)};
+        missed = {missed, $sformatf(" %s %.2f", document.figure, rate)};
       end
     end
 
