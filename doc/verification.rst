@@ -510,6 +510,16 @@ and AWREADY and WREADY stay high. The document runs 16 times, starting 1 to 16 b
 cycles lost at each start (cycles without a beat between the first and the last) and fails if
 any start loses more than its allowance. `FIGURE latency_excess_cycles` is the largest excess.
 
+The partial-row documents are 400 and 402 chunks long because their loss shows only once the
+lane banks have filled. At 160 chunks partial63_65 and partial57_71 read 64.00, and at 256
+chunks partial63_65 reads 62.93. On the RTL of commit be76011 the rate run fails in both
+revisions with the line below, and its read latency part is not reached:
+
+.. code-block:: none
+
+   BENCH FAIL rate at 44704.79 ns: input rate below 64 bytes per cycle: partial63_65 61.93
+   partial127_65 63.08 partial57_71 61.93 partial33_95 61.93
+
 Empty chunk runs
 ~~~~~~~~~~~~~~~~
 
