@@ -684,20 +684,20 @@ the same rate, so more than eight such closes in a chunk hold that drain for lon
 chunk's eight cycles. A chunk's drain also waits for the next chunk's summary, which the merge
 takes only after the chunk's own closes, so 48 closes in one chunk hold its drain about 40
 cycles past the chunk's eight, whatever chunk their opens are in. The bench's `burst` run
-records such documents (seed 15, both revisions, commit be76011):
+records such documents (seed 15, commit 57ce0d8):
 
 =========================================================== ==================
 Document                                                    Bytes per cycle
 =========================================================== ==================
 2 chunks of 128 entries and 2 empty ones in turn            64.00
 4 chunks of 128 entries and 4 empty ones in turn            64.00
-8 chunks of 128 entries and 8 empty ones in turn            61.67
-12 opens closed two chunks later, in one chunk of every 4   56.56
-24 opens closed two chunks later, in one chunk of every 16  56.85
-16 opens closed one chunk later, 512 chunks of 64 entries   61.35
+8 chunks of 128 entries and 8 empty ones in turn            61.98
+12 opens closed two chunks later, in one chunk of every 4   56.82
+24 opens closed two chunks later, in one chunk of every 16  56.69
+16 opens closed one chunk later, 512 chunks of 64 entries   61.41
 24 opens closed two chunks later, 64 chunks of 64 entries   64.00
-24 opens closed two chunks later, 256 chunks of 64 entries  56.86
-48 opens closed eight chunks later, 80 chunks of 64 entries 55.88
+24 opens closed two chunks later, 256 chunks of 64 entries  56.77
+48 opens closed eight chunks later, 80 chunks of 64 entries 56.50
 48 opens closed eight chunks later, read latency 8 to 16    54.91
 =========================================================== ==================
 

@@ -512,8 +512,9 @@ any start loses more than its allowance. `FIGURE latency_excess_cycles` is the l
 
 The partial-row documents are 400 and 402 chunks long because their loss shows only once the
 lane banks have filled. At 160 chunks partial63_65 and partial57_71 read 64.00, and at 256
-chunks partial63_65 reads 62.93. On the RTL of commit be76011 the rate run fails in both
-revisions with the line below, and its read latency part is not reached:
+chunks partial63_65 reads 62.93. With the drain buffer's eight slots of commit be76011 the rate
+run fails in both revisions with the line below, and its read latency part is not reached. With
+the ten slots of commit 03d935c it passes.
 
 .. code-block:: none
 
