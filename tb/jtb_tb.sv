@@ -650,6 +650,7 @@ module jtb_tb;
   task automatic run_rate(input string run, input bit sustained);
     string only = "";
     string missed = "";
+    int documents = 0;
     real rate;
     rate_document document;
 
@@ -661,6 +662,7 @@ module jtb_tb;
       if (only == "" ? document.run != run : document.figure != only) begin
         continue;
       end
+      documents++;
       u_read.latency = document.latency;
       u_read.latency_max = document.latency_max;
       prepare_job(document.name, 1'b1);
@@ -680,6 +682,9 @@ module jtb_tb;
       end
     end
 
+    if (documents == 0) begin
+      fail($sformatf("no document of run %s matches case '%s'", run, only));
+    end
     if (missed != "") begin
       fail($sformatf("input rate below 64 bytes per cycle:%s", missed));
     end
