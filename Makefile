@@ -246,7 +246,8 @@ ECO_SLEW_MARGIN := 20
 # route (20 GB) waits for it. Its delay cells stay off until their route is shown to finish.
 TOP_ECO_THREADS := 8
 TOP_ECO_HOLD := 0
-ORFS_ECO = $(ORFS_CORNERS) $(eco_args) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) JTB_ECO_DIR=$(BUILD)/eco
+ORFS_ECO = $(ORFS_CORNERS) $(eco_args) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) JTB_ECO_DIR=$(BUILD)/eco \
+  JTB_ECO_ROUNDS=$(ECO_ROUNDS)
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	@mkdir -p $(RESULTS_ECO) $(BUILD)/eco
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(RESULTS_ECO)/

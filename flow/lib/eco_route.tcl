@@ -24,8 +24,15 @@ foreach net [$block getNets] {
 }
 puts "eco: round $round, $unrouted nets to route"
 
+# Rounds before the last stop after 12 passes. Lane-r18's base lane left 532 markers in its
+# first round, unchanged from the 10th pass to the 64th, and its second round's route cleared
+# them; lane-r19's first rounds spent over two hours in such passes. The last round keeps 64.
+set passes 64
+if {[info exists ::env(JTB_ECO_ROUNDS)] && $round < $::env(JTB_ECO_ROUNDS)} {
+  set passes 12
+}
 if {$unrouted > 0} {
-  jtb_route_retrying -output_drc $out/drc_$round.rpt -droute_end_iter 64 -verbose 1
+  jtb_route_retrying -output_drc $out/drc_$round.rpt -droute_end_iter $passes -verbose 1
 }
 set markers [$block findMarkerCategory DRC]
 puts "eco: round $round, [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}] router markers"
