@@ -284,6 +284,8 @@ partial57_71           400     chunks of 57 and 71 entries in turn, each of lane
                                ``1,2,3,4,``, one lane beat of the remaining entries and blank
                                lane beats
 partial33_95           400     as partial57_71, 33 and 95 entries
+partial127_1           400     as partial57_71, 127 and 1 entries
+dense_tail             402     as partial57_71, with 128, 128, 112, 2, 2 and 12 entries in turn
 leftover_lag           90      28 scalar pairs, two blank lane beats and two of ``[[[[`` (eight
                                opens), a chunk of 32 scalar pairs, then a chunk that starts with
                                the eight closes, repeated
@@ -319,6 +321,9 @@ leftover_sparse        160     24 opens ending one chunk of every 16, closed at 
 ====================== ======= ==================================================================
 
 The generator's list within the limits runs from alternating to leftover_burst24_long.
+partial127_1 and dense_tail lie within every limit of the Throughput section but stay below 64
+bytes per cycle with the drain buffer's ten slots, so the burst run records them until the
+design meets them.
 leftover_burst16, leftover_burst24, leftover_burst24_long and leftover_burst48 close 16, 24 and
 48 leftovers in one chunk, so they keep the requirement's average of eight leftovers a chunk but
 not the Throughput section's limit of eight leftover closes in any chunk, and the burst run
@@ -483,7 +488,8 @@ burst        leftover_burst24, leftover_burst48,   `FIGURE NAME_bytes_per_cycle`
              leftover_lag12, leftover_sparse,
              leftover_burst16,
              leftover_burst24_long,
-             leftover_burst48 again
+             leftover_burst48 again,
+             partial127_1, dense_tail
 ============ ===================================== ==============================================
 
 Input rate runs

@@ -1038,6 +1038,8 @@ LAYOUTS = {
     "partial127_65": (402, partial_layout((127, 65, 0))),
     "partial57_71": (400, partial_layout((57, 71))),
     "partial33_95": (400, partial_layout((33, 95))),
+    "partial127_1": (400, partial_layout((127, 1))),
+    "dense_tail": (402, partial_layout((128, 128, 112, 2, 2, 12))),
 }
 
 
@@ -1068,6 +1070,8 @@ RATE_CASES = {
     "partial127_65": lambda: partial_rows_case((127, 65, 0), 402),
     "partial57_71": lambda: partial_rows_case((57, 71), 400),
     "partial33_95": lambda: partial_rows_case((33, 95), 400),
+    "partial127_1": lambda: partial_rows_case((127, 1), 400),
+    "dense_tail": lambda: partial_rows_case((128, 128, 112, 2, 2, 12), 402),
     "leftover_burst24": lambda: leftover_burst_case(6, 2, 4),
     "leftover_burst48": lambda: leftover_burst_case(12, 8, 5),
     "leftover_burst16": lambda: leftover_burst_case(4, 1, 32),

@@ -643,7 +643,9 @@ module jtb_tb;
     '{"burst", "leftover_sparse", "leftover_sparse", 4, 4, 1'b1},
     '{"burst", "leftover_burst16", "leftover_burst16", 4, 4, 1'b1},
     '{"burst", "leftover_burst24_long", "leftover_burst24_long", 4, 4, 1'b1},
-    '{"burst", "leftover_burst48", "leftover_burst48_page", 4, 4, 1'b1}
+    '{"burst", "leftover_burst48", "leftover_burst48_page", 4, 4, 1'b1},
+    '{"burst", "partial127_1", "partial127_1", 4, 4, 1'b1},
+    '{"burst", "dense_tail", "dense_tail", 4, 4, 1'b1}
   };
 
   // every document of the run runs before the verdict, so that each prints its figure
