@@ -142,3 +142,6 @@ top-r21,jtb_top,base,3_place (RTL a114d3f; lane-r19 placed views),-2.1,-8.6,11.6
 top-r21,jtb_top,final,3_place (RTL a114d3f; lane-r19 placed views),-5.9,-119.4,11.7,n/a,not routed,24461.9,145108
 lane-r19,jtb_lane,base,6_final (before ECO; FF hold; same as lane-r18),-50.9,-254.8,-5.4,0,0 router markers,n/a,n/a
 lane-r19,jtb_lane,final,6_final (before ECO; FF hold; same as lane-r18),-29.9,-994.2,0.7,0,0 router markers,n/a,n/a
+top-r22,jtb_top,base,3_place (RTL 8f6edba; ten drain buffer slots),-26.6,-1471.0,11.6,n/a,not routed,23567.1,136670
+top-r22,jtb_top,final,3_place (RTL 8f6edba; ten drain buffer slots),-30.1,-1444.3,11.5,n/a,not routed,25449.4,150434
+lane-r20,jtb_lane,final,eco round 1 route (not finished; script edited during the run),n/a,n/a,n/a,0,0 router markers,n/a,n/a

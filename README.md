@@ -11,29 +11,33 @@ partition `jtb_lane` placed four times under the top `jtb_top`, in two revisions
 
 **The design is not signed off.** Neither top is routed at this commit, and neither lane has
 a sign-off of its present layout. The build folders of the earlier runs were lost with their
-machine, so both lanes are being laid out again from an empty build as run lane-r19
-(`runs/lane-r19.rst`, flow of commit 92ab2c5). Its stages through detailed route repeat
-lane-r18's figures exactly (both lanes routed to no marker; base -50.9 ps and final -29.9 ps at
-SS before the ECO rounds), and its ECO rounds add a fourth, targeted round that moves clock
-leaf buffers to their registers, sizes up slow scan flops and gives the base lane's tape bank
-current row registers a later clock, followed by a fifth repair round. At this commit the first
-round of both lanes was still routing, so the targeted round has no result yet. The last lane
-sign-offs, of lane-r18 before its machine was lost, read SIGNOFF FAIL for the base lane (24
-checks passed; setup -7.0 ps at SS on 49 endpoints, 19 slew pins, 22 register clock pins over
-60 ps at TT; commit d080286) and SIGNOFF OPEN for the final lane (26 passed; open only on 18
-register clock pins of the record store's close queue at up to 96.4 ps at TT; commit
-e897ad8), both after three ECO rounds (`runs/lane-r18.rst`).
+machine once more, so both lanes were laid out again from an empty build as run lane-r20
+(`runs/lane-r20.rst`, lane RTL and flow of lane-r19): both reached detailed route without a
+router marker, and the final lane's first ECO round routed to no marker, but no ECO round was
+recorded as finished. Run lane-r19 (`runs/lane-r19.rst`) stopped in the same place. The last lane
+sign-offs, of lane-r18, read SIGNOFF FAIL for the base lane (24 checks passed; setup -7.0 ps at
+SS on 49 endpoints, 19 slew pins, 22 register clock pins over 60 ps at TT; commit d080286) and
+SIGNOFF OPEN for the final lane (26 passed; open only on 18 register clock pins of the record
+store's close queue at up to 96.4 ps at TT; commit e897ad8), both after three ECO rounds
+(`runs/lane-r18.rst`). The lane RTL has not changed since.
 
-Both tops were placed with the present RTL as run top-r21 (`runs/top-r21-placed.rst`): -2.1 ps
-in the base and -5.9 ps in the final at SS on placement estimates. Their tree stage waits for
-lane-r19's routed views.
+The tape writer's drain buffer now has ten slots (commit 03d935c), so that its two-row read goes
+at one row per cycle and a chunk that ends in a partial tape row costs no request cycle
+(`runs/bench-partial-rows.rst`). Both tops were placed with it as run top-r22
+(`runs/top-r22-placed.rst`): -26.6 ps in the base and -30.1 ps in the final at SS on placement
+estimates, on the landing path from lane 0's east drain data into the drain buffer, against
+-2.1 and -5.9 ps with eight slots (top-r21, `runs/top-r21-placed.rst`). Their tree stage waits
+for the lanes' routed views.
 
 Every layout result of runs before lane-final-r6, lane-r14 and top-r18 was lost with the build
 folders of the machines that made them; the runs below were rebuilt from an empty build with
 `make` at the commits that they name.
 
-Nine RTL faults were found and mended in both revisions, each with a bench test that failed
-before and passes after. The latest: with an empty chunk waiting beside the tape writer's chunk
+Ten RTL faults were found and mended in both revisions, each with a bench test that failed
+before and passes after. The latest: the drain buffer's eight slots were all taken while the
+writer requested a row in every cycle, so a chunk's partial last row went alone and W idled one
+cycle in 17 on chunks of 63 and 65 entries in turn (61.93 bytes per cycle); ten slots give
+64.00 on the rate run's four partial-row documents (commit 03d935c). Before it: with an empty chunk waiting beside the tape writer's chunk
 queue, the two queued chunks could lie in one lane pair, whose last and first rows were then
 requested in one cycle and landed together, so the job hung; the second row of a cycle now
 comes only from the other lane pair (commit d61f898, tested by the `axi` run's empty chunk
@@ -50,14 +54,18 @@ lost 112 R cycles once the banks had filled; patches to one SRAM word now share 
 read-modify-write (ced601a), and the drain queue holds twelve reads (b9fcf90)
 (`runs/bench-rate-limits.rst`).
 
-The bench now gives 64.00 bytes per cycle on the sustained workload, lengthened to 400 chunks
-so that a steady loss would show, and on every document of the rate run, in both revisions.
-The Throughput section still limits leftover closes to eight in a chunk, which narrows the
-requirement's average: a document that closes 48 leftovers in one chunk gives 54.91 and is
-recorded by the `burst` run (one that closes 24 gives 64.00). Traced cycle by cycle, that
-document cannot reach 64.00 by a change at the top alone (60.06 even with no close patch sent to
-the lane), so the limit stays (`runs/bench-rate-limits.rst`). The section states the read
-latency under which the rate holds as 56 cycles, which the `rate` run checks from 16 starts.
+The bench gives 64.00 bytes per cycle on the sustained workload, lengthened to 400 chunks so
+that a steady loss would show, and on every document of the rate run, the partial-row documents
+included, in both revisions. Two faults of the input rate are not mended. Periodic bursts of
+leftover closes lose rate although they keep the requirement's average of eight leftovers a
+chunk: 16 closes one chunk after their opens in one chunk of every 16 give 61.41 over 512
+chunks, 24 closed two chunks later 56.77 over 256 chunks, and 48 closed eight chunks later 56.50
+(burst run). The Throughput section still limits leftover closes to eight in a chunk, which
+narrows the requirement. And two documents within every limit of the section read below 64:
+chunks of 127 and 1 entries in turn (61.99) and chunks of 128, 128, 112, 2, 2 and 12 (58.66),
+whose cause is not the slot count and has not been traced. The burst run records all of them.
+The section states the read latency under which the rate holds as 56 cycles, which the `rate`
+run checks from 16 starts.
 
 The lanes' ECO rounds keep an earlier round's skew buffer for each skewed tape SRAM with its
 routed wires, and the slew repeater pass takes driver pins (commit ab4020b); before that,
@@ -83,8 +91,8 @@ checks passed.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Tape equal to the reference model, both revisions | all bench runs pass in both revisions: `signoff run signoff/jtb_top.toml --only lock,design,bench` passed 16 of 16 bench items in the base and in the final at commit c1ac02c, the empty chunk jobs and the reset runs included; its note reads that the runs took 43 to 44 s against 40 s, which slows gatesim and mutants | bench at commit c1ac02c; CI at commits 08bb9f3 and bc220c2 |
-| 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, and no cycle lost at 56 cycles of read latency from every start; 54.91 to 64.00 on the burst run's documents beyond the section's limits | bench `workload`, `rate` and `burst`, commit 60b58e6, both revisions |
+| Tape equal to the reference model, both revisions | all bench runs pass in both revisions: `signoff run signoff/jtb_top.toml --only lock,design,bench` passed 16 of 16 bench items in the base at commit 0a035f3 and in the final at commit 2256010; its note reads that the runs took 44 s against 40 s, which slows gatesim and mutants | bench at commits 0a035f3 and 2256010; CI at commits 08bb9f3 and bc220c2 |
+| 64 bytes per cycle on the sustained workload | 64.00 on the 400-chunk workload (`FIGURE input_bytes_per_cycle`, 3,199 cycles) and on each document of the rate run, the four partial-row documents included, and no cycle lost at 56 cycles of read latency from every start; not met on two documents within the section's limits (61.99 and 58.66) and on periodic close bursts that keep the requirement's average (56.50 to 61.41), all recorded by the burst run | bench `workload`, `rate` and `burst`, commits 0a035f3 (base) and 2256010 (final) |
 | Summary at most 10 cycles after the chunk's last beat | 7 cycles, checked by an assertion on every chunk | lane RTL assertion, all bench runs |
 | Lane about 26,000 cells (base) and 28,000 (final) | 51,915 and 55,092 placed, 57,872 and 61,246 routed, with the tape bank mends (lane-r18) | lane-r18 |
 | Top's own logic about 21,000 cells (plan) | 133,842 placed cells in the base and 145,704 in the final, buffers, ties and taps included (top-r20); the size check counted 96,591 without buffers and ties at r3, against a ceiling of 54,000 | top-r20, top-r3 |
@@ -121,11 +129,12 @@ or corner and is seen to fail on bad figures in CI (`make flat-timing-bad`).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- Lane sign-off with the tape bank mends (commits ced601a and b9fcf90). Run lane-r19
-  (`runs/lane-r19.rst`) is laying out both lanes again at the outline of 227.07 x 103.68 um,
-  with five ECO rounds of which the fourth is targeted (`flow/lib/eco_targeted.tcl`); it has
-  not reached sign-off at this commit. Its first three rounds repeat lane-r18's, whose sign-offs
-  read: base (commit d080286) SIGNOFF FAIL, setup -7.0 ps at SS on 49 endpoints (TNS -0.17 ns)
+- Lane sign-off with the tape bank mends (commits ced601a and b9fcf90). Runs lane-r19
+  and lane-r20 (`runs/lane-r19.rst`, `runs/lane-r20.rst`) laid out both lanes again at the
+  outline of 227.07 x 103.68 um, to be followed by five ECO rounds of which the fourth is
+  targeted (`flow/lib/eco_targeted.tcl`), and rounds before the last now stop their route after
+  12 passes (commit 8f6edba, not yet run); neither run finished an ECO round before its machine's
+  session ended. Their stages repeat lane-r18's, whose sign-offs read: base (commit d080286) SIGNOFF FAIL, setup -7.0 ps at SS on 49 endpoints (TNS -0.17 ns)
   on the tape bank's current row registers behind about twenty gates from its tail slot, 19 pins
   over the 250 ps slew limit at SS (worst 0.498 ns behind a scan flop of the smallest drive) and
   22 register clock pins over 60 ps at TT; final (commit e897ad8) SIGNOFF OPEN, only on 18
@@ -133,27 +142,25 @@ Open, each listed in `signoff/pending` where a check measures it:
   leaf buffers the tree placed 25 to 38 um from their registers. The targeted round is aimed at
   these three causes. Each item stays listed in `signoff/pending` until a sign-off of lane-r19
   clears it. Both tops must then be laid out against the lanes' routed views.
-- Input rate beyond the Throughput section's limits, which still allow no more than eight
-  leftover closes in a chunk against the requirement's average: 48 closes in one chunk give
-  54.91 bytes per cycle (burst run, `runs/bench-rate-limits.rst`). Traced cycle by cycle, the
-  chunk's closes take 65 cycles, paused by the lane's patch port, whose rates the Tape bank
-  section states (one patch a cycle on one word or on alternating SRAMs, a run of four to one
-  word in five cycles, two cycles a patch to other words of one SRAM, and its ready dropped
-  with three patches held), and its drain is granted 71 cycles after its summary. Even with no
-  close patch sent to the lane (a testbench variant with a wrong tape) the document gives 60.06,
-  so no change at the top alone reaches 64.00. Every chunk's drain waits for the next chunk's
-  summary, which the merge takes only after the chunk's own closes, one a cycle, and at 64
-  entries a chunk W has no spare cycle, so a burst of closes loses its cycles for good once the
-  lanes' banks have filled, also when the bursts are rare enough to keep the average. Draining a
-  chunk before its closes are resolved needs about 3,400 more flops at the top (estimated, not
-  built) or a third tape bank half in each lane, a lane redesign that is not started. Periodic
-  close bursts over long documents (hundreds of chunks) are not yet in the bench. Long runs of
-  chunks of 128 entries also stall the input. On the workload the drain still loses a request
-  cycle now and then (392 to 399 rows per 400 cycles), which 400 chunks absorb and a workload
-  several times longer would likely not (estimated, not run). Under sustained chunks of four
-  leftover opens or closes per beat a lane also stalls its input (design-review finding R8).
-- Top setup and hold. Placed with the present RTL (top-r21) the tops read -2.1 ps (base) and
-  -5.9 ps (final) at SS on placement estimates. On the mended merge and writer the final top's tree stage ended its
+- Input rate. Periodic close bursts within the requirement's average of eight leftovers a
+  chunk: leftover_burst16 61.41, leftover_burst24_long 56.77, leftover_burst48 on a page 56.50
+  (burst run, commit 0a035f3). The Throughput section still limits leftover closes to eight in
+  a chunk. Every chunk's drain waits for the next chunk's summary, which the merge takes only
+  after the chunk's own closes, one a cycle, and the drain of chunk k - 1 waits until the lane
+  has applied the patches that chunk k's closes send, which the lane's patch port slows on runs
+  to one word (Specification, Tape bank). At 64 entries a chunk W has no spare cycle, so a burst
+  of closes loses its cycles for good once the lanes' banks have filled. Even with no close
+  patch sent to the lane, 48 closes in one chunk gave 60.06 (`runs/bench-rate-limits.rst`), so
+  the mend needs the merge, the lanes or both: draining a chunk before its closes are resolved
+  (about 3,400 more flops at the top, estimated, not built) or a third tape bank half in each
+  lane. Not started. Two documents within every limit of the section also read below 64:
+  partial127_1 (61.99) and dense_tail (58.66), whose cause is not the drain buffer's slot count
+  (twelve and sixteen slots gave 61.95 and 59.71 on scratch copies) and has not been traced
+  (`runs/bench-partial-rows.rst`). Under sustained chunks of four leftover opens or closes per
+  beat a lane also stalls its input (design-review finding R8).
+- Top setup and hold. Placed with the present RTL (top-r22) the tops read -26.6 ps (base) and
+  -30.1 ps (final) at SS on placement estimates, on the landing path into the ten-slot drain
+  buffer (top-r21, with eight slots: -2.1 and -5.9 ps). On the mended merge and writer the final top's tree stage ended its
   setup repair at -103.3 ps (TNS -33.1 ns; top-r18: -67.3 ps) and its global-route stage read
   -142.7 ps with hold -54.0 ps at FF after 32,017 hold delay cells (top-r19; top-r18: -85.1 ps
   and -53.7 ps after 30,261). The worst endpoints are enables of clock gates (the AXI writer's
@@ -200,7 +207,8 @@ faults that new bench tests caught (commits 8e04f95, c8d2207 and 9253716,
 and the lane's tape bank for two (ced601a and b9fcf90, `runs/bench-rate-limits.rst`), which
 run lane-r18 is the first layout to take. The tape writer was mended once more for a hang that
 the `axi` run's empty chunk documents catch (d61f898), which run top-r21 is the first layout to
-take.
+take, and its drain buffer was given ten slots for the rate run's partial-row documents
+(03d935c, `runs/bench-partial-rows.rst`), which run top-r22 is the first layout to take.
 
 ## Using the repository
 
@@ -230,8 +238,10 @@ project's sign-off. Nothing else is needed.
 
 `.ci/run` installs what the test command needs and runs it; in a clean clone with an empty
 HOME it passed at commit bc220c2 (23 passed, about 20 minutes at the lowest priority beside
-layout runs). Later commits change the global route and ECO settings, which the test command
-does not run, run records, pictures, pending rows and this file.
+layout runs). Later commits change the RTL, the bench and its documents, the global route and
+ECO settings, run records, pictures, pending rows and this file; of the test command's steps,
+the model tests (71 passed) and `signoff run --only lock,design,bench` (base at commit 0a035f3,
+final at 2256010) were run on them, and the whole command has not been run since bc220c2.
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage runs again
 when the checksum of its inputs changes.
