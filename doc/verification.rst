@@ -497,7 +497,9 @@ Input rate runs
 
 The documents of the `rate` and `burst` runs stand in one table of ``tb/jtb_tb.sv``
 (``rate_documents``), one line each with the run that holds it and its read peers, so a
-document moves between the two runs by a change of one line. R is never gapped, AWREADY and
+document moves between the two runs by a change of one line. `+case=FIGURE` runs one line alone,
+and a name that matches no line fails the run (``BENCH FAIL rate at 177.40 ns: no document of run
+rate matches case 'nosuch'`` at commit 0a035f3). R is never gapped, AWREADY and
 WREADY stay high and write responses come with no added delay. A burst's first R beat comes
 4 cycles after its AR, and the document starts on a 4 KB page, so the reader's first burst is
 a whole one. leftover_burst48 runs twice. The first time its first beats come 8 to 16 cycles
