@@ -133,8 +133,8 @@ Open, each listed in `signoff/pending` where a check measures it:
   and lane-r20 (`runs/lane-r19.rst`, `runs/lane-r20.rst`) laid out both lanes again at the
   outline of 227.07 x 103.68 um, to be followed by five ECO rounds of which the fourth is
   targeted (`flow/lib/eco_targeted.tcl`), and rounds before the last now stop their route after
-  12 passes (commit 8f6edba, not yet run); neither run finished an ECO round before its machine was
-  lost. Their stages repeat lane-r18's, whose sign-offs read: base (commit d080286) SIGNOFF FAIL, setup -7.0 ps at SS on 49 endpoints (TNS -0.17 ns)
+  12 passes (commit 8f6edba, not yet run); neither run finished an ECO round (the records give
+  why). Their stages repeat lane-r18's, whose sign-offs read: base (commit d080286) SIGNOFF FAIL, setup -7.0 ps at SS on 49 endpoints (TNS -0.17 ns)
   on the tape bank's current row registers behind about twenty gates from its tail slot, 19 pins
   over the 250 ps slew limit at SS (worst 0.498 ns behind a scan flop of the smallest drive) and
   22 register clock pins over 60 ps at TT; final (commit e897ad8) SIGNOFF OPEN, only on 18
